@@ -1,0 +1,588 @@
+==========================================
+Houlton-VENC encoder block: specification
+==========================================
+
+.. ----------------------------------------------------------------------
+.. specification.rst   block specification of venc
+.. ----------------------------------------------------------------------
+
+1 Design
+========
+
+Houlton-VENC (block ``venc``) is a constant-bitrate 4:2:2 DCT intermediate-codec
+encoder for 1080p50 10-bit video in IHP SG13G2. It takes samples in macroblock
+order on a 32-bit valid/ready stream at ``mem_clk``, transforms and quantizes
+them at ``core_clk`` (118.8 MHz), and sends fixed-size slices of four
+macroblocks on a 32-bit valid/ready stream at ``tx_clk``. A 1080p frame is
+120 x 68 macroblocks (8,160), or 2,040 slices.
+
+Every full macroblock pass takes 256 cycles of two coefficients and a loop of
+7 cycles, so 263 cycles. A frame needs 2,146,080 of the 2,376,000 ``core_clk``
+cycles in 20 ms, which leaves 229,920 cycles for re-encoding.
+
+The block is flat. It holds about 32,000 standard cells and six SRAM macros.
+
+2 Units
+=======
+
+The data passes through the units in the order of the table below.
+
+====================  =====================  ==========  ======================================================
+Unit                  Module                 Clock       Function
+====================  =====================  ==========  ======================================================
+Input FIFO            ``venc_in_fifo``       mem, core   two-port 256x32 macro, Gray pointers, flush handshake
+Parser                ``venc_parse``         core        control words, frame counting, pending configuration
+DCT                   ``venc_dct``           core        level shift, row pass, flop transpose, column pass
+Slice buffer          ``venc_slice_buf``     core        four single-port 512x32 macros in two banks
+Quantizer             ``venc_quant``         core        weight lookup, one quantizer per lane
+Trial lanes           ``venc_lane``          core        code length and staging backlog at each lane's step
+Rate controller       ``venc_rate``          core        slice accounting, step choice, re-encode and fallback
+Coder                 ``venc_vlc``           core        pair codes, DC prediction
+Packer                ``venc_pack``          core        accumulator, 32-word staging buffer, slice header
+Output FIFO           ``venc_out_fifo``      core, tx    two-port 512x32 macro, closed-slice count, padding
+====================  =====================  ==========  ======================================================
+
+The parameter ``TRIAL_LANES`` (1 to 3) sets the number of trial lanes.
+
+3 Input stream
+==============
+
+3.1 Beats
+---------
+
+Each beat on ``in_data`` is a sample word or a control word, as bit 31 says.
+The table below gives the fields of a sample word.
+
+==========  ============================================================
+Bits        Field
+==========  ============================================================
+31          0
+25:16       second sample (10 bits, unsigned)
+9:0         first sample (10 bits, unsigned)
+30:26       ignored
+15:10       ignored
+==========  ============================================================
+
+A control word has bit 31 set and its type in bits 30:24. Type 0x01 is a start
+of frame and type 0x02 opens a configuration packet. The other bits of a start
+of frame are ignored. A control word of any other type is dropped and reported
+on ``stat_overflow``.
+
+3.2 Sample order
+----------------
+
+A macroblock holds 512 samples in 256 beats. It is sent as eight 8x8 blocks in
+the order below, and each block in raster order, two horizontally adjacent
+samples a beat, the left one as the first sample.
+
+=======  ==========================================
+Block    Content
+=======  ==========================================
+0        Y, top left
+1        Y, top right
+2        Y, bottom left
+3        Y, bottom right
+4        Cb, top
+5        Cb, bottom
+6        Cr, top
+7        Cr, bottom
+=======  ==========================================
+
+Macroblocks are sent in raster order within the frame. A frame holds
+``width_mb x height_mb`` macroblocks after its start of frame.
+
+3.3 Configuration packet
+------------------------
+
+A configuration packet is 36 words: the header word and 35 payload words. The
+payload words are taken as they come, whatever their bit 31. The table below
+gives the payload.
+
+=======  ========  ================  ===================================================
+Word     Bits      Field             Legal values
+=======  ========  ================  ===================================================
+1        7:0       ``width_mb``      4 to 252, a multiple of 4
+1        15:8      ``height_mb``     1 to 255
+1        24:16     ``budget_words``  12 to 256 (slice budget in 32-bit words, header
+                                     included)
+2        4:0       ``q_min``         0 to 31
+2        9:5       ``q_max``         ``q_min`` to 31
+2        14:10     ``q_start``       any (clamped to ``q_min`` .. ``q_max``)
+2        16:15     ``stride``        1 to 3
+3        17:0      ``credit``        0 to 107,520 (re-encode credit in cycles)
+4-19     all       luma matrix       entry ``4(w-4)+k`` in bits ``8k+7:8k``
+20-35    all       chroma matrix     entry ``4(w-20)+k`` in bits ``8k+7:8k``
+=======  ========  ================  ===================================================
+
+Bits not listed are ignored. Matrix entries are in zigzag order and each is an
+unsigned 8-bit multiplier, 64 being unity. A packet with any field outside its
+legal values is dropped whole and reported on ``stat_overflow``, and the
+previous pending configuration stays. A byte budget of 1,024 is 256 words.
+
+The configuration after ``core_rst_n`` is given in the table below.
+
+==================  =========
+Field               Value
+==================  =========
+``width_mb``        120
+``height_mb``       68
+``budget_words``    256
+``q_min``           0
+``q_max``           31
+``q_start``         8
+``stride``          2
+``credit``          105,200
+matrices            64 in every entry
+==================  =========
+
+3.4 Configuration timing
+------------------------
+
+The parser writes a packet into the pending configuration. At each start of
+frame the parser takes the frame size from the pending configuration. The
+quantizer, lanes, rate controller, coder and packer copy the whole pending
+configuration into their active copy, in one cycle, when they start the first
+slice of a frame. No pass, decision or header of a frame therefore reads a
+value of another frame's configuration.
+
+After a start of frame, the configuration of that frame is untaken until the
+back end starts the frame's first slice, or until the frame is dropped. A
+packet header that reaches the parser while a configuration is untaken is held
+at the head of the input FIFO until it is taken. The wait depends only on data
+ahead of the packet, so it cannot deadlock. After reset no configuration is
+untaken.
+
+3.5 Frame counting and dropped frames
+-------------------------------------
+
+Sample words before the first start of frame, or after the last sample of a
+frame and before the next start of frame, are dropped. A start of frame that
+arrives before the last sample of the current frame drops that frame and is
+reported on ``stat_overflow``. A reset of ``mem_clk`` alone also drops the
+frame in progress.
+
+When a frame is dropped, the DCT discards its partial macroblock and the slice
+it was filling. Slices already complete in the slice buffer are coded and sent
+as usual. The dropped frame gives no ``stat_frame_done`` pulse, and the back
+end starts the next frame's state (slice count, step, credit, configuration)
+at that frame's first slice.
+
+4 Transform
+===========
+
+4.1 Level shift and row pass
+----------------------------
+
+Each sample ``x`` becomes ``s = x - 512``. The row pass computes for each row
+of a block and each horizontal frequency ``u``
+
+.. code-block:: text
+
+   r[u] = (sum over n of s[n] * K[u][n] + 512) >> 10
+
+where ``>>`` is an arithmetic shift (a floor division). ``|r|`` is at most 5,792.
+
+4.2 Column pass
+---------------
+
+The column pass computes for each vertical frequency ``v`` and column ``u``
+
+.. code-block:: text
+
+   X[v][u] = (sum over m of r[m][u] * K[v][m] + 8192) >> 14
+
+``X`` is at most 4,096 in magnitude. The coefficient at position ``8v + u``
+is ``X[v][u]``.
+
+4.3 Constants
+-------------
+
+``K[u][n] = round(4096 * c(u)/2 * cos((2n+1) u pi / 16))`` with
+``c(0) = 1/sqrt(2)`` and ``c(u) = 1`` otherwise. The table below lists them.
+
+===  ======  ======  ======  ======  ======  ======  ======  ======
+u    n=0     1       2       3       4       5       6       7
+===  ======  ======  ======  ======  ======  ======  ======  ======
+0    1448    1448    1448    1448    1448    1448    1448    1448
+1    2009    1703    1138    400     -400    -1138   -1703   -2009
+2    1892    784     -784    -1892   -1892   -784    784     1892
+3    1703    -400    -2009   -1138   1138    2009    400     -1703
+4    1448    -1448   -1448   1448    1448    -1448   -1448   1448
+5    1138    -2009   400     1703    -1703   -400    2009    -1138
+6    784     -1892   1892    -784    -784    1892    -1892   784
+7    400     -1138   1703    -2009   2009    -1703   1138    -400
+===  ======  ======  ======  ======  ======  ======  ======  ======
+
+Because ``K[u][7-n] = (-1)^u K[u][n]`` exactly, a butterfly gives the same
+integer sums.
+
+4.4 Zigzag pairs
+----------------
+
+Coefficients are taken in the zigzag order below (position ``8v + u`` for
+zigzag index 0 to 63).
+
+.. code-block:: text
+
+   0  1  8 16  9  2  3 10 17 24 32 25 18 11  4  5
+  12 19 26 33 40 48 41 34 27 20 13  6  7 14 21 28
+  35 42 49 56 57 50 43 36 29 22 15 23 30 37 44 51
+  58 59 52 45 38 31 39 46 53 60 61 54 47 55 62 63
+
+Pair ``p`` (0 to 31) of a block holds zigzag indices ``2p`` and ``2p+1``. A
+slice-buffer word holds one pair, index ``2p`` in bits 15:0 and ``2p+1`` in
+bits 31:16, each as a signed 16-bit value.
+
+5 Slice buffer
+==============
+
+The slice buffer has two banks, each of two single-port 512x32 macros. A slice
+of four macroblocks fills one bank. Macroblocks 0 and 2 of a slice lie in the
+bank's first macro and macroblocks 1 and 3 in the second, at word
+``256 * (j >> 1) + 32 * b + p`` for macroblock ``j``, block ``b`` and pair
+``p``. Bank 0 is the north pair of macros and bank 1 the south pair.
+
+The DCT writes one bank while the quantizer reads the other. The banks swap
+when the quantizer has closed its slice and the DCT has filled the other bank.
+The DCT stalls the input while neither bank is free. Each full bank carries
+the flags first slice of frame and last slice of frame.
+
+The quantizer reads the first word of the next pass speculatively, at loop
+cycle 5 (section 7.1), from both candidates: the first word of the current
+macroblock (for a re-encode) and that of the next macroblock, which lies in the
+other macro of the bank. Where the next macroblock is the first of the next
+slice, its read is issued only when the other bank is full, because the DCT may
+still be writing that macro; otherwise the quantizer waits for the swap.
+
+6 Quantizer and codes
+=====================
+
+6.1 Steps and levels
+--------------------
+
+A step index ``q`` (0 to 31) has the step size ``q + 1`` and the reciprocal
+``R[q] = floor(65536 / (q + 1))``. A coefficient ``c`` at zigzag index ``z``
+of a block is quantized with the matrix entry ``m = M[z]`` (luma matrix for
+blocks 0 to 3, chroma matrix for blocks 4 to 7) as
+
+.. code-block:: text
+
+   level = sign(c) * min(((|c| * m) * R[q] + 2^21) >> 22, 2047)
+
+A level therefore lies in -2047 to 2047.
+
+6.2 Signed Exp-Golomb code
+--------------------------
+
+A signed value ``x`` is mapped to ``k = 2x - 1`` for ``x > 0`` and ``k = -2x``
+otherwise. ``k`` is sent as ``M`` zeros followed by ``k + 1`` in ``M + 1``
+bits, most significant first, where ``M = floor(log2(k + 1))``. Its length is
+``se_len(x) = 2M + 1``.
+
+6.3 Macroblock syntax
+---------------------
+
+Every macroblock starts with a 6-bit header: a mode bit (0 full, 1 fallback)
+and the 5-bit step ``q`` (zero in a fallback macroblock).
+
+In a full macroblock each block is coded as 32 pair codes. Pair 0 is
+``se(dc_level - pred) se(a1)``, where ``dc_level`` is the level of zigzag index
+0, ``a1`` that of index 1, and ``pred`` the DC predictor of the block's
+component (Y for blocks 0 to 3, Cb for 4 and 5, Cr for 6 and 7). The predictor
+then takes ``dc_level``. Pair ``p`` of 1 to 31, with levels ``a`` and ``b``,
+is ``0`` when both are zero and ``1 se(a) se(b)`` otherwise. The macroblock
+header is sent in the same cycle as pair 0 of block 0.
+
+In a fallback macroblock each block is coded as its DC alone, as the 10-bit
+two's complement value ``clamp((X[0][0] + 4) >> 3, -512, 511)`` of the raw
+coefficient. A fallback macroblock is therefore always 86 bits long, and leaves
+the predictors unchanged.
+
+All three predictors are zero at the start of each slice.
+
+6.4 Code lengths
+----------------
+
+The longest pair code is pair 0 of block 0 with its header: 6 + 25 + 23 = 54
+bits. A pair code of 1 to 31 is at most 47 bits. The shortest full macroblock
+is 6 + 8 x 33 = 270 bits.
+
+7 Rate control
+==============
+
+7.1 Pass timing
+---------------
+
+A pass reads ``P`` words from the slice buffer, one a cycle: 256 for a full
+pass and the 8 pair-0 words for a fallback pass. The next pass's first pair
+enters the quantizer 7 cycles after the last pair of the current one, so a pass
+takes ``P + 7`` cycles (263 or 15). These are pipeline cycles. The quantizer
+waits between passes only at a slice start, for a full bank or for room in the
+output FIFO (section 8.3); such wait cycles are not pipeline cycles.
+
+The table below gives the loop from the last pair of a pass entering the
+quantizer (cycle 0) to the first pair of the next pass (cycle 8).
+
+=======  ===============================================================
+Cycle    Stage
+=======  ===============================================================
+1, 2     quantize the last pair (multiply by weight, then by reciprocal)
+3        code length of the pair in each lane
+4        macroblock length and peak backlog of each lane
+5        slice accounting, speculative read of both candidate first words
+6        decision: commit, re-encode, next step
+7        reciprocals of the next pass's steps selected
+8        first pair of the next pass enters the quantizer
+=======  ===============================================================
+
+7.2 Staging backlog
+-------------------
+
+The packer moves completed 32-bit words into a staging buffer of 32 words,
+which drains one word a cycle into the output FIFO. Each lane prices the
+backlog that the pass would build, by the recurrence below over the pass's
+pipeline cycles ``t = 0 .. P+6``, where ``L_t`` is the code length of the pair
+entering at cycle ``t`` (0 in the last 7 cycles).
+
+.. code-block:: text
+
+   n_t     = (a_t + L_t) >> 5          words completed
+   a_t+1   = (a_t + L_t) & 31          bits left in the accumulator
+   d_t     = 1 if c_t + s_t > 0        drained word, committed words first
+   c, s    : committed and speculative words waiting
+   s_t+1   = s_t + n_t - (d_t if c_t = 0)
+   c_t+1   = c_t - (d_t if c_t > 0)
+   peak    = max over t of c_t+1 + s_t+1
+
+``a`` and ``c`` at the start of a pass are the committed values. At a commit,
+``c`` takes ``c + s`` and ``s`` is cleared. A commit that closes a slice also
+adds to ``c`` the padded last word (when ``a > 0``) and the header word, and
+clears ``a``. At a re-encode, ``s`` is cleared and ``a`` returns to its
+committed value. All three are zero after reset. A lane fits only when its peak is at most
+30 words, which leaves two entries for the words that close a slice.
+
+The real staging buffer drains during wait cycles too, so it never holds more
+words than the priced backlog.
+
+7.3 Decisions
+-------------
+
+For macroblock ``j`` (0 to 3) of a slice with budget ``B`` words, the code
+room is ``A = 32 (B - 1)`` bits and ``C`` is the committed code length of the
+slice. Lane ``k`` (0 to ``TRIAL_LANES - 1``) prices the pass at step
+``q_k = min(q + k * stride, q_max)``, and fits when
+
+.. code-block:: text
+
+   C + L_k + 86 (3 - j) <= A   and   peak_k <= 30
+
+After a full pass at step ``q``:
+
+1. If lane 0 fits, the macroblock is committed.
+2. Otherwise, if some lane fits and the credit holds at least 263, the
+   macroblock is re-encoded in full at the step of the lowest such lane, and
+   263 is taken from the credit.
+3. Otherwise the macroblock is re-encoded in fallback.
+
+A full re-encode fits by construction and is committed, as is every fallback
+pass. A macroblock whose room ``A - C - 86 (3 - j)`` is under 270 bits is
+coded in fallback from the start.
+
+The credit starts each frame at the configured value, and every macroblock
+committed without a fallback pass adds 15, up to 262,143. The worst frame is
+then at most ``263 N + 15 N + credit`` cycles for ``N`` macroblocks, which is
+2,373,680 of 2,376,000 for a 1080p frame at the reset credit.
+
+7.4 Step choice
+---------------
+
+The step starts each frame at ``q_start`` clamped to ``q_min .. q_max``, and
+carries over between slices. After a committed full macroblock of length ``L``
+coded at step ``q``, with the target ``T = 8 (B - 1)`` and band
+``W = 2 (B - 1)``, the next step is ``q + 1`` if ``L > T + W``, ``q - 1`` if
+``L < T - W``, and ``q`` otherwise, clamped to ``q_min .. q_max``. After a
+fallback macroblock the next step is ``min(q + stride, q_max)``, where ``q``
+is the step that the macroblock was first priced at.
+
+8 Output stream
+===============
+
+8.1 Slice
+---------
+
+A slice is sent as exactly ``budget_words`` words: a header word, the code
+words, and zero words up to the budget. Codes are packed most significant bit
+first, starting at bit 31 of the first code word, and the last code word is
+padded with zeros. The table below gives the header.
+
+======  ========================================================
+Bits    Field
+======  ========================================================
+31      first slice of a frame
+30:18   slice number within the frame
+17:9    ``budget_words``
+8:0     code words (not counting the header)
+======  ========================================================
+
+8.2 Packer
+----------
+
+The packer's accumulator holds the bits left over from the last word (at most
+31) plus one pair code (at most 54), 85 bits in all, and moves up to two words
+a cycle into the staging buffer. Committed words drain to their own addresses.
+At a re-encode the packer discards only the rejected pass's words, restores the
+committed partial word, and restarts after the last committed bit. No write
+passes the slice's first address plus its budget.
+
+When a slice closes, the packer pads its last word, appends the header word,
+which is written to the slice's first address, and then increments a count of
+closed slices, which crosses to ``tx_clk`` in Gray code one step at a time. In
+the FIFO a slice occupies its header and its code words only.
+
+8.3 Output FIFO
+---------------
+
+A slice starts only when the output FIFO has room for 256 words. The read side
+takes each slice's length from its header, sends the header and the code words,
+and then sends zero words up to the budget, so padding costs no write cycles.
+``out_ready`` enables a two-word skid buffer in front of the output register,
+so the stream moves a word every ``tx_clk`` cycle while ``out_ready`` is high.
+
+9 Status
+========
+
+``stat_frame_done`` is high for one ``core_clk`` cycle when the closed-slice
+count of a frame's last slice increments. ``stat_overflow`` is high for one
+``core_clk`` cycle for each dropped packet, each dropped control word and each
+dropped frame.
+
+10 Clocks, resets and modes
+===========================
+
+The table below lists the clocks.
+
+============  ==================  ===========  ========================
+Clock         Period              Setup unc.   Domain
+============  ==================  ===========  ========================
+``core_clk``  8.417 ns            0.25 ns      main
+``mem_clk``   7.5 ns              0.22 ns      input FIFO write side
+``tx_clk``    13.468 ns           0.40 ns      output FIFO read side
+``scan_clk``  40 ns               1.0 ns       scan shift only
+============  ==================  ===========  ========================
+
+Hold uncertainty is 50 ps on every clock. The three functional clocks are
+mutually asynchronous.
+
+Each domain has its own active-low reset (``core_rst_n``, ``mem_rst_n``,
+``tx_rst_n``). A domain's raw reset is synchronized into its own clock as a
+reset request, which stops the domain's own port at once. The request is
+synchronized into each neighbouring domain, which stops its port and flushes
+its side of the shared FIFO on its own clock edge and acknowledges. The
+domain's internal reset asserts once every neighbour has acknowledged, and
+releases two cycles after the raw reset releases. A neighbour resumes two of
+its own cycles after it sees the request drop. No logic changes state in one
+domain on the edge of another domain's clock or reset, and no port accepts a
+transfer while the logic behind it, on either side of a FIFO, is in reset or
+flushing. All three clocks must run while any reset is used.
+
+========================  ===========================================================
+Reset alone               Effect
+========================  ===========================================================
+``mem_rst_n``             input FIFO flushed, frame in progress dropped (section 3.5)
+``tx_rst_n``              output FIFO flushed; the core discards its output until
+                          the first slice of the next frame
+``core_rst_n``            both FIFOs flushed, configuration to reset values; a slice
+                          being sent on ``out_data`` is completed with zero words
+========================  ===========================================================
+
+In mode ``shift``, ``scan_mode`` switches a clock multiplexer beside each
+functional clock port to ``scan_clk``, ``scan_en`` opens every clock gate, and
+the reset synchronizers are bypassed. There are ten chains: chain 0 in
+``mem_clk``, chains 1 to 8 in ``core_clk`` and chain 9 in ``tx_clk``.
+
+11 Internal interfaces
+======================
+
+The units meet at the interfaces below. All run on ``core_clk`` except the
+FIFOs' far sides. ``venc_pkg`` holds the configuration type ``venc_cfg_t``
+and the shared constants.
+
+11.1 Input FIFO to parser
+-------------------------
+
+The input FIFO shows its head word (first-word fall-through): ``head_valid``,
+``head_data[31:0]``, and ``head_pop`` from the parser. The parser may hold a
+word at the head for any number of cycles.
+
+11.2 Parser to DCT and back end
+-------------------------------
+
+============================  ====  =====================================================
+Signal                        Dir   Meaning
+============================  ====  =====================================================
+``smp_valid``                 out   a sample beat is offered
+``smp_data[19:0]``            out   second sample in 19:10, first in 9:0
+``smp_frame_first``           out   the beat is the first of a frame
+``smp_frame_last``            out   the beat is the last of a frame
+``smp_ready``                 in    the DCT takes the beat
+``frame_drop``                out   one-cycle pulse: the frame in progress is dropped
+``cfg_pending``               out   pending configuration (``venc_cfg_t``)
+``cfg_take``                  in    one-cycle pulse: the back end copies ``cfg_pending``
+``parse_overflow``            out   one-cycle pulse for ``stat_overflow``
+============================  ====  =====================================================
+
+11.3 DCT to slice buffer
+------------------------
+
+The DCT writes one word a cycle in slice order (macroblock, block, pair) with
+``sb_wr_valid``, ``sb_wr_data[31:0]``, ``sb_wr_slice_first`` and
+``sb_wr_slice_last`` (the slice is the first or last of its frame, valid with
+every word). ``sb_wr_ready`` is low while no bank is free. ``frame_drop``
+restarts the fill of the bank being written. The slice buffer computes the
+addresses.
+
+11.4 Slice buffer to quantizer
+------------------------------
+
+============================  ====  =====================================================
+Signal                        Dir   Meaning
+============================  ====  =====================================================
+``rd_bank_full``              out   the read bank holds a whole slice
+``rd_bank_first``             out   it is the first slice of a frame
+``rd_bank_last``              out   it is the last slice of a frame
+``other_bank_full``           out   the bank being written is full too
+``rd_en[1:0]``                in    read macro 0 (even macroblocks), macro 1 (odd)
+``rd_addr0[8:0]``             in    address in macro 0 of the read bank
+``rd_addr1[8:0]``             in    address in macro 1 of the read bank
+``rd_next_bank``              in    with ``rd_en``: read the other bank (first word of
+                                    the next slice, only when ``other_bank_full``)
+``rd_data0[31:0]``            out   macro 0 data, one cycle after ``rd_en[0]``
+``rd_data1[31:0]``            out   macro 1 data, one cycle after ``rd_en[1]``
+``rd_slice_done``             in    one-cycle pulse: the read bank is released
+============================  ====  =====================================================
+
+11.5 Lane 0 to coder, rate controller to packer
+-----------------------------------------------
+
+The quantizer gives the coder one pair each pipeline cycle of a pass:
+``pair_valid``, ``pair_index[7:0]`` (block in 7:5, pair in 4:0),
+``pair_level0`` and ``pair_level1`` (signed 12 bits; in a fallback pass
+``pair_level0`` carries the 10-bit fallback DC), ``pass_full`` and
+``pass_step[4:0]``. The rate controller gives the packer its decision for each
+pass after the pass's last pair code and before the next pass's first one:
+``dec_valid`` with ``dec_commit`` (0 for a re-encode), ``dec_close`` (the
+commit closes the slice) and ``dec_frame_last``. At each slice start it gives
+``slice_start`` with ``slice_first``, ``slice_number[12:0]`` and
+``slice_budget[8:0]``.
+
+11.6 Packer to output FIFO
+--------------------------
+
+The packer owns the 10-bit output FIFO write pointer. It writes with
+``of_wr_en``, ``of_wr_addr[8:0]`` and ``of_wr_data[31:0]``, and pulses
+``of_close`` when a header word is written, with ``of_close_last`` for a
+frame's last slice. It gives ``of_next_base[9:0]``, the address of the next
+slice's header. The output FIFO gives back ``of_rd_ptr[9:0]`` (the read side's
+pointer, synchronized) and ``of_flush``, high while the read side is in reset
+or flushing. During ``of_flush`` the packer returns its pointer to the read
+pointer and discards its output until the first slice of the next frame.
