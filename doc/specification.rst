@@ -138,32 +138,42 @@ matrices            64 in every entry
 3.4 Configuration timing
 ------------------------
 
-The parser writes a packet into the pending configuration. At each start of
-frame the parser takes the frame size from the pending configuration. The
-quantizer, lanes, rate controller, coder and packer copy the whole pending
-configuration into their active copy, in one cycle, when they start the first
-slice of a frame. No pass, decision or header of a frame therefore reads a
-value of another frame's configuration.
+The configuration is held in three copies. A packet is written into the
+pending copy as soon as it is whole and legal. At each start of frame the
+parser copies the pending copy into the frame copy and takes the frame size
+from it. The quantizer, lanes, rate controller, coder and packer copy the frame
+copy into their active copy, in one cycle, when they start the first slice of
+that frame. A frame therefore uses the configuration that was pending when its
+start of frame was parsed, and no pass, decision or header of a frame reads a
+value of another frame's configuration. A packet after a start of frame applies
+to the next frame.
 
-After a start of frame, the configuration of that frame is untaken until the
-back end starts the frame's first slice, or until the frame is dropped. A
-packet header that reaches the parser while a configuration is untaken is held
-at the head of the input FIFO until it is taken. The wait depends only on data
-ahead of the packet, so it cannot deadlock. After reset no configuration is
-untaken.
+The frame copy of a frame is untaken from its start of frame until the back
+end starts the frame's first slice. A start of frame that reaches the parser
+while the frame copy is untaken and the current frame has already passed its
+first 1,024 sample beats is held at the head of the input FIFO until the copy
+is taken. That slice is then complete and the back end will start it, so the
+wait depends only on data ahead of the start of frame and cannot deadlock. A
+frame that is dropped before its first 1,024 beats has no complete slice, and
+its frame copy is simply overwritten by the next start of frame. After reset
+the frame copy holds the reset configuration and is taken.
 
 3.5 Frame counting and dropped frames
 -------------------------------------
 
 Sample words before the first start of frame, or after the last sample of a
-frame and before the next start of frame, are dropped. A start of frame that
-arrives before the last sample of the current frame drops that frame and is
-reported on ``stat_overflow``. A reset of ``mem_clk`` alone also drops the
+frame and before the next start of frame, are dropped without a report. A
+start of frame that arrives before the last sample of the current frame drops
+that frame, even when none of its samples has arrived, and is reported on
+``stat_overflow``. A control word of unknown type inside a frame is dropped and
+reported, and the frame goes on. A reset of ``mem_clk`` alone also drops the
 frame in progress.
 
 When a frame is dropped, the DCT discards its partial macroblock and the slice
 it was filling. Slices already complete in the slice buffer are coded and sent
-as usual. The dropped frame gives no ``stat_frame_done`` pulse, and the back
+as usual, with the dropped frame's configuration, step and credit, and its
+slice 0 carries the first-slice flag. The dropped frame gives no
+``stat_frame_done`` pulse, and the back
 end starts the next frame's state (slice count, step, credit, configuration)
 at that frame's first slice.
 
@@ -358,7 +368,8 @@ entering at cycle ``t`` (0 in the last 7 cycles).
 ``c`` takes ``c + s`` and ``s`` is cleared. A commit that closes a slice also
 adds to ``c`` the padded last word (when ``a > 0``) and the header word, and
 clears ``a``. At a re-encode, ``s`` is cleared and ``a`` returns to its
-committed value. All three are zero after reset. A lane fits only when its peak is at most
+committed value. All three are zero after ``core_rst_n``, and carry over slices
+and frames. They change only in pipeline cycles. A lane fits only when its peak is at most
 30 words, which leaves two entries for the words that close a slice.
 
 The real staging buffer drains during wait cycles too, so it never holds more
@@ -389,7 +400,9 @@ pass. A macroblock whose room ``A - C - 86 (3 - j)`` is under 270 bits is
 coded in fallback from the start.
 
 The credit starts each frame at the configured value, and every macroblock
-committed without a fallback pass adds 15, up to 262,143. The worst frame is
+committed without a fallback pass adds 15, up to 262,143. The test for at least
+263 uses the credit before the macroblock's own 15, and a full re-encode takes
+263 and then earns 15, since it is committed without a fallback pass. The worst frame is
 then at most ``263 N + 15 N + credit`` cycles for ``N`` macroblocks, which is
 2,373,680 of 2,376,000 for a 1080p frame at the reset credit.
 
@@ -397,12 +410,13 @@ then at most ``263 N + 15 N + credit`` cycles for ``N`` macroblocks, which is
 ---------------
 
 The step starts each frame at ``q_start`` clamped to ``q_min .. q_max``, and
-carries over between slices. After a committed full macroblock of length ``L``
-coded at step ``q``, with the target ``T = 8 (B - 1)`` and band
+carries over between slices. After a committed full macroblock of length ``L`` (header
+included) coded at step ``q`` (the lane's step after a full re-encode), with the target ``T = 8 (B - 1)`` and band
 ``W = 2 (B - 1)``, the next step is ``q + 1`` if ``L > T + W``, ``q - 1`` if
 ``L < T - W``, and ``q`` otherwise, clamped to ``q_min .. q_max``. After a
 fallback macroblock the next step is ``min(q + stride, q_max)``, where ``q``
-is the step that the macroblock was first priced at.
+is the step that the macroblock was first priced at, or the current step for a
+macroblock coded in fallback from the start.
 
 8 Output stream
 ===============
@@ -419,7 +433,7 @@ padded with zeros. The table below gives the header.
 Bits    Field
 ======  ========================================================
 31      first slice of a frame
-30:18   slice number within the frame
+30:18   slice number within the frame, modulo 8,192
 17:9    ``budget_words``
 8:0     code words (not counting the header)
 ======  ========================================================
@@ -586,3 +600,383 @@ slice's header. The output FIFO gives back ``of_rd_ptr[9:0]`` (the read side's
 pointer, synchronized) and ``of_flush``, high while the read side is in reset
 or flushing. During ``of_flush`` the packer returns its pointer to the read
 pointer and discards its output until the first slice of the next frame.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The core is a 3:2 rectangle sized for 53% utilization at the floorplan,
+counting the six macros and the synthesized standard cells. The table below
+gives the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 8 20 16
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - input FIFO
+     - 1
+     - 702.83 x 136.97
+     - 96,267
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - slice buffer
+     - 4
+     - 416.64 x 191.34
+     - 318,880
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - output FIFO
+     - 1
+     - 685.49 x 219.77
+     - 150,650
+   * - total
+     - 
+     - 6
+     - 
+     - 565,796
+
+With an estimate of 550,000 um2 for the standard cells (32,000 cells at about
+17 um2), the core area and size are
+
+.. code-block:: text
+
+   area   = (565,796 + 550,000) / 0.53   = 2,105,276 um2
+   height = sqrt(2,105,276 / 1.5)        = 1,184.7 um
+   width  = 1.5 x 1,184.7                = 1,777.1 um
+
+so the core is about 1,777 x 1,185 um. The flow sizes the core by the same
+rule from the synthesized cell area, so these figures move with synthesis.
+
+12.2 Macro rows
+---------------
+
+The macros lie in two rows along the north and south core edges, with their
+pins facing a middle band of logic through which the data crosses from west to
+east. The table below gives the rows.
+
+=====  ========================================  ===========  =========
+Row    Macros from west to east                  Orientation  Pins face
+=====  ========================================  ===========  =========
+north  input FIFO, slice N0, slice N1 (bank 0)   R0           south
+south  slice S0, slice S1 (bank 1), output FIFO  MX           north
+=====  ========================================  ===========  =========
+
+Every signal pin of these macros is on Metal2 along one long edge, which is
+the south edge in R0, and their supply pins are Metal4 stripes across the
+whole height. R0 in the north row and MX in the south row turn the pin edges
+to the middle band, and no other orientation is used. Each macro sits flush
+with its row's core edge and keeps a 20 um halo, and neighbours are 40 um
+apart. The input FIFO takes the north-west corner and the output FIFO the
+south-east corner, next to their stream pins.
+
+The rows leave the widths below.
+
+.. code-block:: text
+
+   north   1,777 - (702.83 + 2 x 416.64) - 2 x 40   = 160.9 um
+   south   1,777 - (2 x 416.64 + 685.49) - 2 x 40   = 178.2 um
+   band    1,185 - 191.34 - 219.77                   = 773.9 um
+
+The macros block Metal1 to Metal4, so no signal crosses them and a pin on the
+north or south edge needs a free stretch of edge in front of it. The north
+row's free width is left at its east end, over the rate controller, for the
+status pins. The south row has a gap of 160 um between S1 and the output
+FIFO, in place of their 40 um spacing, for ``core_clk``. The output FIFO
+starts at 1,777 - 685.49 = 1,091.5 um, so the gap is centred about 1,012 um
+from the west edge, 123 um east of the core's centre. The root of the ``core_clk`` tree,
+with its clock multiplexer and root gates, is placed in that gap, close to
+the centre of its sinks. The remaining 58 um at the west end of the south row
+take the scan and reset pins.
+
+12.3 Pins
+---------
+
+The pins are grouped by interface as the table below shows. The registers of
+each group are placed as one cluster beside its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 38 10
+
+   * - Edge
+     - Pins
+     - Position
+     - Layer
+   * - west
+     - ``mem_clk``, ``mem_rst_n``, ``in_data``, ``in_valid``, ``in_ready``
+     - band, beside the parser, ``mem_clk`` nearest the input FIFO
+     - Metal3
+   * - east
+     - ``tx_clk``, ``tx_rst_n``, ``out_data``, ``out_valid``, ``out_ready``
+     - band, beside the packer, ``tx_clk`` nearest the output FIFO
+     - Metal3
+   * - north
+     - ``stat_frame_done``, ``stat_overflow``
+     - east end of the north row
+     - Metal2
+   * - south
+     - ``core_clk``
+     - gap near the middle of the south row
+     - Metal2
+   * - south
+     - ``core_rst_n``, ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - west end of the south row
+     - Metal2
+
+12.4 Layers and power grid
+--------------------------
+
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
+power grid. The grid has the layers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Layer
+     - Direction
+     - Use
+   * - Metal1
+     - horizontal
+     - rails of the standard-cell rows
+   * - Metal5
+     - horizontal
+     - straps over the core, and over each macro across its Metal4 supply stripes
+   * - TopMetal1
+     - vertical
+     - straps over the whole core, down to the rails and to Metal5
+   * - TopMetal2
+     - horizontal
+     - straps that carry the block's ``VDD`` and ``VSS`` pins
+
+The macros' array supply joins ``VDD``. Strap widths and pitches are set from
+the full-load current, the static IR-drop limit of 3% per rail and the DC
+current density limits of the technology LEF.
+
+13 Clock structure and scan
+===========================
+
+13.1 Clock trees
+----------------
+
+Each functional clock port feeds a clock multiplexer placed beside it, which
+selects ``scan_clk`` while ``scan_mode`` is high. Below the multiplexer, each
+unit of ``core_clk`` sits behind its own root clock gate (``sg13g2_slgcp_1``),
+enabled only while the unit has work, with its test enable on ``scan_en``.
+Synthesis adds register-level gates below the root gates. The table below
+gives the trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Multiplexer
+     - Sinks
+   * - ``core_clk``
+     - south gap
+     - parser, DCT, slice buffer, quantizer, lanes, rate controller, coder, packer, core sides of both FIFOs
+   * - ``mem_clk``
+     - west edge
+     - input FIFO write side
+   * - ``tx_clk``
+     - east edge
+     - output FIFO read side, skid buffer and output register
+
+Every SRAM clock pin has its own gate, in the domain of that port, so that
+macro clock pins and flops of a domain are both behind a gate and at the same
+depth from the root. This keeps the macro-to-flop hold paths near zero skew,
+and the read data of each macro is captured by registers placed beside its
+pins. Synchronizers and reset controllers take the ungated clock, because they
+must follow the other domains while their unit is idle. Each domain is held
+to a skew of 0.6 ns and an insertion delay of 2.7 ns.
+
+13.2 Scan
+---------
+
+Every flop outside the SRAM macros is a scan flop, and the macros' BIST ports
+are held inactive. The chains are listed in the table below.
+
+======  ============  ===================================
+Chain   Domain        Ports
+======  ============  ===================================
+0       ``mem_clk``   ``scan_in[0]``, ``scan_out[0]``
+1 to 8  ``core_clk``  ``scan_in[1:8]``, ``scan_out[1:8]``
+9       ``tx_clk``    ``scan_in[9]``, ``scan_out[9]``
+======  ============  ===================================
+
+In mode ``shift``, ``scan_mode`` selects ``scan_clk`` at all clock
+multiplexers, ``scan_en`` opens all clock gates through their test enables and
+selects the scan input of all flops, and the reset pins drive the domain
+resets directly. Chains are stitched by clock-gate group first and by location
+second, so that neighbours in a chain share a leaf buffer and the shift paths
+need few hold cells at the fast corner. The chains of one domain are balanced
+in length. No chain ends on the first stage of a synchronizer, because that
+stage must drive only its second stage to keep its settling time.
+
+14 Sizes and margins
+====================
+
+14.1 Pass and frame
+-------------------
+
+A macroblock holds 8 blocks of 64 coefficients, which the quantizer takes two
+a cycle, so a full pass is 256 cycles plus the loop of 7, or 263 cycles. A
+frame then needs
+
+.. code-block:: text
+
+   8,160 x 263                = 2,146,080 cycles
+   118.8 MHz x 20 ms          = 2,376,000 cycles available
+   2,376,000 - 2,146,080      =   229,920 cycles, 874 full passes (10.7%)
+
+14.2 Credit and worst frame
+---------------------------
+
+Each macroblock takes one first pass (263 cycles, or 15 in fallback) and at
+most one more: a full re-encode, paid from the credit, or a fallback pass
+of 15 cycles. Every macroblock committed without a fallback pass adds 15 to the
+credit, so the 15 cycles of each macroblock go either to a fallback pass or
+to the credit. For ``N`` macroblocks and an initial credit ``K`` the frame
+takes at most
+
+.. code-block:: text
+
+   263 N + 15 N + K
+   = 2,146,080 + 122,400 + 105,200  = 2,373,680 cycles   (N = 8,160, K = 105,200)
+
+which is 2,320 cycles under the frame. The reset credit of 105,200 is 400
+full re-encodes. Of the synthetic patterns that the model's worst-frame
+script prices, the longest 1080p frame takes 2,373,632 cycles at a budget of
+256 words, with a macroblock in every position that misses lane 0 by one bit
+and fits lane 1. The largest legal credit, 107,520, is 2,376,000 minus
+2,268,480, which fills the frame exactly. The bound counts pipeline cycles
+only. Sections 14.6 and 14.7 show that the waits at slice starts fit within it
+while the input runs at full rate and ``out_ready`` stays high.
+
+14.3 Minimum budget
+-------------------
+
+A slice must hold its header and four fallback macroblocks of 86 bits each
+(a 6-bit header and eight 10-bit DC values).
+
+.. code-block:: text
+
+   4 x 86 = 344 bits    -> 11 code words (352 bits)
+   11 + 1 header        = 12 words
+
+At 12 words the code room is 32 x 11 = 352 bits, which holds four fallback
+macroblocks, while 11 words give only 320.
+
+14.4 Staging buffer
+-------------------
+
+The staging buffer has 32 entries. A commit that closes a slice adds at most
+two words after the pass (the padded last word and the header), so a lane fits
+only when its priced peak is at most 30 words.
+
+14.5 Packer accumulator
+-----------------------
+
+The longest pair code is pair 0 of block 0 with the macroblock header. A DC
+difference lies in -4,094 to 4,094, so its code number is at most 8,188 and
+its length 2 x 12 + 1 = 25 bits. A level lies in -2,047 to 2,047, so its code
+is at most 2 x 11 + 1 = 23 bits.
+
+.. code-block:: text
+
+   6 + 25 + 23           = 54 bits, longest pair code
+   31 + 54               = 85 bits, accumulator
+
+After a cycle the packer moves two words out when it holds 64 bits or more,
+which leaves at most 85 - 64 = 21 bits, and otherwise one word or none, which
+leaves at most 31. The accumulator therefore never holds more than 31 bits
+before a code is added.
+
+14.6 Output FIFO
+----------------
+
+The largest slice is 256 words with its header. A slice starts only when the
+FIFO has room for 256 words, so its writes, re-encodes included, stay inside
+free entries. The 512 words hold one slice being sent and one being coded.
+The link sends 256 words in 256 ``tx_clk`` cycles, or 3.45 us, while the core
+codes a slice of full passes in at least 4 x 263 = 1,052 ``core_clk`` cycles,
+or 8.85 us. With ``out_ready`` high the previous slice has therefore left the
+FIFO before the next one starts, and the core does not wait. A slice with
+fallback passes can be coded in less time than it is sent, but the bound of
+section 14.2 allows each slice 4 x 278 = 1,112 cycles (9.36 us), which still
+exceeds the 3.45 us of the link.
+
+14.7 Input FIFO
+---------------
+
+The input FIFO holds 256 words. While the parser holds a packet, the FIFO
+fills behind it and ``in_ready`` stops the stream, so the depth is not needed
+to cover the hold. At the release the FIFO holds the 36-word packet and up
+to 220 sample beats. The parser reads the packet in 36 cycles and the beats
+at one a cycle, while ``mem_clk`` at 133.33 MHz refills faster than the
+118.8 MHz at which they are read. The hold therefore costs the DCT no cycles
+beyond the packet's own 36.
+
+At full input rate the DCT fills a bank in 1,024 cycles, one beat a cycle,
+which is less than the 1,112 cycles that the bound of section 14.2 allows each
+slice. A frame's 2,088,960 sample beats need 78.3% of the ``mem_clk`` cycles
+of a 20 ms frame, which leaves room for the memory controller's own gaps.
+
+14.8 Link rate
+--------------
+
+The largest budget is 256 words (1,024 bytes) per slice of four macroblocks.
+
+.. code-block:: text
+
+   slice time        4 x 263 x 8.417 ns       = 8.855 us
+   needed            1,024 bytes / 8.855 us   = 115.6 MB/s
+   link              74.25 MHz x 4 bytes      = 297 MB/s    (2.57 times)
+   frame at 256      2,040 x 256 x 13.468 ns  = 7.03 ms of 20 ms
+
+The link can carry the largest budget with ``out_ready`` high for 39% of
+``tx_clk`` cycles. Longer stops of ``out_ready`` fill the output FIFO, and
+the core then waits at slice starts, outside the bound of section 14.2.
+
+15 Targets
+==========
+
+Every target holds at the slow corner (1.08 V, 125 C) with 5% OCV, and the
+hold targets also at the fast corner. The table below gives the targets of
+the specification and how each is judged. The sign-off checks are those of
+the installed ``signoff`` command, with the locked limits of the block.
+
+================================  ===========================================  ==============================================
+Target                            Value                                        Judged by
+================================  ===========================================  ==============================================
+clock periods, setup uncertainty  section 10                                   sign-off ``sdc``
+hold uncertainty                  50 ps                                        sign-off ``sdc``
+setup and hold slack              not negative, slow and fast corners          sign-off ``slack`` and ``corners``
+input stream budgets              input 3.4 ns, ``in_ready`` output 3.0 ns     sign-off ``sdc`` and ``clocks``
+output stream budgets             output 6.7 ns, ``out_ready`` input 5.4 ns    sign-off ``sdc`` and ``clocks``
+status budgets                    output 3.4 ns                                sign-off ``sdc`` and ``clocks``
+clock skew                        0.6 ns in each domain                        project script on the routed database
+insertion delay                   2.7 ns in each domain                        project script on the routed database
+hold buffers                      8% of cell area, both corners and modes      project script and hold-cell report
+idle power                        15% of full load                             project script on the two activity runs
+outline                           rectangular, 3:2, 53% utilization            project floorplan script in CI
+pin sides                         section 12.3                                 project floorplan script in CI
+signal layers                     Metal1 to Metal5                             sign-off ``routing``, project floorplan script
+grid layers and electromigration  Metal5, TopMetal1, TopMetal2, LEF DC limits  project script on the sign-off currents
+static IR drop                    3% per rail                                  sign-off ``ir``
+throughput                        263 cycles per pass                          sign-off goal on ``bench_mb_cycles``
+size                              32,000 cells planned                         sign-off ``size`` and project count
+================================  ===========================================  ==============================================
+
+The bench prints the figure ``mb_cycles`` from the sustained workload: the
+``core_clk`` cycles from the first macroblock entering the quantizer to the
+last one leaving it, divided by the number of passes, with input at full rate
+and ``out_ready`` held high. The workload's budget needs no fallback, so
+every pass is a full one.

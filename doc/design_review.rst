@@ -1,0 +1,215 @@
+=========================================
+Houlton-VENC encoder block: design review
+=========================================
+
+.. ----------------------------------------------------------------------
+.. design_review.rst   review findings of venc and their cover
+.. ----------------------------------------------------------------------
+
+1 Plan review
+=============
+
+The plan was reviewed against the requirements before design work began.
+Each finding was worked as a concrete case, and the specification now carries
+the fix. No target was eased. The table below lists the findings with the
+test or run that covers each. Bench runs are named by their ``test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - R1
+     - A packet after macroblock 4,000 of a frame was held at the FIFO head
+       until the frame left the quantizer, with the rest of the frame behind
+       it, so ``in_ready`` stayed low for good. With one copy of the
+       configuration, a packet released at the end of a frame also changed
+       the weights of a re-encode of its last macroblock and the budget of
+       its last header.
+     - serious
+     - Pending and active copies. The back end takes the configuration when
+       it starts a frame's first slice, and a packet after a start of frame
+       is held only until then (section 3.4).
+     - ``test=config_midframe``: packets inside a frame, right after a start
+       of frame and between frames, changing budget and matrices, every slice
+       compared with the model. See also N1.
+   * - R2
+     - At the minimum budget with texture, every macroblock was re-encoded
+       (4,292,160 cycles, 36.1 ms a frame). Texture in every fourth
+       macroblock re-encoded 2,040 of them (22.6 ms).
+     - serious
+     - A credit of re-encode cycles, fallback passes that read only the eight
+       DC words, and fallback from the start when the slice can afford
+       nothing more. The worst frame is 2,373,680 of 2,376,000 cycles
+       (sections 7.3 and 14.2).
+     - ``test=min_budget`` (budget 12 on texture, budget 40 on the
+       every-fourth pattern) and ``model/worst_frame.py``, whose longest
+       1080p frame is 2,373,632 cycles.
+   * - R3
+     - A dense luma macroblock that fitted the budget at lane 1 still built a
+       47-word staging backlog on its re-encode, was stopped again and needed
+       a third pass.
+     - serious
+     - Each lane prices the peak staging backlog of its pass, and a lane fits
+       only if its length and its backlog both fit (sections 7.2 and 7.3).
+     - ``test=dense_backlog`` (re-encodes caused by backlog and by length),
+       and the rate controller's assertion that a full re-encode fits.
+   * - R4
+     - With 31 bits left after a word and two 24-bit escape codes arriving,
+       79 bits had to be held in a 64-bit accumulator.
+     - serious
+     - The accumulator holds 31 bits plus the longest pair code, 85 bits
+       with the 54-bit code of this specification, and moves up to two words
+       a cycle (sections 8.2 and 14.5).
+     - ``test=long_codes`` and the packer's assertion on code length and
+       words per cycle.
+   * - R5
+     - ``core_rst_n`` asserted while ``in_valid`` was high left ``in_ready``
+       high for three ``mem_clk`` edges. On the output side a cleared pointer
+       could cross before the flush flag, and a stale word was sent as a
+       header.
+     - serious
+     - Reset request and acknowledge between domains, flush on each side
+       before the internal reset, and a slice being sent completed with zero
+       words (section 10). This replaces the asynchronous assertion of the
+       plan (S3).
+     - ``test=reset_mem``, ``test=reset_tx`` and ``test=reset_core``, each in
+       mid-traffic with an access in the first cycle after the release. The
+       bench fails on a beat taken or a slice started during a reset.
+   * - R6
+     - With ``out_ready`` low, slice A unsent and slice B at 256 words, a
+       rejected 120-word pass wrapped and overwrote the header of A.
+     - serious
+     - No write passes the slice's first address plus its budget, and a
+       slice starts only with room for 256 words (sections 8.2 and 8.3).
+     - ``test=dense_backlog`` (``out_ready`` held low, then released, at the
+       largest budget) and the packer's assertions on write addresses.
+   * - R7
+     - The commit pointer advanced by up to 256 entries at a slice close,
+       which a two-flop Gray crossing handles only in single steps.
+     - serious
+     - A Gray count of closed slices crosses one step at a time, and the
+       read side takes lengths from the headers (section 8.2).
+     - ``test=random`` (random ``out_ready``), and the sign-off crossings
+       check, which has not run yet.
+   * - R8
+     - A registered ``out_ready`` told the block of a stop one cycle late,
+       so it either dropped or repeated a word.
+     - serious
+     - ``out_ready`` enables a two-word skid buffer in front of the output
+       register (section 8.3).
+     - ``test=random`` (every word checked) and ``test=workload``, in which
+       the bench fails on a gap inside a slice while ``out_ready`` is high.
+   * - R9
+     - After an input pause of about 280 cycles, the speculative read of the
+       next slice's first word hit the macro that the DCT was still writing.
+     - serious
+     - That read is issued only when the other bank is full (section 5).
+     - ``test=reencode_backlog`` (pauses of 200 to 400 cycles in
+       ``in_valid`` at slice ends) and the slice buffer's assertions.
+   * - R10
+     - The planned ``core_clk`` and status pins lay on slice-buffer edges,
+       and no signal crosses a macro.
+     - minor
+     - Gaps in both macro rows at those pins (section 12.2).
+     - The project's floorplan script in CI and the insertion delay of the
+       first clock tree run. Neither exists yet.
+   * - R11
+     - A frame of 1,350 macroblocks left a half-filled bank that never
+       swapped.
+     - minor
+     - A packet whose width is not a multiple of four is dropped and
+       reported on ``stat_overflow`` (section 3.3).
+     - ``test=bad_packet``: the previous configuration stays in force.
+   * - R12
+     - Input hold of 0.85 to 1.03 ns at the slow corner on about 290 macro
+       input pins needs one or two delay cells each (1 to 2% of cell area),
+       which the risk list had not counted.
+     - minor
+     - Counted in the hold-cell budget.
+     - First routed run, hold-cell report by class. Not run yet.
+
+2 Review of the revised architecture
+====================================
+
+The revised architecture was reviewed in the same way. The table below lists
+the cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - S1
+     - A packet sent between frames was missed or half taken. After a
+       ``mem_clk`` reset, a packet after the next start of frame could hang
+       the input.
+     - serious
+     - The back end takes the configuration when it starts a frame's first
+       slice, and a dropped frame counts as taken (section 3.4).
+     - ``test=config_midframe``. No run yet sends a packet after the first
+       start of frame that follows a ``mem_clk`` reset.
+   * - S2
+     - A re-encode restored the staging backlog after committed words had
+       drained, so rejected words drained past the end of the committed
+       macroblock.
+     - serious
+     - Staging entries carry their own addresses. Committed words drain to
+       them, and only the rejected pass's words are discarded (section 8.2).
+     - ``test=reencode_backlog``.
+   * - S3
+     - A reset of one domain changed a running neighbour's port register
+       asynchronously.
+     - serious
+     - Reset request and acknowledge handshake (section 10).
+     - ``test=reset_mem``, ``test=reset_tx`` and ``test=reset_core``.
+   * - S4
+     - The packer accumulator overflowed on two successive 65-bit codes.
+     - none
+     - Does not apply. The longest pair code is 54 bits (section 6.4), so
+       two words a cycle always leave at most 31 bits.
+     - ``test=long_codes`` and the packer's assertion.
+   * - S5
+     - A credit of 400 re-encodes covers one macroblock in twenty, not the
+       one in ten that the requirements ask for.
+     - serious
+     - The credit is counted in cycles, and each macroblock committed
+       without a fallback pass adds 15 (section 7.3).
+     - ``test=credit`` and ``model/worst_frame.py``, which re-encodes 816
+       of 8,160 macroblocks with a miss in every tenth.
+
+3 Open
+======
+
+The case in the table below was found while the interface was specified, and
+has no fix in the specification yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - N1
+     - A packet right after a start of frame is held until the back end
+       takes that frame's configuration, which it does only when the frame's
+       first slice is in the slice buffer. The slice's samples are behind the
+       packet, so the input stops for good.
+     - serious
+     - None yet. The interface forbids a packet within a frame's first slice
+       (section 6.4 of the interface specification). Letting the parser's
+       staged packet, instead of its header, wait for the take, and holding
+       a start of frame while a staged packet waits, would remove the rule.
+     - ``test=config_midframe`` sends this case and must hang until it is
+       fixed.

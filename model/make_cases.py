@@ -1,0 +1,429 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# make_cases.py   writes the testbench cases in tests/cases
+# ----------------------------------------------------------------------
+
+import pathlib
+import random
+import sys
+import time
+
+from venc_model import (K, TYPE_FRAME, ZIGZAG, Config, encode, packet_words, stat_values, transform_block,
+                        write_hex)
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+LANES = 2
+SOF_WORD = (1 << 31) | (TYPE_FRAME << 24)
+
+
+# ----------------------------------------------------------------------
+# Content
+# ----------------------------------------------------------------------
+
+def clip(value):
+    return max(0, min(1023, int(round(value))))
+
+
+def triangle(phase):
+    phase %= 1.0
+    return 4 * phase - 1 if phase < 0.5 else 3 - 4 * phase
+
+
+def natural_plane(width, height, rng, scale, noise):
+    base = rng.uniform(380, 640)
+    slope_x = rng.uniform(-2.5, 2.5) * scale
+    slope_y = rng.uniform(-2.5, 2.5) * scale
+    edges = [(rng.uniform(-1, 1), rng.uniform(-1, 1), rng.uniform(-0.3, 0.3) * width, rng.uniform(-180, 180) * scale)
+             for _ in range(3)]
+    wave = (rng.uniform(0.01, 0.08), rng.uniform(0.01, 0.08), rng.uniform(10, 50) * scale)
+
+    plane = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            value = base + slope_x * (x - width / 2) + slope_y * (y - height / 2)
+            value += wave[2] * triangle(wave[0] * x + wave[1] * y)
+            for normal_x, normal_y, offset, step in edges:
+                if normal_x * (x - width / 2) + normal_y * (y - height / 2) > offset:
+                    value += step
+            value += rng.randint(-noise, noise) + rng.randint(-noise, noise)
+            row.append(clip(value))
+        plane.append(row)
+    return plane
+
+
+def natural_frame(width_mb, height_mb, rng, noise=3):
+    luma = natural_plane(16 * width_mb, 16 * height_mb, rng, 1.0, noise)
+    blue = natural_plane(8 * width_mb, 16 * height_mb, rng, 0.4, noise)
+    red = natural_plane(8 * width_mb, 16 * height_mb, rng, 0.4, noise)
+
+    macroblocks = []
+    for mb_y in range(height_mb):
+        for mb_x in range(width_mb):
+            samples = []
+            for b in range(4):
+                left, top = 16 * mb_x + 8 * (b & 1), 16 * mb_y + 8 * (b >> 1)
+                samples += [luma[top + r][left + c] for r in range(8) for c in range(8)]
+            for plane in (blue, red):
+                for half in range(2):
+                    left, top = 8 * mb_x, 16 * mb_y + 8 * half
+                    samples += [plane[top + r][left + c] for r in range(8) for c in range(8)]
+            macroblocks.append(samples)
+    return macroblocks
+
+
+def flat_macroblock(rng):
+    level = rng.randint(480, 544)
+    return [level] * 512
+
+
+def textured_macroblock(rng):
+    return [rng.randrange(1024) for _ in range(512)]
+
+
+def dense_macroblock(rng, blocks, amplitude):
+    samples = []
+    for b in range(8):
+        if b in blocks:
+            samples += [512 + rng.choice((-amplitude, amplitude - 1)) for _ in range(64)]
+        else:
+            samples += [512] * 64
+    return samples
+
+
+# Long codes need every AC coefficient of a block at 257 or more, so that each level at weight 255 and
+# step 0 reaches 1,024 and takes a 23-bit code, and one pair at 514 or more, so that both its levels clip
+# at 2,047. The block is found by alternating projections between those bounds and the sample range. Only
+# exactly rounded float operations are used, so the result is the same on every machine.
+BASIS = [[K[u][n] / 4096 for n in range(8)] for u in range(8)]
+TRANSPOSED = [[BASIS[u][n] for u in range(8)] for n in range(8)]
+CLIPPED_PAIR = (40, 41)
+
+
+def separable(table, first, second):
+    rows = [[sum(first[a][m] * table[m][n] for m in range(8)) for n in range(8)] for a in range(8)]
+    return [[sum(second[b][n] * rows[a][n] for n in range(8)) for b in range(8)] for a in range(8)]
+
+
+def dense_block(rng, dc):
+    floors = [275] * 64
+    for z in CLIPPED_PAIR:
+        floors[ZIGZAG[z]] = 530
+
+    spectrum = [[rng.choice((-1, 1)) * floors[8 * v + u] for u in range(8)] for v in range(8)]
+    for _ in range(300):
+        spectrum[0][0] = dc
+        shifted = separable(spectrum, TRANSPOSED, TRANSPOSED)
+        shifted = [[max(-511.0, min(510.0, value)) for value in row] for row in shifted]
+        spectrum = separable(shifted, BASIS, BASIS)
+        for position in range(1, 64):
+            v, u = divmod(position, 8)
+            value = spectrum[v][u]
+            spectrum[v][u] = max(abs(value), floors[position] + 12) * (1 if value >= 0 else -1)
+    spectrum[0][0] = dc
+    shifted = separable(spectrum, TRANSPOSED, TRANSPOSED)
+    return [clip(value + 512) for row in shifted for value in row]
+
+
+def long_code_blocks(rng, count):
+    blocks = []
+    while len(blocks) < count:
+        samples = dense_block(rng, 620)
+        coefficients = transform_block(samples)
+        clipped = all(abs(coefficients[ZIGZAG[z]]) >= 514 for z in CLIPPED_PAIR)
+        if coefficients[0] >= 514 and min(abs(c) for c in coefficients[1:]) >= 257 and clipped:
+            blocks.append(samples)
+    return blocks
+
+
+def long_code_macroblock(dense, dense_positions):
+    # DC alternates high and low in every component, so each DC difference is the largest one.
+    samples = []
+    for b in range(8):
+        high = b % 2 == 0
+        if b in dense_positions:
+            samples += dense[b]
+        else:
+            samples += [590 if high else 434] * 64
+    return samples
+
+
+# ----------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------
+
+def beats(macroblocks):
+    words = []
+    for samples in macroblocks:
+        for i in range(256):
+            words.append(samples[2 * i] | samples[2 * i + 1] << 16)
+    return words
+
+
+def frame(macroblocks):
+    return [SOF_WORD] + beats(macroblocks)
+
+
+def matrix(rng, low, high):
+    return tuple(rng.randint(low, high) - (z * (high - low)) // 128 for z in range(64))
+
+
+def search(name, build, check, tries=200):
+    for seed in range(tries):
+        words = build(random.Random(seed))
+        encoder = encode(words, LANES)
+        if check(encoder, words):
+            return seed, words, encoder
+    sys.exit(f"make_cases: {name}: no seed below {tries} shows the condition")
+
+
+def macroblock_records(encoder):
+    return [mb for record in encoder.slices for mb in record["macroblocks"]]
+
+
+def accumulator_peak(encoder):
+    peak = 0
+    for record in encoder.slices:
+        accumulator = 0
+        for mb in record["macroblocks"]:
+            for length in mb["code_lengths"]:
+                peak = max(peak, accumulator + length)
+                accumulator = (accumulator + length) & 31
+    return peak
+
+
+def misses(encoder):
+    return [mb for mb in macroblock_records(encoder) if mb["reencode"]]
+
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+def workload():
+    def build(rng):
+        cfg = Config(width_mb=16, height_mb=2, budget_words=256, q_min=2, q_max=31, q_start=4, stride=2,
+                     luma=matrix(rng, 60, 68), chroma=matrix(rng, 52, 60))
+        words = packet_words(cfg)
+        for _ in range(4):
+            words += frame(natural_frame(16, 2, rng))
+        return words
+
+    def check(encoder, words):
+        stats = encoder.stats
+        return stats["full_reencode"] == 0 and stats["fallback_passes"] == 0 and stats["frame_done"] == 4
+
+    return search("workload", build, check), "every pass full, committed on lane 0"
+
+
+def config_midframe():
+    sizes = ((8, 1, 120), (4, 2, 64), (12, 1, 200), (8, 2, 90))
+
+    def build(rng):
+        configs = [Config(width_mb=w, height_mb=h, budget_words=b, q_min=0, q_max=31, q_start=rng.randint(2, 8),
+                          stride=2, luma=matrix(rng, 40, 120), chroma=matrix(rng, 40, 120)) for w, h, b in sizes]
+        pictures = [natural_frame(w, h, rng) for w, h, _ in sizes]
+        words = packet_words(configs[0])
+        words += [SOF_WORD] + beats(pictures[0][:5]) + packet_words(configs[1]) + beats(pictures[0][5:])
+        words += [SOF_WORD] + packet_words(configs[2]) + beats(pictures[1])
+        words += frame(pictures[2])
+        words += packet_words(configs[3])
+        words += frame(pictures[3])
+        return words
+
+    def check(encoder, words):
+        expected = [b for w, h, b in sizes for _ in range(w * h // 4)]
+        return [record["budget"] for record in encoder.slices] == expected and encoder.stats["overflow"] == 0
+
+    return search("config_midframe", build, check), "packet inside a frame, right after a start of frame, between frames"
+
+
+def min_budget():
+    def build(rng):
+        words = packet_words(Config(width_mb=16, height_mb=1, budget_words=12, q_start=8))
+        words += frame([textured_macroblock(rng) for _ in range(16)])
+        words += frame([textured_macroblock(rng) if i % 4 == 0 else flat_macroblock(rng) for i in range(16)])
+        words += packet_words(Config(width_mb=16, height_mb=1, budget_words=40, q_start=8))
+        words += frame([textured_macroblock(rng) if i % 4 == 0 else flat_macroblock(rng) for i in range(16)])
+        return words
+
+    def check(encoder, words):
+        records = macroblock_records(encoder)
+        start = all(mb["first"] == "fallback" for mb in records[:32])
+        later = [mb["reencode"] for mb in records[32:]]
+        return start and later.count("fallback") == 4 and later.count(None) == 12
+
+    return search("min_budget", build, check), "budget 12 all fallback from the start, budget 40 texture falls back"
+
+
+def dense_backlog():
+    def build(rng):
+        cfg = Config(width_mb=16, height_mb=1, budget_words=256, q_min=0, q_max=31, q_start=0, stride=2,
+                     credit=107520, luma=(192,) * 64, chroma=(128,) * 64)
+        macroblocks = []
+        for _ in range(4):
+            if rng.randrange(2):
+                macroblocks.append(dense_macroblock(rng, (0, 1, 2, 3), rng.choice((256, 384, 512))))
+            else:
+                macroblocks.append(dense_macroblock(rng, tuple(range(8)), rng.choice((128, 160, 192))))
+            macroblocks += [flat_macroblock(rng) for _ in range(3)]
+        return packet_words(cfg) + frame(macroblocks)
+
+    def check(encoder, words):
+        reasons = [mb["reason"] for mb in misses(encoder)]
+        return (encoder.stats["fallback_passes"] == 0 and encoder.stats["full_reencode"] == 4
+                and "backlog" in reasons and "length" in reasons)
+
+    return search("dense_backlog", build, check), "full re-encodes caused by backlog and by length"
+
+
+def long_codes():
+    def build(rng):
+        dense = long_code_blocks(rng, 6)
+        cfg = Config(width_mb=8, height_mb=1, budget_words=256, q_min=0, q_max=0, q_start=0, stride=1,
+                     luma=(255,) * 64, chroma=(255,) * 64)
+        macroblocks = []
+        for i in range(8):
+            positions = ((0, 4), (0,), (), (0,))[i % 4]
+            blocks = {0: dense[i % 6], 4: dense[(i + 3) % 6]}
+            macroblocks.append(long_code_macroblock(blocks, positions))
+        return packet_words(cfg) + frame(macroblocks)
+
+    def check(encoder, words):
+        records = macroblock_records(encoder)
+        lengths = [length for mb in records for length in mb["code_lengths"]]
+        run = longest = 0
+        for length in lengths:
+            run = run + 1 if length >= 47 else 0
+            longest = max(longest, run)
+        peaks = [mb["peak"] for mb in records]
+        levels = [block for mb in records for block in mb["levels"]]
+        clipped = sum(abs(block[z]) == 2047 for block in levels for z in CLIPPED_PAIR)
+        return (longest >= 32 and 54 in lengths and clipped >= 16 and encoder.stats["full_reencode"] == 0
+                and encoder.stats["fallback_passes"] == 0 and max(peaks) <= 30)
+
+    return search("long_codes", build, check, tries=20), "consecutive 47-bit pair codes, 54-bit first codes"
+
+
+def reencode_backlog():
+    def build(rng):
+        cfg = Config(width_mb=8, height_mb=1, budget_words=256, q_min=0, q_max=31, q_start=0, stride=2,
+                     credit=107520, luma=(192,) * 64, chroma=(192,) * 64)
+        macroblocks = []
+        for _ in range(2):
+            macroblocks.append(dense_macroblock(rng, (6, 7), rng.choice((256, 384, 512))))
+            macroblocks.append(dense_macroblock(rng, (0, 1, 2), rng.choice((256, 384, 512))))
+            macroblocks += [flat_macroblock(rng), flat_macroblock(rng)]
+        return packet_words(cfg) + frame(macroblocks)
+
+    def check(encoder, words):
+        for record in encoder.slices:
+            mbs = record["macroblocks"]
+            for j in range(3):
+                if mbs[j]["committed_words"] > 0 and mbs[j + 1]["reencode"] == "full":
+                    return True
+        return False
+
+    return search("reencode_backlog", build, check), "re-encode while committed words wait in staging"
+
+
+def credit():
+    def build(rng):
+        cfg = Config(width_mb=16, height_mb=2, budget_words=256, q_min=0, q_max=31, q_start=0, stride=2,
+                     credit=526, luma=(192,) * 64, chroma=(128,) * 64)
+        macroblocks = []
+        for _ in range(8):
+            macroblocks.append(dense_macroblock(rng, (0, 1, 2, 3), rng.choice((384, 512))))
+            macroblocks += [flat_macroblock(rng) for _ in range(3)]
+        return packet_words(cfg) + frame(macroblocks)
+
+    def check(encoder, words):
+        kinds = [mb["reencode"] for mb in misses(encoder)]
+        short = [mb["credit_short"] for mb in misses(encoder)]
+        return kinds[:2] == ["full", "full"] and kinds[2] == "fallback" and short[2] and "full" in kinds[3:]
+
+    return search("credit", build, check), "credit of 526 spent, later misses fall back"
+
+
+def bad_packet():
+    def build(rng):
+        good = Config(width_mb=8, height_mb=1, budget_words=100, q_min=1, q_max=20, q_start=5, stride=2,
+                      luma=matrix(rng, 50, 80), chroma=matrix(rng, 50, 80))
+        other = dict(height_mb=1, q_min=0, q_max=31, q_start=9, stride=1, luma=(64,) * 64, chroma=(32,) * 64)
+        pictures = [natural_frame(8, 1, rng) for _ in range(4)]
+        stray = [rng.randrange(1 << 31) & 0x03FF03FF for _ in range(5)]
+
+        words = stray[:3] + packet_words(good) + frame(pictures[0]) + stray[3:]
+        words += packet_words(Config(width_mb=6, budget_words=50, **other))
+        words += packet_words(Config(width_mb=8, budget_words=11, **other))
+        words += packet_words(Config(width_mb=8, budget_words=50, **{**other, "stride": 0}))
+        words += [(1 << 31) | (0x05 << 24) | 0x1234]
+        words += [SOF_WORD] + beats(pictures[1][:3]) + [(1 << 31) | (0x7F << 24)] + beats(pictures[1][3:])
+        words += frame(pictures[2][:6])[:-128]
+        words += frame(pictures[3])
+        return words
+
+    def check(encoder, words):
+        stats = encoder.stats
+        return (stats["overflow"] == 6 and stats["frame_done"] == 3 and stats["slices"] == 7
+                and all(record["budget"] == 100 for record in encoder.slices))
+
+    return search("bad_packet", build, check), "illegal packets, unknown control words, dropped frame"
+
+
+def reset_post():
+    def build(rng):
+        cfg = Config(width_mb=8, height_mb=1, budget_words=128, q_min=0, q_max=31, q_start=10, stride=2,
+                     luma=matrix(rng, 56, 72), chroma=matrix(rng, 48, 64))
+        return packet_words(cfg) + frame(natural_frame(8, 1, rng)) + frame(natural_frame(8, 1, rng))
+
+    # The core keeps its staging backlog over a reset of another domain, so the output must not depend
+    # on it. A pass leaves at most 23 committed words, because its last seven cycles drain, and a slice
+    # close adds two.
+    def check(encoder, words):
+        same = all(encode(words, LANES, committed).output == encoder.output for committed in (8, 16, 24, 25))
+        return same and encoder.stats["frame_done"] == 2
+
+    return search("reset_post", build, check), "output independent of the backlog left before it"
+
+
+CASE_BUILDERS = (workload, config_midframe, min_budget, dense_backlog, long_codes, reencode_backlog, credit,
+                 bad_packet, reset_post)
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def describe(name, encoder):
+    if name == "long_codes":
+        print(f"  accumulator holds up to {accumulator_peak(encoder)} bits")
+    if name in ("dense_backlog", "reencode_backlog", "credit"):
+        waiting = 0
+        for index, mb in enumerate(macroblock_records(encoder)):
+            if mb["reencode"]:
+                print(f"  macroblock {index}: {mb['reencode']} re-encode, lane 0 missed on {mb['reason']}"
+                      f" (lengths {mb['lengths']}, peaks {mb['peaks']}, {waiting} committed words waiting)"
+                      f"{', credit short' if mb['credit_short'] else ''}")
+            waiting = mb["committed_words"]
+
+
+def main():
+    started = time.time()
+    CASES.mkdir(parents=True, exist_ok=True)
+    total = 0
+    for builder in CASE_BUILDERS:
+        name = builder.__name__
+        (seed, words, encoder), purpose = builder()
+        write_hex(CASES / f"{name}.in.hex", words)
+        write_hex(CASES / f"{name}.out.hex", encoder.output)
+        write_hex(CASES / f"{name}.stat.hex", stat_values(encoder), counted=False)
+        total += len(words)
+        print(f"{name:18s} seed {seed:3d}  in {len(words):6d}  out {len(encoder.output):6d}"
+              f"  stat {stat_values(encoder)}  {purpose}")
+        describe(name, encoder)
+    print(f"total input words {total}, {time.time() - started:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
