@@ -1,0 +1,135 @@
+=======================================
+Houlton-VENC encoder block: own checks
+=======================================
+
+.. ----------------------------------------------------------------------
+.. checks.rst   project checks beside the sign-off command
+.. ----------------------------------------------------------------------
+
+1 Checks
+========
+
+The sign-off command judges most targets of the block specification. Four
+targets are left to scripts of the project, which run on the routed database
+and on the files that a sign-off run leaves in ``build/signoff/venc``. Each
+script prints what it read, a table of its figures and a last line of
+``PASS``, ``FAIL`` or ``ERROR``. It exits with 0 on a pass, 1 on a fail and 2
+when it could not judge, so a missing file, an unparsed line or a crashed
+tool never counts as a pass. The table below lists the scripts.
+
+=====================================  ==================================  ========================  ==================================================  ================
+Script                                 Judges                              Limit                     Inputs                                              Make target
+=====================================  ==================================  ========================  ==================================================  ================
+``scripts/clock_tree_report.tcl``      clock skew and insertion delay of   0.6 ns and 2.7 ns         routed database, SDC of the mode, slow-corner SPEF  ``clock-report``
+                                       each domain, slow corner
+``scripts/hold_cell_report.tcl``       area of inserted hold cells, by     8% of standard-cell area  routed database, functional SDC, hold-cell prefix,  ``hold-report``
+                                       domain, mode and corner                                       one instance list for each repair pass
+``scripts/power_report.py``            idle against full-load standard-    15%                       routed database, functional SDC, slow-corner SPEF,  ``power-report``
+                                       cell power, slow corner                                       idle and workload activity (VCD or SAIF)
+``scripts/grid_em_check.py``           DC current density of every grid    technology LEF            ``NET.current.csv`` of the sign-off run, routed     ``em-check``
+                                       wire and via                        ``DCCURRENTDENSITY``      database, technology LEF
+=====================================  ==================================  ========================  ==================================================  ================
+
+The OpenROAD scripts take their inputs from environment variables, because
+``openroad`` passes no arguments to a script. The helpers
+``scripts/power_activity.tcl`` (power of one activity file) and
+``scripts/grid_shapes.tcl`` (supply shapes of the database) are run by the
+Python scripts. ``scripts/power_dump.sh`` builds the routed netlist in
+Verilator and writes the two activity files.
+
+2 Clock trees
+=============
+
+Each mode is timed in its own run at the slow corner, with the SDC's derates
+and propagated clocks: ``func`` judges ``core_clk``, ``mem_clk`` and
+``tx_clk``, and ``shift`` judges ``scan_clk``. The sinks are every register
+clock pin and every SRAM clock pin, each assigned to the clock that reaches
+it. Clock gates and multiplexers are not sinks. For each clock the script
+takes the late arrival of the rising edge at every sink, measured from the
+clock port. Insertion delay is the largest arrival, and skew is the largest
+minus the smallest. A sink reached by two clocks fails the check, and a sink
+reached by none is listed.
+
+``report_clock_skew`` is not used, because it reports the worst pair of a
+timing path with clock gates as targets and read far more than the spread of
+the register arrivals on this kit.
+
+3 Hold cells
+============
+
+Hold repair names every cell that it inserts with a common prefix, and the
+flow writes one file for each repair pass with the names that the pass
+inserted, one a line. A pass is given as its mode, its corner and its file.
+Each hold cell takes the mode and corner of the first pass that lists it.
+Its domain is the clock of the checked pins that its output reaches through
+buffers and logic, read with the functional SDC, so that a cell inserted on
+a shift path still counts in the domain of its chain. The table of the report
+also says whether the cell feeds registers, SRAM pins or clock gates.
+
+The share is the hold cells' area over the area of all standard cells, which
+excludes macros, fill, decap and tap cells. The check fails when the share
+is over 8%, when the prefix matches no cell, or when a hold cell appears in
+no pass list.
+
+4 Power
+=======
+
+Both activity runs use the routed netlist, the kit's typical Liberty models
+and the SRAM models of the kit, and the power is computed on the routed
+database with the slow-corner SPEF and Liberty. The table below gives the two
+runs.
+
+=========  ==========================================  ===================================================
+Run        Stimulus                                    Activity window
+=========  ==========================================  ===================================================
+idle       ``tests/power/venc_idle_tb.sv``: the three  20 us, starting 2 us after the resets release
+           functional clocks at their periods, no
+           input, ``out_ready`` high
+full load  ``tb/venc_tb.sv`` with ``+test=workload``,  the whole run (SAIF counts from time 0)
+           wrapped by ``tests/power/venc_dump.sv``
+=========  ==========================================  ===================================================
+
+The configuration after ``core_rst_n`` counts as taken, so the idle run
+sends no configuration packet. The idle bench fails if ``out_valid`` or a
+status output moves. The check compares the power of the standard cells only
+and lists the SRAM macros beside it. It cannot judge when an activity file
+covers less than 95% of the cell pins or when the SPEF leaves a loaded
+driver without parasitics.
+
+5 Grid electromigration
+=======================
+
+The sign-off run writes, for each supply net, the current of every segment
+of its resistor network. That file gives no width, so the script reads the
+supply wires, vias, block pins and SRAM supply pins from the routed
+database. A wire segment takes the width of the widest shape of its layer
+that holds both ends, across the direction of the segment. A via row belongs
+to the via array nearest to the line between its two nodes, and the rows of
+one array are added and shared equally among its cuts. Segments from a rail
+into a standard cell's own supply pin are counted and left to the cell
+library.
+
+The limits are the ``DCCURRENTDENSITY AVERAGE`` values of the technology LEF,
+in mA per um of width for routing layers and mA per cut for cut layers. A
+``WIDTH`` or ``CUTAREA`` table is interpolated linearly and held at its ends.
+The LEF states no temperature, so its values are applied as written. The
+check fails when any segment exceeds its limit, and cannot judge when a
+segment lies on no shape of the grid or a layer has no limit.
+
+6 Failure tests
+===============
+
+Each check has been seen to fail on a bad input. ``grid_em_check.py
+--self-test`` runs six small cases without a layout and expects each verdict.
+The others are run with a deliberately bad input and must exit with 1, as the
+table below gives.
+
+=========================  ============================================================  =========
+Check                      Bad input                                                     Exit
+=========================  ============================================================  =========
+``clock_tree_report.tcl``  ``SKEW_LIMIT_NS=0.001``                                       1
+``hold_cell_report.tcl``   a prefix that names no cell                                   1
+``power_report.py``        the workload activity given as the idle activity              1
+``grid_em_check.py``       self-test cases: a wire and a via over their limits, a        1 and 2
+                           broken line, a layer without a limit, a segment off the grid
+=========================  ============================================================  =========
