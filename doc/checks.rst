@@ -31,7 +31,7 @@ Script                                 Judges                              Limit
 =====================================  ==================================  ========================  ==================================================  ================
 
 The OpenROAD scripts take their inputs from environment variables, because
-``openroad`` passes no arguments to a script. The helpers
+``openroad`` passes no arguments to a script. The supporting scripts
 ``scripts/power_activity.tcl`` (power of one activity file) and
 ``scripts/grid_shapes.tcl`` (supply shapes of the database) are run by the
 Python scripts. ``scripts/power_dump.sh`` builds the routed netlist in
