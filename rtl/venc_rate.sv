@@ -1,0 +1,609 @@
+// ----------------------------------------------------------------------
+// venc_rate.sv   pass sequencer and rate controller
+// ----------------------------------------------------------------------
+
+module venc_rate
+  import venc_pkg::*;
+#(
+  parameter int TRIAL_LANES = 2
+)(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  output logic                              clock_enable,
+
+  // configuration
+  input  venc_cfg_t                         cfg_pending,
+  output logic                              cfg_take,
+
+  // slice buffer
+  input  logic                              rd_bank_full,
+  input  logic                              rd_bank_first,
+  input  logic                              rd_bank_last,
+  input  logic                              other_bank_full,
+  output logic [1:0]                        rd_en,
+  output logic [8:0]                        rd_addr0,
+  output logic [8:0]                        rd_addr1,
+  output logic                              rd_next_bank,
+  output logic                              rd_slice_done,
+
+  // quantizer
+  output logic                              spec_capture,
+  output logic                              word_valid,
+  output logic                              word_from_spec,
+  output logic                              word_macro,
+  output logic [7:0]                        word_index,
+  output logic                              flush,
+  output logic                              pass_load,
+  output logic                              load_full,
+  output logic [TRIAL_LANES-1:0][4:0]       lane_step,
+
+  // lanes
+  input  logic [TRIAL_LANES-1:0][13:0]      lane_length,
+  input  logic [TRIAL_LANES-1:0][5:0]       lane_peak,
+  input  logic [4:0]                        lane_accum,
+  input  logic [5:0]                        lane_backlog,
+  input  logic [2:0][11:0]                  lane_pred,
+  output logic [4:0]                        start_accum,
+  output logic [5:0]                        start_backlog,
+  output logic [2:0][11:0]                  start_pred,
+
+  // coder and packer
+  output logic                              slice_start,
+  output logic                              slice_first,
+  output logic [12:0]                       slice_number,
+  output logic [8:0]                        slice_budget,
+  output logic                              dec_valid,
+  output logic                              dec_commit,
+  output logic                              dec_close,
+  output logic                              dec_frame_last,
+
+  // output FIFO
+  input  logic [9:0]                        of_next_base,
+  input  logic [9:0]                        of_rd_ptr
+);
+
+  localparam logic [12:0] RESERVE      = 13'(3 * FALLBACK_BITS);
+  localparam logic [13:0] AFTER_MARGIN = 14'(MIN_FULL_BITS - FALLBACK_BITS);
+  localparam logic [5:0]  TAIL_DRAIN   = 6'd7;
+  localparam logic [10:0] SLICE_ROOM   = 11'd256;
+
+  // tail cycles after the last read of a pass: loop cycle n is tail n + 2
+  localparam logic [3:0]  TAIL_SPEC    = 4'd6;
+  localparam logic [3:0]  TAIL_FIT     = 4'd7;
+  localparam logic [3:0]  TAIL_DECIDE  = 4'd8;
+  localparam logic [3:0]  TAIL_LAST    = 4'd9;
+
+  typedef enum logic [1:0] {
+    WAIT,
+    TAKE,
+    FIRST,
+    RUN
+  } state_t;
+
+  state_t state;
+
+  // ------------------------------------------------------------------
+  // Active configuration
+  // ------------------------------------------------------------------
+
+  logic [4:0]  q_min;
+  logic [4:0]  q_max;
+  logic [1:0]  stride;
+  logic [12:0] room_start;
+  logic [11:0] step_high;
+  logic [11:0] step_low;
+
+  logic [8:0]  budget_next;
+  logic [8:0]  budget_less;
+  logic [12:0] room_start_next;
+  logic [4:0]  q_clamped;
+
+  assign budget_next     = cfg_take ? cfg_pending.budget_words : slice_budget;
+  assign budget_less     = budget_next - 9'd1;
+  assign room_start_next = {budget_less[7:0], 5'd0} - RESERVE;
+
+  always_comb begin
+    q_clamped = cfg_pending.q_start;
+    if (q_clamped > cfg_pending.q_max)
+      q_clamped = cfg_pending.q_max;
+    if (q_clamped < cfg_pending.q_min)
+      q_clamped = cfg_pending.q_min;
+  end
+
+  // band limits 8 (B - 1) + 2 (B - 1) and 8 (B - 1) - 2 (B - 1)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_budget <= RESET_BUDGET;
+      q_min        <= RESET_Q_MIN;
+      q_max        <= RESET_Q_MAX;
+      stride       <= RESET_STRIDE;
+      room_start   <= 13'(32 * (RESET_BUDGET - 1) - 3 * FALLBACK_BITS);
+      step_high    <= 12'(10 * (RESET_BUDGET - 1));
+      step_low     <= 12'(6 * (RESET_BUDGET - 1));
+    end else if (cfg_take) begin
+      slice_budget <= budget_next;
+      q_min        <= cfg_pending.q_min;
+      q_max        <= cfg_pending.q_max;
+      stride       <= cfg_pending.stride;
+      room_start   <= room_start_next;
+      step_high    <= {budget_less, 3'd0} + {2'd0, budget_less, 1'b0};
+      step_low     <= {1'b0, budget_less, 2'd0} + {2'd0, budget_less, 1'b0};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output FIFO room
+  // ------------------------------------------------------------------
+
+  // A closed slice counts at its whole budget until the packer moves
+  // of_next_base past it, because the packer learns of the close some
+  // cycles after the decision.
+  logic        pending;
+  logic [9:0]  closing_base;
+  logic [9:0]  used;
+  logic [10:0] used_close;
+  logic [10:0] used_wait;
+  logic        room_close;
+  logic        room_wait;
+  logic        base_moved;
+
+  assign used       = of_next_base - of_rd_ptr;
+  assign used_close = 11'(used) + 11'(slice_budget);
+  assign used_wait  = pending ? used_close : 11'(used);
+  assign room_close = used_close <= SLICE_ROOM;
+  assign room_wait  = used_wait <= SLICE_ROOM;
+  assign base_moved = of_next_base != closing_base;
+
+  // ------------------------------------------------------------------
+  // Pass state
+  // ------------------------------------------------------------------
+
+  logic [1:0]  mb;
+  logic        full;
+  logic        retry;
+  logic [4:0]  q_first;
+  logic [12:0] room;
+  logic [17:0] credit;
+  logic        next_ready;
+  logic [3:0]  tail;
+  logic        entry;
+
+  logic        seq_active;
+  logic [7:0]  seq_index;
+  logic [1:0]  seq_mb;
+  logic        seq_full;
+  logic        seq_last;
+
+  assign seq_last  = seq_full ? seq_index == 8'd255 : seq_index[7:5] == 3'd7;
+  assign load_full = full;
+
+  // a seamless start into a frame's first slice is cancelled and redone
+  // through the configuration take
+  assign flush = entry & rd_bank_first;
+
+  // ------------------------------------------------------------------
+  // Fit test, loop cycle 5
+  // ------------------------------------------------------------------
+
+  logic [TRIAL_LANES-1:0] fit;
+  logic                   after_ok;
+  logic [12:0]            room_after;
+  logic                   step_up;
+  logic                   step_down;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit        <= '0;
+      after_ok   <= 1'b0;
+      room_after <= '0;
+      step_up    <= 1'b0;
+      step_down  <= 1'b0;
+    end else if (tail == TAIL_FIT) begin
+      for (int k = 0; k < TRIAL_LANES; k++)
+        fit[k] <= lane_length[k] <= 14'(room) && lane_peak[k] <= 6'(BACKLOG_LIMIT);
+      after_ok   <= lane_length[0] + AFTER_MARGIN <= 14'(room);
+      room_after <= 13'(room - lane_length[0] + 13'(FALLBACK_BITS));
+      step_up    <= lane_length[0] > 14'(step_high);
+      step_down  <= lane_length[0] < 14'(step_low);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Decision, loop cycle 6
+  // ------------------------------------------------------------------
+
+  logic       decide;
+  logic       commit;
+  logic       retry_full;
+  logic       close;
+  logic       proceed;
+  logic       fit_coarser;
+  logic [4:0] coarser_step;
+  logic [1:0] mb_next;
+  logic       full_next;
+  logic [4:0] q;
+  logic [4:0] q_stepped;
+  logic [5:0] q_fallback_sum;
+  logic [4:0] q_fallback;
+  logic [4:0] q_next;
+  logic [5:0] drained;
+
+  assign q      = lane_step[0];
+  assign decide = tail == TAIL_DECIDE;
+
+  // lowest coarser lane that fits
+  always_comb begin
+    fit_coarser  = 1'b0;
+    coarser_step = q;
+    for (int k = TRIAL_LANES - 1; k > 0; k--) begin
+      if (fit[k]) begin
+        fit_coarser  = 1'b1;
+        coarser_step = lane_step[k];
+      end
+    end
+  end
+
+  assign commit     = !full || fit[0];
+  assign retry_full = full && !fit[0] && fit_coarser && credit >= 18'(FULL_PASS);
+  assign close      = commit && mb == 2'd3;
+  assign proceed    = !close || next_ready;
+  assign mb_next    = commit ? mb + 2'd1 : mb;
+
+  always_comb begin
+    if (!commit)
+      full_next = retry_full;
+    else if (close)
+      full_next = room_start >= 13'(MIN_FULL_BITS);
+    else if (full)
+      full_next = after_ok;
+    else
+      full_next = room >= 13'(MIN_FULL_BITS);
+  end
+
+  // step of the next pass
+  assign q_fallback_sum = 6'(q_first) + 6'(stride);
+  assign q_fallback     = q_fallback_sum > 6'(q_max) ? q_max : q_fallback_sum[4:0];
+
+  always_comb begin
+    q_stepped = q;
+    if (step_up && q != q_max)
+      q_stepped = q + 5'd1;
+    if (step_down && q != q_min)
+      q_stepped = q - 5'd1;
+  end
+
+  always_comb begin
+    if (retry_full)
+      q_next = coarser_step;
+    else if (!commit)
+      q_next = q;
+    else if (full)
+      q_next = q_stepped;
+    else
+      q_next = q_fallback;
+  end
+
+  // The seven tail cycles add no code, so each drains one word.
+  assign drained = lane_backlog > TAIL_DRAIN ? lane_backlog - TAIL_DRAIN : 6'd0;
+
+  // ------------------------------------------------------------------
+  // Lane steps
+  // ------------------------------------------------------------------
+
+  logic [4:0]                  step_base;
+  logic [TRIAL_LANES-1:0][4:0] step_lanes;
+
+  assign step_base = state == FIRST ? q : q_next;
+
+  always_comb begin
+    for (int k = 0; k < TRIAL_LANES; k++) begin
+      logic [6:0] sum;
+      sum = 7'(step_base) + 7'(k) * 7'(stride);
+      step_lanes[k] = sum > 7'(q_max) ? q_max : sum[4:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_step <= {TRIAL_LANES{RESET_Q_START}};
+    end else if (state == TAKE && cfg_take) begin
+      lane_step[0] <= q_clamped;
+    end else if (state == FIRST || decide) begin
+      lane_step <= step_lanes;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Sequencer state
+  // ------------------------------------------------------------------
+
+  logic go;
+
+  assign go = rd_bank_full && room_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      state <= WAIT;
+    else if (state == WAIT && go)
+      state <= TAKE;
+    else if (state == TAKE)
+      state <= FIRST;
+    else if (state == FIRST)
+      state <= RUN;
+    else if (flush || (tail == TAIL_LAST && dec_close && !next_ready))
+      state <= WAIT;
+  end
+
+  // tail count from the last read of a pass
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tail <= '0;
+    else if (seq_active && seq_last && !flush)
+      tail <= 4'd1;
+    else if (tail == TAIL_LAST)
+      tail <= '0;
+    else if (tail != '0)
+      tail <= tail + 4'd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      entry <= 1'b0;
+    else
+      entry <= tail == TAIL_LAST && dec_close && next_ready;
+  end
+
+  // ------------------------------------------------------------------
+  // Slice buffer reads
+  // ------------------------------------------------------------------
+
+  logic       ready_now;
+  logic [1:0] mb_after;
+  logic [7:0] seq_index_next;
+
+  assign ready_now      = mb != 2'd3 || (other_bank_full && room_close);
+  assign mb_after       = mb + 2'd1;
+  assign seq_index_next = seq_full ? seq_index + 8'd1 : seq_index + 8'd32;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      next_ready <= 1'b0;
+    else if (tail == TAIL_SPEC)
+      next_ready <= ready_now;
+  end
+
+  // Both candidate first words are read at loop cycle 5. The next
+  // slice's word comes from the other bank, read only once that bank is
+  // full and the output FIFO has room.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en        <= '0;
+      rd_addr0     <= '0;
+      rd_addr1     <= '0;
+      rd_next_bank <= 1'b0;
+      seq_active   <= 1'b0;
+      seq_index    <= '0;
+      seq_mb       <= '0;
+      seq_full     <= 1'b0;
+    end else begin
+      rd_en        <= '0;
+      rd_next_bank <= 1'b0;
+
+      if (state == TAKE) begin
+        rd_en[0]   <= 1'b1;
+        rd_addr0   <= '0;
+        seq_active <= 1'b1;
+        seq_index  <= '0;
+        seq_mb     <= '0;
+        seq_full   <= room_start_next >= 13'(MIN_FULL_BITS);
+      end else if (seq_active && !seq_last && !flush) begin
+        rd_en[seq_mb[0]] <= 1'b1;
+        seq_index        <= seq_index_next;
+        if (seq_mb[0])
+          rd_addr1 <= {seq_mb[1], seq_index_next};
+        else
+          rd_addr0 <= {seq_mb[1], seq_index_next};
+      end else if (tail == TAIL_SPEC) begin
+        rd_en[mb[0]]  <= 1'b1;
+        rd_en[~mb[0]] <= ready_now;
+        rd_next_bank  <= mb == 2'd3 && ready_now;
+        if (mb[0]) begin
+          rd_addr0 <= {mb_after[1], 8'd0};
+          rd_addr1 <= {mb[1], 8'd0};
+        end else begin
+          rd_addr0 <= {mb[1], 8'd0};
+          rd_addr1 <= {mb_after[1], 8'd0};
+        end
+      end else if (decide && proceed) begin
+        rd_en[mb_next[0]] <= 1'b1;
+        rd_next_bank      <= close;
+        seq_active        <= 1'b1;
+        seq_index         <= full_next ? 8'd1 : 8'd32;
+        seq_mb            <= mb_next;
+        seq_full          <= full_next;
+        if (mb_next[0])
+          rd_addr1 <= {mb_next[1], full_next ? 8'd1 : 8'd32};
+        else
+          rd_addr0 <= {mb_next[1], full_next ? 8'd1 : 8'd32};
+      end
+
+      if ((seq_active && seq_last) || flush)
+        seq_active <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Quantizer words
+  // ------------------------------------------------------------------
+
+  logic spec_take;
+
+  assign spec_take = decide && proceed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spec_capture   <= 1'b0;
+      word_valid     <= 1'b0;
+      word_from_spec <= 1'b0;
+      pass_load      <= 1'b0;
+    end else begin
+      spec_capture   <= tail == TAIL_FIT;
+      word_valid     <= (seq_active && !flush) || spec_take;
+      word_from_spec <= spec_take;
+      pass_load      <= state == FIRST || spec_take;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_macro <= 1'b0;
+      word_index <= '0;
+    end else if (spec_take) begin
+      word_macro <= mb_next[0];
+      word_index <= '0;
+    end else if (seq_active) begin
+      word_macro <= seq_mb[0];
+      word_index <= seq_index;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Macroblock accounting
+  // ------------------------------------------------------------------
+
+  logic [18:0] credit_earned;
+
+  assign credit_earned = 19'(credit) + 19'(FALLBACK_EARN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb      <= '0;
+      full    <= 1'b0;
+      retry   <= 1'b0;
+      q_first <= RESET_Q_START;
+      room    <= '0;
+      credit  <= RESET_CREDIT;
+    end else if (state == TAKE) begin
+      mb    <= '0;
+      full  <= room_start_next >= 13'(MIN_FULL_BITS);
+      retry <= 1'b0;
+      room  <= room_start_next;
+      if (cfg_take) begin
+        q_first <= q_clamped;
+        credit  <= cfg_pending.credit;
+      end
+    end else if (decide) begin
+      mb    <= mb_next;
+      full  <= full_next;
+      retry <= !commit;
+      if (commit)
+        q_first <= q_next;
+      if (close)
+        room <= room_start;
+      else if (commit && full)
+        room <= room_after;
+      if (retry_full)
+        credit <= credit - 18'(FULL_PASS);
+      else if (commit && full)
+        credit <= credit_earned > 19'(CREDIT_MAX) ? 18'(CREDIT_MAX) : credit_earned[17:0];
+    end
+  end
+
+  // Committed pricing state. A rejected pass is a full pass of 263
+  // cycles, so every committed word has drained by its end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_accum   <= '0;
+      start_backlog <= '0;
+      start_pred    <= '0;
+    end else if (decide && close) begin
+      start_accum   <= '0;
+      start_backlog <= drained + 6'(lane_accum != 5'd0) + 6'd1;
+      start_pred    <= '0;
+    end else if (decide && commit) begin
+      start_accum   <= lane_accum;
+      start_backlog <= drained;
+      if (full)
+        start_pred <= lane_pred;
+    end else if (decide) begin
+      start_backlog <= '0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Decisions and slice starts
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_valid     <= 1'b0;
+      rd_slice_done <= 1'b0;
+    end else begin
+      dec_valid     <= decide;
+      rd_slice_done <= decide && close;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_commit     <= 1'b0;
+      dec_close      <= 1'b0;
+      dec_frame_last <= 1'b0;
+    end else if (decide) begin
+      dec_commit     <= commit;
+      dec_close      <= close;
+      dec_frame_last <= close && rd_bank_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_take    <= 1'b0;
+      slice_start <= 1'b0;
+    end else begin
+      cfg_take    <= state == WAIT && go && rd_bank_first;
+      slice_start <= state == FIRST || (entry && !rd_bank_first);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_first  <= 1'b0;
+      slice_number <= '0;
+    end else if (state == TAKE) begin
+      slice_first  <= cfg_take;
+      slice_number <= cfg_take ? '0 : slice_number + 13'd1;
+    end else if (entry && !rd_bank_first) begin
+      slice_first  <= 1'b0;
+      slice_number <= slice_number + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending      <= 1'b0;
+      closing_base <= '0;
+    end else if (decide && close) begin
+      pending      <= 1'b1;
+      closing_base <= of_next_base;
+    end else if (base_moved) begin
+      pending      <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Clock enable
+  // ------------------------------------------------------------------
+
+  assign clock_enable = state != WAIT || rd_bank_full || (pending && base_moved);
+
+  // ------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------
+
+  // a full re-encode fits, so no macroblock takes a second one
+  assert property (@(posedge clk) disable iff (!rst_n) !(decide && full && retry) || fit[0]);
+
+  assert property (@(posedge clk) disable iff (!rst_n) !rd_next_bank || other_bank_full);
+
+endmodule

@@ -1,0 +1,209 @@
+// ----------------------------------------------------------------------
+// venc_slice_buf.sv   ping-pong slice buffer of four SRAM macros
+// ----------------------------------------------------------------------
+
+module venc_slice_buf (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+
+  input  logic        sb_wr_valid,
+  input  logic [31:0] sb_wr_data,
+  input  logic        sb_wr_slice_first,
+  input  logic        sb_wr_slice_last,
+  output logic        sb_wr_ready,
+  input  logic        sb_wr_drop,
+
+  output logic        rd_bank_full,
+  output logic        rd_bank_first,
+  output logic        rd_bank_last,
+  output logic        other_bank_full,
+  input  logic [1:0]  rd_en,
+  input  logic [8:0]  rd_addr0,
+  input  logic [8:0]  rd_addr1,
+  input  logic        rd_next_bank,
+  output logic [31:0] rd_data0,
+  output logic [31:0] rd_data1,
+  input  logic        rd_slice_done,
+
+  output logic        clock_enable
+);
+
+  // ----------------------------------------------------------------------
+  // Declarations
+  // ----------------------------------------------------------------------
+
+  logic        rd_bank;
+  logic        wr_bank;
+  logic [1:0]  bank_full;
+  logic [1:0]  bank_first;
+  logic [1:0]  bank_last;
+  logic [9:0]  wr_count;
+  logic        accept;
+  logic        swap;
+
+  logic        stage_valid;
+  logic [1:0]  stage_macro;
+  logic [8:0]  stage_address;
+  logic [31:0] stage_data;
+
+  logic        data0_bank;
+  logic        data1_bank;
+
+  logic [3:0]       macro_write;
+  logic [3:0]       macro_read;
+  logic [3:0]       macro_enable;
+  logic [3:0][8:0]  macro_address;
+  logic [3:0][31:0] macro_data;
+
+  // ----------------------------------------------------------------------
+  // Bank state
+  // ----------------------------------------------------------------------
+
+  assign wr_bank         = !rd_bank;
+  assign rd_bank_full    = bank_full[rd_bank];
+  assign rd_bank_first   = bank_first[rd_bank];
+  assign rd_bank_last    = bank_last[rd_bank];
+  assign other_bank_full = bank_full[wr_bank];
+  assign sb_wr_ready     = !bank_full[wr_bank];
+
+  assign accept = sb_wr_valid && sb_wr_ready && !sb_wr_drop;
+
+  // The banks swap in the same edge as the release when the write bank
+  // is already full.
+  assign swap = bank_full[wr_bank] && (!bank_full[rd_bank] || rd_slice_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_bank    <= 1'b1;
+      bank_full  <= '0;
+      bank_first <= '0;
+      bank_last  <= '0;
+      wr_count   <= '0;
+    end else begin
+      if (rd_slice_done) begin
+        bank_full[rd_bank] <= 1'b0;
+      end
+
+      if (swap) begin
+        rd_bank <= wr_bank;
+      end
+
+      if (sb_wr_drop) begin
+        wr_count <= '0;
+      end else if (accept) begin
+        wr_count <= wr_count + 10'd1;
+
+        if (wr_count == 10'd1023) begin
+          bank_full[wr_bank]  <= 1'b1;
+          bank_first[wr_bank] <= sb_wr_slice_first;
+          bank_last[wr_bank]  <= sb_wr_slice_last;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Write stage
+  // ----------------------------------------------------------------------
+
+  // Even macroblocks of a slice go to the bank's first macro and odd
+  // ones to its second, at 256 (j >> 1) + 32 b + p.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      stage_macro   <= {wr_bank, wr_count[8]};
+      stage_address <= {wr_count[9], wr_count[7:0]};
+      stage_data    <= sb_wr_data;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Macros
+  // ----------------------------------------------------------------------
+
+  // Macro 2 k + i is macro i of bank k. A read of the next bank reaches
+  // only its first macro, which holds the next slice's first word.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      macro_write[i] = stage_valid && stage_macro == 2'(i);
+    end
+
+    macro_read[0] = rd_en[0] && (rd_next_bank ? wr_bank : rd_bank) == 1'b0;
+    macro_read[1] = rd_en[1] && rd_bank == 1'b0;
+    macro_read[2] = rd_en[0] && (rd_next_bank ? wr_bank : rd_bank) == 1'b1;
+    macro_read[3] = rd_en[1] && rd_bank == 1'b1;
+
+    macro_enable = macro_write | macro_read;
+
+    macro_address[0] = macro_write[0] ? stage_address : rd_addr0;
+    macro_address[1] = macro_write[1] ? stage_address : rd_addr1;
+    macro_address[2] = macro_write[2] ? stage_address : rd_addr0;
+    macro_address[3] = macro_write[3] ? stage_address : rd_addr1;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_macro
+    venc_sram_1p u_sram (
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable      (macro_enable[i]),
+      .write       (macro_write[i]),
+      .address     (macro_address[i]),
+      .write_data  (stage_data),
+      .read_data   (macro_data[i])
+    );
+  end
+
+  // ----------------------------------------------------------------------
+  // Read data
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data0_bank <= 1'b0;
+      data1_bank <= 1'b0;
+    end else begin
+      if (rd_en[0]) begin
+        data0_bank <= rd_next_bank ? wr_bank : rd_bank;
+      end
+
+      if (rd_en[1]) begin
+        data1_bank <= rd_bank;
+      end
+    end
+  end
+
+  assign rd_data0 = data0_bank ? macro_data[2] : macro_data[0];
+  assign rd_data1 = data1_bank ? macro_data[3] : macro_data[1];
+
+  // ----------------------------------------------------------------------
+  // Activity
+  // ----------------------------------------------------------------------
+
+  assign clock_enable = sb_wr_valid
+                     || sb_wr_drop
+                     || stage_valid
+                     || rd_en != 2'b00
+                     || rd_slice_done
+                     || swap;
+
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+
+  // The read bank is never written, so no macro sees a read and a write
+  // in one cycle.
+  one_access_per_macro : assert property (
+    @(posedge clk) disable iff (!rst_n) (macro_write & macro_read) == 4'b0000);
+
+  next_bank_only_when_full : assert property (
+    @(posedge clk) disable iff (!rst_n) !(rd_en[0] && rd_next_bank) || other_bank_full);
+
+endmodule
