@@ -272,41 +272,36 @@ together, and the order of writes and reads on different addresses is free.
 6.4 Configuration packet against a start of frame
 -------------------------------------------------
 
-A packet is written into a pending configuration. The parser takes the frame
-size from the pending copy at each start of frame, and the back end copies the
-whole pending configuration into its active copy when it starts the frame's
-first slice. From a start of frame until that copy, or until the frame is
-dropped, the frame's configuration is untaken. A packet header that reaches
-the parser while a configuration is untaken is held at the head of the input
-FIFO until it is taken. The table below gives the frame that a packet
-configures.
+A packet is written into the pending copy of the configuration as soon as its
+last word is parsed and found legal. At each start of frame the parser copies
+the pending copy into the frame copy and takes the frame size from it. The
+back end copies the frame copy into its active copy when it starts that
+frame's first slice. Packets are never held. The table below gives the frame
+that a packet configures.
 
 =========================================================  ============================
-Packet header reaches the parser                           Configures
+Packet's last word is parsed                               Configures
 =========================================================  ============================
-between frames, no configuration untaken                   the next frame
-after a start of frame, once the back end has taken it     the frame after
-after a start of frame, before the back end has taken it   the frame after (held first)
-while the frame whose configuration is untaken is dropped  the frame after the drop
+before a start of frame                                    the frame that it starts
+after a start of frame                                     the frame after
+inside a frame that is then dropped                        the frame after the drop
 =========================================================  ============================
 
-A packet's last word must be parsed before the start of frame that it is meant
-for. A start of frame inside the 35 payload words is taken as payload. Two
-packets before one start of frame leave the later one in force, and a dropped
-packet leaves the earlier one. After ``core_rst_n`` no configuration is
-untaken, and a dropped frame counts as taken.
+A start of frame inside the 35 payload words is taken as payload. Two packets
+before one start of frame leave the later one in force, and a dropped packet
+leaves the earlier one. The parser pops nothing in the cycle in which it checks
+a finished packet, so a start of frame right behind a packet sees it.
 
-Note that the back end can take a frame's configuration only when that
-frame's first slice is complete in the slice buffer. A packet header must
-therefore not be sent between a start of frame and the last beat of that
-frame's first slice (the 1,024th sample beat after it), because it would be
-held in front of the samples that release it.
-
-While a packet is held, the input FIFO fills behind it and ``in_ready``
-falls. Once the frame's first slice is complete, the hold lasts at most until
-the back end has finished the previous frame's last slice. That takes at most
+A start of frame waits at the head of the input FIFO only while the frame copy
+of the current frame is untaken and that frame has passed its first 1,024
+sample beats. Its first slice is then complete, and the back end will start it
+without further input, so the wait cannot deadlock. It lasts at most until the
+back end has finished the previous frame's last slice, which takes at most
 2,104 ``core_clk`` cycles (4 x 526, a full pass and a full re-encode for each
-macroblock) plus any wait for room in the output FIFO.
+macroblock) plus any wait for room in the output FIFO. A frame that is dropped
+before its first 1,024 beats has no complete slice, and the next start of
+frame overwrites its frame copy. After ``core_rst_n`` the frame copy holds the
+reset configuration and is taken.
 
 6.5 Reset against traffic
 -------------------------
@@ -335,7 +330,7 @@ Event                                      Bound                Longest case
 own port stopped after the raw assertion   5 own edges          67 ns (``tx_rst_n``)
 neighbour port stopped                     4 own + 4 neighbour  88 ns (core to tx)
 internal reset asserted                    8 own + 6 neighbour  158 ns (``tx_rst_n``)
-own port free after the request drops      1 own edge           13 ns (``tx_rst_n``)
+own port free after the request drops      4 own + 6 neighbour  115 ns (``core_rst_n``)
 request dropped after the raw release      4 own edges          54 ns (``tx_rst_n``)
 neighbour port free after the raw release  4 own + 6 neighbour  115 ns (core to tx)
 =========================================  ===================  =====================
@@ -357,7 +352,8 @@ The first table is for ``mem_rst_n``.
    * - ``in_ready``
      - unchanged, low within 5 ``mem_clk`` edges
      - low
-     - low, high again within 5 ``mem_clk`` edges after the release
+     - low, high again within 8 ``mem_clk`` and 6 ``core_clk`` edges (111 ns)
+       after the release
    * - ``out_valid``, ``out_data``
      - unchanged
      - unchanged
@@ -446,7 +442,11 @@ the release waits for ``in_ready`` and is then taken once.
 
 Resets may overlap in any order and combination, and each domain acknowledges
 its neighbours' requests while it is itself in reset, so any overlap
-completes. All three clocks must run while any reset is used.
+completes. All three clocks must run while any reset is used. All three raw
+resets must be asserted together at power-up, because the synchronizer and
+handshake flops have no reset of their own and settle only while the raw
+resets are held. A raw reset must stay released for at least 120 ns before it
+is asserted again, so that the previous acknowledge has dropped.
 
 6.6 Independent events
 ----------------------

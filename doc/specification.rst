@@ -493,11 +493,15 @@ reset request, which stops the domain's own port at once. The request is
 synchronized into each neighbouring domain, which stops its port and flushes
 its side of the shared FIFO on its own clock edge and acknowledges. The
 domain's internal reset asserts once every neighbour has acknowledged, and
-releases two cycles after the raw reset releases. A neighbour resumes two of
-its own cycles after it sees the request drop. No logic changes state in one
+releases when the raw reset's release has passed the domain's synchronizer.
+A neighbour ends its flush once it sees the request drop, and the domain's own
+port resumes after the neighbours' acknowledges have dropped. The interface
+description gives the bounds of each step in clock edges. No logic changes state in one
 domain on the edge of another domain's clock or reset, and no port accepts a
 transfer while the logic behind it, on either side of a FIFO, is in reset or
-flushing. All three clocks must run while any reset is used.
+flushing. All three clocks must run while any reset is used, all three raw resets must
+be asserted together at power-up, and a raw reset must stay released for at
+least 120 ns before it is asserted again.
 
 ========================  ===========================================================
 Reset alone               Effect
