@@ -290,6 +290,7 @@ module venc
   logic        rd_bank_first;
   logic        rd_bank_last;
   logic        other_bank_full;
+  logic        other_bank_first;
   logic [1:0]  rd_en;
   logic [8:0]  rd_addr0;
   logic [8:0]  rd_addr1;
@@ -312,6 +313,7 @@ module venc
     .rd_bank_first     (rd_bank_first),
     .rd_bank_last      (rd_bank_last),
     .other_bank_full   (other_bank_full),
+    .other_bank_first  (other_bank_first),
     .rd_en             (rd_en),
     .rd_addr0          (rd_addr0),
     .rd_addr1          (rd_addr1),
@@ -326,12 +328,9 @@ module venc
   // Quantizer loop
   // ------------------------------------------------------------------
 
-  logic                                spec_capture;
   logic                                word_valid;
-  logic                                word_from_spec;
   logic                                word_macro;
   logic [7:0]                          word_index;
-  logic                                pass_flush;
   logic                                pass_load;
   logic                                load_full;
   logic [TRIAL_LANES-1:0][4:0]         lane_step;
@@ -371,12 +370,9 @@ module venc
     .cfg_pending    (cfg_pending),
     .rd_data0       (rd_data0),
     .rd_data1       (rd_data1),
-    .spec_capture   (spec_capture),
     .word_valid     (word_valid),
-    .word_from_spec (word_from_spec),
     .word_macro     (word_macro),
     .word_index     (word_index),
-    .flush          (pass_flush),
     .pass_load      (pass_load),
     .load_full      (load_full),
     .lane_step      (lane_step),
@@ -418,47 +414,45 @@ module venc
   venc_rate #(
     .TRIAL_LANES (TRIAL_LANES)
   ) u_rate (
-    .clk             (loop_clk),
-    .rst_n           (core_reset_n),
-    .clock_enable    (loop_enable),
-    .cfg_pending     (cfg_pending),
-    .cfg_take        (cfg_take),
-    .rd_bank_full    (rd_bank_full),
-    .rd_bank_first   (rd_bank_first),
-    .rd_bank_last    (rd_bank_last),
-    .other_bank_full (other_bank_full),
-    .rd_en           (rd_en),
-    .rd_addr0        (rd_addr0),
-    .rd_addr1        (rd_addr1),
-    .rd_next_bank    (rd_next_bank),
-    .rd_slice_done   (rd_slice_done),
-    .spec_capture    (spec_capture),
-    .word_valid      (word_valid),
-    .word_from_spec  (word_from_spec),
-    .word_macro      (word_macro),
-    .word_index      (word_index),
-    .flush           (pass_flush),
-    .pass_load       (pass_load),
-    .load_full       (load_full),
-    .lane_step       (lane_step),
-    .lane_length     (lane_length),
-    .lane_peak       (lane_peak),
-    .lane_accum      (lane_accum[0]),
-    .lane_backlog    (lane_backlog[0]),
-    .lane_pred       (lane_pred[0]),
-    .start_accum     (start_accum),
-    .start_backlog   (start_backlog),
-    .start_pred      (start_pred),
-    .slice_start     (slice_start),
-    .slice_first     (slice_first),
-    .slice_number    (slice_number),
-    .slice_budget    (slice_budget),
-    .dec_valid       (dec_valid),
-    .dec_commit      (dec_commit),
-    .dec_close       (dec_close),
-    .dec_frame_last  (dec_frame_last),
-    .of_next_base    (of_next_base),
-    .of_rd_ptr       (of_rd_ptr)
+    .clk              (loop_clk),
+    .rst_n            (core_reset_n),
+    .clock_enable     (loop_enable),
+    .cfg_pending      (cfg_pending),
+    .cfg_take         (cfg_take),
+    .rd_bank_full     (rd_bank_full),
+    .rd_bank_first    (rd_bank_first),
+    .rd_bank_last     (rd_bank_last),
+    .other_bank_full  (other_bank_full),
+    .other_bank_first (other_bank_first),
+    .rd_en            (rd_en),
+    .rd_addr0         (rd_addr0),
+    .rd_addr1         (rd_addr1),
+    .rd_next_bank     (rd_next_bank),
+    .rd_slice_done    (rd_slice_done),
+    .word_valid       (word_valid),
+    .word_macro       (word_macro),
+    .word_index       (word_index),
+    .pass_load        (pass_load),
+    .load_full        (load_full),
+    .lane_step        (lane_step),
+    .lane_length      (lane_length),
+    .lane_peak        (lane_peak),
+    .lane_accum       (lane_accum[0]),
+    .lane_backlog     (lane_backlog[0]),
+    .lane_pred        (lane_pred[0]),
+    .start_accum      (start_accum),
+    .start_backlog    (start_backlog),
+    .start_pred       (start_pred),
+    .slice_start      (slice_start),
+    .slice_first      (slice_first),
+    .slice_number     (slice_number),
+    .slice_budget     (slice_budget),
+    .dec_valid        (dec_valid),
+    .dec_commit       (dec_commit),
+    .dec_close        (dec_close),
+    .dec_frame_last   (dec_frame_last),
+    .of_next_base     (of_next_base),
+    .of_rd_ptr        (of_rd_ptr)
   );
 
   // ------------------------------------------------------------------

@@ -19,12 +19,9 @@ module venc_quant
   input  logic [31:0]                       rd_data1,
 
   // pass control from the rate controller
-  input  logic                              spec_capture,
   input  logic                              word_valid,
-  input  logic                              word_from_spec,
   input  logic                              word_macro,
   input  logic [7:0]                        word_index,
-  input  logic                              flush,
   input  logic                              pass_load,
   input  logic                              load_full,
   input  logic [TRIAL_LANES-1:0][4:0]       lane_step,
@@ -120,32 +117,12 @@ module venc_quant
   // Input word and weights
   // ------------------------------------------------------------------
 
-  // The speculative reads land a cycle before the decision, so both
-  // candidate first words wait here until the pass starts.
-  logic [31:0] spec_word0;
-  logic [31:0] spec_word1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      spec_word0 <= '0;
-      spec_word1 <= '0;
-    end else if (spec_capture) begin
-      spec_word0 <= rd_data0;
-      spec_word1 <= rd_data1;
-    end
-  end
-
   logic [31:0] word;
   logic [5:0]  entry;
   logic [7:0]  weight0;
   logic [7:0]  weight1;
 
-  always_comb begin
-    if (word_from_spec)
-      word = word_macro ? spec_word1 : spec_word0;
-    else
-      word = word_macro ? rd_data1 : rd_data0;
-  end
+  assign word = word_macro ? rd_data1 : rd_data0;
 
   // chroma matrix for blocks 4 to 7
   assign entry   = {word_index[4:0], 1'b0};
@@ -165,7 +142,7 @@ module venc_quant
     if (!rst_n)
       in_valid <= 1'b0;
     else
-      in_valid <= word_valid & ~flush;
+      in_valid <= word_valid;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -214,7 +191,7 @@ module venc_quant
     if (!rst_n)
       s1_valid <= 1'b0;
     else
-      s1_valid <= in_valid & ~flush;
+      s1_valid <= in_valid;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

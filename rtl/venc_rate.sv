@@ -20,6 +20,7 @@ module venc_rate
   input  logic                              rd_bank_first,
   input  logic                              rd_bank_last,
   input  logic                              other_bank_full,
+  input  logic                              other_bank_first,
   output logic [1:0]                        rd_en,
   output logic [8:0]                        rd_addr0,
   output logic [8:0]                        rd_addr1,
@@ -27,12 +28,9 @@ module venc_rate
   output logic                              rd_slice_done,
 
   // quantizer
-  output logic                              spec_capture,
   output logic                              word_valid,
-  output logic                              word_from_spec,
   output logic                              word_macro,
   output logic [7:0]                        word_index,
-  output logic                              flush,
   output logic                              pass_load,
   output logic                              load_full,
   output logic [TRIAL_LANES-1:0][4:0]       lane_step,
@@ -67,11 +65,11 @@ module venc_rate
   localparam logic [5:0]  TAIL_DRAIN   = 6'd7;
   localparam logic [10:0] SLICE_ROOM   = 11'd256;
 
-  // tail cycles after the last read of a pass: loop cycle n is tail n + 2
-  localparam logic [3:0]  TAIL_SPEC    = 4'd6;
-  localparam logic [3:0]  TAIL_FIT     = 4'd7;
-  localparam logic [3:0]  TAIL_DECIDE  = 4'd8;
-  localparam logic [3:0]  TAIL_LAST    = 4'd9;
+  // tail cycles after the last read of a pass: loop cycle n is tail n + 3
+  localparam logic [3:0]  TAIL_SPEC    = 4'd7;
+  localparam logic [3:0]  TAIL_FIT     = 4'd8;
+  localparam logic [3:0]  TAIL_DECIDE  = 4'd9;
+  localparam logic [3:0]  TAIL_LAST    = 4'd10;
 
   typedef enum logic [1:0] {
     WAIT,
@@ -93,14 +91,18 @@ module venc_rate
   logic [11:0] step_high;
   logic [11:0] step_low;
 
-  logic [8:0]  budget_next;
   logic [8:0]  budget_less;
+  logic [12:0] room_start_pending;
   logic [12:0] room_start_next;
+  logic        full_pending;
+  logic        full_active;
   logic [4:0]  q_clamped;
 
-  assign budget_next     = cfg_take ? cfg_pending.budget_words : slice_budget;
-  assign budget_less     = budget_next - 9'd1;
-  assign room_start_next = {budget_less[7:0], 5'd0} - RESERVE;
+  assign budget_less        = cfg_pending.budget_words - 9'd1;
+  assign room_start_pending = {budget_less[7:0], 5'd0} - RESERVE;
+  assign room_start_next    = cfg_take ? room_start_pending : room_start;
+  assign full_pending       = room_start_pending >= 13'(MIN_FULL_BITS);
+  assign full_active        = room_start >= 13'(MIN_FULL_BITS);
 
   always_comb begin
     q_clamped = cfg_pending.q_start;
@@ -121,11 +123,11 @@ module venc_rate
       step_high    <= 12'(10 * (RESET_BUDGET - 1));
       step_low     <= 12'(6 * (RESET_BUDGET - 1));
     end else if (cfg_take) begin
-      slice_budget <= budget_next;
+      slice_budget <= cfg_pending.budget_words;
       q_min        <= cfg_pending.q_min;
       q_max        <= cfg_pending.q_max;
       stride       <= cfg_pending.stride;
-      room_start   <= room_start_next;
+      room_start   <= room_start_pending;
       step_high    <= {budget_less, 3'd0} + {2'd0, budget_less, 1'b0};
       step_low     <= {1'b0, budget_less, 2'd0} + {2'd0, budget_less, 1'b0};
     end
@@ -165,6 +167,7 @@ module venc_rate
   logic [12:0] room;
   logic [17:0] credit;
   logic        next_ready;
+  logic        next_first;
   logic [3:0]  tail;
   logic        entry;
 
@@ -177,16 +180,44 @@ module venc_rate
   assign seq_last  = seq_full ? seq_index == 8'd255 : seq_index[7:5] == 3'd7;
   assign load_full = full;
 
-  // a seamless start into a frame's first slice is cancelled and redone
-  // through the configuration take
-  assign flush = entry & rd_bank_first;
-
   // ------------------------------------------------------------------
   // Fit test, loop cycle 5
   // ------------------------------------------------------------------
 
+  // The second words of both candidates are read at loop cycle 6. Their
+  // addresses depend on whether each candidate's pass is full, so that is
+  // settled here from the unregistered fit test.
+  logic [TRIAL_LANES-1:0] fit_now;
+  logic                   coarser_now;
+  logic                   commit_now;
+  logic                   retry_now;
+  logic                   after_now;
+  logic                   full_after_now;
+
+  always_comb begin
+    coarser_now = 1'b0;
+    for (int k = 0; k < TRIAL_LANES; k++)
+      fit_now[k] = lane_length[k] <= 14'(room) && lane_peak[k] <= 6'(BACKLOG_LIMIT);
+    for (int k = 1; k < TRIAL_LANES; k++)
+      coarser_now = coarser_now | fit_now[k];
+  end
+
+  assign commit_now = !full || fit_now[0];
+  assign retry_now  = full && !fit_now[0] && coarser_now && credit >= 18'(FULL_PASS);
+  assign after_now  = lane_length[0] + AFTER_MARGIN <= 14'(room);
+
+  always_comb begin
+    if (mb == 2'd3)
+      full_after_now = next_first ? full_pending : full_active;
+    else if (full)
+      full_after_now = after_now;
+    else
+      full_after_now = room >= 13'(MIN_FULL_BITS);
+  end
+
   logic [TRIAL_LANES-1:0] fit;
-  logic                   after_ok;
+  logic                   retry_full;
+  logic                   full_after;
   logic [12:0]            room_after;
   logic                   step_up;
   logic                   step_down;
@@ -194,14 +225,15 @@ module venc_rate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fit        <= '0;
-      after_ok   <= 1'b0;
+      retry_full <= 1'b0;
+      full_after <= 1'b0;
       room_after <= '0;
       step_up    <= 1'b0;
       step_down  <= 1'b0;
     end else if (tail == TAIL_FIT) begin
-      for (int k = 0; k < TRIAL_LANES; k++)
-        fit[k] <= lane_length[k] <= 14'(room) && lane_peak[k] <= 6'(BACKLOG_LIMIT);
-      after_ok   <= lane_length[0] + AFTER_MARGIN <= 14'(room);
+      fit        <= fit_now;
+      retry_full <= retry_now;
+      full_after <= full_after_now;
       room_after <= 13'(room - lane_length[0] + 13'(FALLBACK_BITS));
       step_up    <= lane_length[0] > 14'(step_high);
       step_down  <= lane_length[0] < 14'(step_low);
@@ -214,10 +246,8 @@ module venc_rate
 
   logic       decide;
   logic       commit;
-  logic       retry_full;
   logic       close;
   logic       proceed;
-  logic       fit_coarser;
   logic [4:0] coarser_step;
   logic [1:0] mb_next;
   logic       full_next;
@@ -233,32 +263,18 @@ module venc_rate
 
   // lowest coarser lane that fits
   always_comb begin
-    fit_coarser  = 1'b0;
     coarser_step = q;
     for (int k = TRIAL_LANES - 1; k > 0; k--) begin
-      if (fit[k]) begin
-        fit_coarser  = 1'b1;
+      if (fit[k])
         coarser_step = lane_step[k];
-      end
     end
   end
 
-  assign commit     = !full || fit[0];
-  assign retry_full = full && !fit[0] && fit_coarser && credit >= 18'(FULL_PASS);
-  assign close      = commit && mb == 2'd3;
-  assign proceed    = !close || next_ready;
-  assign mb_next    = commit ? mb + 2'd1 : mb;
-
-  always_comb begin
-    if (!commit)
-      full_next = retry_full;
-    else if (close)
-      full_next = room_start >= 13'(MIN_FULL_BITS);
-    else if (full)
-      full_next = after_ok;
-    else
-      full_next = room >= 13'(MIN_FULL_BITS);
-  end
+  assign commit    = !full || fit[0];
+  assign close     = commit && mb == 2'd3;
+  assign proceed   = !close || next_ready;
+  assign mb_next   = commit ? mb + 2'd1 : mb;
+  assign full_next = commit ? full_after : retry_full;
 
   // step of the next pass
   assign q_fallback_sum = 6'(q_first) + 6'(stride);
@@ -290,25 +306,30 @@ module venc_rate
   // Lane steps
   // ------------------------------------------------------------------
 
+  // A frame's first pass takes its steps from the frame copy in the same
+  // cycle as the configuration take.
   logic [4:0]                  step_base;
+  logic [1:0]                  stride_next;
+  logic [4:0]                  q_max_next;
   logic [TRIAL_LANES-1:0][4:0] step_lanes;
 
-  assign step_base = state == FIRST ? q : q_next;
+  assign step_base   = cfg_take ? q_clamped : q_next;
+  assign stride_next = cfg_take ? cfg_pending.stride : stride;
+  assign q_max_next  = cfg_take ? cfg_pending.q_max : q_max;
 
   always_comb begin
     for (int k = 0; k < TRIAL_LANES; k++) begin
       logic [6:0] sum;
-      sum = 7'(step_base) + 7'(k) * 7'(stride);
-      step_lanes[k] = sum > 7'(q_max) ? q_max : sum[4:0];
+      sum = 7'(step_base) + 7'(k) * 7'(stride_next);
+      step_lanes[k] = sum > 7'(q_max_next) ? q_max_next : sum[4:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_step <= {TRIAL_LANES{RESET_Q_START}};
-    end else if (state == TAKE && cfg_take) begin
-      lane_step[0] <= q_clamped;
-    end else if (state == FIRST || decide) begin
+      for (int k = 0; k < TRIAL_LANES; k++)
+        lane_step[k] <= 5'(RESET_Q_START + 5'(k) * RESET_STRIDE);
+    end else if (cfg_take || decide) begin
       lane_step <= step_lanes;
     end
   end
@@ -330,7 +351,7 @@ module venc_rate
       state <= FIRST;
     else if (state == FIRST)
       state <= RUN;
-    else if (flush || (tail == TAIL_LAST && dec_close && !next_ready))
+    else if (tail == TAIL_LAST && dec_close && !next_ready)
       state <= WAIT;
   end
 
@@ -338,7 +359,7 @@ module venc_rate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       tail <= '0;
-    else if (seq_active && seq_last && !flush)
+    else if (seq_active && seq_last)
       tail <= 4'd1;
     else if (tail == TAIL_LAST)
       tail <= '0;
@@ -366,15 +387,18 @@ module venc_rate
   assign seq_index_next = seq_full ? seq_index + 8'd1 : seq_index + 8'd32;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       next_ready <= 1'b0;
-    else if (tail == TAIL_SPEC)
+      next_first <= 1'b0;
+    end else if (tail == TAIL_SPEC) begin
       next_ready <= ready_now;
+      next_first <= other_bank_first;
+    end
   end
 
-  // Both candidate first words are read at loop cycle 5. The next
-  // slice's word comes from the other bank, read only once that bank is
-  // full and the output FIFO has room.
+  // The first two words of both candidates are read at loop cycles 5 and
+  // 6, before the decision. The next slice's words come from the other
+  // bank, read only once that bank is full and the output FIFO has room.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en        <= '0;
@@ -395,8 +419,8 @@ module venc_rate
         seq_active <= 1'b1;
         seq_index  <= '0;
         seq_mb     <= '0;
-        seq_full   <= room_start_next >= 13'(MIN_FULL_BITS);
-      end else if (seq_active && !seq_last && !flush) begin
+        seq_full   <= cfg_take ? full_pending : full_active;
+      end else if (seq_active && !seq_last) begin
         rd_en[seq_mb[0]] <= 1'b1;
         seq_index        <= seq_index_next;
         if (seq_mb[0])
@@ -414,20 +438,31 @@ module venc_rate
           rd_addr0 <= {mb[1], 8'd0};
           rd_addr1 <= {mb_after[1], 8'd0};
         end
+      end else if (tail == TAIL_FIT) begin
+        rd_en[mb[0]]  <= 1'b1;
+        rd_en[~mb[0]] <= next_ready;
+        rd_next_bank  <= mb == 2'd3 && next_ready;
+        if (mb[0]) begin
+          rd_addr0 <= {mb_after[1], full_after_now ? 8'd1 : 8'd32};
+          rd_addr1 <= {mb[1], retry_now ? 8'd1 : 8'd32};
+        end else begin
+          rd_addr0 <= {mb[1], retry_now ? 8'd1 : 8'd32};
+          rd_addr1 <= {mb_after[1], full_after_now ? 8'd1 : 8'd32};
+        end
       end else if (decide && proceed) begin
         rd_en[mb_next[0]] <= 1'b1;
         rd_next_bank      <= close;
         seq_active        <= 1'b1;
-        seq_index         <= full_next ? 8'd1 : 8'd32;
+        seq_index         <= full_next ? 8'd2 : 8'd64;
         seq_mb            <= mb_next;
         seq_full          <= full_next;
         if (mb_next[0])
-          rd_addr1 <= {mb_next[1], full_next ? 8'd1 : 8'd32};
+          rd_addr1 <= {mb_next[1], full_next ? 8'd2 : 8'd64};
         else
-          rd_addr0 <= {mb_next[1], full_next ? 8'd1 : 8'd32};
+          rd_addr0 <= {mb_next[1], full_next ? 8'd2 : 8'd64};
       end
 
-      if ((seq_active && seq_last) || flush)
+      if (seq_active && seq_last)
         seq_active <= 1'b0;
     end
   end
@@ -436,34 +471,50 @@ module venc_rate
   // Quantizer words
   // ------------------------------------------------------------------
 
-  logic spec_take;
+  // Read data reaches the quantizer two cycles after its read. Words 0
+  // and 1 of the next pass were read before the decision, so they join
+  // this pipeline at the decision.
+  logic       spec_take;
+  logic       read_valid;
+  logic       read_macro;
+  logic [7:0] read_index;
 
   assign spec_take = decide && proceed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      spec_capture   <= 1'b0;
-      word_valid     <= 1'b0;
-      word_from_spec <= 1'b0;
-      pass_load      <= 1'b0;
+      read_valid <= 1'b0;
+      word_valid <= 1'b0;
+      pass_load  <= 1'b0;
     end else begin
-      spec_capture   <= tail == TAIL_FIT;
-      word_valid     <= (seq_active && !flush) || spec_take;
-      word_from_spec <= spec_take;
-      pass_load      <= state == FIRST || spec_take;
+      read_valid <= seq_active || spec_take;
+      word_valid <= read_valid || spec_take;
+      pass_load  <= state == FIRST || spec_take;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_macro <= 1'b0;
+      read_index <= '0;
       word_macro <= 1'b0;
       word_index <= '0;
-    end else if (spec_take) begin
-      word_macro <= mb_next[0];
-      word_index <= '0;
-    end else if (seq_active) begin
-      word_macro <= seq_mb[0];
-      word_index <= seq_index;
+    end else begin
+      if (spec_take) begin
+        read_macro <= mb_next[0];
+        read_index <= full_next ? 8'd1 : 8'd32;
+      end else if (seq_active) begin
+        read_macro <= seq_mb[0];
+        read_index <= seq_index;
+      end
+
+      if (spec_take) begin
+        word_macro <= mb_next[0];
+        word_index <= '0;
+      end else if (read_valid) begin
+        word_macro <= read_macro;
+        word_index <= read_index;
+      end
     end
   end
 
@@ -485,7 +536,7 @@ module venc_rate
       credit  <= RESET_CREDIT;
     end else if (state == TAKE) begin
       mb    <= '0;
-      full  <= room_start_next >= 13'(MIN_FULL_BITS);
+      full  <= cfg_take ? full_pending : full_active;
       retry <= 1'b0;
       room  <= room_start_next;
       if (cfg_take) begin
@@ -496,13 +547,17 @@ module venc_rate
       mb    <= mb_next;
       full  <= full_next;
       retry <= !commit;
-      if (commit)
+      if (cfg_take)
+        q_first <= q_clamped;
+      else if (commit)
         q_first <= q_next;
       if (close)
-        room <= room_start;
+        room <= room_start_next;
       else if (commit && full)
         room <= room_after;
-      if (retry_full)
+      if (cfg_take)
+        credit <= cfg_pending.credit;
+      else if (retry_full)
         credit <= credit - 18'(FULL_PASS);
       else if (commit && full)
         credit <= credit_earned > 19'(CREDIT_MAX) ? 18'(CREDIT_MAX) : credit_earned[17:0];
@@ -556,13 +611,21 @@ module venc_rate
     end
   end
 
+  // A frame's first slice follows the previous slice without a wait. Its
+  // configuration is taken in the decision cycle that closes that slice,
+  // which comes after the last decision input and weight lookup of the
+  // previous frame and before the first weight lookup of the new one.
+  logic take_next;
+
+  assign take_next = tail == TAIL_FIT && mb == 2'd3 && commit_now && next_ready && next_first;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_take    <= 1'b0;
       slice_start <= 1'b0;
     end else begin
-      cfg_take    <= state == WAIT && go && rd_bank_first;
-      slice_start <= state == FIRST || (entry && !rd_bank_first);
+      cfg_take    <= (state == WAIT && go && rd_bank_first) || take_next;
+      slice_start <= state == FIRST || entry;
     end
   end
 
@@ -570,12 +633,9 @@ module venc_rate
     if (!rst_n) begin
       slice_first  <= 1'b0;
       slice_number <= '0;
-    end else if (state == TAKE) begin
+    end else if (state == TAKE || (decide && close && next_ready)) begin
       slice_first  <= cfg_take;
       slice_number <= cfg_take ? '0 : slice_number + 13'd1;
-    end else if (entry && !rd_bank_first) begin
-      slice_first  <= 1'b0;
-      slice_number <= slice_number + 13'd1;
     end
   end
 
@@ -605,5 +665,8 @@ module venc_rate
   assert property (@(posedge clk) disable iff (!rst_n) !(decide && full && retry) || fit[0]);
 
   assert property (@(posedge clk) disable iff (!rst_n) !rd_next_bank || other_bank_full);
+
+  // a take inside a pass comes only with the close of a slice
+  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_take && state == RUN) || (decide && close && next_ready));
 
 endmodule

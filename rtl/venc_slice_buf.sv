@@ -18,6 +18,7 @@ module venc_slice_buf (
   output logic        rd_bank_first,
   output logic        rd_bank_last,
   output logic        other_bank_full,
+  output logic        other_bank_first,
   input  logic [1:0]  rd_en,
   input  logic [8:0]  rd_addr0,
   input  logic [8:0]  rd_addr1,
@@ -47,8 +48,10 @@ module venc_slice_buf (
   logic [8:0]  stage_address;
   logic [31:0] stage_data;
 
-  logic        data0_bank;
-  logic        data1_bank;
+  logic             read_pending;
+  logic [1:0]       read_bank;
+  logic [1:0]       data_bank;
+  logic [3:0][31:0] capture;
 
   logic [3:0]       macro_write;
   logic [3:0]       macro_read;
@@ -61,11 +64,12 @@ module venc_slice_buf (
   // ----------------------------------------------------------------------
 
   assign wr_bank         = !rd_bank;
-  assign rd_bank_full    = bank_full[rd_bank];
-  assign rd_bank_first   = bank_first[rd_bank];
-  assign rd_bank_last    = bank_last[rd_bank];
-  assign other_bank_full = bank_full[wr_bank];
-  assign sb_wr_ready     = !bank_full[wr_bank];
+  assign rd_bank_full     = bank_full[rd_bank];
+  assign rd_bank_first    = bank_first[rd_bank];
+  assign rd_bank_last     = bank_last[rd_bank];
+  assign other_bank_full  = bank_full[wr_bank];
+  assign other_bank_first = bank_first[wr_bank];
+  assign sb_wr_ready      = !bank_full[wr_bank];
 
   assign accept = sb_wr_valid && sb_wr_ready && !sb_wr_drop;
 
@@ -165,23 +169,29 @@ module venc_slice_buf (
   // Read data
   // ----------------------------------------------------------------------
 
+  // The macro's clock-to-output takes most of the cycle, so its data goes
+  // straight into these registers beside the pins and every select comes
+  // after them.
+  always_ff @(posedge clk) begin
+    capture <= macro_data;
+  end
+
+  // bank of each port's read, then of its captured data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data0_bank <= 1'b0;
-      data1_bank <= 1'b0;
+      read_pending <= 1'b0;
+      read_bank    <= '0;
+      data_bank    <= '0;
     end else begin
-      if (rd_en[0]) begin
-        data0_bank <= rd_next_bank ? wr_bank : rd_bank;
-      end
-
-      if (rd_en[1]) begin
-        data1_bank <= rd_bank;
-      end
+      read_pending <= rd_en != 2'b00;
+      read_bank[0] <= rd_next_bank ? wr_bank : rd_bank;
+      read_bank[1] <= rd_bank;
+      data_bank    <= read_bank;
     end
   end
 
-  assign rd_data0 = data0_bank ? macro_data[2] : macro_data[0];
-  assign rd_data1 = data1_bank ? macro_data[3] : macro_data[1];
+  assign rd_data0 = data_bank[0] ? capture[2] : capture[0];
+  assign rd_data1 = data_bank[1] ? capture[3] : capture[1];
 
   // ----------------------------------------------------------------------
   // Activity
@@ -191,6 +201,7 @@ module venc_slice_buf (
                      || sb_wr_drop
                      || stage_valid
                      || rd_en != 2'b00
+                     || read_pending
                      || rd_slice_done
                      || swap;
 
