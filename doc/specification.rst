@@ -257,12 +257,21 @@ when the quantizer has closed its slice and the DCT has filled the other bank.
 The DCT stalls the input while neither bank is free. Each full bank carries
 the flags first slice of frame and last slice of frame.
 
-The quantizer reads the first word of the next pass speculatively, at loop
-cycle 5 (section 7.1), from both candidates: the first word of the current
-macroblock (for a re-encode) and that of the next macroblock, which lies in the
-other macro of the bank. Where the next macroblock is the first of the next
-slice, its read is issued only when the other bank is full, because the DCT may
-still be writing that macro; otherwise the quantizer waits for the swap.
+Each macro's read data is captured in a register beside its pins, with no
+logic in front of it, because the macro's clock-to-output at the slow corner
+(6.81 ns) leaves no room for selection in the same cycle. Bank and macro
+selection follow that register, so read data reaches the quantizer two cycles
+after the read.
+
+The rate controller reads the first two words of the next pass speculatively,
+at loop cycles 5 and 6 (section 7.1), from both candidates: the current
+macroblock (for a re-encode) and the next one, which lies in the other macro of
+the bank. Where the next macroblock is the first of the next slice, it lies in
+macro 0 of the other bank, and its reads are issued only when the other bank
+is full, because the DCT may still be writing that macro. Otherwise the
+quantizer waits for the swap. The slice buffer shows the written bank's
+first-slice flag with its full flag, so a frame's first slice can start
+without a wait.
 
 6 Quantizer and codes
 =====================
@@ -336,12 +345,19 @@ quantizer (cycle 0) to the first pair of the next pass (cycle 8).
 =======  ===============================================================
 Cycle    Stage
 =======  ===============================================================
-1, 2     quantize the last pair (multiply by weight, then by reciprocal)
-3        code length of the pair in each lane
-4        macroblock length and peak backlog of each lane
-5        slice accounting, speculative read of both candidate first words
-6        decision: commit, re-encode, next step
-7        reciprocals of the next pass's steps selected
+-3       last read of the pass issued
+-2       read data captured beside the macro pins
+-1       bank and macro selected, weight looked up
+0        weight multiply
+1, 2     reciprocal multiply
+3        levels to the lanes and the coder
+4        code length of the pair in each lane
+5        macroblock length and peak backlog of each lane, fit test,
+         word 0 of both candidates read
+6        decision (commit, re-encode, next step), word 1 of both
+         candidates read, configuration taken at a frame's first slice
+7        decision to the coder, bank swap at a slice end, reciprocals of
+         the next steps loaded, word 2 read
 8        first pair of the next pass enters the quantizer
 =======  ===============================================================
 
@@ -521,7 +537,7 @@ the reset synchronizers are bypassed. There are ten chains: chain 0 in
 11 Internal interfaces
 ======================
 
-The units meet at the interfaces below. All run on ``core_clk`` except the
+The units meet at the interfaces below, all on ``core_clk`` except the
 FIFOs' far sides. ``venc_pkg`` holds the configuration type ``venc_cfg_t``
 and the shared constants.
 
@@ -530,10 +546,13 @@ and the shared constants.
 
 The input FIFO shows its head word (first-word fall-through): ``head_valid``,
 ``head_data[31:0]``, and ``head_pop`` from the parser. The parser may hold a
-word at the head for any number of cycles.
+word at the head for any number of cycles. ``flush`` tells the parser that a
+``mem_clk`` reset has flushed the FIFO.
 
 11.2 Parser to DCT and back end
 -------------------------------
+
+The table below lists the parser's outputs and the signals that answer them.
 
 ============================  ====  =====================================================
 Signal                        Dir   Meaning
@@ -544,7 +563,7 @@ Signal                        Dir   Meaning
 ``smp_frame_last``            out   the beat is the last of a frame
 ``smp_ready``                 in    the DCT takes the beat
 ``frame_drop``                out   one-cycle pulse: the frame in progress is dropped
-``cfg_pending``               out   pending configuration (``venc_cfg_t``)
+``cfg_pending``               out   frame copy of the configuration (``venc_cfg_t``)
 ``cfg_take``                  in    one-cycle pulse: the back end copies ``cfg_pending``
 ``parse_overflow``            out   one-cycle pulse for ``stat_overflow``
 ============================  ====  =====================================================
@@ -553,14 +572,20 @@ Signal                        Dir   Meaning
 ------------------------
 
 The DCT writes one word a cycle in slice order (macroblock, block, pair) with
-``sb_wr_valid``, ``sb_wr_data[31:0]``, ``sb_wr_slice_first`` and
-``sb_wr_slice_last`` (the slice is the first or last of its frame, valid with
-every word). ``sb_wr_ready`` is low while no bank is free. ``frame_drop``
-restarts the fill of the bank being written. The slice buffer computes the
+``sb_wr_valid`` and ``sb_wr_data[31:0]``. ``sb_wr_slice_first`` is high on the
+words of a frame's first slice, and ``sb_wr_slice_last`` on the words of a
+frame's last block, since the DCT does not know the frame size. The slice
+buffer samples both with a slice's last word. ``sb_wr_ready`` is low while no
+bank is free. ``sb_wr_drop`` restarts the fill of the bank being written when
+the DCT drops a frame that it holds part of. The DCT takes a frame's first beat
+only after the previous frame is wholly written. The slice buffer computes the
 addresses.
 
-11.4 Slice buffer to quantizer
-------------------------------
+11.4 Slice buffer to rate controller and quantizer
+--------------------------------------------------
+
+The rate controller drives the reads, and the quantizer takes the data. The
+table below lists the signals.
 
 ============================  ====  =====================================================
 Signal                        Dir   Meaning
@@ -569,29 +594,35 @@ Signal                        Dir   Meaning
 ``rd_bank_first``             out   it is the first slice of a frame
 ``rd_bank_last``              out   it is the last slice of a frame
 ``other_bank_full``           out   the bank being written is full too
+``other_bank_first``          out   that bank holds a frame's first slice
 ``rd_en[1:0]``                in    read macro 0 (even macroblocks), macro 1 (odd)
 ``rd_addr0[8:0]``             in    address in macro 0 of the read bank
 ``rd_addr1[8:0]``             in    address in macro 1 of the read bank
-``rd_next_bank``              in    with ``rd_en``: read the other bank (first word of
-                                    the next slice, only when ``other_bank_full``)
-``rd_data0[31:0]``            out   macro 0 data, one cycle after ``rd_en[0]``
-``rd_data1[31:0]``            out   macro 1 data, one cycle after ``rd_en[1]``
-``rd_slice_done``             in    one-cycle pulse: the read bank is released
+``rd_next_bank``              in    with ``rd_en[0]``: read macro 0 of the other bank
+                                    (only when ``other_bank_full``)
+``rd_data0[31:0]``            out   macro 0 data, two cycles after ``rd_en[0]``
+``rd_data1[31:0]``            out   macro 1 data, two cycles after ``rd_en[1]``
+``rd_slice_done``             in    one-cycle pulse: the read bank is released, and the
+                                    banks swap at that edge when the other is full
 ============================  ====  =====================================================
 
-11.5 Lane 0 to coder, rate controller to packer
------------------------------------------------
+11.5 Loop to coder and packer
+-----------------------------
 
-The quantizer gives the coder one pair each pipeline cycle of a pass:
-``pair_valid``, ``pair_index[7:0]`` (block in 7:5, pair in 4:0),
-``pair_level0`` and ``pair_level1`` (signed 12 bits; in a fallback pass
-``pair_level0`` carries the 10-bit fallback DC), ``pass_full`` and
-``pass_step[4:0]``. The rate controller gives the packer its decision for each
-pass after the pass's last pair code and before the next pass's first one:
-``dec_valid`` with ``dec_commit`` (0 for a re-encode), ``dec_close`` (the
-commit closes the slice) and ``dec_frame_last``. At each slice start it gives
-``slice_start`` with ``slice_first``, ``slice_number[12:0]`` and
-``slice_budget[8:0]``.
+The quantizer gives the lanes their levels and the coder lane 0's levels, one
+pair each pipeline cycle of a pass: ``pair_valid``, ``pair_index[7:0]`` (block
+in 7:5, pair in 4:0), ``pair_level0`` and ``pair_level1`` (signed 12 bits; in
+a fallback pass ``pair_level0`` carries the 10-bit fallback DC), ``pass_full``
+and ``pass_step[4:0]``. The rate controller loads each lane at a pass start
+with the committed accumulator bits, backlog and predictors. It gives the
+coder its decision for each pass after the pass's last pair and before the
+next pass's first one: ``dec_valid`` with ``dec_commit`` (0 for a re-encode),
+``dec_close`` (the commit closes the slice) and ``dec_frame_last``. At each
+slice start it gives ``slice_start`` with ``slice_first``,
+``slice_number[12:0]`` and ``slice_budget[8:0]``. The coder delays these events
+through its own pipeline and passes them to the packer with each code
+(``code_valid``, ``code_bits``, ``code_length`` and the ``code_*`` copies of
+the events), so each takes effect at its place in the code stream.
 
 11.6 Packer to output FIFO
 --------------------------
@@ -599,11 +630,12 @@ commit closes the slice) and ``dec_frame_last``. At each slice start it gives
 The packer owns the 10-bit output FIFO write pointer. It writes with
 ``of_wr_en``, ``of_wr_addr[8:0]`` and ``of_wr_data[31:0]``, and pulses
 ``of_close`` when a header word is written, with ``of_close_last`` for a
-frame's last slice. It gives ``of_next_base[9:0]``, the address of the next
-slice's header. The output FIFO gives back ``of_rd_ptr[9:0]`` (the read side's
-pointer, synchronized) and ``of_flush``, high while the read side is in reset
-or flushing. During ``of_flush`` the packer returns its pointer to the read
-pointer and discards its output until the first slice of the next frame.
+frame's last slice. It gives the rate controller ``of_next_base``, the address
+of the next slice's header. The output FIFO gives back ``of_rd_ptr[9:0]`` (the
+read side's pointer, synchronized) and ``of_flush``, high while the read side
+is in reset or flushing. During ``of_flush`` the packer returns its pointer to
+the read pointer and discards its output until the first slice of the next
+frame.
 
 12 Floorplan
 ============
