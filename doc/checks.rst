@@ -133,3 +133,53 @@ Check                      Bad input                                            
 ``grid_em_check.py``       self-test cases: a wire and a via over their limits, a        1 and 2
                            broken line, a layer without a limit, a segment off the grid
 =========================  ============================================================  =========
+
+7 Four-state reset check
+========================
+
+``tests/xprop/run_xprop.sh`` shows that no control output of the block is
+unknown after the power-up reset. It simulates the synthesized netlist
+(``build/venc/1_synth.v``, or the file given as its first argument) in Icarus
+Verilog with four-state values, so every flop and SRAM word starts at X. The
+testbench ``tests/xprop/venc_xprop_tb.sv`` runs the three functional clocks at
+their periods and holds ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
+``in_data`` and ``in_valid`` low and ``out_ready`` high. The three raw resets
+are asserted together from time 0, as the power-up rule requires, because the
+synchronizer and handshake flops settle only while they are held. The table
+below gives the phases of the run.
+
+========  =================  ==============================================================
+Phase     Time               Check
+========  =================  ==============================================================
+reset     0 to 1,000 ns      at the end, ``in_ready``, ``out_valid``, ``stat_frame_done``
+                             and ``stat_overflow`` read 0
+settling  1,000 to 2,000 ns  none
+check     2,000 to 6,208 ns  for 500 ``core_clk`` cycles, each of the four outputs is 0 or 1
+                             at every rising edge of the three clocks (1,372 samples)
+========  =================  ==============================================================
+
+The cells take the kit's models ``sg13g2_stdcell.v`` and ``sg13g2_udp.v``.
+The netlist has no delays, so Icarus carries a clock through buffers and clock
+gates in zero-time steps, and a flop late in the tree would capture the new
+value of a flop early in it. The script therefore renames the kit's
+``sg13g2_dfrbpq_1`` in a copy of the models, and the testbench wraps it with a
+delay of 20 ps on Q. A netlist with any other flop or latch cell is not
+judged. The SRAMs take the timing view of the kit's models (``FUNCTIONAL`` not
+defined), compiled with ``-gspecify``, which gives 1 ns from clock to read
+data. Icarus runs none of the timing checks of either model, so the run says
+nothing about setup or hold.
+
+The script follows the exit codes of section 1. It cannot judge, and exits
+with 2, when a tool, ``PDK_ROOT``, the netlist or a model is missing, when
+``iverilog`` fails, when the run exceeds 900 s or when the testbench prints no
+verdict. Its files are written to ``build/xprop``. Compiling the netlist takes
+about 18 s and the run about 18 s on one core.
+
+A copy of the netlist in which the output of the cell that drives
+``tx_reset_n`` is left unconnected fails with ``out_valid`` at X in all
+1,372 samples, and the script exits with 1. Leaving the reset pin of the
+``out_valid`` register alone unconnected is not found, because in idle the
+register loads a defined value from its own logic at the first edge. The
+check therefore finds a reset fault only where it leaves an X in held state.
+It covers the power-up reset with no traffic. A reset of one domain alone,
+``out_data`` and ``scan_out`` are not checked here.
