@@ -186,11 +186,11 @@ the cases.
      - ``test=credit`` and ``model/worst_frame.py``, which re-encodes 816
        of 8,160 macroblocks with a miss in every tenth.
 
-3 Open
-======
+3 Found during design
+=====================
 
-The case in the table below was found while the interface was specified, and
-has no fix in the specification yet.
+The cases in the table below were found while the interface was specified
+and at the first synthesis and placement.
 
 .. list-table::
    :header-rows: 1
@@ -202,14 +202,34 @@ has no fix in the specification yet.
      - Fix in the specification
      - Covered by
    * - N1
-     - A packet right after a start of frame is held until the back end
-       takes that frame's configuration, which it does only when the frame's
-       first slice is in the slice buffer. The slice's samples are behind the
-       packet, so the input stops for good.
+     - A packet right after a start of frame was held until the back end
+       took that frame's configuration, which it did only when the frame's
+       first slice was in the slice buffer. The slice's samples were behind
+       the packet, so the input stopped for good.
      - serious
-     - None yet. The interface forbids a packet within a frame's first slice
-       (section 6.4 of the interface specification). Letting the parser's
-       staged packet, instead of its header, wait for the take, and holding
-       a start of frame while a staged packet waits, would remove the rule.
-     - ``test=config_midframe`` sends this case and must hang until it is
-       fixed.
+     - A frame copy of the configuration between the pending and active
+       copies. Packets are never held, and only a start of frame waits, and
+       only while the current frame's copy is untaken after its first slice
+       is complete (section 3.4).
+     - ``test=config_midframe`` sends a packet right after a start of frame
+       and passes.
+
+   * - N2
+     - The rate controller could not see the written bank's first-slice flag
+       before the bank swap, so it cancelled the seamless start of every
+       frame's first slice and restarted it, 5 cycles a frame. The workload
+       measured 263.16 cycles a macroblock against the goal of 263.
+     - minor
+     - The slice buffer shows the written bank's first-slice flag with its
+       full flag, and the configuration is taken in the decision cycle
+       (section 7.1).
+     - ``test=workload`` prints ``mb_cycles`` 263.00.
+   * - N3
+     - The slice-buffer macros' read data (6.81 ns clock-to-output at the slow
+       corner) passed bank and macro selection before the quantizer's
+       registers, and the placed design missed ``core_clk`` by 0.53 ns.
+     - serious
+     - A register with no logic in front of it beside each macro's read
+       pins, and speculative reads of the next pass's first two words, so
+       the pass stays at 263 cycles (sections 5 and 7.1).
+     - Placement run after the fix; all twelve bench runs.
