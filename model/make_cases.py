@@ -8,8 +8,10 @@ import random
 import sys
 import time
 
-from venc_model import (K, TYPE_FRAME, ZIGZAG, Config, encode, packet_words, stat_values, transform_block,
-                        write_hex)
+from dataclasses import replace
+
+from venc_model import (K, TYPE_FRAME, ZIGZAG, Config, clamp, encode, next_step, packet_words, stat_values,
+                        transform_block, write_hex)
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 LANES = 2
@@ -196,6 +198,26 @@ def misses(encoder):
     return [mb for mb in macroblock_records(encoder) if mb["reencode"]]
 
 
+def fallback_sums(records, cfg):
+    # q + stride of each fallback that a full pass follows
+    sums = []
+    waiting = None
+    for record in records:
+        if record["first"]:
+            q = clamp(cfg.q_start, cfg.q_min, cfg.q_max)
+            waiting = None
+        for mb in record["macroblocks"]:
+            if mb["mode"] == 1:
+                waiting = q + cfg.stride
+                q = min(waiting, cfg.q_max)
+                continue
+            if waiting is not None:
+                sums.append(waiting)
+                waiting = None
+            q = next_step(mb["step"], mb["length"], record["budget"], cfg)
+    return sums
+
+
 # ----------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------
@@ -217,12 +239,11 @@ def workload():
 
 
 def config_midframe():
-    sizes = ((8, 1, 120), (4, 2, 64), (12, 1, 200), (8, 2, 90))
+    sizes = ((8, 1, 121), (4, 2, 65), (12, 1, 199), (8, 2, 90))
+    strides = (2, 3, 1, 2)
+    made = {}
 
-    def build(rng):
-        configs = [Config(width_mb=w, height_mb=h, budget_words=b, q_min=0, q_max=31, q_start=rng.randint(2, 8),
-                          stride=2, luma=matrix(rng, 40, 120), chroma=matrix(rng, 40, 120)) for w, h, b in sizes]
-        pictures = [natural_frame(w, h, rng) for w, h, _ in sizes]
+    def assemble(configs, pictures):
         words = packet_words(configs[0])
         words += [SOF_WORD] + beats(pictures[0][:5]) + packet_words(configs[1]) + beats(pictures[0][5:])
         words += [SOF_WORD] + packet_words(configs[2]) + beats(pictures[1])
@@ -231,29 +252,62 @@ def config_midframe():
         words += frame(pictures[3])
         return words
 
+    def build(rng):
+        configs = [Config(width_mb=w, height_mb=h, budget_words=b, q_min=0, q_max=31, q_start=rng.randint(2, 8),
+                          stride=stride, luma=matrix(rng, 40, 255), chroma=matrix(rng, 40, 120))
+                   for (w, h, b), stride in zip(sizes, strides)]
+        pictures = [natural_frame(w, h, rng) for w, h, _ in sizes]
+        made.update(configs=configs, pictures=pictures)
+        return assemble(configs, pictures)
+
+    def coded(encoder, first, count):
+        return [[(mb["mode"], mb["step"], mb["levels"]) for mb in record["macroblocks"]]
+                for record in encoder.slices[first:first + count]]
+
+    # A frame's last slice can be coded after the next start of frame has arrived, and it keeps its own
+    # stride. The next frame's stride must alter macroblock 2 or 3 of that slice and nothing coded before.
+    def stride_shown(encoder, frame_index):
+        configs = made["configs"]
+        changed = list(configs)
+        changed[frame_index] = replace(configs[frame_index], stride=configs[frame_index + 1].stride)
+        other = encode(assemble(changed, made["pictures"]), LANES)
+        counts = [w * h // 4 for w, h, _ in sizes]
+        first = sum(counts[:frame_index])
+        mine = coded(encoder, first, counts[frame_index])
+        theirs = coded(other, first, counts[frame_index])
+        return mine[:-1] == theirs[:-1] and mine[-1][:2] == theirs[-1][:2] and mine[-1][2:] != theirs[-1][2:]
+
     def check(encoder, words):
         expected = [b for w, h, b in sizes for _ in range(w * h // 4)]
-        return [record["budget"] for record in encoder.slices] == expected and encoder.stats["overflow"] == 0
+        return ([record["budget"] for record in encoder.slices] == expected and encoder.stats["overflow"] == 0
+                and any(stride_shown(encoder, index) for index in range(3)))
 
     return search("config_midframe", build, check), "packet inside a frame, right after a start of frame, between frames"
 
 
 def min_budget():
+    later = Config(width_mb=16, height_mb=1, budget_words=57, q_min=8, q_max=12, q_start=16)
+
     def build(rng):
         words = packet_words(Config(width_mb=16, height_mb=1, budget_words=12, q_start=8))
         words += frame([textured_macroblock(rng) for _ in range(16)])
-        words += frame([textured_macroblock(rng) if i % 4 == 0 else flat_macroblock(rng) for i in range(16)])
-        words += packet_words(Config(width_mb=16, height_mb=1, budget_words=40, q_start=8))
+        mixed = [textured_macroblock(rng) if i % 4 == 0 else flat_macroblock(rng) for i in range(16)]
+        words += [SOF_WORD] + beats(mixed[:4]) + packet_words(later) + beats(mixed[4:])
         words += frame([textured_macroblock(rng) if i % 4 == 0 else flat_macroblock(rng) for i in range(16)])
         return words
 
+    # Flat macroblocks step down to q_min, and fallbacks add the stride to end just below q_max.
     def check(encoder, words):
         records = macroblock_records(encoder)
         start = all(mb["first"] == "fallback" for mb in records[:32])
-        later = [mb["reencode"] for mb in records[32:]]
-        return start and later.count("fallback") == 4 and later.count(None) == 12
+        kinds = [mb["reencode"] for mb in records[32:]]
+        steps = [mb["step"] for mb in records[32:] if mb["mode"] == 0]
+        sums = fallback_sums(encoder.slices[8:], later)
+        below = [total for total in sums if later.q_max - 4 < total < later.q_max]
+        return (start and kinds.count("fallback") == 4 and kinds.count(None) == 12 and steps.count(later.q_min) >= 2
+                and min(steps) == later.q_min and len(below) >= 2)
 
-    return search("min_budget", build, check), "budget 12 all fallback from the start, budget 40 texture falls back"
+    return search("min_budget", build, check), "budget 12 all fallback from the start, budget 57 texture falls back"
 
 
 def dense_backlog():

@@ -29,6 +29,7 @@ module venc_tb;
   localparam int  RESET_CYCLES = 64;
   localparam int  SLICE_BEATS  = 1024;
   localparam int  FRAME_PAUSE  = 300;
+  localparam int  PACKET_PAUSE = 1000;
 
   localparam int  MAIN         = 0;
   localparam int  POST         = 1;
@@ -101,6 +102,7 @@ module venc_tb;
   int    ready_mode    = READY_HIGH;
   int    ready_percent = 100;
   bit    frame_pauses  = 1'b0;
+  bit    packet_pauses = 1'b0;
   bit    slice_pauses  = 1'b0;
   bit    measure       = 1'b0;
 
@@ -469,6 +471,11 @@ module venc_tb;
           source_pause = FRAME_PAUSE;
         if (events[1] && slice_pauses)
           source_pause = 200 + int'(next_random(source_random, 201));
+
+        // Pause after payload word 2 of a packet, so that the parser waits
+        // with half the packet staged while the frame copy is taken.
+        if (packet_pauses && packet_left == 33)
+          source_pause = PACKET_PAUSE;
       end
 
       // source rule
@@ -894,7 +901,8 @@ module venc_tb;
     case (test_name)
       "workload":         measure = 1'b1;
       "config_midframe":  frame_pauses = 1'b1;
-      "min_budget", "long_codes", "credit", "bad_packet": ;
+      "min_budget":       packet_pauses = 1'b1;
+      "long_codes", "credit", "bad_packet": ;
       "dense_backlog": begin
         ready_mode    = READY_HELD;
         ready_percent = 50;
