@@ -1,0 +1,130 @@
+=======================================
+Houlton-VENC encoder block: scan chains
+=======================================
+
+.. ----------------------------------------------------------------------
+.. scan.rst   scan chains of venc and their shift test
+.. ----------------------------------------------------------------------
+
+1 Chains
+========
+
+Every flop of ``venc`` outside the SRAM macros is a scan flop
+(``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbpq_2``). The flops are stitched into
+ten chains on the placed database, before the clock tree is built. Each chain
+holds the flops of one functional clock domain, as the block specification
+requires in section 13.2, and the eight chains of ``core_clk`` differ in
+length by one flop at most. The table below gives the chains of the current
+placed database, which holds 10,260 scan flops. The lengths follow the
+netlist, so the stitching stage writes them for every build into its chain
+list, together with the domain and the ordered flop names of each chain.
+
+=====  ============  ======  ==================  ===================
+Chain  Domain        Flops   Input               Output
+=====  ============  ======  ==================  ===================
+0      ``mem_clk``   91      ``scan_in[0]``      ``scan_out[0]``
+1      ``core_clk``  1,250   ``scan_in[1]``      ``scan_out[1]``
+2      ``core_clk``  1,250   ``scan_in[2]``      ``scan_out[2]``
+3      ``core_clk``  1,249   ``scan_in[3]``      ``scan_out[3]``
+4      ``core_clk``  1,250   ``scan_in[4]``      ``scan_out[4]``
+5      ``core_clk``  1,250   ``scan_in[5]``      ``scan_out[5]``
+6      ``core_clk``  1,250   ``scan_in[6]``      ``scan_out[6]``
+7      ``core_clk``  1,249   ``scan_in[7]``      ``scan_out[7]``
+8      ``core_clk``  1,250   ``scan_in[8]``      ``scan_out[8]``
+9      ``tx_clk``    171     ``scan_in[9]``      ``scan_out[9]``
+=====  ============  ======  ==================  ===================
+
+Each flop shifts from its ``Q`` output into the scan input of the next one.
+The last flop of a chain drives its ``scan_out`` port through a buffer
+(``sg13g2_buf_2``) placed beside it, which keeps the port load off the flop's
+functional net. The scan enable of every flop and every clock gate reaches
+``scan_en`` through one buffer tree, and the stitching stage stops if any
+does not.
+
+2 Order within a domain
+=======================
+
+The domain of a flop is found by tracing its clock pin back through buffers,
+clock gates and the clock multiplexer to the functional clock port, so it
+does not rest on instance names. On the way the trace collects the gates
+above the flop, which are the root gate of its unit and the register-level
+gate below it. Flops behind the same gates form a group. A clock path through
+any other kind of cell, or through a multiplexer that does not select
+``scan_clk`` on ``scan_mode``, stops the stage. It stopped, as it must, on a
+copy of the placed database in which one flop was clocked from a NAND gate.
+
+The flops of one root gate stand together in the domain's order. Within a
+root gate the groups follow each other by the place of their centres, and
+within a group the flops follow each other by location. The location order
+starts at the southernmost flop and steps each time to the nearest flop not yet
+taken, and it then reverses any stretch of up to 50 flops whose end stitches
+are shorter the other way round. Neighbours in a chain therefore share a
+gated clock net and, once the tree is built, mostly a leaf buffer, so the
+shift paths see little skew and need few hold cells at the fast corner. The
+domain's order is then cut into its chains at equal counts.
+
+The first stage of a synchronizer (``venc_sync``) must drive its second stage
+and nothing else, to keep its settling time. Each first stage is therefore
+moved to stand just ahead of its own second stage, and a cut that would fall
+after a first stage is moved one flop earlier. No chain ends on a first
+stage.
+
+On the current placed database the stitches add up to 404 mm, or 39 um a
+stitch on average, of which 60 mm are the 142 steps from one group to the
+next. Groups are spread across the core, because their flops sit beside the
+logic that they serve. The distances from each flop to the nearest flop of
+its own group add up to 218 mm, against 95 mm to the nearest flop of any
+group, so the grouping roughly doubles the scan wiring. The steps between
+groups join flops behind different gates, and hold repair in shift mode
+covers the skew across them.
+
+3 Lockup latches
+================
+
+The chains have no lockup latches. A chain holds the flops of one domain
+only, and in shift mode every flop of that domain is clocked by ``scan_clk``
+through the same clock multiplexer and the same tree. No stitch crosses from
+one tree to another, and the skew between neighbours is that of one tree,
+which hold repair in shift mode covers.
+
+4 Shift simulation
+==================
+
+The shift simulation proves that every chain is connected and as long as its
+chain list says. It writes the stitched database as a Verilog netlist and
+builds it in Verilator with the testbench. The standard cells are modelled
+from the functions in the kit's Liberty, which Yosys reads. Liberty gives
+the clock gate (``sg13g2_slgcp_1``) no function, so it has a model of its
+own. The SRAMs are empty shells, because no flop takes their outputs while
+the chains shift.
+
+The testbench holds ``scan_mode`` and ``scan_en`` high, the functional clocks
+low and the raw resets released, and clocks ``scan_clk`` at 25 MHz. Every
+flop starts at a random value. Each ``scan_in[i]`` carries zeros up to cycle
+``M``, a single one at cycle ``M``, zeros up to cycle ``2M`` and then ones
+and zeros in turn for ``2M`` cycles, where ``M`` is the longest chain length
+plus 8. From cycle ``L`` on, where ``L`` is the chain's length in the chain
+list, ``scan_out[i]`` must equal the input of ``L`` cycles before, sampled
+just ahead of each rising edge. A chain passes when every comparison matches
+and the single one comes out exactly ``L`` cycles after it went in.
+
+The script exits with 0 when every chain passes and with 1 when any chain
+fails. It exits with 2 when it cannot judge, such as when the database, the
+chain list or a tool is missing, or the testbench does not build. The table
+below gives the runs on the current placed database.
+
+===========================================  ======================================  =========
+Input                                        Result                                  Exit code
+===========================================  ======================================  =========
+Stitched netlist and its chain list          every chain passes in 5,032 cycles      0
+Chain list with chain 3 one flop longer      chain 3 measures 1,249 against 1,250    1
+Netlist with one flop of chain 5 bypassed    chain 5 measures 1,249 against 1,250    1
+===========================================  ======================================  =========
+
+Stitching takes about 15 s. The simulation takes 65 to 85 s, nearly all of
+it to write the netlist and build it in Verilator, and shifts in under 0.1 s.
+
+The simulation has no delays, so it does not judge shift timing, which the
+sign-off timing of mode ``shift`` covers. It compares only the length of each
+chain with its chain list, not the order of the flops in it. Capture is not
+simulated.
