@@ -22,21 +22,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.417, "target_ns": 8.417},
-    {"port": "mem_clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "tx_clk", "period_ns": 13.468, "target_ns": 13.468},
-    {"port": "scan_clk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "core_clk",
+      "period_ns": 8.417,
+      "target_ns": 8.417
+    },
+    {
+      "port": "mem_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mem_rst_n", "active": "low", "sync": false},
-    {"port": "tx_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mem_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "venc_tb",
-    "files": ["tb/venc_tb.sv"],
+    "files": [
+      "tb/venc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 2,
     "plusargs": [
       "+test=workload",
@@ -61,7 +93,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/venc/config.tcl", "sdc": ["constraints/venc_func.sdc", "constraints/venc_shift.sdc"]},
-  "goal": {"figure": "bench_mb_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/venc/config.tcl",
+    "sdc": [
+      "constraints/venc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mb_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

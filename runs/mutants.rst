@@ -26,13 +26,13 @@ Control logic               19 of 20         20 of 20         14
 
 Three survivors were reachable and are now caught, as the table below shows.
 
-=================================================================  =====================
-Mutant                                                             Caught by
-=================================================================  =====================
-``venc_rate``: ``q_max[2]`` inverted in ``q_fallback_sum > q_max``  ``test=min_budget``
-``venc_parse``: ``staged[1057]`` (``q_min`` bit 3) stuck at 0       ``test=min_budget``
-``venc_rate``: ``cfg_take`` inverted as the stride update enable    ``test=config_midframe``
-=================================================================  =====================
+====================================================================  ==========================
+Mutant                                                                Caught by
+====================================================================  ==========================
+``venc_rate``: ``q_max[2]`` inverted in ``q_fallback_sum > q_max``    ``test=min_budget``
+``venc_parse``: ``staged[1057]`` (``q_min`` bit 3) stuck at 0         ``test=min_budget``
+``venc_rate``: ``cfg_take`` inverted as the stride update enable      ``test=config_midframe``
+====================================================================  ==========================
 
 The ``min_budget`` case now holds a frame at ``q_min`` 8 and ``q_max`` 12,
 where the steps of textured macroblocks plus the stride land just under

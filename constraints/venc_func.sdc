@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------
+# venc_func.sdc   functional mode constraints of venc
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Clocks
+# ======================================================================
+
+create_clock -name core_clk -period 8.417  [get_ports core_clk]
+create_clock -name mem_clk  -period 7.5    [get_ports mem_clk]
+create_clock -name tx_clk   -period 13.468 [get_ports tx_clk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks mem_clk]
+set_clock_uncertainty -setup 0.40 [get_clocks tx_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk mem_clk tx_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ======================================================================
+# Mode
+# ======================================================================
+
+# Functional mode: every clock multiplexer passes its functional clock.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Functional mode: every scan flop takes its functional input and every
+# clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# ======================================================================
+# Derates and port electrical
+# ======================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ======================================================================
+# Input stream (mem_clk)
+# ======================================================================
+
+set mem_outside [at_mean_arrival mem_clk]
+set_input_delay  {*}$mem_outside -max 3.4 [get_ports {in_data[*] in_valid}]
+set_input_delay  {*}$mem_outside -min 0.0 [get_ports {in_data[*] in_valid}]
+set_output_delay {*}$mem_outside -max 3.0 [get_ports in_ready]
+set_output_delay {*}$mem_outside -min 0.0 [get_ports in_ready]
+
+# ======================================================================
+# Output stream (tx_clk)
+# ======================================================================
+
+set tx_outside [at_mean_arrival tx_clk]
+set_input_delay  {*}$tx_outside -max 5.4 [get_ports out_ready]
+set_input_delay  {*}$tx_outside -min 0.0 [get_ports out_ready]
+set_output_delay {*}$tx_outside -max 6.7 [get_ports {out_data[*] out_valid}]
+set_output_delay {*}$tx_outside -min 0.0 [get_ports {out_data[*] out_valid}]
+
+# ======================================================================
+# Status (core_clk)
+# ======================================================================
+
+set core_outside [at_mean_arrival core_clk]
+set_output_delay {*}$core_outside -max 3.4 [get_ports {stat_frame_done stat_overflow}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {stat_frame_done stat_overflow}]
+
+# ======================================================================
+# Clock crossings
+# ======================================================================
+
+# The three functional clocks are asynchronous to each other. Each pair
+# below crosses only into two-flop synchronizers, so its delay is bounded
+# to the specification's 7.5 ns and hold is not checked.
+
+# mem_clk to core_clk: input FIFO write pointer (Gray) and reset flags
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks mem_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks core_clk]
+
+# core_clk to mem_clk: input FIFO read pointer (Gray), flush and reset flags
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mem_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mem_clk]
+
+# core_clk to tx_clk: closed-slice count (Gray), flush and reset flags
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+
+# tx_clk to core_clk: output FIFO read pointer (Gray), flush and reset flags
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+
+# ======================================================================
+# Resets
+# ======================================================================
+
+# Each raw reset is sampled by its own domain's synchronizer. The zero
+# input delay gives the timer an arrival, and the bound below replaces it.
+set_input_delay {*}$mem_outside 0.0 [get_ports mem_rst_n]
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$tx_outside 0.0 [get_ports tx_rst_n]
+
+# The raw resets are asynchronous to every clock and reach only reset
+# synchronizers, so they are bounded like a crossing with no hold check.
+set reset_ports [get_ports {core_rst_n mem_rst_n tx_rst_n}]
+set_max_delay 7.5 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports

@@ -1,0 +1,19 @@
+run,date,rtl,trial_lanes,stage,cells,logic_cells,cell_area_um2,wns_core_ns,tns_core_ns,wns_mem_ns,tns_mem_ns,wns_tx_ns,tns_tx_ns,hold_ns,overflow,drc,record
+synth-lanes1,2026-12-20,5fe6082c,1,synthesis,40258,33587,721909,,,,,,,,,,first-synthesis
+synth-lanes2,2026-12-20,5fe6082c,2,synthesis,46254,38677,788210,,,,,,,,,,first-synthesis
+synth-lanes3,2026-12-20,5fe6082c,3,synthesis,87320,43783,1246199,,,,,,,,,,first-synthesis
+place-1,2026-12-20,5fe6082c,2,floorplan,44997,38677,903497,-27.798,-3457.116,3.514,0,3.168,0,,,,first-placement
+place-1,2026-12-20,5fe6082c,2,global placement,,,932063,-0.377,-4.980,3.045,0,1.110,0,,,,first-placement
+place-1,2026-12-20,5fe6082c,2,detailed placement,50445,,946128,-0.431,-9.310,3.048,0,1.070,0,,0,,first-placement
+synth-2-lanes1,2026-12-20,1a151a01,1,synthesis,42299,35241,782650,,,,,,,,,,adder-mapping
+synth-2-lanes2,2026-12-20,1a151a01,2,synthesis,49474,41123,859773,,,,,,,,,,adder-mapping
+synth-2-lanes3,2026-12-20,1a151a01,3,synthesis,90653,46068,1311344,,,,,,,,,,adder-mapping
+place-2,2026-12-20,1a151a01,2,floorplan,46304,39871,976744,-26.658,-3019.489,3.514,0,3.090,0,,,,adder-mapping
+place-2,2026-12-20,1a151a01,2,global placement,,,1005506,0.161,0,2.878,0,1.469,0,,,,adder-mapping
+place-2,2026-12-20,1a151a01,2,detailed placement,51931,,1019247,0.111,0,2.877,0,1.325,0,,0,,adder-mapping
+place-3,2026-12-20,1a151a01,2,floorplan,47555,41123,984098,-27.752,-3035.127,3.514,0,2.667,0,,,,adder-mapping
+place-3,2026-12-20,1a151a01,2,global placement,,,1013003,0.785,0,3.027,0,1.346,0,,,,adder-mapping
+place-3,2026-12-20,1a151a01,2,detailed placement,53142,,1026513,0.749,0,3.031,0,1.318,0,,0,,adder-mapping
+place-4,2026-12-20,1a151a01,2,floorplan,47555,41123,984098,-27.752,-3035.127,3.514,0,2.667,0,,,,test-port-repair
+place-4,2026-12-20,1a151a01,2,global placement,,,1012434,0.809,0,3.021,0,1.386,0,,,,test-port-repair
+place-4,2026-12-20,1a151a01,2,detailed placement,53122,,1025984,0.751,0,3.022,0,1.306,0,,0,,test-port-repair

@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------
+# venc.toml   sign-off configuration of venc
+# ----------------------------------------------------------------------
+
+include = "signoff/venc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/venc/1_synth.v"
+odb   = "build/venc/final.odb"
+gds   = "build/venc/final.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/venc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/venc_shift.sdc"]
+
+# ======================================================================
+# Ports beyond the specification's budgets
+# ======================================================================
+
+[[timing.port]]
+name   = "*_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "*_rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name    = "scan_*"
+modes   = ["func"]
+driver  = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ======================================================================
+# Clock domain crossings
+# ======================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "mem_rst_n", "tx_rst_n"]
+modes  = ["func"]
+reason = "raw resets, each released through its own domain's synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["core_rst_n", "mem_rst_n", "tx_rst_n"]
+modes  = ["shift"]
+reason = "shift bypasses the reset synchronizers, and the tester holds every raw reset released while it shifts"
+
+# Synthesis merges the top bit of a Gray count with the equal top bit of
+# its binary count, so that register keeps the binary name.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_in_fifo.write_gray*", "u_in_fifo.read_gray*", "u_out_fifo.read_gray*", "u_out_fifo.read_ptr[9]"]
+reason = "FIFO pointers in Gray code, one bit changing a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_out_fifo.closed_gray*", "u_out_fifo.closed_count[5]"]
+reason = "count of closed slices in Gray code, one step at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mem_reset.request_q*", "u_core_reset.request_q*", "u_tx_reset.request_q*",
+          "u_mem_reset.ack_q*", "u_core_reset.ack_q*", "u_tx_reset.ack_q*"]
+reason = "reset request and flush acknowledge flags, each held until the other side has answered"
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after synthesis, and the chains are stitched after placement"
+
+# ======================================================================
+# Faults of the project's own checks
+# ======================================================================
+
+[[fault]]
+name    = "floorplan_layers"
+build   = "sed -i 's/^set route_layer_max .*/set route_layer_max TopMetal1/' flow/venc/config.tcl"
+command = "make check-floorplan"
+says    = "FAIL  settings/layers"
+needs   = ["build/venc/3_floorplan.odb", "build/venc/6_placed.odb"]
