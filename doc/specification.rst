@@ -42,7 +42,12 @@ Packer                ``venc_pack``          core        accumulator, 32-word st
 Output FIFO           ``venc_out_fifo``      core, tx    two-port 512x32 macro, closed-slice count, padding
 ====================  =====================  ==========  ======================================================
 
-The parameter ``TRIAL_LANES`` (1 to 3) sets the number of trial lanes.
+The parameter ``TRIAL_LANES`` (1 to 3) sets the number of trial lanes. Lane 0
+prices the current step and drives the coder, and each further lane prices a
+coarser step, so that a macroblock that misses its budget can be re-encoded
+once at the finest coarser step that fits. The block is built with 2 lanes,
+the smallest number that keeps a coarser step. One lane would leave fallback
+as the only answer to a miss.
 
 3 Input stream
 ==============

@@ -28,7 +28,12 @@ TRIAL_LANES    All cells    Logic cells  Buffers   Flops  Clock gates  Logic are
 All cells include the six macros and two tie cells. Each lane adds about
 5,100 logic cells, against the 4,000 of the plan. The value nearest the
 planned 32,000 cells is 1, which is 5% over it. The RTL keeps 2 as its
-default, and the placement record uses that. With 3 lanes ABC added one
+default, and the placement record uses that, because one lane prices only
+the current step. It would remove the pricing at a coarser step and every
+full re-encode, and leave fallback as the only answer to a miss
+(Houlton-VENC specification, section 2). Two lanes is the smallest count that
+keeps that function, at 38,677 logic cells, 21% over the planned 32,000 and
+within the specification's ceiling of 64,000. With 3 lanes ABC added one
 buffer for each logic cell. The floorplan stage removes them, so they do not
 count.
 
