@@ -682,17 +682,19 @@ gives the macros.
      - 
      - 565,796
 
-With an estimate of 550,000 um2 for the standard cells (32,000 cells at about
-17 um2), the core area and size are
+The plan's estimate of 550,000 um2 for the standard cells gave a core of
+about 1,777 x 1,185 um. The flow sizes the core by the same rule from the
+synthesized cell area after scan mapping and tie cells. With 984,098 um2 of
+standard cells at two lanes (run place-4) the core area and size are
 
 .. code-block:: text
 
-   area   = (565,796 + 550,000) / 0.53   = 2,105,276 um2
-   height = sqrt(2,105,276 / 1.5)        = 1,184.7 um
-   width  = 1.5 x 1,184.7                = 1,777.1 um
+   area   = (565,796 + 984,098) / 0.53   = 2,924,328 um2
+   height = sqrt(2,924,328 / 1.5)        = 1,396.3 um
+   width  = 1.5 x 1,396.3                = 2,094.4 um
 
-so the core is about 1,777 x 1,185 um. The flow sizes the core by the same
-rule from the synthesized cell area, so these figures move with synthesis.
+and the flow's core, on the row and track grid, is 2,092.32 x 1,394.82 um
+inside a die of 2,115.36 x 1,409.94 um. These figures move with synthesis.
 
 12.2 Macro rows
 ---------------
@@ -716,24 +718,30 @@ with its row's core edge and keeps a 20 um halo, and neighbours are 40 um
 apart. The input FIFO takes the north-west corner and the output FIFO the
 south-east corner, next to their stream pins.
 
-The rows leave the widths below.
+The table below gives the macro positions of run place-4 (lower-left
+corner in the core, um).
 
-.. code-block:: text
-
-   north   1,777 - (702.83 + 2 x 416.64) - 2 x 40   = 160.9 um
-   south   1,777 - (2 x 416.64 + 685.49) - 2 x 40   = 178.2 um
-   band    1,185 - 191.34 - 219.77                   = 773.9 um
+===========================  ===========  ============  ==========
+Macro                        Row          x             Width
+===========================  ===========  ============  ==========
+input FIFO                   north        0             702.83
+slice N0 (bank 0)            north        743.04        416.64
+slice N1 (bank 0)            north        1,675.20      416.64
+slice S0 (bank 1)            south        80.16         416.64
+slice S1 (bank 1)            south        537.12        416.64
+output FIFO                  south        1,406.40      685.49
+===========================  ===========  ============  ==========
 
 The macros block Metal1 to Metal4, so no signal crosses them and a pin on the
-north or south edge needs a free stretch of edge in front of it. The north
-row's free width is left at its east end, over the rate controller, for the
-status pins. The south row has a gap of 160 um between S1 and the output
-FIFO, in place of their 40 um spacing, for ``core_clk``. The output FIFO
-starts at 1,777 - 685.49 = 1,091.5 um, so the gap is centred about 1,012 um
-from the west edge, 123 um east of the core's centre. The root of the ``core_clk`` tree,
-with its clock multiplexer and root gates, is placed in that gap, close to
-the centre of its sinks. The remaining 58 um at the west end of the south row
-take the scan and reset pins.
+north or south edge needs a free stretch of edge in front of it. The spare
+width of each row goes to one gap. In the north row it lies between N0 and
+N1 (515.5 um), over the rate controller, and holds the status pins. In the
+south row it lies between S1 and the output FIFO (452.6 um), where
+``core_clk`` enters at the point nearest the core's middle (x = 1,046.8 um).
+The root of the ``core_clk`` tree, with its clock multiplexer and root gates,
+is placed there, close to the centre of its sinks. The 80 um at the west end
+of the south row take the scan pins. The band between the rows is
+1,394.82 - 191.34 - 219.77 = 983.7 um high.
 
 12.3 Pins
 ---------
@@ -762,11 +770,11 @@ each group are placed as one cluster beside its pins.
      - east end of the north row
      - Metal2
    * - south
-     - ``core_clk``
+     - ``core_clk``, ``core_rst_n``
      - gap near the middle of the south row
      - Metal2
    * - south
-     - ``core_rst_n``, ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - west end of the south row
      - Metal2
 
