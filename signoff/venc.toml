@@ -116,3 +116,10 @@ build   = "sed -i 's/^set route_layer_max .*/set route_layer_max TopMetal1/' flo
 command = "make check-floorplan"
 says    = "FAIL  settings/layers"
 needs   = ["build/venc/3_floorplan.odb", "build/venc/6_placed.odb"]
+
+[[fault]]
+name    = "scan_chain_length"
+build   = '''awk '$1 == "chain" && $2 == 3 { $4 += 1 } 1' build/venc/6_scan_chains.txt > build/venc/6_scan_chains.new && mv build/venc/6_scan_chains.new build/venc/6_scan_chains.txt'''
+command = "make check-scan"
+says    = "FAIL: 1 of 10 chains do not shift as listed"
+needs   = ["build/venc/6_scan.odb", "build/venc/6_scan_chains.txt"]
