@@ -161,17 +161,17 @@ SDC            constraints of mode ``func`` and of mode ``shift``
 7 Outline and pins
 ==================
 
-The block is a 3:2 rectangle. The core is about 1,777 x 1,185 um at 53%
-utilization, an estimate until the first synthesis sets the cell area. The
-LEF gives the final size. The table below gives the pin sides.
+The block is a 3:2 rectangle. The placed block of run place-4 has a core of
+2,092.32 x 1,394.82 um at 53% utilization in a die of 2,115.36 x 1,409.94 um.
+The LEF gives the final size. The table below gives the pin sides.
 
 =====  ==============================================================================
 Edge   Pins
 =====  ==============================================================================
 west   ``mem_clk``, ``mem_rst_n``, ``in_data[31:0]``, ``in_valid``, ``in_ready``
 east   ``tx_clk``, ``tx_rst_n``, ``out_data[31:0]``, ``out_valid``, ``out_ready``
-north  ``stat_frame_done``, ``stat_overflow``, at the east end
-south  ``core_clk`` near the middle, ``core_rst_n`` and the scan pins at the west end
+north  ``stat_frame_done``, ``stat_overflow``, in the gap between the two north slice macros
+south  ``core_clk`` and ``core_rst_n`` near the middle, the scan pins at the west end
 =====  ==============================================================================
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
