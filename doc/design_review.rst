@@ -153,10 +153,13 @@ the cases.
        ``mem_clk`` reset, a packet after the next start of frame could hang
        the input.
      - serious
-     - The back end takes the configuration when it starts a frame's first
-       slice, and a dropped frame counts as taken (section 3.4).
-     - ``test=config_midframe``. No run yet sends a packet after the first
-       start of frame that follows a ``mem_clk`` reset.
+     - Pending, frame and active copies. A start of frame copies the pending
+       configuration into the frame copy, the back end takes the frame copy
+       when it starts the frame's first slice, and packets are never held
+       (section 3.4).
+     - ``test=config_midframe`` (packet between frames after a pause);
+       ``test=reset_mem`` (a packet right after the first start of frame
+       that follows the reset).
    * - S2
      - A re-encode restored the staging backlog after committed words had
        drained, so rejected words drained past the end of the committed

@@ -429,7 +429,14 @@ def reset_post():
     def build(rng):
         cfg = Config(width_mb=8, height_mb=1, budget_words=128, q_min=0, q_max=31, q_start=10, stride=2,
                      luma=matrix(rng, 56, 72), chroma=matrix(rng, 48, 64))
-        return packet_words(cfg) + frame(natural_frame(8, 1, rng)) + frame(natural_frame(8, 1, rng))
+        second = Config(width_mb=8, height_mb=1, budget_words=96, q_min=0, q_max=31, q_start=12, stride=2,
+                        luma=matrix(rng, 64, 80), chroma=matrix(rng, 56, 72))
+
+        # The second packet follows the first start of frame at once, so after a mem_clk reset it stands
+        # where a packet that waits for a dropped frame's configuration would hang the input.
+        first_frame = frame(natural_frame(8, 1, rng))
+        return (packet_words(cfg) + first_frame[:1] + packet_words(second) + first_frame[1:]
+                + frame(natural_frame(8, 1, rng)))
 
     # The core keeps its staging backlog over a reset of another domain, so the output must not depend
     # on it. A pass leaves at most 23 committed words, because its last seven cycles drain, and a slice
