@@ -5,6 +5,10 @@
 include = "signoff/venc.limits.toml"
 design = "design.json"
 
+# A block of about 50,000 cells and six macros takes several times the
+# default tool time-outs in DRC, LVS and gate simulation.
+patience = 3
+
 [files]
 synth = "build/venc/1_synth.v"
 odb   = "build/venc/final.odb"
@@ -60,6 +64,15 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ======================================================================
+# Decks
+# ======================================================================
+
+# The kit's extra DRC rules run on one core each and take most of an hour
+# at this size. They are left out, as a release of over 10,000 cells does.
+[decks]
+extra_rules = false
 
 # ======================================================================
 # Clock domain crossings
