@@ -23,9 +23,10 @@ LIBRARY     := flow/lib/flow.tcl flow/lib/report.tcl
 FUNC_SDC    := constraints/venc_func.sdc
 
 .PHONY: all synth scan floorplan pdn global_place place stitch image check-floorplan check-scan \
-        model-test cases xprop bench coverage mutants ci FORCE
+        model-test cases xprop bench coverage mutants ci views signoff own-checks clock-report \
+        hold-report power-activity power-report em-check FORCE
 
-all: place
+all: gds
 
 # ======================================================================
 # Content hashes
@@ -124,6 +125,88 @@ $(HASH)/stitch: $(CONFIG) flow/lib/flow.tcl flow/venc/scan_stitch.tcl $(BUILD_DI
 $(BUILD_DIR)/6_scan.odb $(BUILD_DIR)/6_scan_chains.txt &: $(HASH)/stitch
 	$(call run_stage,DATABASE_IN=$(BUILD_DIR)/6_placed.odb DATABASE_OUT=$(BUILD_DIR)/6_scan.odb CHAIN_FILE=$(BUILD_DIR)/6_scan_chains.txt $(OPENROAD) flow/venc/scan_stitch.tcl,6_scan)
 
+SHIFT_SDC   := constraints/venc_shift.sdc
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES  := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+.PHONY: cts route final gds eco
+
+# ======================================================================
+# Clock trees and hold
+# ======================================================================
+
+# The SDC helper cannot replace an input delay that has a reference pin,
+# so each mode gets a session of its own. Each hold pass also has its own
+# session, so that its cells are charged to one mode and corner.
+cts: $(BUILD_DIR)/7_cts.odb
+
+$(HASH)/cts: $(CONFIG) $(LIBRARY) $(FUNC_SDC) $(SHIFT_SDC) flow/venc/cts.tcl flow/venc/scan_clock.tcl flow/venc/hold.tcl $(BUILD_DIR)/6_scan.odb FORCE
+	$(call content_hash,$(shell openroad -version))
+
+$(BUILD_DIR)/7_cts.odb: $(HASH)/cts
+	$(call run_stage,$(OPENROAD) flow/venc/cts.tcl,7_1_cts)
+	$(call run_stage,STAGE_IN=7_1_cts STAGE_OUT=7_2_scan_clock $(OPENROAD) flow/venc/scan_clock.tcl,7_2_scan_clock)
+	$(call run_stage,MODE=func CORNER=slow STAGE_IN=7_2_scan_clock STAGE_OUT=7_3_func_slow $(OPENROAD) flow/venc/hold.tcl,7_3_func_slow)
+	$(call run_stage,MODE=func CORNER=fast STAGE_IN=7_3_func_slow STAGE_OUT=7_4_func_fast $(OPENROAD) flow/venc/hold.tcl,7_4_func_fast)
+	$(call run_stage,MODE=shift CORNER=slow STAGE_IN=7_4_func_fast STAGE_OUT=7_5_shift_slow $(OPENROAD) flow/venc/hold.tcl,7_5_shift_slow)
+	$(call run_stage,MODE=shift CORNER=fast STAGE_IN=7_5_shift_slow STAGE_OUT=7_cts $(OPENROAD) flow/venc/hold.tcl,7_6_shift_fast)
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+route: $(BUILD_DIR)/8_route.odb
+
+$(HASH)/route: $(CONFIG) $(LIBRARY) $(FUNC_SDC) flow/venc/route.tcl $(BUILD_DIR)/7_cts.odb FORCE
+	$(call content_hash,$(shell openroad -version))
+
+$(BUILD_DIR)/8_route.odb: $(HASH)/route
+	$(call run_stage,$(OPENROAD) flow/venc/route.tcl,8_route)
+
+# ======================================================================
+# Final views and GDS
+# ======================================================================
+
+final: $(BUILD_DIR)/final.odb
+
+$(HASH)/final: $(CONFIG) $(LIBRARY) $(FUNC_SDC) flow/venc/final.tcl $(BUILD_DIR)/8_route.odb FORCE
+	$(call content_hash,$(shell openroad -version))
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(HASH)/final
+	$(call run_stage,$(OPENROAD) flow/venc/final.tcl,9_final)
+
+gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/9_final.png
+
+# KLayout finds the LEFs relative to the DEF's folder, so the run-time
+# technology file is written beside the DEF.
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_NAMES:%=$(SRAM_VIEWS)/lef/%.lef) \
+	  --reference-dir $(BUILD_DIR) --map-files $(PLATFORM)/sg13g2.map
+
+# The SRAM views hold empty bit-cell placeholders that their GDS lacks.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt
+	$(call run_stage,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=venc \
+	  -rd in_def=$(BUILD_DIR)/final.def -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_NAMES:%=$(SRAM_VIEWS)/gds/%.gds)" \
+	  -rd seal_file= -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,9_gds)
+
+$(BUILD_DIR)/reports/9_final.png: $(BUILD_DIR)/final.odb flow/lib/image.tcl
+	$(call run_stage,QT_QPA_PLATFORM=offscreen STAGE=9_final openroad -gui -no_init -exit flow/lib/image.tcl,9_image)
+
+# ======================================================================
+# ECO
+# ======================================================================
+
+# Runs on the signed-off database with sign-off's parasitics, and only
+# when asked for: make eco SIGNOFF_DIR=build/signoff/venc
+SIGNOFF_DIR ?= build/signoff/venc
+export SIGNOFF_DIR
+
+eco: $(BUILD_DIR)/final.odb flow/venc/eco.tcl
+	$(call run_stage,$(OPENROAD) flow/venc/eco.tcl,10_eco)
+
 # ======================================================================
 # Layout picture
 # ======================================================================
@@ -170,6 +253,77 @@ coverage:
 
 mutants:
 	signoff run signoff/venc.toml --only mutants --out build/signoff/mutants
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+# One corner a session: with several loaded, the fast view would take the
+# slow clock-to-output.
+views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/venc/views.tcl
+	$(call run_stage,CORNER=slow $(OPENROAD) flow/venc/views.tcl,views_slow)
+	$(call run_stage,CORNER=typ $(OPENROAD) flow/venc/views.tcl,views_typ)
+	$(call run_stage,CORNER=fast $(OPENROAD) flow/venc/views.tcl,views_fast)
+
+# ======================================================================
+# Own checks on the routed block
+# ======================================================================
+
+FINAL_DB      := $(BUILD_DIR)/final.odb
+FINAL_NETLIST := $(BUILD_DIR)/final.v
+SIGNOFF_OUT   := build/signoff/venc
+SLOW_SPEF     := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CHECK_DIR     := $(BUILD_DIR)/checks
+HOLD_PREFIX   := hold
+HOLD_PASSES   := func slow $(BUILD_DIR)/hold_func_slow.txt func fast $(BUILD_DIR)/hold_func_fast.txt \
+                 shift slow $(BUILD_DIR)/hold_shift_slow.txt shift fast $(BUILD_DIR)/hold_shift_fast.txt \
+                 func route $(BUILD_DIR)/hold_func_route.txt
+OPENROAD_RUN  := openroad -no_init -no_splash -exit
+
+clock-report:
+	@mkdir -p $(CHECK_DIR)
+	DATABASE=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=constraints/venc_func.sdc MODE=func CLOCKS="core_clk mem_clk tx_clk" REPORT=$(CHECK_DIR)/clock_tree_func.txt $(OPENROAD_RUN) scripts/clock_tree_report.tcl
+	DATABASE=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=constraints/venc_shift.sdc MODE=shift CLOCKS=scan_clk REPORT=$(CHECK_DIR)/clock_tree_shift.txt $(OPENROAD_RUN) scripts/clock_tree_report.tcl
+
+hold-report:
+	@mkdir -p $(CHECK_DIR)
+	DATABASE=$(FINAL_DB) SDC=constraints/venc_func.sdc HOLD_PREFIX=$(HOLD_PREFIX) HOLD_PASSES="$(HOLD_PASSES)" REPORT=$(CHECK_DIR)/hold_cells.txt $(OPENROAD_RUN) scripts/hold_cell_report.tcl
+
+power-activity:
+	@mkdir -p $(CHECK_DIR)/power
+	scripts/power_dump.sh $(FINAL_NETLIST) idle $(CHECK_DIR)/power/idle.vcd
+	scripts/power_dump.sh $(FINAL_NETLIST) workload $(CHECK_DIR)/power/workload.saif
+
+power-report: power-activity
+	python3 scripts/power_report.py --database $(FINAL_DB) --sdc constraints/venc_func.sdc --spef $(SLOW_SPEF) \
+	  --idle $(CHECK_DIR)/power/idle.vcd --full $(CHECK_DIR)/power/workload.saif --report $(CHECK_DIR)/power.txt
+
+em-check:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/grid_em_check.py --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+	  --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv \
+	  --database $(FINAL_DB) --report $(CHECK_DIR)/grid_em.txt
+
+# Every own check runs, and the target fails if any of them failed.
+own-checks:
+	status=0; \
+	for check in check-floorplan check-scan xprop clock-report hold-report power-report em-check; do \
+	  $(MAKE) $$check PLACED=6_placed || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# Rebuilds every stage whose inputs changed, down to the GDS, writes the
+# hand-off views, runs the whole sign-off and then the project's own
+# checks. Both verdicts are printed; the target fails if either fails.
+signoff: gds views
+	status=0; \
+	signoff run signoff/venc.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # ======================================================================
 # Continuous integration

@@ -73,6 +73,38 @@ set_output_delay {*}$core_outside -max 3.4 [get_ports {stat_frame_done stat_over
 set_output_delay {*}$core_outside -min 0.0 [get_ports {stat_frame_done stat_overflow}]
 
 # ======================================================================
+# Scan ports (functional mode)
+# ======================================================================
+
+# Each scan port takes the clock of its chain's domain (chain 0 mem_clk,
+# chains 1 to 8 core_clk, chain 9 tx_clk). With scan_en held at 0 no
+# scan_in reaches a register, so its delay bounds nothing here.
+set scan_mem  [get_ports {scan_in[0]}]
+set scan_core [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set scan_tx   [get_ports {scan_in[9]}]
+set_input_delay {*}$mem_outside  -max 1.0 $scan_mem
+set_input_delay {*}$mem_outside  -min 0.0 $scan_mem
+set_input_delay {*}$core_outside -max 1.0 $scan_core
+set_input_delay {*}$core_outside -min 0.0 $scan_core
+set_input_delay {*}$tx_outside   -max 1.0 $scan_tx
+set_input_delay {*}$tx_outside   -min 0.0 $scan_tx
+
+set scan_mem  [get_ports {scan_out[0]}]
+set scan_core [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set scan_tx   [get_ports {scan_out[9]}]
+set_output_delay {*}$mem_outside  -max 1.0 $scan_mem
+set_output_delay {*}$mem_outside  -min 0.0 $scan_mem
+set_output_delay {*}$core_outside -max 1.0 $scan_core
+set_output_delay {*}$core_outside -min 0.0 $scan_core
+set_output_delay {*}$tx_outside   -max 1.0 $scan_tx
+set_output_delay {*}$tx_outside   -min 0.0 $scan_tx
+
+# scan_out follows the last flop of its chain, which no functional
+# receiver samples. Its timing is the tester's, in shift mode, so the
+# functional paths to it are not timed.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# ======================================================================
 # Clock crossings
 # ======================================================================
 

@@ -38,11 +38,16 @@ driver = "sg13g2_buf_2"
 name   = "*_rst_n"
 driver = "sg13g2_buf_2"
 
+# In functional mode the scan ports carry no transfer: scan_en holds every
+# scan flop on its functional input, and scan_out is excluded from timing.
+# They are held at 1 ns on the clock of their chain's domain.
 [[timing.port]]
-name    = "scan_*"
-modes   = ["func"]
-driver  = "sg13g2_buf_2"
-load_ff = 20
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
 
 [[timing.port]]
 name      = "*"

@@ -1,0 +1,217 @@
+# ----------------------------------------------------------------------
+# cts.tcl   clock trees and setup repair of venc
+# ----------------------------------------------------------------------
+
+source flow/venc/config.tcl
+source flow/lib/flow.tcl
+source flow/lib/report.tcl
+
+# ======================================================================
+# Libraries at both corners
+# ======================================================================
+
+set cell_lib_fast   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_libs_fast  [lmap name $sram_masters {string cat $sram_dir/lib/${name}_fast_1p32V_m55C.lib}]
+
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+foreach lib [concat $cell_lib_slow $sram_libs_slow] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $cell_lib_fast $sram_libs_fast] {
+  read_liberty -corner fast $lib
+}
+
+read_db $build_dir/6_scan.odb
+read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ======================================================================
+# Clock roots
+# ======================================================================
+
+# Placement leaves each clock multiplexer near the middle of its loads,
+# up to 340 um from its port, which puts a long wire on the port's weak
+# driver ahead of the tree. Each multiplexer is fixed at the core edge
+# in front of its port, where the tree then starts, because the tree
+# builder otherwise moves it back to the middle of its loads.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set clock_muxes {}
+foreach port {core_clk mem_clk tx_clk} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set mux [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set width [[$mux getMaster] getWidth]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
+  $mux setLocation $x $y
+  lappend clock_muxes $mux
+  puts "cts: [$mux getName] moved to the $port pin"
+}
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+detailed_placement
+foreach mux $clock_muxes {
+  $mux setPlacementStatus FIRM
+}
+
+# ======================================================================
+# Clock trees
+# ======================================================================
+
+# The kit's Liberty limits every net to a fanout of 8, clock nets too, so
+# leaf clusters take 8 sinks and the trunks are buffered every 200 um.
+# The trees of core_clk, mem_clk and tx_clk start at the outputs of their
+# clock multiplexers, so in shift mode scan_clk uses the same trees.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 \
+  -repair_clock_nets
+
+# The builder puts each tree's first buffer at the middle of its sinks,
+# 700 um from the multiplexer, whose small output stage then drives that
+# wire alone. A strong buffer beside each multiplexer drives it instead.
+foreach mux $clock_muxes {
+  set net [[$mux findITerm X] getNet]
+  lassign [$mux getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name [$net getName]_buffer -net_name [$net getName]_buffered
+}
+
+# ======================================================================
+# Delay buffer trim
+# ======================================================================
+
+# The builder pads the shallow branches of core_clk with delay buffers
+# up to 0.75 ns beyond the latency of its deepest unpadded branch. Each
+# chain of delay buffers is cut back, from the root down, until the
+# latest sink of its earliest branch arrives no later than that branch.
+# The first buffer of every chain stays, because without it the chain's
+# loads would join its driver's and break the fanout limit of 8.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock cells from the sink back to its multiplexer
+proc clock_path {inst} {
+  set path {}
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+      set net [$iterm getNet]
+    }
+  }
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      return $path
+    }
+    set path [linsert $path 0 [$driver getName]]
+    set input [expr {$master eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+}
+
+proc fanout {name} {
+  set net [[[[ord::get_db_block] findInst $name] findITerm X] getNet]
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
+# A chain is a run of delay buffers that ends where the tree branches,
+# named by its first buffer. Its sinks are grouped by the branch that
+# they take after it.
+set chains [dict create]
+set branches [dict create]
+set latest [dict create]
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} continue
+  set clock [get_name $clocks]
+  set arrival [get_property $pin arrival_max_rise]
+  set path [concat [clock_path [sta::sta_to_db_inst [$pin instance]]] sink]
+  if {![llength [lsearch -glob -all $path delaybuf_*]]} {
+    if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
+      dict set latest $clock $arrival
+    }
+    continue
+  }
+  set chain {}
+  foreach name $path next [lrange $path 1 end] {
+    if {![string match delaybuf_* $name]} continue
+    lappend chain $name
+    if {[string match delaybuf_* $next] && [fanout $name] == 1} continue
+    set first [lindex $chain 0]
+    dict set chains $first buffers $chain
+    dict set chains $first clock $clock
+    dict set chains $first depth [lsearch -exact $path $first]
+    set pins {}
+    if {[dict exists $branches $first $next]} {
+      set pins [dict get $branches $first $next]
+    }
+    dict set branches $first $next [concat $pins $pin]
+    set chain {}
+  }
+}
+
+set removed 0
+foreach first [lsort -command {apply {{a b} {
+    expr {[dict get $::chains $a depth] - [dict get $::chains $b depth]}}}} [dict keys $chains]] {
+  set buffers [dict get $chains $first buffers]
+  set target [dict get $latest [dict get $chains $first clock]]
+  set earliest Inf
+  dict for {next pins} [dict get $branches $first] {
+    set branch [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set earliest [expr {min($earliest, $branch)}]
+  }
+  set step [expr {([get_property [get_pins [lindex $buffers end]/X] arrival_max_rise] -
+                   [get_property [get_pins $first/A] arrival_max_rise]) / [llength $buffers]}]
+  set count [expr {$step > 0 ? min([llength $buffers] - 1, int(($earliest - $target) / $step)) : 0}]
+  if {$count > 0} {
+    remove_buffers {*}[lrange $buffers end-[expr {$count - 1}] end]
+    estimate_parasitics -placement
+    incr removed $count
+  }
+}
+puts "cts: $removed delay buffers removed, targets [dict get $latest core_clk] ns on core_clk"
+
+detailed_placement
+
+# ======================================================================
+# Port budgets on the built tree
+# ======================================================================
+
+# The SDC measures the mean clock arrival at the registers and counts
+# every port budget from it, once the tree is marked as built.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+
+# ======================================================================
+# Setup repair
+# ======================================================================
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+
+detailed_placement
+check_placement -verbose
+
+# ======================================================================
+# Checks and reports
+# ======================================================================
+
+global_connect
+check_supplies
+report_stage 7_1_cts
+save_stage 7_1_cts

@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------
+# scan_clock.tcl   scan clock distribution of venc
+# ----------------------------------------------------------------------
+
+source flow/venc/config.tcl
+source flow/lib/flow.tcl
+
+set stage_in    $::env(STAGE_IN)
+set stage_out   $::env(STAGE_OUT)
+
+read_kit_views
+read_db $build_dir/$stage_in.odb
+set ::clock_tree_built 1
+read_constraints constraints/venc_shift.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# ======================================================================
+# Distribution to the clock multiplexers
+# ======================================================================
+
+# scan_clk enters in the south-west corner and reaches the three clock
+# multiplexers, up to 2.4 mm away, through one port buffer.
+set clock_muxes {}
+foreach port {core_clk mem_clk tx_clk} {
+  lappend clock_muxes [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+}
+set scan_net [[[lindex $clock_muxes 0] findITerm A1] getNet]
+
+clock_tree_synthesis -clk_nets [$scan_net getName] \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -distance_between_buffers 200 \
+  -repair_clock_nets
+
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+detailed_placement
+estimate_parasitics -placement
+
+# ======================================================================
+# Domain balance
+# ======================================================================
+
+# Multiplexer whose output clocks each register, found through buffers
+# and clock gates
+proc clock_mux {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      return [$driver getName]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+
+proc domain_means {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend arrivals [clock_mux $inst] [get_property $pin arrival_max_rise]
+  }
+  return [dict map {mux times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+# The gated core_clk tree is about 2 ns deeper than the mem_clk and
+# tx_clk trees, which shift mode would show as skew between the tester's
+# port registers. Delay cells ahead of the shallower multiplexers bring
+# each domain's mean arrival to within half a cell of the deepest one.
+set delay_cell sg13g2_dlygate4sd3_1
+set means [domain_means]
+set deepest [tcl::mathfunc::max {*}[dict values $means]]
+foreach mux $clock_muxes {
+  set name [$mux getName]
+  set pin [get_pins $name/A1]
+  set step 0.0
+  set count 0
+  while {$deepest - [dict get $means $name] > $step / 2} {
+    set before [get_property $pin arrival_max_rise]
+    lassign [$mux getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name scan_clock_delay_[incr count]_[lindex [split $name .] 0] \
+      -net_name scan_clock_delayed_${count}_[lindex [split $name .] 0]
+    estimate_parasitics -placement
+    set step [expr {[get_property $pin arrival_max_rise] - $before}]
+    dict set means $name [expr {[dict get $means $name] + $step}]
+  }
+  puts [format "scan_clock: %-24s %d delay cells" $name $count]
+}
+
+detailed_placement
+check_placement -verbose
+
+# ======================================================================
+# Checks and reports
+# ======================================================================
+
+estimate_parasitics -placement
+file mkdir $report_dir
+set channel [open $report_dir/7_scan_clock.txt w]
+puts $channel "Mean scan_clk arrival at the registers of each multiplexer, slow corner"
+dict for {name mean} [domain_means] {
+  puts $channel [format "%-24s %8.3f ns" $name $mean]
+}
+close $channel
+
+global_connect
+save_stage $stage_out
