@@ -17,3 +17,5 @@ place-3,2026-12-20,1a151a01,2,detailed placement,53142,,1026513,0.749,0,3.031,0,
 place-4,2026-12-20,1a151a01,2,floorplan,47555,41123,984098,-27.752,-3035.127,3.514,0,2.667,0,,,,test-port-repair
 place-4,2026-12-20,1a151a01,2,global placement,,,1012434,0.809,0,3.021,0,1.386,0,,,,test-port-repair
 place-4,2026-12-20,1a151a01,2,detailed placement,53122,,1025984,0.751,0,3.022,0,1.306,0,,0,,test-port-repair
+route-1,2026-12-20,2aa259a,2,detailed route,,,,0.822,0,2.020,0,1.479,0,-0.116,0,0,first-route
+route-2,2026-12-20,2aa259a,2,detailed route,,,,0.838,0,1.999,0,1.317,0,-0.059,0,0,first-route
