@@ -280,10 +280,15 @@ HOLD_PASSES   := func slow $(BUILD_DIR)/hold_func_slow.txt func fast $(BUILD_DIR
                  func route $(BUILD_DIR)/hold_func_route.txt
 OPENROAD_RUN  := openroad -no_init -no_splash -exit
 
+# Both modes are reported, and the target fails if either misses.
 clock-report:
 	@mkdir -p $(CHECK_DIR)
-	DATABASE=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=constraints/venc_func.sdc MODE=func CLOCKS="core_clk mem_clk tx_clk" REPORT=$(CHECK_DIR)/clock_tree_func.txt $(OPENROAD_RUN) scripts/clock_tree_report.tcl
-	DATABASE=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=constraints/venc_shift.sdc MODE=shift CLOCKS=scan_clk REPORT=$(CHECK_DIR)/clock_tree_shift.txt $(OPENROAD_RUN) scripts/clock_tree_report.tcl
+	status=0; \
+	DATABASE=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=constraints/venc_func.sdc MODE=func CLOCKS="core_clk mem_clk tx_clk" \
+	  REPORT=$(CHECK_DIR)/clock_tree_func.txt $(OPENROAD_RUN) scripts/clock_tree_report.tcl || status=1; \
+	DATABASE=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=constraints/venc_shift.sdc MODE=shift CLOCKS=scan_clk \
+	  REPORT=$(CHECK_DIR)/clock_tree_shift.txt $(OPENROAD_RUN) scripts/clock_tree_report.tcl || status=1; \
+	exit $$status
 
 hold-report:
 	@mkdir -p $(CHECK_DIR)
