@@ -4,21 +4,24 @@ Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast ca
 
 ![venc layout](runs/venc_layout.png)
 
-The table below gives the specification's targets against the figures measured so far. Each figure names its run in `runs/runs.csv`. The block is **not signed off**.
+The table below gives the specification's targets against the measured figures. They come from the first whole sign-off run (`runs/signoff-1.rst`) on the routed block of run `route-2` (RTL of commit `2aa259a`, flow scripts of commit `4d9f2bf`), and from the project's own checks on the same database. The block is **not signed off**: the sign-off verdict of that run is SIGNOFF FAIL.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Verdict |
 |---|---|---|---|
-| Throughput | 263 cycles per macroblock pass | 263.00 (`FIGURE mb_cycles`, workload run) | bench, commit `015fcc5` |
-| Setup, slow corner, 5% OCV, `func` | no negative slack | core_clk +0.751 ns, mem_clk +3.022 ns, tx_clk +1.306 ns at detailed placement (ideal clocks) | place-4 |
-| Hold, slow and fast corners | no negative slack | not yet measured on a routed database | |
-| Port budgets | section 4 of the plan | constrained; not yet timed with a clock tree | |
-| Clock skew and insertion delay | 0.6 ns and 2.7 ns per domain | not yet measured on a routed database | |
-| Hold buffers | 8% of standard-cell area | not yet measured on a routed database | |
-| Idle power | 15% of full load | not yet measured | |
-| Outline | 3:2, 53% utilization | 2,092 x 1,395 um core (3:2), 53% at the floorplan | place-4 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing layers set; not yet routed | |
-| Static IR drop | 3% per rail | not yet measured | |
-| Size | about 32,000 cells (plan), 64,000 ceiling | 41,123 logic cells at `TRIAL_LANES` = 2 | synth, RTL `1a151a01` |
+| Throughput | 263 cycles per macroblock pass | 263.00 (`bench_mb_cycles`) | met |
+| Setup, slow corner, 5% OCV | no negative slack | +0.595 ns (func) | met |
+| Hold, slow and fast corners, both modes | no negative slack | func -0.049 ns typical, -0.077 ns fast (3 endpoints); shift -0.300 ns fast (48 endpoints) | **missed** |
+| Port budgets | input 3.4 / output 3.0 ns (mem_clk), input 5.4 / output 6.7 ns (tx_clk), output 3.4 ns (status) | held in the SDC, timed in `slack`; sign-off `sdc` and `clocks` pass | met |
+| Clock skew | 0.6 ns per domain | core_clk 0.789 ns, mem_clk 0.032 ns, tx_clk 0.230 ns | **missed** (core_clk) |
+| Clock insertion delay | 2.7 ns per domain | core_clk 3.403 ns, mem_clk 1.153 ns, tx_clk 1.256 ns; scan_clk 5.68 ns in shift (run `route-1`) | **missed** (core_clk, scan_clk) |
+| Hold buffers | 8% of standard-cell area | 2.51% (1,719 cells over both corners and modes) | met |
+| Idle power | 15% of full load | 8.39% (2.71 of 32.29 mW, slow corner) | met |
+| Outline | 3:2, 53% utilization | 2,092 x 1,395 um core (1.500), 53.1% at the floorplan | met |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; sign-off `routing` passes | met |
+| Static IR drop | 3% per rail | 0.12% (1.46 mV) | met |
+| Grid electromigration | technology LEF limits | worst ratio 0.113 | met |
+| DRC, LVS | clean | 0 markers, LVS clean | met |
+| Size | about 32,000 cells (plan), 64,000 ceiling | 41,122 logic cells at `TRIAL_LANES` = 2 | over the plan, within the ceiling |
 
 ## Status
 
@@ -27,19 +30,23 @@ Closed:
 - Specification, interface description, integration notes and design review table (`doc/`).
 - Bit-exact reference model with its own decoder and self-test, and the test cases it writes.
 - Full RTL of every unit with all six macros behind wrappers, pipelined for 118.8 MHz.
-- Testbench: all twelve runs pass against the model, coverage is 99.3% of lines and 98.6% of branches, and the mutant run catches 26 of 30 and 20 of 20 (`runs/mutants.rst`).
-- Constraints for `func` and `shift`, the flow through placement and scan stitching, and CI (`make ci`, about 13 minutes).
-- Own checks: floorplan targets, scan shift simulation of ten chains, four-state reset check, clock-tree, hold-cell, idle-power and grid electromigration scripts (`doc/checks.rst`).
+- Testbench: all twelve runs pass against the model on the RTL and on both netlists; coverage is 99.3% of lines and 98.6% of branches; the mutant run catches 26 of 30 and 20 of 20 (`runs/mutants.rst`).
+- Constraints for `func` and `shift`, the flow from RTL to GDS and hand-off views in make, and CI (`make ci`, about 13 minutes).
+- Own checks: floorplan targets, scan shift simulation of ten chains, four-state reset check, clock-tree, hold-cell, idle-power and grid electromigration reports (`doc/checks.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Clock tree, routing, GDS and a whole sign-off run.
-- Size: 41,123 logic cells against the planned 32,000. One lane gives 35,241 but removes pricing at a coarser step (`runs/first-synthesis.rst`).
+- Hold misses after routing in both modes, and the ECO script that would repair them does not converge in its incremental detailed route.
+- Electrical: one SRAM data pin over the slew limit, five clock buffers with 16 loads against the fanout limit of 8, eight `scan_in` ports without a port buffer.
+- The `rtl` check reports 142 registers of the DCT transpose with next states that differ from the RTL, although `equiv` and gate simulation of both netlists pass. The cause is not found.
+- `core_clk` skew and insertion delay, and `scan_clk` insertion delay in shift mode (`runs/first-route.rst`).
+- Size: 41,122 logic cells against the planned 32,000. One lane gives 35,241 but removes pricing at a coarser step (`runs/first-synthesis.rst`).
+- `runs/signoff.csv` is not recorded yet.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Build and test
 
-`make ci` is the test command of every landing: the model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the flow to the placed and stitched database, the early sign-off run, the floorplan check, the scan shift simulation and the four-state reset check. `make place` runs the flow to placement, and each stage reruns only when the content of its inputs changes.
+`make ci` is the test command of every landing: the model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the flow to the placed and stitched database, the early sign-off run, the floorplan check, the scan shift simulation and the four-state reset check. `make gds` runs the flow to the GDS, `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), and `make signoff` does both and then runs the whole sign-off and the own checks. Each stage reruns only when the content of its inputs changes.
 
 The tools needed are the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 PDK at `$PDK_ROOT`.
 
