@@ -20,7 +20,9 @@ Every full macroblock pass takes 256 cycles of two coefficients and a loop of
 7 cycles, so 263 cycles. A frame needs 2,146,080 of the 2,376,000 ``core_clk``
 cycles in 20 ms, which leaves 229,920 cycles for re-encoding.
 
-The block is flat. It holds about 32,000 standard cells and six SRAM macros.
+The block is flat. It holds about 41,000 logic cells with two trial lanes and
+six SRAM macros. The RTL is frozen at commit ``2aa259a``, and later RTL
+changes need a reason from a report, a review finding or a failing test.
 
 2 Units
 =======

@@ -25,6 +25,8 @@ The table below gives the specification's targets against the measured figures. 
 
 ## Status
 
+The RTL is frozen at commit `2aa259a`. Later RTL changes need a reason from a report, a review finding or a failing test.
+
 Closed:
 
 - Specification, interface description, integration notes and design review table (`doc/`).
