@@ -19,3 +19,4 @@ place-4,2026-12-20,1a151a01,2,global placement,,,1012434,0.809,0,3.021,0,1.386,0
 place-4,2026-12-20,1a151a01,2,detailed placement,53122,,1025984,0.751,0,3.022,0,1.306,0,,0,,test-port-repair
 route-1,2026-12-20,2aa259a,2,detailed route,,,,0.822,0,2.020,0,1.479,0,-0.116,0,0,first-route
 route-2,2026-12-20,2aa259a,2,detailed route,,,,0.838,0,1.999,0,1.317,0,-0.059,0,0,first-route
+release-1,2026-12-20,4d9f2bf,2,sign-off,49468,41122,1116005,0.553,0,,,,,-0.302,0,0,release-1

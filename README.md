@@ -4,22 +4,22 @@ Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast ca
 
 ![venc layout](runs/venc_layout.png)
 
-The table below gives the specification's targets against the measured figures. They come from the first whole sign-off run (`runs/signoff-1.rst`) on the routed block of run `route-2` (RTL of commit `2aa259a`, flow scripts of commit `4d9f2bf`), and from the project's own checks on the same database. The block is **not signed off**: the sign-off verdict of that run is SIGNOFF FAIL.
+The table below gives the specification's targets against the measured figures. They come from `make signoff` run from a clean checkout of commit `4d9f2bf` (`runs/release-1.rst`): the flow from RTL to GDS, the whole sign-off and the project's own checks. The block is **not signed off**: the sign-off verdict of that run is SIGNOFF FAIL (27 checks passed, `rtl` failed, `slack`, `electrical` and `record` open).
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
 | Throughput | 263 cycles per macroblock pass | 263.00 (`bench_mb_cycles`) | met |
-| Setup, slow corner, 5% OCV | no negative slack | +0.595 ns (func) | met |
-| Hold, slow and fast corners, both modes | no negative slack | func -0.049 ns typical, -0.077 ns fast (3 endpoints); shift -0.300 ns fast (48 endpoints) | **missed** |
-| Port budgets | input 3.4 / output 3.0 ns (mem_clk), input 5.4 / output 6.7 ns (tx_clk), output 3.4 ns (status) | held in the SDC, timed in `slack`; sign-off `sdc` and `clocks` pass | met |
-| Clock skew | 0.6 ns per domain | core_clk 0.789 ns, mem_clk 0.032 ns, tx_clk 0.230 ns | **missed** (core_clk) |
-| Clock insertion delay | 2.7 ns per domain | core_clk 3.403 ns, mem_clk 1.153 ns, tx_clk 1.256 ns; scan_clk 5.68 ns in shift (run `route-1`) | **missed** (core_clk, scan_clk) |
-| Hold buffers | 8% of standard-cell area | 2.51% (1,719 cells over both corners and modes) | met |
-| Idle power | 15% of full load | 8.39% (2.71 of 32.29 mW, slow corner) | met |
+| Setup, slow corner, 5% OCV | no negative slack | +0.553 ns (func) | met |
+| Hold, slow and fast corners, both modes | no negative slack | func +0.038 ns slow, -0.037 ns fast (5 endpoints); shift -0.302 ns fast (49 endpoints) | **missed** |
+| Port budgets | input 3.4 / output 3.0 ns (mem_clk), input 5.4 / output 6.7 ns (tx_clk), output 3.4 ns (status) | held in the SDC and timed in `slack`; `sdc` and `clocks` pass | met |
+| Clock skew | 0.6 ns per domain | core_clk 0.764 ns, mem_clk 0.032 ns, tx_clk 0.226 ns, scan_clk 0.764 ns | **missed** (core_clk, scan_clk) |
+| Clock insertion delay | 2.7 ns per domain | core_clk 3.324 ns, mem_clk 1.159 ns, tx_clk 1.246 ns, scan_clk 5.480 ns | **missed** (core_clk, scan_clk) |
+| Hold buffers | 8% of standard-cell area | 2.14% (1,463 cells over both corners and modes) | met |
+| Idle power | 15% of full load | 8.37% (2.69 of 32.11 mW, slow corner) | met |
 | Outline | 3:2, 53% utilization | 2,092 x 1,395 um core (1.500), 53.1% at the floorplan | met |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; sign-off `routing` passes | met |
-| Static IR drop | 3% per rail | 0.12% (1.46 mV) | met |
-| Grid electromigration | technology LEF limits | worst ratio 0.113 | met |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5; `routing` passes | met |
+| Static IR drop | 3% per rail | 0.33% (3.97 mV) | met |
+| Grid electromigration | technology LEF limits | worst ratio 0.131 | met |
 | DRC, LVS | clean | 0 markers, LVS clean | met |
 | Size | about 32,000 cells (plan), 64,000 ceiling | 41,122 logic cells at `TRIAL_LANES` = 2 | over the plan, within the ceiling |
 
@@ -38,10 +38,10 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Hold misses after routing in both modes, and the ECO script that would repair them does not converge in its incremental detailed route.
-- Electrical: one SRAM data pin over the slew limit, five clock buffers with 16 loads against the fanout limit of 8, eight `scan_in` ports without a port buffer.
+- Hold misses after routing (func fast -0.037 ns, shift -0.302 ns), and the ECO script that would repair them does not converge in its incremental detailed route.
+- Electrical: three SRAM data pins over the slew limit, five clock buffers with 16 loads against the fanout limit of 8, nine `scan_in` ports without a port buffer.
 - The `rtl` check reports 142 registers of the DCT transpose with next states that differ from the RTL, although `equiv` and gate simulation of both netlists pass. The cause is not found.
-- `core_clk` skew and insertion delay, and `scan_clk` insertion delay in shift mode (`runs/first-route.rst`).
+- `core_clk` skew and insertion delay, and `scan_clk` skew and insertion delay in shift mode (`runs/first-route.rst`, `runs/release-1.rst`).
 - Size: 41,122 logic cells against the planned 32,000. One lane gives 35,241 but removes pricing at a coarser step (`runs/first-synthesis.rst`).
 - `runs/signoff.csv` is not recorded yet.
 - The design is flat, so flat timing across a hierarchy does not apply.
