@@ -136,7 +136,7 @@ SRAM_NAMES  := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist R
 # Clock trees and hold
 # ======================================================================
 
-# The SDC helper cannot replace an input delay that has a reference pin,
+# The sign-off SDC procedures cannot replace an input delay that has a reference pin,
 # so each mode gets a session of its own. Each hold pass also has its own
 # session, so that its cells are charged to one mode and corner.
 cts: $(BUILD_DIR)/7_cts.odb
