@@ -334,14 +334,14 @@ signoff: gds views
 # Continuous integration
 # ======================================================================
 
-# Runs on every landing. Placement goes on to the legal stage, because
-# global placement still lets cells into the macro halos.
+# Runs on every landing. Placement goes on to the legal and stitched
+# stage, because global placement still lets cells into the macro halos
+# and the functional SDC times the stitched scan ports.
 ci:
 	python3 model/test_model.py
 	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
-	$(MAKE) $(BUILD_DIR)/6_placed.odb
-	signoff run signoff/venc.toml --early $(BUILD_DIR)/6_placed.odb --out build/ci/early
-	$(MAKE) check-floorplan PLACED=6_placed
 	$(MAKE) $(BUILD_DIR)/6_scan.odb
+	signoff run signoff/venc.toml --early $(BUILD_DIR)/6_scan.odb --out build/ci/early
+	$(MAKE) check-floorplan PLACED=6_placed
 	$(MAKE) check-scan
 	$(MAKE) xprop
