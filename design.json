@@ -82,7 +82,13 @@
       "+test=reset_mem",
       "+test=reset_tx",
       "+test=reset_core",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=reencode_fit",
+      "+test=reencode_miss +seed=9",
+      "+test=credit_out",
+      "+test=reset_mem_reencode",
+      "+test=reset_core_reencode",
+      "+test=reset_tx_reencode"
     ]
   },
   "spec": "doc/specification.rst",

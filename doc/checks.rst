@@ -183,3 +183,88 @@ register loads a defined value from its own logic at the first edge. The
 check therefore finds a reset fault only where it leaves an X in held state.
 It covers the power-up reset with no traffic. A reset of one domain alone,
 ``out_data`` and ``scan_out`` are not checked here.
+
+8 Re-encode runs of the testbench
+=================================
+
+The block is built with one trial lane. A macroblock that misses its budget
+is re-encoded once in full at the next coarser step, and falls back if that
+pass misses too. The testbench runs in the table below cover these rules and
+a reset of each domain while a re-encode is under way. Like every run of the
+testbench, each compares every output word and status pulse with the
+expected files of its case in ``tests/cases``.
+
+==============================  ====================  ================================================================
+Run                             Cases                 Checks
+==============================  ====================  ================================================================
+``test=reencode_fit``           ``reencode_fit``      at least ten misses, each re-encoded once at the next coarser
+                                                      step and committed, in three slice positions, with no fallback
+                                                      pass
+``test=reencode_miss``          ``reencode_miss``     at least eight re-encodes that miss again and fall back, one
+                                                      at a step clamped to ``q_max``, a miss at ``q_max`` that falls
+                                                      back without a re-encode, ``out_ready`` high in 60% of cycles
+``test=credit_out``             ``credit_out``        credit spent inside the frame by a re-encode that fits, one
+                                                      that falls back and one at a credit of exactly 263, then misses
+                                                      that fall back with less than 263
+``test=reset_mem_reencode``     ``reencode_fit``,     ``mem_rst_n`` during a re-encode in the second frame, which is
+                                ``reset_post``        dropped with one ``stat_overflow`` pulse, while the core
+                                                      finishes the re-encode and sends the complete slices
+``test=reset_core_reencode``    ``reencode_miss``,    ``core_rst_n`` during a re-encode that would miss, with a
+                                ``reset_post``        slice held in flight by the sink, which is completed with
+                                                      zero words
+``test=reset_tx_reencode``      ``reencode_miss``,    ``tx_rst_n`` during a re-encode, with a slice held in flight,
+                                ``reset_post``        which is cut, after which the core goes on and its output is
+                                                      discarded until the next frame
+==============================  ====================  ================================================================
+
+In every run the testbench also follows, by hierarchical reference, the loop
+interface of section 11.5 of the block specification (pairs with
+``pass_full`` and ``pass_step``, ``dec_valid`` with ``dec_commit``,
+``slice_start`` with ``slice_first``) and the configuration take of section
+11.2. The credit is not visible at any interface, so the testbench keeps its
+own from the configured credit of each frame and the decisions. It fails when
+a macroblock takes a second full re-encode, when a fallback pass is rejected,
+or when a full re-encode starts with less than 263 in the credit, so the
+credit never goes below zero. With one lane it also fails when the pass after
+a rejected first pass is not the one that the credit and the step call for,
+and when a re-encode is not at ``min(q + stride, q_max)``. In a run without a
+domain reset, the counts of macroblocks, full first passes, full re-encodes,
+fallback passes and fallbacks from the start must equal lines 3 to 7 of the
+case's stat file.
+
+The three reset runs start from the point of ``test=reset_mem``,
+``test=reset_core`` and ``test=reset_tx`` (the second frame half sent and its
+first slice out). They then wait for the first pairs of a full re-encode and
+assert the reset 16 ``core_clk`` cycles later, well inside the re-encode's 263
+cycles. Before a core or tx reset the sink holds ``out_ready`` low while a
+slice is being sent, so that the slice is still in flight at the reset. A run
+fails when no re-encode comes within 80 us or when the re-encode has ended
+before the reset. The port checks are those of the other reset runs: no beat
+accepted and no word sent while a reset stands behind the port, slices kept
+whole on ``out_data``, the beat offered in the first cycle after the release
+taken once within its bound, a first-slice flag on the first slice after the
+reset, and the output of ``reset_post`` after it.
+
+Each of these checks has been seen to fail. The faults were put into a copy
+of the RTL built beside the project, with the rate controller's own
+assertions removed so that the testbench reports first. The table below gives
+the first reports of each.
+
+============================================  ==============================  ============================================================
+Fault                                         Run                             First reports
+============================================  ==============================  ============================================================
+a second full re-encode after a missed one    ``test=reencode_miss``          full pass at step 18 where a fallback pass is due
+                                                                              (credit 104952), macroblock 1 re-encoded in full 2 times
+no credit test before a re-encode             ``test=credit_out``             full pass at step 3 where a fallback pass is due (credit 45),
+                                                                              full re-encode of macroblock 12 with a credit of 45, and
+                                                                              at the end count 5 of the stat file is 3, the passes seen
+                                                                              give 5, while every output word matched
+no re-encode with one lane                    ``test=reencode_miss``,         fallback pass where the credit (105215) and step 13 give a
+                                              ``test=reset_core_reencode``    full re-encode
+re-encode one step coarser, not one stride    ``test=reencode_miss``          re-encode at step 14 after a first pass at 13, expected 16
+``reencode_miss`` replaced by ``workload``    ``test=reset_core_reencode``    no full re-encode within 80 us of the reset point
+============================================  ==============================  ============================================================
+
+A copy with the re-encode step left unclamped gives the same steps, because
+the steps are clamped again where the lanes load them, so no check can fail
+on it.

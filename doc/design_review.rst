@@ -236,3 +236,119 @@ and at the first synthesis and placement.
        pins, and speculative reads of the next pass's first two words, so
        the pass stays at 263 cycles (sections 5 and 7.1).
      - Placement run after the fix; all twelve bench runs.
+
+4 Review of the one-lane rate control
+=====================================
+
+The rate control with one trial lane (sections 7 and 14) was reviewed before
+the RTL change, by working concrete cases through the changed rules. The
+table below lists the cases that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - L1
+     - A slice at a budget of 128 words closes on a macroblock of 2,977 bits
+       whose last 58 pair codes are 47 bits long. Then 22 words wait, and the
+       padded word and the header make 24. The next macroblock's first pass
+       (2,889 bits, 60 pair codes of 44 bits) fits by length, peaks at 47
+       words and is rejected. Its re-encode one stride coarser is 2,142 bits
+       with 47 pair codes of 40 bits. By section 7.2 the 24 committed words
+       drain during the rejected pass, so the re-encode peaks at 13 words and
+       is committed. By section 7.3 it starts from the same point as the
+       first pass, peaks at 36 words and falls back. A model and an RTL
+       written from the two sections differ in this slice and in the next
+       step.
+     - serious
+     - Section 7.3 says that a rejected pass leaves the committed code
+       length, accumulator bits and DC predictors as they were before the
+       macroblock, while the committed staging words keep draining through
+       it. A re-encode or a fallback pass therefore starts with ``a``
+       committed, ``s`` zero and ``c`` as the rejected pass left it, and
+       section 7.2 states that ``c`` is not restored. The two-lane sentence
+       says that lane 0 of a re-encode starts with no more committed words
+       than the lane that fitted, and the peak never rises when the starting
+       backlog falls, so case 5 still arises only with one lane.
+     - ``test=reencode_fit`` with this case, every slice compared with the
+       model.
+   * - L2
+     - Budget 72 words, ``q_min`` and ``q_start`` 0, stride 1. Macroblock 0
+       has a DC of 2,000 in every block and no other coefficient, and is
+       committed at q = 0 in 336 bits. Macroblock 1 has a DC of 2,000 and
+       every AC coefficient at 1, and its room is 1,764 bits. Its first pass
+       is 1,774 bits. At q = 1 the AC levels stay at 1 and three DC
+       differences grow from 0 to -1,000, so the re-encode is 1,834 bits. It
+       misses by 70 bits and writes two words further than the first pass,
+       against the statement in section 7.3 that a second rejected pass
+       writes no further. The budget bound still holds, so no slice is
+       damaged, but 263 cycles of credit are spent for nothing.
+     - minor
+     - Section 7.3 replaces the clause with a statement that no pass,
+       rejected or committed, writes at or past the slice's first address
+       plus its budget. It adds that a coarser step can lengthen a
+       macroblock, because its DC differences to predictors from a finer
+       step grow, so a one-lane re-encode can miss by more than its first
+       pass.
+     - ``test=reencode_miss`` with this case, and the packer's assertions
+       on write addresses.
+   * - L3
+     - Section 14.2 gives 2,373,632 cycles as the longest priced 1080p
+       frame, from a pattern that fits lane 1, which the one-lane block does
+       not have, and the worst-frame script still prices two lanes. With one
+       lane, texture in every macroblock at 256 words makes 400 re-encodes
+       that all miss, and 8,160 x 278 + 400 x 263 = 2,373,680 cycles, which
+       is the bound itself.
+     - minor
+     - Section 14.2 names this pattern and its figure (2,373,680 cycles,
+       2,320 under the frame) as the longest priced frame, and cites the
+       worst-frame script run with one lane.
+     - ``test=credit_out`` (re-encodes that miss until the credit is spent,
+       then fallback only), and the worst-frame script with one lane.
+   * - L4
+     - In case L1 the rejected first pass is priced at 47 words, and a
+       one-lane re-encode of a dense macroblock can also be priced above 32
+       words, while the staging buffer holds 32. Sections 7.2 and 8.2 do not
+       say what becomes of a word that finds the buffer full.
+     - minor
+     - Section 8.2 states that a word that arrives while the staging buffer
+       holds 32 words is dropped. The buffer fills only in a pass whose
+       priced peak is above 30, and such a pass is rejected, so only its own
+       words are lost. Committed words are ahead of them and drain as usual.
+     - ``test=reencode_miss`` with a re-encode priced above 32 words and
+       the fallback pass after it, compared with the model.
+   * - L5
+     - Section 2 has the re-encode made at the next coarser step, which
+       reads as 9 at q = 8, while section 7.3 gives min(q + stride,
+       ``q_max``), which is 10 at the reset stride of 2.
+     - minor
+     - Section 2 says one stride coarser, min(q + stride, ``q_max``).
+     - ``test=reencode_fit`` at strides 1, 2 and 3, including stride 3 at
+       ``q_max`` - 1 (re-encode at ``q_max``).
+   * - L6
+     - Section 2 cites section 14.9 for the lane count nearest the planned
+       size, and that section does not exist. Section 1 still gives the cell
+       count with two lanes.
+     - minor
+     - Section 2 cites section 1, and section 1 gives the cell count of the
+       one-lane build.
+     - Sign-off size check on the one-lane synthesis.
+
+Ordinary operation was worked at a budget of 64 words, where macroblocks of
+520, 480 and 600 bits at q = 8 leave 416 bits for a fourth whose first pass of
+450 bits misses, and found sound, since a 380-bit re-encode at q = 10 is
+committed (1,980 bits, 1,315 cycles for the slice, next step 10) and a 420-bit
+one falls back (1,686 bits, 1,330 cycles, next step 10).
+
+The cycle budget was recomputed and found sound, with 263 x 8,160 + 15 x 8,160
++ 105,200 = 2,373,680 cycles holding for re-encodes that miss (541 cycles for
+such a macroblock, and 263 R <= K + 15 (N - F) with R = 400 and F = 8,160),
+the reciprocal of min(q + stride, ``q_max``) known from the start of the first
+pass and selected in loop cycle 7 for its first use in cycle 9, and the step
+after a re-encode from q = 8 at stride 2 being 9 to 11 after a commit and 10
+after a fallback.

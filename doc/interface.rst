@@ -133,7 +133,7 @@ Word   Bits   Field             Legal values             Reset    Effect
 2      4:0    ``q_min``         0 to 31                  0        finest step that rate control may choose
 2      9:5    ``q_max``         ``q_min`` to 31          31       coarsest step
 2      14:10  ``q_start``       0 to 31                  8        step of each frame's first macroblock, clamped to range
-2      16:15  ``stride``        1 to 3                   2        step distance between trial lanes, step rise after fallback
+2      16:15  ``stride``        1 to 3                   2        step rise of a full re-encode and after a fallback pass
 3      17:0   ``credit``        0 to 107,520             105,200  full re-encode credit at each frame start, in cycles
 4-19   all    luma matrix       0 to 255 each            64 each  weight of zigzag entry ``4(w-4)+k`` in bits ``8k+7:8k``
 20-35  all    chroma matrix     0 to 255 each            64 each  weight of zigzag entry ``4(w-20)+k`` in bits ``8k+7:8k``
@@ -297,11 +297,11 @@ of the current frame is untaken and that frame has passed its first 1,024
 sample beats. Its first slice is then complete, and the back end will start it
 without further input, so the wait cannot deadlock. It lasts at most until the
 back end has finished the previous frame's last slice, which takes at most
-2,104 ``core_clk`` cycles (4 x 526, a full pass and a full re-encode for each
-macroblock) plus any wait for room in the output FIFO. A frame that is dropped
-before its first 1,024 beats has no complete slice, and the next start of
-frame overwrites its frame copy. After ``core_rst_n`` the frame copy holds the
-reset configuration and is taken.
+2,164 ``core_clk`` cycles (4 x 541, a first pass, a full re-encode and a
+fallback pass for each macroblock) plus any wait for room in the output FIFO.
+A frame that is dropped before its first 1,024 beats has no complete slice,
+and the next start of frame overwrites its frame copy. After ``core_rst_n``
+the frame copy holds the reset configuration and is taken.
 
 6.5 Reset against traffic
 -------------------------

@@ -20,8 +20,13 @@ Every full macroblock pass takes 256 cycles of two coefficients and a loop of
 7 cycles, so 263 cycles. A frame needs 2,146,080 of the 2,376,000 ``core_clk``
 cycles in 20 ms, which leaves 229,920 cycles for re-encoding.
 
-The block is flat. It holds about 41,000 logic cells with two trial lanes and
-six SRAM macros. The RTL is frozen at commit ``2aa259a``, and later RTL
+The block is flat. With one trial lane it holds 35,615 logic cells and six
+SRAM macros, counted as the sign-off size check counts them (buffers and tie
+cells left out). That is 11% over the 32,000 cells that the requirements
+estimate, because the DCT's double-buffered flop transpose and the two
+configuration copies with their quantizer matrices hold 10,054 flops, more
+than the estimate allows for (run record "One-lane rate control and the
+register names"). The RTL is frozen at commit ``2aa259a``, and later RTL
 changes need a reason from a report, a review finding or a failing test.
 
 2 Units
@@ -45,11 +50,14 @@ Output FIFO           ``venc_out_fifo``      core, tx    two-port 512x32 macro, 
 ====================  =====================  ==========  ======================================================
 
 The parameter ``TRIAL_LANES`` (1 to 3) sets the number of trial lanes. Lane 0
-prices the current step and drives the coder, and each further lane prices a
-coarser step, so that a macroblock that misses its budget can be re-encoded
-once at the finest coarser step that fits. The block is built with 2 lanes,
-the smallest number that keeps a coarser step. One lane would leave fallback
-as the only answer to a miss.
+prices every full pass and drives the coder, and each further lane prices a
+coarser step in the same pass. The block is built with one lane, the count
+nearest the planned size (section 1): a macroblock that misses its budget
+is re-encoded once in full one stride coarser, at ``min(q + stride, q_max)``,
+which lane 0 prices in its own pass, and goes to fallback only if that pass misses too (section
+7.3). Two or three lanes price the coarser steps in the first pass, so that a
+re-encode is made only at a step that is known to fit; those values stay
+synthesizable.
 
 3 Input stream
 ==============
@@ -390,8 +398,10 @@ entering at cycle ``t`` (0 in the last 7 cycles).
 ``a`` and ``c`` at the start of a pass are the committed values. At a commit,
 ``c`` takes ``c + s`` and ``s`` is cleared. A commit that closes a slice also
 adds to ``c`` the padded last word (when ``a > 0``) and the header word, and
-clears ``a``. At a re-encode, ``s`` is cleared and ``a`` returns to its
-committed value. All three are zero after ``core_rst_n``, and carry over slices
+clears ``a``. At a re-encode or a fallback pass after a rejected pass, ``s`` is
+cleared and ``a`` returns to its committed value, while ``c`` keeps the value
+that the rejected pass left, since committed words drain in every pipeline
+cycle. All three are zero after ``core_rst_n``, and carry over slices
 and frames. They change only in pipeline cycles. A lane fits only when its peak is at most
 30 words, which leaves two entries for the words that close a slice.
 
@@ -410,23 +420,48 @@ slice. Lane ``k`` (0 to ``TRIAL_LANES - 1``) prices the pass at step
 
    C + L_k + 86 (3 - j) <= A   and   peak_k <= 30
 
-After a full pass at step ``q``:
+A pass is a first pass, the macroblock's first full pass at the step ``q``
+carried over from the last macroblock, or a re-encode, a second full pass of
+the same macroblock at a coarser step. Lane 0 prices every full pass and drives
+the coder. After a first pass at step ``q``:
 
 1. If lane 0 fits, the macroblock is committed.
-2. Otherwise, if some lane fits and the credit holds at least 263, the
-   macroblock is re-encoded in full at the step of the lowest such lane, and
-   263 is taken from the credit.
+2. Otherwise, if the credit holds at least 263 and a re-encode step exists,
+   the macroblock is re-encoded in full at that step, and 263 is taken from the
+   credit. With one lane the re-encode step is ``min(q + stride, q_max)``, and
+   it exists when ``q < q_max``. With two or more lanes it is the step of the
+   lowest lane ``k >= 1`` that fits, and it exists only when such a lane fits.
 3. Otherwise the macroblock is re-encoded in fallback.
 
-A full re-encode fits by construction and is committed, as is every fallback
-pass. A macroblock whose room ``A - C - 86 (3 - j)`` is under 270 bits is
-coded in fallback from the start.
+After a re-encode, lane 0 has priced the pass at the re-encode step:
+
+4. If lane 0 fits, the macroblock is committed.
+5. Otherwise the macroblock is re-encoded in fallback. A macroblock is
+   re-encoded in full at most once.
+
+With two or more lanes, lane 0 of a re-encode prices the same step, from the
+same slice-buffer words, as the lane that fitted, and starts with no more
+committed words waiting than that lane did. A peak never rises when the
+starting backlog falls, so case 5 arises only with one lane. Every fallback pass is committed. A
+macroblock whose room ``A - C - 86 (3 - j)`` is under 270 bits is coded in
+fallback from the start, and so is never re-encoded in full.
+
+A rejected pass, a first pass or a re-encode, leaves the committed code
+length ``C``, the committed accumulator bits and the DC predictors as they
+were before the macroblock. The committed staging words keep draining through
+it (section 7.2), so the next pass starts with ``a`` at its committed value,
+``s`` at zero and ``c`` as the rejected pass left it. No pass, rejected or
+committed, writes at or past the slice's first address plus its budget
+(section 8.2). A coarser step can lengthen a macroblock, because its DC
+differences to predictors left at a finer step can grow, so a one-lane
+re-encode can miss by more than its first pass did.
 
 The credit starts each frame at the configured value, and every macroblock
 committed without a fallback pass adds 15, up to 262,143. The test for at least
-263 uses the credit before the macroblock's own 15, and a full re-encode takes
-263 and then earns 15, since it is committed without a fallback pass. The worst frame is
-then at most ``263 N + 15 N + credit`` cycles for ``N`` macroblocks, which is
+263 uses the credit before the macroblock's own 15. A re-encode that is
+committed takes 263 and then earns 15; a re-encode followed by a fallback pass
+takes 263 and earns nothing. The worst frame is then at most
+``263 N + 15 N + credit`` cycles for ``N`` macroblocks (section 14.2), which is
 2,373,680 of 2,376,000 for a 1080p frame at the reset credit.
 
 7.4 Step choice
@@ -439,7 +474,8 @@ included) coded at step ``q`` (the lane's step after a full re-encode), with the
 ``L < T - W``, and ``q`` otherwise, clamped to ``q_min .. q_max``. After a
 fallback macroblock the next step is ``min(q + stride, q_max)``, where ``q``
 is the step that the macroblock was first priced at, or the current step for a
-macroblock coded in fallback from the start.
+macroblock coded in fallback from the start. With one lane, a macroblock whose
+re-encode missed therefore leaves the next macroblock at its re-encode step.
 
 8 Output stream
 ===============
@@ -469,7 +505,11 @@ The packer's accumulator holds the bits left over from the last word (at most
 a cycle into the staging buffer. Committed words drain to their own addresses.
 At a re-encode the packer discards only the rejected pass's words, restores the
 committed partial word, and restarts after the last committed bit. No write
-passes the slice's first address plus its budget.
+passes the slice's first address plus its budget. A second word of a cycle
+that finds the staging buffer full is dropped. The buffer fills only in a
+pass whose priced peak is above 30 words, and such a pass is rejected, so
+only its own speculative words are lost, while the committed words ahead of
+them drain as usual.
 
 When a slice closes, the packer pads its last word, appends the header word,
 which is written to the slice's first address, and then increments a count of
@@ -890,24 +930,36 @@ frame then needs
 14.2 Credit and worst frame
 ---------------------------
 
-Each macroblock takes one first pass (263 cycles, or 15 in fallback) and at
-most one more: a full re-encode, paid from the credit, or a fallback pass
-of 15 cycles. Every macroblock committed without a fallback pass adds 15 to the
-credit, so the 15 cycles of each macroblock go either to a fallback pass or
-to the credit. For ``N`` macroblocks and an initial credit ``K`` the frame
-takes at most
+Each macroblock takes one first pass (263 cycles, or 15 when it is coded in
+fallback from the start), at most one full re-encode of 263 cycles, paid from
+the credit, and at most one fallback pass of 15 cycles. With one lane a
+macroblock may take all three: 263 + 263 + 15 cycles. Every macroblock
+committed without a fallback pass adds 15 to the credit. For ``N``
+macroblocks, ``F`` of them with a fallback pass and ``R`` full re-encodes, and
+an initial credit ``K``, the credit never falls below zero, so
 
 .. code-block:: text
 
-   263 N + 15 N + K
+   263 R  <=  K + 15 (N - F)
+   cycles <=  263 N + 263 R + 15 F
+          <=  263 N + K + 15 (N - F) + 15 F  =  263 N + 15 N + K
    = 2,146,080 + 122,400 + 105,200  = 2,373,680 cycles   (N = 8,160, K = 105,200)
 
-which is 2,320 cycles under the frame. The reset credit of 105,200 is 400
-full re-encodes. Of the synthetic patterns that the model's worst-frame
-script prices, the longest 1080p frame takes 2,373,632 cycles at a budget of
-256 words, with a macroblock in every position that misses lane 0 by one bit
-and fits lane 1. The largest legal credit, 107,520, is 2,376,000 minus
-2,268,480, which fills the frame exactly. The bound counts pipeline cycles
+whether a re-encode is committed or followed by a fallback pass. The cap of
+262,143 only lowers the credit, and a macroblock coded in fallback from the
+start takes 15 cycles, not 263, so both keep the bound. The bound is 2,320
+cycles under the frame, and the reset credit of 105,200 is 400 full
+re-encodes.
+
+Of the synthetic patterns that the reference model's worst-frame script
+prices with one lane, the longest 1080p frame takes 2,373,680 cycles, which is
+the bound itself. Its budget is 256 words and every macroblock misses at every
+step, so each of the first 400 macroblocks is re-encoded in full, misses again
+and falls back, and every later one falls back after its first pass. A frame
+in which one macroblock in ten misses its first step by one bit and fits the
+re-encode step takes 2,360,688 cycles, with 816 re-encodes, and its credit
+never falls below 12,842. The largest legal credit, 107,520, is 2,376,000
+minus 2,268,480, which fills the frame exactly. The bound counts pipeline cycles
 only. Sections 14.6 and 14.7 show that the waits at slice starts fit within it
 while the input runs at full rate and ``out_ready`` stays high.
 
@@ -1018,12 +1070,13 @@ insertion delay                   2.7 ns in each domain                        p
 hold buffers                      8% of cell area, both corners and modes      project script and hold-cell report
 idle power                        15% of full load                             project script on the two activity runs
 outline                           rectangular, 3:2, 53% utilization            project floorplan script in CI
+die area and aspect               2,925,000 um2 at most, aspect 1.49 to 1.51   sign-off goals ``die_area_um2``, ``die_aspect``
 pin sides                         section 12.3                                 project floorplan script in CI
 signal layers                     Metal1 to Metal5                             sign-off ``routing``, project floorplan script
 grid layers and electromigration  Metal5, TopMetal1, TopMetal2, LEF DC limits  project script on the sign-off currents
 static IR drop                    3% per rail                                  sign-off ``ir``
 throughput                        263 cycles per pass                          sign-off goal on ``bench_mb_cycles``
-size                              32,000 cells planned                         sign-off ``size`` and project count
+size                              35,615 logic cells, one lane (section 1)     sign-off ``size`` and project count
 ================================  ===========================================  ==============================================
 
 The bench prints the figure ``mb_cycles`` from the sustained workload: the

@@ -10,11 +10,11 @@ import time
 
 from dataclasses import replace
 
-from venc_model import (K, TYPE_FRAME, ZIGZAG, Config, clamp, encode, next_step, packet_words, stat_values,
-                        transform_block, write_hex)
+from venc_model import (FULL_PASS, K, MAX_CREDIT, TYPE_FRAME, ZIGZAG, Config, clamp, encode, next_step,
+                        packet_words, parse_packet, stat_values, transform_block, write_hex)
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-LANES = 2
+LANES = 1
 SOF_WORD = (1 << 31) | (TYPE_FRAME << 24)
 
 
@@ -301,10 +301,11 @@ def min_budget():
         records = macroblock_records(encoder)
         start = all(mb["first"] == "fallback" for mb in records[:32])
         kinds = [mb["reencode"] for mb in records[32:]]
+        fallen = sum(kind in ("fallback", "full_fallback") for kind in kinds)
         steps = [mb["step"] for mb in records[32:] if mb["mode"] == 0]
         sums = fallback_sums(encoder.slices[8:], later)
         below = [total for total in sums if later.q_max - 4 < total < later.q_max]
-        return (start and kinds.count("fallback") == 4 and kinds.count(None) == 12 and steps.count(later.q_min) >= 2
+        return (start and fallen == 4 and kinds.count(None) == 12 and steps.count(later.q_min) >= 2
                 and min(steps) == later.q_min and len(below) >= 2)
 
     return search("min_budget", build, check), "budget 12 all fallback from the start, budget 57 texture falls back"
@@ -425,6 +426,106 @@ def bad_packet():
     return search("bad_packet", build, check), "illegal packets, unknown control words, dropped frame"
 
 
+def spot_macroblocks(rng, slices, kinds):
+    # one dense or textured macroblock a slice, at a random position, flat ones around it
+    macroblocks = []
+    for _ in range(slices):
+        kind, slots = rng.choice(kinds)
+        slot = rng.choice(slots)
+        for j in range(4):
+            if j != slot:
+                macroblocks.append(flat_macroblock(rng))
+            elif kind == "dense":
+                macroblocks.append(dense_macroblock(rng, (0, 1, 2, 3), rng.choice((320, 384, 448))))
+            else:
+                macroblocks.append(textured_macroblock(rng))
+    return macroblocks
+
+
+def reencoded(record):
+    return record["reencode"] in ("full", "full_fallback")
+
+
+# The reset runs that hit a re-encode wait until the second frame's first slice has left, so the
+# second frame needs re-encodes in its next slices.
+def reencodes_follow(encoder, first_slice, count):
+    return all(any(reencoded(mb) for mb in record["macroblocks"])
+               for record in encoder.slices[first_slice + 1:first_slice + 1 + count])
+
+
+def reencode_fit():
+    def build(rng):
+        cfg = Config(width_mb=16, height_mb=2, budget_words=rng.randint(156, 168), q_min=0, q_max=31, q_start=0,
+                     stride=rng.choice((2, 3)), luma=matrix(rng, 60, 68), chroma=matrix(rng, 52, 60))
+        words = packet_words(cfg)
+        for _ in range(2):
+            words += frame(spot_macroblocks(rng, 8, (("dense", (1, 2, 3)),)))
+        return words
+
+    def check(encoder, words):
+        records = macroblock_records(encoder)
+        committed = [index % 4 for index, mb in enumerate(records) if mb["reencode"] == "full"]
+        return (len(committed) >= 10 and len(set(committed)) >= 3 and encoder.stats["fallback_passes"] == 0
+                and reencodes_follow(encoder, 8, 4))
+
+    return search("reencode_fit", build, check), "misses at lane 0 re-encoded once at the coarser step, which fits"
+
+
+def reencode_miss():
+    def build(rng):
+        q_max = rng.randint(12, 20)
+        cfg = Config(width_mb=16, height_mb=1, budget_words=rng.randint(100, 120), q_min=0, q_max=q_max,
+                     q_start=q_max - 4, stride=3, luma=matrix(rng, 60, 68), chroma=matrix(rng, 52, 60))
+        words = packet_words(cfg)
+        for _ in range(2):
+            macroblocks = []
+            for _ in range(4):
+                kinds = rng.choice(("tfff", "ftff", "ttff", "tftf", "fttf"))
+                macroblocks += [textured_macroblock(rng) if kind == "t" else flat_macroblock(rng) for kind in kinds]
+            words += frame(macroblocks)
+        return words
+
+    def check(encoder, words):
+        cfg = parse_packet(words[1:36])
+        records = macroblock_records(encoder)
+        missed = [mb for mb in records if mb["reencode"] == "full_fallback"]
+        at_limit = [mb for mb in records if mb["reencode"] == "fallback" and mb["steps"][0] == cfg.q_max
+                    and mb["credit"] >= FULL_PASS]
+        clamped = [mb for mb in missed if mb["steps"][0] + cfg.stride > cfg.q_max]
+        return len(missed) >= 8 and at_limit and clamped and reencodes_follow(encoder, 4, 3)
+
+    return search("reencode_miss", build, check), "re-encodes that miss again and fall back, misses at q_max"
+
+
+def credit_out():
+    # The credit is set so that the third miss of the frame finds exactly 263.
+    def build(rng):
+        stride = rng.choice((2, 3))
+        budget = rng.randint(156, 168)
+        macroblocks = spot_macroblocks(rng, 5, (("dense", (1, 2, 3)), ("texture", (0, 1))))
+        cfg = Config(width_mb=20, height_mb=1, budget_words=budget, q_min=0, q_max=31, q_start=0, stride=stride,
+                     credit=MAX_CREDIT, luma=matrix(rng, 60, 68), chroma=matrix(rng, 52, 60))
+        trial = encode(packet_words(cfg) + frame(macroblocks), LANES)
+        misses_seen = [mb for mb in macroblock_records(trial) if mb["reencode"]]
+        if len(misses_seen) < 4:
+            return packet_words(cfg) + frame(macroblocks)
+        credit = FULL_PASS + cfg.credit - misses_seen[2]["credit"]
+        return packet_words(replace(cfg, credit=credit)) + frame(macroblocks)
+
+    def check(encoder, words):
+        kinds = [mb["reencode"] for mb in misses(encoder)]
+        credits = [mb["credit"] for mb in misses(encoder)]
+        short = [mb["credit_short"] for mb in misses(encoder)]
+        if len(kinds) < 4:
+            return False
+        later = list(zip(kinds[3:], short[3:]))
+        return ("full" in kinds[:2] and "full_fallback" in kinds[:2] and credits[2] == FULL_PASS
+                and reencoded(misses(encoder)[2]) and len(later) >= 2
+                and all(kind == "fallback" and flag for kind, flag in later))
+
+    return search("credit_out", build, check), "credit spent mid-frame, a re-encode at exactly 263, then fallbacks"
+
+
 def reset_post():
     def build(rng):
         cfg = Config(width_mb=8, height_mb=1, budget_words=128, q_min=0, q_max=31, q_start=10, stride=2,
@@ -449,7 +550,7 @@ def reset_post():
 
 
 CASE_BUILDERS = (workload, config_midframe, min_budget, dense_backlog, long_codes, reencode_backlog, credit,
-                 bad_packet, reset_post)
+                 bad_packet, reencode_fit, reencode_miss, credit_out, reset_post)
 
 
 # ----------------------------------------------------------------------
@@ -459,14 +560,21 @@ CASE_BUILDERS = (workload, config_midframe, min_budget, dense_backlog, long_code
 def describe(name, encoder):
     if name == "long_codes":
         print(f"  accumulator holds up to {accumulator_peak(encoder)} bits")
-    if name in ("dense_backlog", "reencode_backlog", "credit"):
-        waiting = 0
-        for index, mb in enumerate(macroblock_records(encoder)):
-            if mb["reencode"]:
-                print(f"  macroblock {index}: {mb['reencode']} re-encode, lane 0 missed on {mb['reason']}"
-                      f" (lengths {mb['lengths']}, peaks {mb['peaks']}, {waiting} committed words waiting)"
-                      f"{', credit short' if mb['credit_short'] else ''}")
-            waiting = mb["committed_words"]
+    if name not in ("dense_backlog", "reencode_backlog", "credit", "reencode_fit", "reencode_miss", "credit_out"):
+        return
+    waiting = 0
+    for index, mb in enumerate(macroblock_records(encoder)):
+        if mb["reencode"]:
+            line = (f"  macroblock {index}: step {mb['steps'][0]} missed on {mb['reason']} (lengths {mb['lengths']},"
+                    f" peaks {mb['peaks']}, {waiting} committed words waiting), credit {mb['credit']}")
+            if reencoded(mb):
+                outcome = "fits" if mb["reencode"] == "full" else f"missed on {mb['reencode_reason']}, fallback"
+                line += (f", re-encode at step {mb['reencode_step']} ({mb['reencode_length']} bits,"
+                         f" peak {mb['reencode_peak']}) {outcome}")
+            else:
+                line += ", fallback" + (", credit short" if mb["credit_short"] else ", step at q_max")
+            print(line)
+        waiting = mb["committed_words"]
 
 
 def main():

@@ -275,9 +275,22 @@ def lane_fits(room, coded, reserve, length, peak):
     return coded + length + reserve <= room and peak <= BACKLOG_LIMIT
 
 
-def reencode_lane(fits, credit):
-    lane = next((k for k in range(1, len(fits)) if fits[k]), None)
-    return lane if credit >= FULL_PASS else None
+def coarser_step(q, steps, fits, cfg):
+    # One lane takes the next coarser step before it is priced, more lanes the lowest coarser lane that fits.
+    if len(steps) == 1:
+        return min(q + cfg.stride, cfg.q_max) if q < cfg.q_max else None
+    return next((steps[k] for k in range(1, len(fits)) if fits[k]), None)
+
+
+def reencode_step(q, steps, fits, credit, cfg):
+    step = coarser_step(q, steps, fits, cfg)
+    return step if credit >= FULL_PASS else None
+
+
+def miss_reason(room, coded, reserve, trial):
+    long = coded + trial.length + reserve > room
+    deep = trial.peak > BACKLOG_LIMIT
+    return "both" if long and deep else "length" if long else "backlog"
 
 
 def earn(credit):
@@ -314,7 +327,7 @@ class Frame:
 
 
 class Encoder:
-    def __init__(self, lanes=2, committed_words=0):
+    def __init__(self, lanes=1, committed_words=0):
         assert 1 <= lanes <= 3
         self.lanes = lanes
         self.pending = Config()
@@ -417,7 +430,7 @@ class Encoder:
         predictors = (0, 0, 0)
         codes = []
         record = {"first": int(number == 0), "number": number & SLICE_NUMBER_MASK, "budget": budget,
-                  "macroblocks": []}
+                  "config": cfg, "macroblocks": []}
 
         for j in range(4):
             pairs = read_macroblock(bank, j)
@@ -433,21 +446,32 @@ class Encoder:
                 steps = [min(q + k * cfg.stride, cfg.q_max) for k in range(self.lanes)]
                 trials = [self.price(pairs, step, cfg, predictors) for step in steps]
                 fits = [lane_fits(room, coded, reserve, t.length, t.peak) for t in trials]
+                detail["steps"] = steps
                 detail["lengths"] = [t.length for t in trials]
                 detail["peaks"] = [t.peak for t in trials]
+                detail["credit"] = state["credit"]
                 chosen = trials[0]
                 if not fits[0]:
-                    long = coded + trials[0].length + reserve > room
-                    deep = trials[0].peak > BACKLOG_LIMIT
-                    detail["reason"] = "both" if long and deep else "length" if long else "backlog"
+                    detail["reason"] = miss_reason(room, coded, reserve, trials[0])
                     self.run_pass(trials[0], commit=False)
-                    lane = reencode_lane(fits, state["credit"])
-                    if lane is not None:
+                    step = reencode_step(q, steps, fits, state["credit"], cfg)
+                    if step is not None:
+                        # Committed words drain during the rejected pass, so the re-encode is priced from
+                        # what is left of them.
                         state["credit"] -= FULL_PASS
-                        chosen = trials[lane]
+                        chosen = self.price(pairs, step, cfg, predictors)
                         detail["reencode"] = "full"
+                        detail["reencode_step"] = step
+                        detail["reencode_length"] = chosen.length
+                        detail["reencode_peak"] = chosen.peak
+                        if not lane_fits(room, coded, reserve, chosen.length, chosen.peak):
+                            assert self.lanes == 1, "a re-encode at a lane that fitted must fit"
+                            detail["reencode"] = "full_fallback"
+                            detail["reencode_reason"] = miss_reason(room, coded, reserve, chosen)
+                            self.run_pass(chosen, commit=False)
+                            chosen = code_fallback(pairs, predictors)
                     else:
-                        detail["credit_short"] = any(fits[1:])
+                        detail["credit_short"] = coarser_step(q, steps, fits, cfg) is not None
                         chosen = code_fallback(pairs, predictors)
                         detail["reencode"] = "fallback"
 
@@ -462,6 +486,7 @@ class Encoder:
                 state["q"] = next_step(chosen.step, chosen.length, budget, cfg)
             else:
                 state["q"] = min(q + cfg.stride, cfg.q_max)
+            detail["credit_after"] = state["credit"]
 
             self.count(detail)
             record["macroblocks"].append({"mode": chosen.mode, "step": chosen.step, "levels": chosen.levels,
@@ -486,13 +511,13 @@ class Encoder:
             self.stats["fallback_passes"] += 1
             return
         self.stats["full_first"] += 1
-        if detail["reencode"] == "full":
+        if detail["reencode"] in ("full", "full_fallback"):
             self.stats["full_reencode"] += 1
-        elif detail["reencode"] == "fallback":
+        if detail["reencode"] in ("full_fallback", "fallback"):
             self.stats["fallback_passes"] += 1
 
 
-def encode(words, lanes=2, committed_words=0):
+def encode(words, lanes=1, committed_words=0):
     return Encoder(lanes, committed_words).run(words).finish()
 
 

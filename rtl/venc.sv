@@ -5,7 +5,7 @@
 module venc
   import venc_pkg::*;
 #(
-  parameter int TRIAL_LANES = 2
+  parameter int TRIAL_LANES = 1
 ) (
   input  logic        mem_clk,
   input  logic        mem_rst_n,

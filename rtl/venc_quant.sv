@@ -5,7 +5,7 @@
 module venc_quant
   import venc_pkg::*;
 #(
-  parameter int TRIAL_LANES = 2
+  parameter int TRIAL_LANES = 1
 )(
   input  logic                              clk,
   input  logic                              rst_n,

@@ -5,7 +5,7 @@
 module venc_rate
   import venc_pkg::*;
 #(
-  parameter int TRIAL_LANES = 2
+  parameter int TRIAL_LANES = 1
 )(
   input  logic                              clk,
   input  logic                              rst_n,
@@ -194,8 +194,10 @@ module venc_rate
   logic                   after_now;
   logic                   full_after_now;
 
+  // With one lane the re-encode step is priced in its own pass, so a
+  // coarser step only has to exist. A re-encode is never re-encoded.
   always_comb begin
-    coarser_now = 1'b0;
+    coarser_now = TRIAL_LANES == 1 && lane_step[0] != q_max;
     for (int k = 0; k < TRIAL_LANES; k++)
       fit_now[k] = lane_length[k] <= 14'(room) && lane_peak[k] <= 6'(BACKLOG_LIMIT);
     for (int k = 1; k < TRIAL_LANES; k++)
@@ -203,7 +205,7 @@ module venc_rate
   end
 
   assign commit_now = !full || fit_now[0];
-  assign retry_now  = full && !fit_now[0] && coarser_now && credit >= 18'(FULL_PASS);
+  assign retry_now  = full && !retry && !fit_now[0] && coarser_now && credit >= 18'(FULL_PASS);
   assign after_now  = lane_length[0] + AFTER_MARGIN <= 14'(room);
 
   always_comb begin
@@ -249,6 +251,7 @@ module venc_rate
   logic       close;
   logic       proceed;
   logic [4:0] coarser_step;
+  logic [5:0] coarser_sum;
   logic [1:0] mb_next;
   logic       full_next;
   logic [4:0] q;
@@ -261,9 +264,14 @@ module venc_rate
   assign q      = lane_step[0];
   assign decide = tail == TAIL_DECIDE;
 
-  // lowest coarser lane that fits
+  // one stride coarser, or the lowest coarser lane that fits
+  assign coarser_sum = 6'(q) + 6'(stride);
+
   always_comb begin
-    coarser_step = q;
+    if (TRIAL_LANES == 1)
+      coarser_step = coarser_sum > 6'(q_max) ? q_max : coarser_sum[4:0];
+    else
+      coarser_step = q;
     for (int k = TRIAL_LANES - 1; k > 0; k--) begin
       if (fit[k])
         coarser_step = lane_step[k];
@@ -661,8 +669,11 @@ module venc_rate
   // Assertions
   // ------------------------------------------------------------------
 
-  // a full re-encode fits, so no macroblock takes a second one
-  assert property (@(posedge clk) disable iff (!rst_n) !(decide && full && retry) || fit[0]);
+  // no macroblock takes a second full re-encode
+  assert property (@(posedge clk) disable iff (!rst_n) !(decide && full && retry && !commit) || !full_next);
+
+  // with coarser lanes a full re-encode fits
+  assert property (@(posedge clk) disable iff (!rst_n) !(decide && full && retry) || fit[0] || TRIAL_LANES == 1);
 
   assert property (@(posedge clk) disable iff (!rst_n) !rd_next_bank || other_bank_full);
 

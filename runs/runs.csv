@@ -20,3 +20,6 @@ place-4,2026-12-20,1a151a01,2,detailed placement,53122,,1025984,0.751,0,3.022,0,
 route-1,2026-12-20,2aa259a,2,detailed route,,,,0.822,0,2.020,0,1.479,0,-0.116,0,0,first-route
 route-2,2026-12-20,2aa259a,2,detailed route,,,,0.838,0,1.999,0,1.317,0,-0.059,0,0,first-route
 release-1,2026-12-20,4d9f2bf,2,sign-off,49468,41122,1116005,0.553,0,,,,,-0.302,0,0,release-1
+synth-3-lanes1,2026-12-20,e077d92a,1,synthesis,42882,35615,789423,,,,,,,,,,one-lane
+synth-3-lanes2,2026-12-20,e077d92a,2,synthesis,48926,40789,855939,,,,,,,,,,one-lane
+synth-3-lanes3,2026-12-20,e077d92a,3,synthesis,90550,46019,1318885,,,,,,,,,,one-lane

@@ -62,3 +62,13 @@ load_ff = 20
 [[goal]]
 figure = "bench_mb_cycles"
 max = 263
+
+[[goal]]
+figure = "die_area_um2"
+max = 2925000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

@@ -34,6 +34,15 @@ module venc_tb;
   localparam int  MAIN         = 0;
   localparam int  POST         = 1;
 
+  localparam int  REENCODE     = 263;
+  localparam int  EARNED       = 15;
+  localparam int  CREDIT_CAP   = 262143;
+  localparam int  REENCODE_NS  = 80000;
+
+  localparam int  NEXT_ANY      = 0;
+  localparam int  NEXT_FULL     = 1;
+  localparam int  NEXT_FALLBACK = 2;
+
   localparam int  READY_HIGH   = 0;
   localparam int  READY_RANDOM = 1;
   localparam int  READY_HELD   = 2;
@@ -91,20 +100,21 @@ module venc_tb;
   // Run options
   // ======================================================================
 
-  string test_name     = "workload";
-  string period_text   = "";
-  string case_folder   = "tests/cases";
-  string main_case     = "workload";
-  string reset_domain  = "";
-  int    seed          = 1;
-  real   core_period   = 8.417;
-  int    valid_percent = 100;
-  int    ready_mode    = READY_HIGH;
-  int    ready_percent = 100;
-  bit    frame_pauses  = 1'b0;
-  bit    packet_pauses = 1'b0;
-  bit    slice_pauses  = 1'b0;
-  bit    measure       = 1'b0;
+  string test_name      = "workload";
+  string period_text    = "";
+  string case_folder    = "tests/cases";
+  string main_case      = "workload";
+  string reset_domain   = "";
+  int    seed           = 1;
+  real   core_period    = 8.417;
+  int    valid_percent  = 100;
+  int    ready_mode     = READY_HIGH;
+  int    ready_percent  = 100;
+  bit    frame_pauses   = 1'b0;
+  bit    packet_pauses  = 1'b0;
+  bit    slice_pauses   = 1'b0;
+  bit    measure        = 1'b0;
+  bit    reencode_reset = 1'b0;
 
   // ======================================================================
   // Case files
@@ -193,6 +203,33 @@ module venc_tb;
   bit          reset_released      = 1'b0;
   int          done_at_reset       = 0;
   int          overflow_at_reset   = 0;
+
+  // rate-controller decisions
+  bit          pass_open           = 1'b0;
+  bit          pass_is_full        = 1'b0;
+  logic [4:0]  pass_step_seen      = '0;
+  bit          last_dec_valid      = 1'b0;
+  bit          last_slice_start    = 1'b0;
+  bit          last_cfg_take       = 1'b0;
+  int          mb_passes           = 0;
+  int          mb_reencodes        = 0;
+  logic [4:0]  mb_first_step       = '0;
+  int          next_pass           = NEXT_ANY;
+  bit          take_seen           = 1'b0;
+  int          take_credit         = 0;
+  int          take_stride         = 0;
+  int          take_q_max          = 0;
+  bit          credit_known        = 1'b0;
+  int          credit              = 0;
+  int          lowest_credit       = -1;
+  int          frame_stride        = 0;
+  int          frame_q_max         = 0;
+  int          seen_macroblocks    = 0;
+  int          seen_full_first     = 0;
+  int          seen_reencodes      = 0;
+  int          seen_fallbacks      = 0;
+  int          seen_fallback_start = 0;
+  int          seen_reencode_miss  = 0;
 
   // status
   bit          counting            = 1'b0;
@@ -663,6 +700,153 @@ module venc_tb;
   end
 
   // ======================================================================
+  // Rate-controller decisions
+  // ======================================================================
+
+  // The loop interface inside the block is read by hierarchical reference.
+  // Every pass delivers its pairs before its decision, so a decision
+  // applies to the pass type of the last pair seen. The credit is not
+  // visible, so the testbench keeps its own from the frame's configuration
+  // and the decisions.
+  task automatic take_decision(input bit commit);
+    bit         full;
+    logic [4:0] step;
+    int         reencode_step;
+
+    full = pass_is_full;
+    step = pass_step_seen;
+    if (!pass_open)
+      fail("rate-controller decision without a pass");
+
+    // one-lane order of passes
+    if (next_pass == NEXT_FULL && !full)
+      fail($sformatf("fallback pass where the credit (%0d) and step %0d give a full re-encode", credit, mb_first_step));
+    if (next_pass == NEXT_FALLBACK && full)
+      fail($sformatf("full pass at step %0d where a fallback pass is due (credit %0d)", step, credit));
+
+    if (mb_passes == 0) begin
+      mb_first_step = step;
+      if (full) begin
+        seen_full_first++;
+      end else begin
+        seen_fallback_start++;
+        seen_fallbacks++;
+      end
+    end else if (full) begin
+      seen_reencodes++;
+      mb_reencodes++;
+      if (mb_reencodes > 1)
+        fail($sformatf("macroblock %0d re-encoded in full %0d times", seen_macroblocks, mb_reencodes));
+      if (credit_known) begin
+        if (credit < REENCODE)
+          fail($sformatf("full re-encode of macroblock %0d with a credit of %0d", seen_macroblocks, credit));
+        credit -= REENCODE;
+        if (lowest_credit < 0 || credit < lowest_credit)
+          lowest_credit = credit;
+      end
+      reencode_step = int'(mb_first_step) + frame_stride;
+      if (reencode_step > frame_q_max)
+        reencode_step = frame_q_max;
+      if (dut.TRIAL_LANES == 1 && credit_known && int'(step) != reencode_step)
+        fail($sformatf("re-encode at step %0d after a first pass at %0d, expected %0d", step, mb_first_step,
+                       reencode_step));
+    end else begin
+      seen_fallbacks++;
+      if (mb_reencodes > 0)
+        seen_reencode_miss++;
+    end
+
+    if (!full && !commit)
+      fail($sformatf("fallback pass of macroblock %0d rejected", seen_macroblocks));
+
+    if (commit) begin
+      seen_macroblocks++;
+      if (full && credit_known) begin
+        credit += EARNED;
+        if (credit > CREDIT_CAP)
+          credit = CREDIT_CAP;
+      end
+      mb_passes    = 0;
+      mb_reencodes = 0;
+      next_pass    = NEXT_ANY;
+    end else begin
+      mb_passes++;
+      if (dut.TRIAL_LANES != 1 || !credit_known)
+        next_pass = NEXT_ANY;
+      else if (mb_passes == 1 && credit >= REENCODE && int'(step) < frame_q_max)
+        next_pass = NEXT_FULL;
+      else
+        next_pass = NEXT_FALLBACK;
+    end
+    pass_open = 1'b0;
+  endtask
+
+  // full re-encode under way
+  function automatic bit reencode_running();
+    return pass_open && pass_is_full && mb_passes == 1;
+  endfunction
+
+  task automatic clear_decisions();
+    pass_open    = 1'b0;
+    mb_passes    = 0;
+    mb_reencodes = 0;
+    next_pass    = NEXT_ANY;
+    take_seen    = 1'b0;
+    credit_known = 1'b0;
+  endtask
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      clear_decisions();
+    end else begin
+      if (dut.cfg_take && !last_cfg_take) begin
+        take_seen   = 1'b1;
+        take_credit = int'(dut.cfg_pending.credit);
+        take_stride = int'(dut.cfg_pending.stride);
+        take_q_max  = int'(dut.cfg_pending.q_max);
+      end
+      if (dut.slice_start && !last_slice_start && dut.slice_first) begin
+        credit_known = take_seen;
+        credit       = take_credit;
+        frame_stride = take_stride;
+        frame_q_max  = take_q_max;
+        take_seen    = 1'b0;
+      end
+      if (dut.pair_valid) begin
+        pass_open      = 1'b1;
+        pass_is_full   = dut.pass_full;
+        pass_step_seen = dut.pass_step;
+      end
+      if (dut.dec_valid && !last_dec_valid)
+        take_decision(dut.dec_commit);
+    end
+    last_dec_valid   = dut.dec_valid;
+    last_slice_start = dut.slice_start;
+    last_cfg_take    = dut.cfg_take;
+  end
+
+  // Without a domain reset every pass of the case is seen, so the counts
+  // must match those of the model.
+  task automatic check_passes();
+    int seen [3:7];
+    seen[3] = seen_macroblocks;
+    seen[4] = seen_full_first;
+    seen[5] = seen_reencodes;
+    seen[6] = seen_fallbacks;
+    seen[7] = seen_fallback_start;
+    $display("bench: %0d macroblocks, %0d full first passes, %0d full re-encodes (%0d missed),", seen[3], seen[4],
+             seen[5], seen_reencode_miss, " %0d fallback passes (%0d from the start)", seen[6], seen[7]);
+    if (lowest_credit >= 0)
+      $display("bench: lowest credit after a re-encode %0d", lowest_credit);
+    if (reset_domain != "")
+      return;
+    for (int line = 3; line <= 7; line++)
+      if (seen[line] != int'(main_stat[line]))
+        fail($sformatf("rate controller: count %0d of the stat file is %0d, the passes seen give %0d", line,
+                       main_stat[line], seen[line]));
+  endtask
+
+  // ======================================================================
   // Resets
   // ======================================================================
 
@@ -716,6 +900,25 @@ module venc_tb;
            && (reset_domain == "mem" || flight || late);
   endfunction
 
+  // The reset is placed shortly after a full re-encode has delivered its
+  // first pairs, well inside its 263 cycles.
+  task automatic wait_reencode();
+    real start;
+    start = $realtime;
+    while (!reencode_running()) begin
+      @(posedge core_clk);
+      if ($realtime - start > real'(REENCODE_NS)) begin
+        fail($sformatf("no full re-encode within %0d us of the reset point", REENCODE_NS / 1000));
+        finish_run();
+      end
+    end
+    $display("bench: full re-encode of macroblock %0d at step %0d under way at %0.1f ns", seen_macroblocks,
+             pass_step_seen, $realtime);
+    repeat (16) @(posedge core_clk);
+    if (!reencode_running())
+      fail("the re-encode ended before the reset");
+  endtask
+
   task automatic domain_reset();
     forever begin
       @(posedge tx_clk);
@@ -728,8 +931,11 @@ module venc_tb;
     if (reset_domain != "mem") begin
       output_stalled = 1'b1;
       $display("bench: out_ready held low from %0.1f ns, slice word %0d", $realtime, word_in_slice);
-      #(6.0 * 263.0 * core_period);
+      if (!reencode_reset)
+        #(6.0 * 263.0 * core_period);
     end
+    if (reencode_reset)
+      wait_reencode();
     #0.37;
 
     done_at_reset     = done_count;
@@ -824,6 +1030,7 @@ module venc_tb;
     end
     $display("bench: stat_frame_done %0d (expected %0d), stat_overflow %0d (expected %0d)", done, want_done, overflow,
              want_overflow);
+    check_passes();
     if (done != want_done)
       fail($sformatf("%0d stat_frame_done pulses, expected %0d", done, want_done));
     if (overflow != want_overflow)
@@ -902,7 +1109,11 @@ module venc_tb;
       "workload":         measure = 1'b1;
       "config_midframe":  frame_pauses = 1'b1;
       "min_budget":       packet_pauses = 1'b1;
-      "long_codes", "credit", "bad_packet": ;
+      "long_codes", "credit", "bad_packet", "reencode_fit", "credit_out": ;
+      "reencode_miss": begin
+        ready_mode    = READY_RANDOM;
+        ready_percent = 60;
+      end
       "dense_backlog": begin
         ready_mode    = READY_HELD;
         ready_percent = 50;
@@ -914,6 +1125,11 @@ module venc_tb;
       "reset_mem", "reset_tx", "reset_core": begin
         main_case    = "workload";
         reset_domain = test_name.substr(6, test_name.len() - 1);
+      end
+      "reset_mem_reencode", "reset_tx_reencode", "reset_core_reencode": begin
+        main_case     = test_name == "reset_mem_reencode" ? "reencode_fit" : "reencode_miss";
+        reset_domain  = test_name.substr(6, test_name.len() - 10);
+        reencode_reset = 1'b1;
       end
       "random": begin
         main_case     = "workload";

@@ -33,7 +33,33 @@ hierarchy -check -top $design_name
 # Adders map to Kogge-Stone carry trees. With the default ripple carry the
 # quantizer's multiply stage strung over 40 gates on one path.
 set adder_map +/choices/kogge-stone.v
-synth -flatten -top $design_name -run :fine -extra-map $adder_map
+
+# Generic synthesis up to the memory passes, as Yosys's own script runs it
+synth -flatten -top $design_name -run begin:coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+
+# The DCT's transpose halves are mapped to registers without port widening.
+# Widening merges their rows into wider words, and the registers then take
+# names that no longer follow the RTL's indices.
+memory -nomap -nowiden $design_name/u_dct.*_half
+memory_map $design_name/u_dct.*_half
+memory -nomap
+opt_clean
+
 synth -top $design_name -run fine:check -extra-map $adder_map
 chformal -remove
 
