@@ -72,23 +72,14 @@
     "seconds": 2,
     "plusargs": [
       "+test=workload",
-      "+test=config_midframe",
-      "+test=min_budget",
-      "+test=dense_backlog +seed=3",
-      "+test=long_codes",
-      "+test=reencode_backlog +seed=5",
+      "+test=config",
+      "+test=backlog +seed=3",
+      "+test=reencode +seed=9",
       "+test=credit",
-      "+test=bad_packet",
+      "+test=random +seed=7",
       "+test=reset_mem",
       "+test=reset_tx",
-      "+test=reset_core",
-      "+test=random +seed=7",
-      "+test=reencode_fit",
-      "+test=reencode_miss +seed=9",
-      "+test=credit_out",
-      "+test=reset_mem_reencode",
-      "+test=reset_core_reencode",
-      "+test=reset_tx_reencode"
+      "+test=reset_core"
     ]
   },
   "spec": "doc/specification.rst",

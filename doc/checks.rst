@@ -184,86 +184,163 @@ check therefore finds a reset fault only where it leaves an X in held state.
 It covers the power-up reset with no traffic. A reset of one domain alone,
 ``out_data`` and ``scan_out`` are not checked here.
 
-8 Re-encode runs of the testbench
-=================================
+8 Testbench runs
+================
 
-The block is built with one trial lane. A macroblock that misses its budget
-is re-encoded once in full at the next coarser step, and falls back if that
-pass misses too. The testbench runs in the table below cover these rules and
-a reset of each domain while a re-encode is under way. Like every run of the
-testbench, each compares every output word and status pulse with the
-expected files of its case in ``tests/cases``.
+The testbench ``tb/venc_tb.sv`` drives the block from its ports only. A run
+plays one or more scenarios in sequence, and each scenario starts from a
+reset of all three domains, because the staging backlog carries over
+between frames and every case is generated from ``core_rst_n``. Every
+scenario compares each output word and status pulse with the files of its
+case in ``tests/cases``, checks the port rules during and after every reset,
+and times the passes of the rate controller (section 8.1). The table below
+lists the runs of ``design.json``.
 
-==============================  ====================  ================================================================
-Run                             Cases                 Checks
-==============================  ====================  ================================================================
-``test=reencode_fit``           ``reencode_fit``      at least ten misses, each re-encoded once at the next coarser
-                                                      step and committed, in three slice positions, with no fallback
-                                                      pass
-``test=reencode_miss``          ``reencode_miss``     at least eight re-encodes that miss again and fall back, one
-                                                      at a step clamped to ``q_max``, a miss at ``q_max`` that falls
-                                                      back without a re-encode, ``out_ready`` high in 60% of cycles
-``test=credit_out``             ``credit_out``        credit spent inside the frame by a re-encode that fits, one
-                                                      that falls back and one at a credit of exactly 263, then misses
-                                                      that fall back with less than 263
-``test=reset_mem_reencode``     ``reencode_fit``,     ``mem_rst_n`` during a re-encode in the second frame, which is
-                                ``reset_post``        dropped with one ``stat_overflow`` pulse, while the core
-                                                      finishes the re-encode and sends the complete slices
-``test=reset_core_reencode``    ``reencode_miss``,    ``core_rst_n`` during a re-encode that would miss, with a
-                                ``reset_post``        slice held in flight by the sink, which is completed with
-                                                      zero words
-``test=reset_tx_reencode``      ``reencode_miss``,    ``tx_rst_n`` during a re-encode, with a slice held in flight,
-                                ``reset_post``        which is cut, after which the core goes on and its output is
-                                                      discarded until the next frame
-==============================  ====================  ================================================================
+==============================  ==========================  ===============================================================
+Run                             Scenarios                   Stimulus and purpose
+==============================  ==========================  ===============================================================
+``test=workload``               ``workload``                full input rate, ``out_ready`` high, prints ``FIGURE
+                                                            mb_cycles``
+``test=config``                 ``config_midframe``,        packets inside and between frames with pauses after each frame,
+                                ``min_budget``,             budget 12 and 57 with a pause inside a packet, illegal packets
+                                ``bad_packet``              and a dropped frame
+``test=backlog +seed=3``        ``dense_backlog``,          ``out_ready`` held low and then high in 50% of cycles, input
+                                ``reencode_backlog``,       valid in 75% of cycles with pauses between slices, long codes
+                                ``long_codes``
+``test=reencode +seed=9``       ``reencode_fit``,           re-encodes that fit, then re-encodes that miss and fall back
+                                ``reencode_miss``           with ``out_ready`` high in 60% of cycles
+``test=credit``                 ``credit``,                 credit spent by re-encodes, including a re-encode at a credit
+                                ``credit_out``              of exactly 263
+``test=random +seed=7``         ``random``                  the workload with input valid in 60% and ``out_ready`` high in
+                                                            55% of cycles
+``test=reset_mem``              ``reset_mem``,              ``mem_rst_n`` in the middle of the workload's second frame,
+                                ``reset_mem_reencode``      then during a re-encode of ``reencode_fit``
+``test=reset_tx``               ``reset_tx``,               ``tx_rst_n`` with a slice in flight, then during a re-encode
+                                ``reset_tx_reencode``       of ``reencode_miss``
+``test=reset_core``             ``reset_core``,             ``core_rst_n`` with a slice in flight, then during a re-encode
+                                ``reset_core_reencode``     of ``reencode_miss``
+==============================  ==========================  ===============================================================
 
-In every run the testbench also follows, by hierarchical reference, the loop
-interface of section 11.5 of the block specification (pairs with
-``pass_full`` and ``pass_step``, ``dec_valid`` with ``dec_commit``,
-``slice_start`` with ``slice_first``) and the configuration take of section
-11.2. The credit is not visible at any interface, so the testbench keeps its
-own from the configured credit of each frame and the decisions. It fails when
-a macroblock takes a second full re-encode, when a fallback pass is rejected,
-or when a full re-encode starts with less than 263 in the credit, so the
-credit never goes below zero. With one lane it also fails when the pass after
-a rejected first pass is not the one that the credit and the step call for,
-and when a re-encode is not at ``min(q + stride, q_max)``. In a run without a
-domain reset, the counts of macroblocks, full first passes, full re-encodes,
-fallback passes and fallbacks from the start must equal lines 3 to 7 of the
-case's stat file.
+A scenario can be played alone with ``+test=NAME``, except ``credit`` and
+the three workload resets, whose names open the runs of the same name.
+After each domain reset the scenario goes on with ``reset_post``. The port
+checks are those of section 6.5 of the block interface: no beat accepted
+and no word sent while a reset stands behind the port, slices kept whole on
+``out_data``, the beat offered in the first cycle after the release taken
+once within its bound, and a first-slice flag on the first slice after the
+reset.
 
-The three reset runs start from the point of ``test=reset_mem``,
-``test=reset_core`` and ``test=reset_tx`` (the second frame half sent and its
-first slice out). They then wait for the first pairs of a full re-encode and
-assert the reset 16 ``core_clk`` cycles later, well inside the re-encode's 263
-cycles. Before a core or tx reset the sink holds ``out_ready`` low while a
-slice is being sent, so that the slice is still in flight at the reset. A run
-fails when no re-encode comes within 80 us or when the re-encode has ended
-before the reset. The port checks are those of the other reset runs: no beat
-accepted and no word sent while a reset stands behind the port, slices kept
-whole on ``out_data``, the beat offered in the first cycle after the release
-taken once within its bound, a first-slice flag on the first slice after the
-reset, and the output of ``reset_post`` after it.
+8.1 Pass timing
+---------------
 
-Each of these checks has been seen to fail. The faults were put into a copy
-of the RTL built beside the project, with the rate controller's own
-assertions removed so that the testbench reports first. The table below gives
-the first reports of each.
+The rate controller's decisions are not visible at the ports, and a full
+re-encode that misses and falls back leaves the same output words as a
+fallback pass alone. The testbench therefore times the passes. The model
+writes the list of passes of each case (``NAME.passes.hex``), and every
+pass takes a fixed number of pipeline cycles: 263 for a full pass and 15
+for a fallback pass (block specification, section 7.1). When a case is
+loaded, the counts of the pass list must match the stat file (frames,
+slices, macroblocks, full re-encodes and fallback passes).
 
-============================================  ==============================  ============================================================
-Fault                                         Run                             First reports
-============================================  ==============================  ============================================================
-a second full re-encode after a missed one    ``test=reencode_miss``          full pass at step 18 where a fallback pass is due
-                                                                              (credit 104952), macroblock 1 re-encoded in full 2 times
-no credit test before a re-encode             ``test=credit_out``             full pass at step 3 where a fallback pass is due (credit 45),
-                                                                              full re-encode of macroblock 12 with a credit of 45, and
-                                                                              at the end count 5 of the stat file is 3, the passes seen
-                                                                              give 5, while every output word matched
-no re-encode with one lane                    ``test=reencode_miss``,         fallback pass where the credit (105215) and step 13 give a
-                                              ``test=reset_core_reencode``    full re-encode
-re-encode one step coarser, not one stride    ``test=reencode_miss``          re-encode at step 14 after a first pass at 13, expected 16
-``reencode_miss`` replaced by ``workload``    ``test=reset_core_reencode``    no full re-encode within 80 us of the reset point
-============================================  ==============================  ============================================================
+A slice is timed by the header that opens it on ``out_data``. The header's
+time is taken at the ``tx_clk`` edge at which ``out_valid`` rises with it,
+so that the link waited for the close and not the other way round. The
+header follows the close by a fixed delay, by the staging words ahead of it
+(one ``core_clk`` cycle each) and by up to one ``tx_clk`` period (1.6
+``core_clk`` cycles) of the closed-count crossing. The interval between
+two headers, in ``core_clk`` cycles, is therefore compared with the pass
+cycles of the later slice plus the change in its staging words, with a
+slack of 3 cycles. A missing or extra fallback pass changes the interval by
+15 cycles and a missing or extra re-encode by 263.
+
+The quantizer waits at a slice start only for a full bank or for room in
+the output FIFO (block specification, sections 7.1, 14.6 and 14.7). At full
+input rate the DCT fills a bank in 1,024 cycles, so no wait occurs when the
+slice ahead took at least four full passes (1,052 cycles). Such a slice is
+timed exactly. Every other slice, and every slice of a scenario with input
+pauses, input below full rate or ``out_ready`` held low, is timed as a lower
+bound, since a wait only adds cycles. ``stat_frame_done`` is timed in the
+same way from frame to frame, on ``core_clk`` and with no slack. A scenario
+without a domain reset fails when a slice that can be timed exactly was
+not. The table below gives the timed slices and frames of each
+scenario without a domain reset.
+
+====================  ============  ==============  ============  ==============
+Scenario              Exact slices  Bounded slices  Exact frames  Bounded frames
+====================  ============  ==============  ============  ==============
+``workload``          31            0               3             0
+``config_midframe``   9             1               2             1
+``min_budget``        0             11              0             2
+``bad_packet``        4             2               0             2
+``dense_backlog``     0             1               0             0
+``reencode_backlog``  0             1               0             0
+``long_codes``        1             0               0             0
+``reencode_fit``      15            0               1             0
+``reencode_miss``     7             0               1             0
+``credit``            7             0               0             0
+``credit_out``        4             0               0             0
+``random``            0             31              0             3
+====================  ============  ==============  ============  ==============
+
+The largest difference in an exact slice check is 1.5 cycles, and every
+exact frame check matches to the cycle. The first slice of each case is
+not timed, because nothing at the ports marks the start of its first pass.
+
+8.2 Resets during a re-encode
+-----------------------------
+
+The three re-encode scenarios place the reset in the middle of a full
+re-encode. The target is the first re-encode of the case's second frame
+after that frame's first slice. With the input at full rate and
+``out_ready`` high, the passes run back to back from the close of the first
+frame, which ``stat_frame_done`` marks. The pass list gives the re-encode's
+start in ``core_clk`` cycles from that pulse, and the reset is asserted 131
+cycles after it. Before a core or tx reset the sink holds ``out_ready`` low
+once the slice ahead of the re-encode's is being sent, so that slice is
+still in flight at the reset.
+
+At the reset the run recomputes the position inside the re-encode from the
+observed header of the slice before the re-encode's, referred to the header
+of the first frame's last slice. It fails when that position is not within
+cycles 32 to 231 of the 263, when that slice has not closed by then, or
+when a slice on the way could not be timed. The pulse follows the first
+pair of the second frame by a few cycles of coder and packer pipeline, which
+the margin of 32 cycles covers. In a build that printed the loop interface,
+the pulse came 5 cycles after that pair, and the reset fell at pair 136 of
+the re-encode in all three scenarios, against computed positions of 129.7 to
+131.3.
+
+8.3 Failure tests
+-----------------
+
+Each check was seen to fail on a faulty copy of ``venc_rate.sv`` built
+beside the project, with that module's own assertions removed so that the
+testbench reports first. The table below gives the first report of each
+run that plays the case alone.
+
+============================================  ===========================  ============================================================
+Fault                                         Scenario                     First report
+============================================  ===========================  ============================================================
+no re-encode with one lane                    ``reencode_miss``            slice 1 closed 1,081.7 cycles after the one before, its passes
+                                                                           take 1,608
+no re-encode with one lane                    ``reset_core_reencode``,     the same, and the reset falls at cycle 393.7 of the
+                                              ``reset_tx_reencode``        re-encode, outside cycles 32 to 231
+a second full re-encode after a missed one    ``reencode_miss``            slice 1 closed 1,872.1 cycles after the one before, its passes
+                                                                           take 1,608
+a second full re-encode after a missed one    ``reset_tx_reencode``        the same, and the reset falls at cycle -132.7 of the re-encode
+no credit test before a re-encode             ``credit_out``               slice 3 closed 1,329.7 cycles after the one before, its passes
+                                                                           take 1,066, while every output word matched
+no credit test before a re-encode             ``credit``                   slice 2 closed 1,315.3 cycles after the one before, its passes
+                                                                           take 1,067
+re-encode one step coarser, not one stride    ``reencode_fit``             mismatch in slice 0 word 0, the header's count of code words
+============================================  ===========================  ============================================================
+
+A re-encode at a wrong step that misses anyway leaves the same words and
+the same passes, so it is found only where such a re-encode would have
+fitted, as in ``reencode_fit`` and ``credit``. Passes of the re-encode's own
+slice ahead of it are not seen before the reset, because no header marks
+them, and they rest on the scenario that plays the same case without a
+reset.
 
 A copy with the re-encode step left unclamped gives the same steps, because
 the steps are clamped again where the lanes load them, so no check can fail

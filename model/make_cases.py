@@ -10,8 +10,8 @@ import time
 
 from dataclasses import replace
 
-from venc_model import (FULL_PASS, K, MAX_CREDIT, TYPE_FRAME, ZIGZAG, Config, clamp, encode, next_step,
-                        packet_words, parse_packet, stat_values, transform_block, write_hex)
+from venc_model import (FALLBACK_PASS, FULL_PASS, K, MAX_CREDIT, TYPE_FRAME, ZIGZAG, Config, Encoder, clamp, encode,
+                        next_step, packet_words, parse_packet, stat_values, transform_block, write_hex)
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 LANES = 1
@@ -554,6 +554,56 @@ CASE_BUILDERS = (workload, config_midframe, min_budget, dense_backlog, long_code
 
 
 # ----------------------------------------------------------------------
+# Pass list
+# ----------------------------------------------------------------------
+
+PASS_COMMIT        = 1 << 16
+PASS_REENCODE      = 1 << 17
+PASS_CLOSE         = 1 << 18
+PASS_FRAME_DONE    = 1 << 19
+PASS_WAITING_SHIFT = 24
+
+
+# encoder that lists its passes
+class PassEncoder(Encoder):
+    def __init__(self, lanes):
+        super().__init__(lanes)
+        self.passes = []
+        self.full_passes = 0
+
+    def run_pass(self, chosen, commit):
+        word = FULL_PASS if chosen.mode == 0 else FALLBACK_PASS
+        if chosen.mode == 0:
+            if self.full_passes == 1:
+                word |= PASS_REENCODE
+            self.full_passes += 1
+        if commit:
+            word |= PASS_COMMIT
+            self.full_passes = 0
+        self.passes.append(word)
+        return super().run_pass(chosen, commit)
+
+    # The header follows the words already waiting in staging, so the
+    # close is listed with their count.
+    def encode_slice(self, cfg, state, bank, number):
+        super().encode_slice(cfg, state, bank, number)
+        self.passes[-1] |= PASS_CLOSE | self.committed << PASS_WAITING_SHIFT
+
+    def encode_frame(self, frame, complete):
+        count = len(self.slices)
+        super().encode_frame(frame, complete)
+        if complete and len(self.slices) > count:
+            self.passes[-1] |= PASS_FRAME_DONE
+
+
+def pass_list(words, encoder):
+    timed = PassEncoder(LANES).run(words).finish()
+    assert timed.output == encoder.output and timed.cycles == encoder.cycles
+    assert sum(word & 0xFFFF for word in timed.passes) == timed.cycles
+    return timed.passes
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -587,6 +637,7 @@ def main():
         write_hex(CASES / f"{name}.in.hex", words)
         write_hex(CASES / f"{name}.out.hex", encoder.output)
         write_hex(CASES / f"{name}.stat.hex", stat_values(encoder), counted=False)
+        write_hex(CASES / f"{name}.passes.hex", pass_list(words, encoder))
         total += len(words)
         print(f"{name:18s} seed {seed:3d}  in {len(words):6d}  out {len(encoder.output):6d}"
               f"  stat {stat_values(encoder)}  {purpose}")

@@ -12,7 +12,7 @@ from venc_decode import StreamError, decode_stream
 from venc_model import (K, RECIPROCAL, STAT_NAMES, TYPE_FRAME, ZIGZAG, Config, code_full, encode, packet_words,
                         parse_packet, quantize, read_hex, read_macroblock, se_code, stage, stat_values,
                         transform_block, write_macroblock)
-from make_cases import LANES, flat_macroblock, textured_macroblock
+from make_cases import LANES, flat_macroblock, pass_list, textured_macroblock
 from make_cases import beats as beat_words
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -143,6 +143,7 @@ for name in names:
     encoders[name] = encoder
     expect(encoder.output == expected, f"{name}: model output differs from {name}.out.hex")
     expect(stat_values(encoder) == read_hex(CASES / f"{name}.stat.hex", counted=False), f"{name}: status counts differ")
+    expect(pass_list(words, encoder) == read_hex(CASES / f"{name}.passes.hex"), f"{name}: pass list differs")
     # the rule walk knows the one-lane rules only
     problems = stream_problems(encoder, expected) + (rule_problems(encoder) if LANES == 1 else [])
     for problem in problems:

@@ -18,9 +18,12 @@ concrete cases through them before the RTL change (design review, section
 4), and the review's fixes are in the specification.
 
 The reference model, the cases and the testbench follow the new rules. Six
-bench runs were added (``reencode_fit``, ``reencode_miss``, ``credit_out``
-and a reset of each domain during a re-encode), and all 18 runs pass on the
-RTL (RTL hash ``e077d92a``). The model's worst-frame script gives 2,360,688
+scenarios were added (``reencode_fit``, ``reencode_miss``, ``credit_out``
+and a reset of each domain during a re-encode). The bench plays all of its
+scenarios in nine runs, within the sign-off's limit of twelve, and judges
+the passes from the ports only, by the time between slice headers against
+the model's pass cycles. All nine runs pass on the RTL (RTL hash
+``e077d92a``), and the mutant draws are caught 26 of 30 and 19 of 20. The model's worst-frame script gives 2,360,688
 cycles for a 1080p frame with one macroblock in ten re-encoded, and 2,373,680
 cycles, the bound itself, for texture in every macroblock at a budget of 256
 words, where the first 400 macroblocks are re-encoded, miss and fall back.
@@ -82,3 +85,10 @@ the floorplan stage removes.
 The floorplan, clock trees, hold and the whole sign-off run at one lane are
 recorded separately. The bench's new reset runs time each reset from the
 rate controller's decision outputs, so they depend on those internal names.
+
+5 Freeze
+========
+
+The RTL is frozen again at commit ``44a82ad``, which holds both changes of
+this record. Its reasons are the design review's one-lane findings (section
+4 of the design review) and the ``rtl`` check's failure in the last release.

@@ -34,14 +34,14 @@ module venc_tb;
   localparam int  MAIN         = 0;
   localparam int  POST         = 1;
 
-  localparam int  REENCODE     = 263;
-  localparam int  EARNED       = 15;
-  localparam int  CREDIT_CAP   = 262143;
-  localparam int  REENCODE_NS  = 80000;
-
-  localparam int  NEXT_ANY      = 0;
-  localparam int  NEXT_FULL     = 1;
-  localparam int  NEXT_FALLBACK = 2;
+  localparam int  PASS_DEPTH   = 4096;
+  localparam int  SLICE_DEPTH  = 1024;
+  localparam int  FULL_PASS    = 263;
+  localparam int  FALLBACK     = 15;
+  localparam int  FULL_SLICE   = 4 * FULL_PASS;
+  localparam real SLICE_SLACK  = 3.0;
+  localparam int  FRAME_SLACK  = 0;
+  localparam int  AIM_GUARD    = 32;
 
   localparam int  READY_HIGH   = 0;
   localparam int  READY_RANDOM = 1;
@@ -103,6 +103,8 @@ module venc_tb;
   string test_name      = "workload";
   string period_text    = "";
   string case_folder    = "tests/cases";
+  string plan [$];
+  string scenario       = "";
   string main_case      = "workload";
   string reset_domain   = "";
   int    seed           = 1;
@@ -127,11 +129,21 @@ module venc_tb;
   logic [31:0] post_out  [OUT_DEPTH];
   logic [31:0] post_stat [STAT_WORDS];
   logic [31:0] stat_file [STAT_WORDS + 1];
+  logic [31:0] pass_file [PASS_DEPTH];
+  logic [31:0] main_passes [PASS_DEPTH];
 
   int main_in_count  = 0;
   int main_out_count = 0;
   int post_in_count  = 0;
   int post_out_count = 0;
+  int main_pass_count = 0;
+
+  // slice table of each stream, from its pass list
+  int slice_cycles  [2][SLICE_DEPTH];
+  int slice_waiting [2][SLICE_DEPTH];
+  int slice_total   [2];
+  int done_slice    [MAX_FRAMES];
+  int done_total    = 0;
 
   // ======================================================================
   // Bench state
@@ -140,6 +152,7 @@ module venc_tb;
   int          errors              = 0;
   bit          finishing           = 1'b0;
   real         last_progress       = 0.0;
+  real         scenario_limit      = 1.0e12;
 
   logic [31:0] source_random       = 32'h1;
   logic [31:0] sink_random         = 32'h2;
@@ -204,32 +217,20 @@ module venc_tb;
   int          done_at_reset       = 0;
   int          overflow_at_reset   = 0;
 
-  // rate-controller decisions
-  bit          pass_open           = 1'b0;
-  bit          pass_is_full        = 1'b0;
-  logic [4:0]  pass_step_seen      = '0;
-  bit          last_dec_valid      = 1'b0;
-  bit          last_slice_start    = 1'b0;
-  bit          last_cfg_take       = 1'b0;
-  int          mb_passes           = 0;
-  int          mb_reencodes        = 0;
-  logic [4:0]  mb_first_step       = '0;
-  int          next_pass           = NEXT_ANY;
-  bit          take_seen           = 1'b0;
-  int          take_credit         = 0;
-  int          take_stride         = 0;
-  int          take_q_max          = 0;
-  bit          credit_known        = 1'b0;
-  int          credit              = 0;
-  int          lowest_credit       = -1;
-  int          frame_stride        = 0;
-  int          frame_q_max         = 0;
-  int          seen_macroblocks    = 0;
-  int          seen_full_first     = 0;
-  int          seen_reencodes      = 0;
-  int          seen_fallbacks      = 0;
-  int          seen_fallback_start = 0;
-  int          seen_reencode_miss  = 0;
+  // pass timing
+  bit          timing_open         = 1'b0;
+  bit          frame_timing        = 1'b0;
+  bit          valid_before        = 1'b0;
+  bit          rise_fresh          = 1'b0;
+  real         rise_ns             = 0.0;
+  int          stream_slice        = 0;
+  real         header_ns [SLICE_DEPTH];
+  bit          header_clean [SLICE_DEPTH];
+  int          timed_exact         = 0;
+  int          timed_lower         = 0;
+  int          frames_exact        = 0;
+  int          frames_lower        = 0;
+  real         largest_offset      = 0.0;
 
   // status
   bit          counting            = 1'b0;
@@ -362,6 +363,83 @@ module venc_tb;
       post_out_count = out_count;
     end
     $display("bench: case %s, %0d input words, %0d output words, %0d slices", name, in_count, out_count, slices);
+    load_passes(which, name);
+  endtask
+
+  function automatic int stat_line(input int which, input int line);
+    return int'(which == MAIN ? main_stat[line] : post_stat[line]);
+  endfunction
+
+  // The pass list holds every pass of the rate controller in the model's
+  // order. Its counts must agree with the stat file, and it gives the
+  // pipeline cycles of each slice.
+  task automatic load_passes(input int which, input string name);
+    string       path;
+    int          count;
+    int          slices;
+    int          frames;
+    int          commits;
+    int          reencodes;
+    int          fallbacks;
+    int          cycles;
+    logic [31:0] word;
+
+    path = {case_folder, "/", name, ".passes.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case %s has no pass list in %s", name, case_folder));
+      return;
+    end
+    pass_file[0] = '0;
+    $readmemh(path, pass_file);
+    count = int'(pass_file[0]);
+    if (count <= 0 || count >= PASS_DEPTH) begin
+      fail($sformatf("case %s gives %0d passes", name, count));
+      return;
+    end
+
+    slices    = 0;
+    frames    = 0;
+    commits   = 0;
+    reencodes = 0;
+    fallbacks = 0;
+    cycles    = 0;
+    for (int index = 1; index <= count; index++) begin
+      word = pass_file[index];
+      if (which == MAIN)
+        main_passes[index - 1] = word;
+      if (int'(word[15:0]) != FULL_PASS && int'(word[15:0]) != FALLBACK)
+        fail($sformatf("case %s: pass %0d takes %0d cycles", name, index - 1, word[15:0]));
+      cycles    += int'(word[15:0]);
+      commits   += int'(word[16]);
+      reencodes += int'(word[17]);
+      fallbacks += int'(word[15:0]) == FALLBACK ? 1 : 0;
+
+      // slice close
+      if (word[18]) begin
+        if (slices < SLICE_DEPTH) begin
+          slice_cycles[which][slices]  = cycles;
+          slice_waiting[which][slices] = int'(word[29:24]);
+        end
+        if (word[19] && which == MAIN && frames < MAX_FRAMES)
+          done_slice[frames] = slices;
+        frames += int'(word[19]);
+        slices++;
+        cycles = 0;
+      end
+    end
+
+    if (slices >= SLICE_DEPTH || frames != stat_line(which, 0) || slices != stat_line(which, 2)
+        || commits != stat_line(which, 3) || reencodes != stat_line(which, 5) || fallbacks != stat_line(which, 6)) begin
+      fail($sformatf("case %s: pass list gives %0d frames, %0d slices, %0d macroblocks, %0d re-encodes and %0d fallback passes, unlike its stat file",
+                     name, frames, slices, commits, reencodes, fallbacks));
+      return;
+    end
+    slice_total[which] = slices;
+    if (which == MAIN) begin
+      main_pass_count = count;
+      done_total      = frames;
+    end
+    $display("bench: case %s, %0d passes, %0d full re-encodes, %0d fallback passes", name, count, reencodes, fallbacks);
   endtask
 
   // ======================================================================
@@ -599,7 +677,10 @@ module venc_tb;
         await_first      = 1'b0;
         watch_first      = 1'b0;
         output_disturbed = 1'b0;
+        stream_slice     = 0;
+        timing_open      = 1'b1;
       end
+      time_header(rise_fresh);
       if (word[31])
         first_headers++;
       inside_slice      = 1'b1;
@@ -634,6 +715,7 @@ module venc_tb;
       expect_index++;
     end
 
+    rise_fresh = 1'b0;
     word_in_slice++;
     words_left--;
     if (words_left == 0)
@@ -644,6 +726,13 @@ module venc_tb;
     tx_edges++;
 
     if (monitor_active) begin
+      // header offer
+      if (out_valid && !valid_before) begin
+        rise_ns    = $realtime;
+        rise_fresh = 1'b1;
+      end
+      valid_before = out_valid;
+
       // sink rule
       if (hold_pending && tx_rst_n && (!out_valid || out_data !== hold_data))
         fail($sformatf("out_data changed from 0x%08h while out_valid was high and out_ready low", hold_data));
@@ -681,6 +770,108 @@ module venc_tb;
   end
 
   // ======================================================================
+  // Pass timing
+  // ======================================================================
+
+  // The rate controller's decisions are not visible at the ports, but each
+  // pass takes a fixed number of core_clk cycles, so the time between two
+  // slice closes is the sum of the passes between them. A header is timed
+  // when out_valid rises with it, because the link then waited for the
+  // close and not the close for the link. Its time follows the close by a
+  // fixed delay, the staging words ahead of the header and up to one tx_clk
+  // period of the closed-count crossing.
+  function automatic bit full_rate();
+    return valid_percent == 100 && !slice_pauses && !packet_pauses && ready_mode != READY_HELD;
+  endfunction
+
+  // At full input rate the DCT fills a bank in 1,024 cycles, so the
+  // quantizer waits before a slice only when the slice ahead took less
+  // than four full passes. A wait only adds cycles.
+  function automatic bit slice_exact(input int stream, input int index);
+    return full_rate() && index >= 1 && slice_cycles[stream][index - 1] >= FULL_SLICE;
+  endfunction
+
+  task automatic time_header(input bit clean);
+    int  stream;
+    int  index;
+    int  expected;
+    real measured;
+
+    stream = expect_stream;
+    index  = stream_slice;
+    stream_slice++;
+    if (!timing_open || index >= slice_total[stream])
+      return;
+    header_ns[index]    = rise_ns;
+    header_clean[index] = clean;
+    if (index == 0 || !clean || !header_clean[index - 1])
+      return;
+
+    measured = (header_ns[index] - header_ns[index - 1]) / core_period;
+    expected = slice_cycles[stream][index] + slice_waiting[stream][index] - slice_waiting[stream][index - 1];
+    if (slice_exact(stream, index)) begin
+      timed_exact++;
+      if (measured - real'(expected) > largest_offset)
+        largest_offset = measured - real'(expected);
+      if (real'(expected) - measured > largest_offset)
+        largest_offset = real'(expected) - measured;
+      if (measured < real'(expected) - SLICE_SLACK || measured > real'(expected) + SLICE_SLACK)
+        fail($sformatf("slice %0d of %s closed %0.1f core_clk cycles after the one before, its passes take %0d",
+                       index, stream == MAIN ? main_case : "reset_post", measured, expected));
+    end else begin
+      timed_lower++;
+      if (measured < real'(expected) - SLICE_SLACK)
+        fail($sformatf("slice %0d of %s closed %0.1f core_clk cycles after the one before, its passes take at least %0d",
+                       index, stream == MAIN ? main_case : "reset_post", measured, expected));
+    end
+  endtask
+
+  // stat_frame_done is on core_clk, so a frame is timed to the cycle.
+  task automatic time_frame(input int frame);
+    int first;
+    int last;
+    int expected;
+    int measured;
+    bit exact;
+
+    first    = done_slice[frame - 1] + 1;
+    last     = done_slice[frame];
+    expected = slice_waiting[MAIN][last] - slice_waiting[MAIN][first - 1];
+    exact    = 1'b1;
+    for (int index = first; index <= last; index++) begin
+      expected += slice_cycles[MAIN][index];
+      exact &= slice_exact(MAIN, index);
+    end
+    measured = int'(done_cycle[frame] - done_cycle[frame - 1]);
+
+    if (exact) begin
+      frames_exact++;
+      if (measured < expected - FRAME_SLACK || measured > expected + FRAME_SLACK)
+        fail($sformatf("frame %0d of %s done %0d core_clk cycles after the one before, its passes take %0d", frame,
+                       main_case, measured, expected));
+    end else begin
+      frames_lower++;
+      if (measured < expected - FRAME_SLACK)
+        fail($sformatf("frame %0d of %s done %0d core_clk cycles after the one before, its passes take at least %0d",
+                       frame, main_case, measured, expected));
+    end
+  endtask
+
+  // Without a domain reset every slice that can be timed exactly must have
+  // been.
+  task automatic check_timing();
+    int exact_slices;
+    exact_slices = 0;
+    for (int index = 1; index < slice_total[MAIN]; index++)
+      exact_slices += int'(slice_exact(MAIN, index));
+    $display("bench: pass times of %0d slices matched exactly and %0d as a lower bound, of %0d frames exactly and %0d as a lower bound",
+             timed_exact, timed_lower, frames_exact, frames_lower);
+    $display("bench: largest offset of an exact slice time %0.1f core_clk cycles", largest_offset);
+    if (reset_domain == "" && timed_exact != exact_slices)
+      fail($sformatf("%0d slices of %s timed exactly, %0d expected", timed_exact, main_case, exact_slices));
+  endtask
+
+  // ======================================================================
   // Status
   // ======================================================================
 
@@ -692,159 +883,14 @@ module venc_tb;
       if (stat_frame_done) begin
         if (done_count < MAX_FRAMES)
           done_cycle[done_count] = core_cycles;
+        if (frame_timing && done_count >= 1 && done_count < done_total && done_count < MAX_FRAMES)
+          time_frame(done_count);
         done_count++;
       end
       if (stat_overflow)
         overflow_count++;
     end
   end
-
-  // ======================================================================
-  // Rate-controller decisions
-  // ======================================================================
-
-  // The loop interface inside the block is read by hierarchical reference.
-  // Every pass delivers its pairs before its decision, so a decision
-  // applies to the pass type of the last pair seen. The credit is not
-  // visible, so the testbench keeps its own from the frame's configuration
-  // and the decisions.
-  task automatic take_decision(input bit commit);
-    bit         full;
-    logic [4:0] step;
-    int         reencode_step;
-
-    full = pass_is_full;
-    step = pass_step_seen;
-    if (!pass_open)
-      fail("rate-controller decision without a pass");
-
-    // one-lane order of passes
-    if (next_pass == NEXT_FULL && !full)
-      fail($sformatf("fallback pass where the credit (%0d) and step %0d give a full re-encode", credit, mb_first_step));
-    if (next_pass == NEXT_FALLBACK && full)
-      fail($sformatf("full pass at step %0d where a fallback pass is due (credit %0d)", step, credit));
-
-    if (mb_passes == 0) begin
-      mb_first_step = step;
-      if (full) begin
-        seen_full_first++;
-      end else begin
-        seen_fallback_start++;
-        seen_fallbacks++;
-      end
-    end else if (full) begin
-      seen_reencodes++;
-      mb_reencodes++;
-      if (mb_reencodes > 1)
-        fail($sformatf("macroblock %0d re-encoded in full %0d times", seen_macroblocks, mb_reencodes));
-      if (credit_known) begin
-        if (credit < REENCODE)
-          fail($sformatf("full re-encode of macroblock %0d with a credit of %0d", seen_macroblocks, credit));
-        credit -= REENCODE;
-        if (lowest_credit < 0 || credit < lowest_credit)
-          lowest_credit = credit;
-      end
-      reencode_step = int'(mb_first_step) + frame_stride;
-      if (reencode_step > frame_q_max)
-        reencode_step = frame_q_max;
-      if (dut.TRIAL_LANES == 1 && credit_known && int'(step) != reencode_step)
-        fail($sformatf("re-encode at step %0d after a first pass at %0d, expected %0d", step, mb_first_step,
-                       reencode_step));
-    end else begin
-      seen_fallbacks++;
-      if (mb_reencodes > 0)
-        seen_reencode_miss++;
-    end
-
-    if (!full && !commit)
-      fail($sformatf("fallback pass of macroblock %0d rejected", seen_macroblocks));
-
-    if (commit) begin
-      seen_macroblocks++;
-      if (full && credit_known) begin
-        credit += EARNED;
-        if (credit > CREDIT_CAP)
-          credit = CREDIT_CAP;
-      end
-      mb_passes    = 0;
-      mb_reencodes = 0;
-      next_pass    = NEXT_ANY;
-    end else begin
-      mb_passes++;
-      if (dut.TRIAL_LANES != 1 || !credit_known)
-        next_pass = NEXT_ANY;
-      else if (mb_passes == 1 && credit >= REENCODE && int'(step) < frame_q_max)
-        next_pass = NEXT_FULL;
-      else
-        next_pass = NEXT_FALLBACK;
-    end
-    pass_open = 1'b0;
-  endtask
-
-  // full re-encode under way
-  function automatic bit reencode_running();
-    return pass_open && pass_is_full && mb_passes == 1;
-  endfunction
-
-  task automatic clear_decisions();
-    pass_open    = 1'b0;
-    mb_passes    = 0;
-    mb_reencodes = 0;
-    next_pass    = NEXT_ANY;
-    take_seen    = 1'b0;
-    credit_known = 1'b0;
-  endtask
-
-  always @(negedge core_clk) begin
-    if (!core_rst_n) begin
-      clear_decisions();
-    end else begin
-      if (dut.cfg_take && !last_cfg_take) begin
-        take_seen   = 1'b1;
-        take_credit = int'(dut.cfg_pending.credit);
-        take_stride = int'(dut.cfg_pending.stride);
-        take_q_max  = int'(dut.cfg_pending.q_max);
-      end
-      if (dut.slice_start && !last_slice_start && dut.slice_first) begin
-        credit_known = take_seen;
-        credit       = take_credit;
-        frame_stride = take_stride;
-        frame_q_max  = take_q_max;
-        take_seen    = 1'b0;
-      end
-      if (dut.pair_valid) begin
-        pass_open      = 1'b1;
-        pass_is_full   = dut.pass_full;
-        pass_step_seen = dut.pass_step;
-      end
-      if (dut.dec_valid && !last_dec_valid)
-        take_decision(dut.dec_commit);
-    end
-    last_dec_valid   = dut.dec_valid;
-    last_slice_start = dut.slice_start;
-    last_cfg_take    = dut.cfg_take;
-  end
-
-  // Without a domain reset every pass of the case is seen, so the counts
-  // must match those of the model.
-  task automatic check_passes();
-    int seen [3:7];
-    seen[3] = seen_macroblocks;
-    seen[4] = seen_full_first;
-    seen[5] = seen_reencodes;
-    seen[6] = seen_fallbacks;
-    seen[7] = seen_fallback_start;
-    $display("bench: %0d macroblocks, %0d full first passes, %0d full re-encodes (%0d missed),", seen[3], seen[4],
-             seen[5], seen_reencode_miss, " %0d fallback passes (%0d from the start)", seen[6], seen[7]);
-    if (lowest_credit >= 0)
-      $display("bench: lowest credit after a re-encode %0d", lowest_credit);
-    if (reset_domain != "")
-      return;
-    for (int line = 3; line <= 7; line++)
-      if (seen[line] != int'(main_stat[line]))
-        fail($sformatf("rate controller: count %0d of the stat file is %0d, the passes seen give %0d", line,
-                       main_stat[line], seen[line]));
-  endtask
 
   // ======================================================================
   // Resets
@@ -900,43 +946,126 @@ module venc_tb;
            && (reset_domain == "mem" || flight || late);
   endfunction
 
-  // The reset is placed shortly after a full re-encode has delivered its
-  // first pairs, well inside its 263 cycles.
-  task automatic wait_reencode();
-    real start;
-    start = $realtime;
-    while (!reencode_running()) begin
-      @(posedge core_clk);
-      if ($realtime - start > real'(REENCODE_NS)) begin
-        fail($sformatf("no full re-encode within %0d us of the reset point", REENCODE_NS / 1000));
-        finish_run();
+  // The reset is aimed at the middle of the first full re-encode of the
+  // second frame after its first slice. Passes run back to back from the
+  // close of the first frame, which stat_frame_done marks a few cycles
+  // after the next pass has begun, so the pass list places the re-encode
+  // in core_clk cycles from that pulse. The position of the reset is then
+  // judged from the observed close of the slice before the re-encode's,
+  // so a timeline that differs from the pass list moves it.
+  task automatic aim_reencode();
+    int          frame;
+    int          slice;
+    int          in_frame;
+    int          offset;
+    int          target;
+    int          target_slice;
+    int          target_offset;
+    int          ahead;
+    int          first_end;
+    int          needed;
+    longint      anchor;
+    longint      aim;
+    real         closed;
+    real         position;
+    logic [31:0] word;
+
+    frame    = 0;
+    slice    = 0;
+    in_frame = 0;
+    offset   = 0;
+    target   = -1;
+    for (int index = 0; index < main_pass_count && target < 0; index++) begin
+      word = main_passes[index];
+      if (frame == 1 && in_frame >= 1 && word[17]) begin
+        target        = index;
+        target_slice  = slice;
+        target_offset = offset;
+      end
+      if (frame == 1)
+        offset += int'(word[15:0]);
+      if (word[18]) begin
+        slice++;
+        in_frame++;
+      end
+      if (word[19]) begin
+        frame++;
+        in_frame = 0;
       end
     end
-    $display("bench: full re-encode of macroblock %0d at step %0d under way at %0.1f ns", seen_macroblocks,
-             pass_step_seen, $realtime);
-    repeat (16) @(posedge core_clk);
-    if (!reencode_running())
-      fail("the re-encode ended before the reset");
+    if (target < 0 || done_total < 1) begin
+      fail($sformatf("case %s has no full re-encode in its second frame after the first slice", main_case));
+      finish_run();
+    end
+
+    // cycles of the re-encode's slice ahead of it
+    first_end = done_slice[0];
+    ahead      = target_offset;
+    for (int index = first_end + 1; index < target_slice; index++)
+      ahead -= slice_cycles[MAIN][index];
+
+    while (done_count < 1)
+      @(negedge core_clk);
+    anchor = done_cycle[0];
+    aim    = anchor + longint'(target_offset + FULL_PASS / 2);
+    $display("bench: pass %0d, a full re-encode at cycle %0d of slice %0d, starts %0d core_clk cycles after the first frame",
+             target, ahead, target_slice, target_offset);
+
+    while (stream_slice < target_slice && core_cycles < aim)
+      @(posedge tx_clk);
+
+    // Hold the slice before the re-encode's own in flight.
+    if (reset_domain != "mem") begin
+      while (!(inside_slice && word_in_slice >= 2 && words_left >= 3) && core_cycles < aim)
+        @(posedge tx_clk);
+      output_stalled = 1'b1;
+      $display("bench: out_ready held low from %0.1f ns, slice word %0d", $realtime, word_in_slice);
+    end
+
+    while (core_cycles < aim)
+      @(negedge core_clk);
+
+    // position from the observed close
+    if (stream_slice < target_slice || !header_clean[target_slice - 1] || !header_clean[first_end]) begin
+      fail("the slice before the re-encode's had not closed on time when the reset was due");
+    end else begin
+      closed   = real'(anchor) + (header_ns[target_slice - 1] - header_ns[first_end]) / core_period
+                 - real'(slice_waiting[MAIN][target_slice - 1] - slice_waiting[MAIN][first_end]);
+      position = real'(core_cycles) - closed - real'(ahead);
+      $display("bench: reset due at cycle %0.1f of the re-encode", position);
+      if (position < real'(AIM_GUARD) || position > real'(FULL_PASS - AIM_GUARD))
+        fail($sformatf("the reset falls at cycle %0.1f of the re-encode, outside cycles %0d to %0d", position,
+                       AIM_GUARD, FULL_PASS - AIM_GUARD));
+    end
+
+    needed = 0;
+    for (int index = 1; index < target_slice; index++)
+      needed += int'(slice_exact(MAIN, index));
+    if (timed_exact < needed)
+      fail($sformatf("%0d of the %0d slices before the re-encode were timed", timed_exact, needed));
   endtask
 
   task automatic domain_reset();
-    forever begin
-      @(posedge tx_clk);
-      if (reset_due())
-        break;
-    end
+    if (reencode_reset) begin
+      aim_reencode();
+    end else begin
+      forever begin
+        @(posedge tx_clk);
+        if (reset_due())
+          break;
+      end
 
-    // Stall the sink first, so that closed slices wait in the output FIFO
-    // when the reset flushes it. None of them may be sent afterwards.
-    if (reset_domain != "mem") begin
-      output_stalled = 1'b1;
-      $display("bench: out_ready held low from %0.1f ns, slice word %0d", $realtime, word_in_slice);
-      if (!reencode_reset)
+      // Stall the sink first, so that closed slices wait in the output
+      // FIFO when the reset flushes it. None of them may be sent afterwards.
+      if (reset_domain != "mem") begin
+        output_stalled = 1'b1;
+        $display("bench: out_ready held low from %0.1f ns, slice word %0d", $realtime, word_in_slice);
         #(6.0 * 263.0 * core_period);
+      end
     end
-    if (reencode_reset)
-      wait_reencode();
     #0.37;
+    timing_open  = 1'b0;
+    frame_timing = 1'b0;
 
     done_at_reset     = done_count;
     overflow_at_reset = overflow_count;
@@ -1030,7 +1159,7 @@ module venc_tb;
     end
     $display("bench: stat_frame_done %0d (expected %0d), stat_overflow %0d (expected %0d)", done, want_done, overflow,
              want_overflow);
-    check_passes();
+    check_timing();
     if (done != want_done)
       fail($sformatf("%0d stat_frame_done pulses, expected %0d", done, want_done));
     if (overflow != want_overflow)
@@ -1070,9 +1199,6 @@ module venc_tb;
   // ======================================================================
 
   initial begin
-    real limit;
-    #(RELEASE_NS);
-    limit = 200000.0 + 40.0 * real'(main_in_count + post_in_count) + 60.0 * real'(main_out_count + post_out_count);
     forever begin
       #(5000.0);
       if (finishing)
@@ -1082,30 +1208,47 @@ module venc_tb;
                        STALL_NS / 1000.0, slices_seen, word_in_slice, source_index));
         finish_run();
       end
-      if ($realtime > limit) begin
-        fail($sformatf("watchdog: run still open after %0.0f us", limit / 1000.0));
+      if ($realtime > scenario_limit) begin
+        fail($sformatf("watchdog: %s still open at %0.0f us", scenario, scenario_limit / 1000.0));
         finish_run();
       end
     end
   end
 
   // ======================================================================
-  // Main sequence
+  // Scenarios
   // ======================================================================
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", case_folder));
-    if ($value$plusargs("period_ns=%s", period_text))
-      core_period = period_text.atoreal();
-    source_random = 32'h9e37_79b9 ^ seed;
-    sink_random   = 32'h7f4a_7c15 ^ (seed * 31 + 7);
-    void'(next_random(source_random, 2));
-    void'(next_random(sink_random, 2));
+  // A run plays one or more scenarios, each from a reset of all three
+  // domains, because the staging backlog carries over between frames and
+  // every case starts from core_rst_n.
+  task automatic plan_run(input string name);
+    case (name)
+      "config":     plan = '{"config_midframe", "min_budget", "bad_packet"};
+      "backlog":    plan = '{"dense_backlog", "reencode_backlog", "long_codes"};
+      "reencode":   plan = '{"reencode_fit", "reencode_miss"};
+      "credit":     plan = '{"credit", "credit_out"};
+      "reset_mem":  plan = '{"reset_mem", "reset_mem_reencode"};
+      "reset_tx":   plan = '{"reset_tx", "reset_tx_reencode"};
+      "reset_core": plan = '{"reset_core", "reset_core_reencode"};
+      default:      plan = '{name};
+    endcase
+  endtask
 
-    main_case = test_name;
-    case (test_name)
+  task automatic set_scenario(input string name);
+    scenario       = name;
+    main_case      = name;
+    reset_domain   = "";
+    reencode_reset = 1'b0;
+    measure        = 1'b0;
+    valid_percent  = 100;
+    ready_mode     = READY_HIGH;
+    ready_percent  = 100;
+    frame_pauses   = 1'b0;
+    packet_pauses  = 1'b0;
+    slice_pauses   = 1'b0;
+
+    case (name)
       "workload":         measure = 1'b1;
       "config_midframe":  frame_pauses = 1'b1;
       "min_budget":       packet_pauses = 1'b1;
@@ -1124,11 +1267,11 @@ module venc_tb;
       end
       "reset_mem", "reset_tx", "reset_core": begin
         main_case    = "workload";
-        reset_domain = test_name.substr(6, test_name.len() - 1);
+        reset_domain = name.substr(6, name.len() - 1);
       end
       "reset_mem_reencode", "reset_tx_reencode", "reset_core_reencode": begin
-        main_case     = test_name == "reset_mem_reencode" ? "reencode_fit" : "reencode_miss";
-        reset_domain  = test_name.substr(6, test_name.len() - 10);
+        main_case      = name == "reset_mem_reencode" ? "reencode_fit" : "reencode_miss";
+        reset_domain   = name.substr(6, name.len() - 10);
         reencode_reset = 1'b1;
       end
       "random": begin
@@ -1138,27 +1281,119 @@ module venc_tb;
         ready_percent = 55;
       end
       default: begin
-        fail($sformatf("unknown test %s", test_name));
+        fail($sformatf("unknown test %s", name));
         finish_run();
       end
     endcase
-    $display("bench: test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
+  endtask
 
-    load_case(MAIN, main_case);
-    if (reset_domain != "")
-      load_case(POST, "reset_post");
-    if (errors != 0)
-      finish_run();
+  // Scenario 0 keeps the random streams of a single run with the same seed.
+  task automatic start_scenario(input int number);
+    source_random = 32'h9e37_79b9 ^ seed ^ (number << 20);
+    sink_random   = 32'h7f4a_7c15 ^ (seed * 31 + 7) ^ (number << 20);
+    void'(next_random(source_random, 2));
+    void'(next_random(sink_random, 2));
 
-    power_on_reset();
-    if (reset_domain != "")
-      domain_reset();
+    // source
+    source_stream      = MAIN;
+    source_index       = 1;
+    source_pause       = 0;
+    source_held        = 1'b0;
+    packet_left        = 0;
+    pending_width      = 120;
+    pending_height     = 68;
+    frame_open         = 1'b0;
+    frame_samples      = 0;
+    frame_total        = 0;
+    frame_mb           = 0;
+    frames_started     = 0;
+    frames_ended       = 0;
 
-    while (!run_complete())
-      @(posedge tx_clk);
-    $display("bench: last expected word at %0.1f ns", $realtime);
-    #(DRAIN_NS);
-    check_status();
+    // sink
+    ready_release_set  = 1'b0;
+    output_stalled     = 1'b0;
+    inside_slice       = 1'b0;
+    words_left         = 0;
+    word_in_slice      = 0;
+    slices_seen        = 0;
+    first_headers      = 0;
+    expect_stream      = MAIN;
+    expect_index       = 1;
+    await_first        = 1'b0;
+    watch_first        = 1'b0;
+    zero_fill_allowed  = 1'b0;
+    zero_fill          = 1'b0;
+    output_disturbed   = 1'b0;
+    hold_pending       = 1'b0;
+
+    // resets and status
+    reset_released     = 1'b0;
+    done_at_reset      = 0;
+    overflow_at_reset  = 0;
+    counting           = 1'b0;
+    done_count         = 0;
+    overflow_count     = 0;
+
+    // pass timing
+    timing_open        = 1'b1;
+    frame_timing       = 1'b1;
+    valid_before       = 1'b0;
+    rise_fresh         = 1'b0;
+    stream_slice       = 0;
+    timed_exact        = 0;
+    timed_lower        = 0;
+    frames_exact       = 0;
+    frames_lower       = 0;
+    largest_offset     = 0.0;
+
+    last_progress  = $realtime;
+    scenario_limit = $realtime + 200000.0 + 40.0 * real'(main_in_count + post_in_count)
+                     + 60.0 * real'(main_out_count + post_out_count);
+  endtask
+
+  // The block is left idle, with the sink stopped, before the next reset.
+  task automatic end_scenario();
+    source_active  = 1'b0;
+    monitor_active = 1'b0;
+    repeat (4) @(posedge tx_clk);
+    repeat (4) @(posedge mem_clk);
+  endtask
+
+  // ======================================================================
+  // Main sequence
+  // ======================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
+    if ($value$plusargs("period_ns=%s", period_text))
+      core_period = period_text.atoreal();
+    plan_run(test_name);
+    $display("bench: test %s, seed %0d, core_clk period %0.3f ns, %0d scenarios", test_name, seed, core_period,
+             plan.size());
+
+    foreach (plan[number]) begin
+      set_scenario(plan[number]);
+      $display("bench: scenario %s at %0.1f ns", scenario, $realtime);
+      load_case(MAIN, main_case);
+      if (reset_domain != "")
+        load_case(POST, "reset_post");
+      if (errors != 0)
+        finish_run();
+      start_scenario(number);
+
+      power_on_reset();
+      if (reset_domain != "")
+        domain_reset();
+
+      while (!run_complete())
+        @(posedge tx_clk);
+      $display("bench: last expected word at %0.1f ns", $realtime);
+      #(DRAIN_NS);
+      check_status();
+      end_scenario();
+    end
     finish_run();
   end
 
