@@ -130,7 +130,7 @@ PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAMES  := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
-.PHONY: cts route final gds eco
+.PHONY: cts route final gds
 
 # ======================================================================
 # Clock trees and hold
@@ -170,11 +170,15 @@ $(BUILD_DIR)/8_route.odb: $(HASH)/route
 
 final: $(BUILD_DIR)/final.odb
 
-$(HASH)/final: $(CONFIG) $(LIBRARY) $(FUNC_SDC) flow/venc/final.tcl $(BUILD_DIR)/8_route.odb FORCE
+# Fill, then hold repair on the routed and extracted database, one mode
+# a session, each with its own incremental route.
+$(HASH)/final: $(CONFIG) $(LIBRARY) $(FUNC_SDC) $(SHIFT_SDC) flow/venc/final.tcl flow/venc/eco.tcl $(BUILD_DIR)/8_route.odb FORCE
 	$(call content_hash,$(shell openroad -version))
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(HASH)/final
 	$(call run_stage,$(OPENROAD) flow/venc/final.tcl,9_final)
+	$(call run_stage,MODE=func STAGE_IN=9_final STAGE_OUT=10_eco_func $(OPENROAD) flow/venc/eco.tcl,10_eco_func)
+	$(call run_stage,MODE=shift STAGE_IN=10_eco_func STAGE_OUT=final $(OPENROAD) flow/venc/eco.tcl,10_eco_shift)
 
 gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/9_final.png
 
@@ -194,18 +198,6 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt
 
 $(BUILD_DIR)/reports/9_final.png: $(BUILD_DIR)/final.odb flow/lib/image.tcl
 	$(call run_stage,QT_QPA_PLATFORM=offscreen STAGE=9_final openroad -gui -no_init -exit flow/lib/image.tcl,9_image)
-
-# ======================================================================
-# ECO
-# ======================================================================
-
-# Runs on the signed-off database with sign-off's parasitics, and only
-# when asked for: make eco SIGNOFF_DIR=build/signoff/venc
-SIGNOFF_DIR ?= build/signoff/venc
-export SIGNOFF_DIR
-
-eco: $(BUILD_DIR)/final.odb flow/venc/eco.tcl
-	$(call run_stage,$(OPENROAD) flow/venc/eco.tcl,10_eco)
 
 # ======================================================================
 # Layout picture
@@ -258,12 +250,43 @@ mutants:
 # Hand-off views
 # ======================================================================
 
-# One corner a session: with several loaded, the fast view would take the
-# slow clock-to-output.
-views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/venc/views.tcl
-	$(call run_stage,CORNER=slow $(OPENROAD) flow/venc/views.tcl,views_slow)
-	$(call run_stage,CORNER=typ $(OPENROAD) flow/venc/views.tcl,views_typ)
-	$(call run_stage,CORNER=fast $(OPENROAD) flow/venc/views.tcl,views_fast)
+# One mode and corner a session, because with several corners loaded the
+# fast model would take the slow clock-to-output. The func sessions extract
+# the SPEF of their corner, which the later sessions read. Mode shift has a
+# slow and a fast model only, for the parent's scan paths on scan_clk,
+# which no func model times. Each mode's SDC is written last, with all
+# three corners loaded.
+VIEW_RUN    := $(OPENROAD) flow/venc/views.tcl
+
+views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/venc/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(BUILD_DIR)/views
+	$(call run_stage,MODE=func CORNER=slow $(VIEW_RUN),views_func_slow)
+	$(call run_stage,MODE=func CORNER=typ $(VIEW_RUN),views_func_typ)
+	$(call run_stage,MODE=func CORNER=fast $(VIEW_RUN),views_func_fast)
+	$(call run_stage,MODE=shift CORNER=slow $(VIEW_RUN),views_shift_slow)
+	$(call run_stage,MODE=shift CORNER=fast $(VIEW_RUN),views_shift_fast)
+	$(call run_stage,MODE=func CORNER=all $(VIEW_RUN),views_func_sdc)
+	$(call run_stage,MODE=shift CORNER=all $(VIEW_RUN),views_shift_sdc)
+
+# Loads every view as the parent would: the abstract beside the kit's
+# LEFs, each timing model in a parent netlist with its port timing held
+# to the budgets, and the netlist with each mode's SDC and every SPEF.
+# It builds nothing, so that a damaged copy can be checked too, as in
+# make views-check VIEW_DIR=build/damaged
+VIEW_DIR    ?= $(BUILD_DIR)/views
+
+.PHONY: views-check
+views-check:
+	status=0; \
+	VIEW_DIR=$(VIEW_DIR) CHECK=lef $(OPENROAD) scripts/views_check.tcl || status=1; \
+	for view in func:slow func:typ func:fast shift:slow shift:fast; do \
+	  VIEW_DIR=$(VIEW_DIR) CHECK=liberty MODE=$${view%:*} CORNER=$${view#*:} \
+	    sta -no_init -no_splash -exit scripts/views_check.tcl || status=1; \
+	done; \
+	for mode in func shift; do \
+	  VIEW_DIR=$(VIEW_DIR) CHECK=netlist MODE=$$mode $(OPENROAD) scripts/views_check.tcl || status=1; \
+	done; \
+	exit $$status
 
 # ======================================================================
 # Own checks on the routed block
@@ -275,9 +298,10 @@ SIGNOFF_OUT   := build/signoff/venc
 SLOW_SPEF     := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CHECK_DIR     := $(BUILD_DIR)/checks
 HOLD_PREFIX   := hold
-HOLD_PASSES   := func slow $(BUILD_DIR)/hold_func_slow.txt func fast $(BUILD_DIR)/hold_func_fast.txt \
-                 shift slow $(BUILD_DIR)/hold_shift_slow.txt shift fast $(BUILD_DIR)/hold_shift_fast.txt \
-                 func route $(BUILD_DIR)/hold_func_route.txt
+HOLD_PASSES   := cts func slow $(BUILD_DIR)/hold_func_slow.txt cts func fast $(BUILD_DIR)/hold_func_fast.txt \
+                 cts shift slow $(BUILD_DIR)/hold_shift_slow.txt cts shift fast $(BUILD_DIR)/hold_shift_fast.txt \
+                 route func slow+fast $(BUILD_DIR)/hold_func_route.txt
+HOLD_ECO      := eco func slow+fast $(BUILD_DIR)/hold_eco_func.txt eco shift slow+fast $(BUILD_DIR)/hold_eco_shift.txt
 OPENROAD_RUN  := openroad -no_init -no_splash -exit
 
 # Both modes are reported, and the target fails if either misses.
@@ -290,18 +314,36 @@ clock-report:
 	  REPORT=$(CHECK_DIR)/clock_tree_shift.txt $(OPENROAD_RUN) scripts/clock_tree_report.tcl || status=1; \
 	exit $$status
 
+# A routed ECO list that does not exist yet is reported as absent.
 hold-report:
 	@mkdir -p $(CHECK_DIR)
-	DATABASE=$(FINAL_DB) SDC=constraints/venc_func.sdc HOLD_PREFIX=$(HOLD_PREFIX) HOLD_PASSES="$(HOLD_PASSES)" REPORT=$(CHECK_DIR)/hold_cells.txt $(OPENROAD_RUN) scripts/hold_cell_report.tcl
+	DATABASE=$(FINAL_DB) SDC=constraints/venc_func.sdc HOLD_PREFIX=$(HOLD_PREFIX) HOLD_PASSES="$(HOLD_PASSES)" \
+	  HOLD_ECO_PASSES="$(HOLD_ECO)" REPORT=$(CHECK_DIR)/hold_cells.txt CELL_REPORT=$(CHECK_DIR)/hold_cells_by_cell.txt \
+	  $(OPENROAD_RUN) scripts/hold_cell_report.tcl
 
-power-activity:
-	@mkdir -p $(CHECK_DIR)/power
-	scripts/power_dump.sh $(FINAL_NETLIST) idle $(CHECK_DIR)/power/idle.vcd
-	scripts/power_dump.sh $(FINAL_NETLIST) workload $(CHECK_DIR)/power/workload.saif
+# The activity runs take many minutes each, so they rerun only when the
+# netlist's content or a bench file changes, and never build the netlist.
+POWER_DIR     := $(CHECK_DIR)/power
+IDLE_ACTIVITY := $(POWER_DIR)/idle.vcd
+FULL_ACTIVITY := $(POWER_DIR)/workload.saif
+
+power-activity: $(IDLE_ACTIVITY) $(FULL_ACTIVITY)
+
+$(POWER_DIR)/netlist.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FINAL_NETLIST) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(IDLE_ACTIVITY): $(POWER_DIR)/netlist.sha256 scripts/power_dump.sh tests/power/venc_idle_tb.sv
+	scripts/power_dump.sh $(FINAL_NETLIST) idle $@
+
+$(FULL_ACTIVITY): $(POWER_DIR)/netlist.sha256 scripts/power_dump.sh tests/power/venc_dump.sv tb/venc_tb.sv \
+                  $(wildcard tests/cases/workload.*)
+	scripts/power_dump.sh $(FINAL_NETLIST) workload $@
 
 power-report: power-activity
-	python3 scripts/power_report.py --database $(FINAL_DB) --sdc constraints/venc_func.sdc --spef $(SLOW_SPEF) \
-	  --idle $(CHECK_DIR)/power/idle.vcd --full $(CHECK_DIR)/power/workload.saif --report $(CHECK_DIR)/power.txt
+	python3 scripts/power_report.py --database $(FINAL_DB) --netlist $(FINAL_NETLIST) --sdc constraints/venc_func.sdc \
+	  --spef $(SLOW_SPEF) --idle $(IDLE_ACTIVITY) --full $(FULL_ACTIVITY) --report $(CHECK_DIR)/power.txt
 
 em-check:
 	@mkdir -p $(CHECK_DIR)
@@ -321,12 +363,16 @@ own-checks:
 # Sign-off
 # ======================================================================
 
-# Rebuilds every stage whose inputs changed, down to the GDS, writes the
-# hand-off views, runs the whole sign-off and then the project's own
-# checks. Both verdicts are printed; the target fails if either fails.
-signoff: gds views
+# Rebuilds every stage whose inputs changed, down to the GDS, runs the
+# whole sign-off, writes and loads the hand-off views and then runs the
+# project's own checks. The target fails if any of them fails.
+# RECORD=1 writes the run's figures to runs/signoff.csv, which later runs
+# are held to.
+RECORD ?=
+signoff: gds
 	status=0; \
-	signoff run signoff/venc.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/venc.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) views views-check || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -16,7 +16,68 @@ samples in macroblock order, and the link serializer, which takes its slices.
 Its ports, streams and ordering rules are given in the interface
 specification, and its function in the block specification.
 
-2 Clocks
+The block is built with one trial lane. Every measured figure below names
+the run it comes from. Most come from the integration run of the one-lane
+block, on its routed and filled database before the hold ECO stage
+(``9_final``), because the ECO stage of that run stopped in detailed
+routing. Figures that only a sign-off run gives are marked "from the release
+run" until that run exists.
+
+2 Outline
+=========
+
+The block is a rectangle with its origin at the lower-left corner of the
+die. The table below gives its size in the integration run.
+
+==========================  =========================  ==========================
+Figure                      Value                      Source
+==========================  =========================  ==========================
+die (LEF ``SIZE``)          2,075.52 x 1,383.48 um     integration run, database
+core                        2,052.48 x 1,368.36 um     integration run, database
+core origin in the die      (11.52, 7.56) um           integration run, database
+aspect of the die           1.500                      integration run, database
+utilization at floorplan    53%                        integration run, floorplan
+==========================  =========================  ==========================
+
+The die size follows the synthesized cell area, so it moves with every
+synthesis. The LEF of the release run gives the final size.
+
+The block obstructs Metal1 to Metal5 and TopMetal1 over the whole die. Its
+TopMetal2 carries only the supply pins (section 8), and the parent may route
+TopMetal2 between them at the technology's spacing. No parent wire may cross
+the block on any other layer.
+
+3 Pins
+======
+
+Every signal pin is a 0.20 x 0.72 um rectangle that touches the die edge, on
+Metal3 on the west and east edges and on Metal2 on the north and south
+edges. The pins of one group sit at a pitch of 0.84 um (west and east) or
+0.96 um (north and south). The table below gives the groups and their span
+along the edge, measured from the die origin in the integration run. The LEF
+gives each pin's exact position.
+
+=====  ======  ===================================================  ============================
+Edge   Layer   Pins                                                 Span along the edge (um)
+=====  ======  ===================================================  ============================
+west   Metal3  ``in_data[31:0]``, ``in_valid``, ``in_ready``,       y = 1,019.34 to 1,048.74
+               ``mem_clk``, ``mem_rst_n``
+east   Metal3  ``out_data[31:0]``, ``out_valid``, ``out_ready``,    y = 417.90 to 447.30
+               ``tx_clk``, ``tx_rst_n``
+north  Metal2  ``stat_frame_done``, ``stat_overflow``               x = 1,191.84 to 1,192.80
+south  Metal2  ``core_clk``, ``scan_clk``, ``core_rst_n``           x = 1,036.32 to 1,038.24
+south  Metal2  ``scan_in[9:0]``, ``scan_out[9:0]``, ``scan_en``,    x = 2.40 to 71.52
+               ``scan_mode``
+=====  ======  ===================================================  ============================
+
+The west group lies below the input FIFO macro and the east group above the
+output FIFO macro, in the band of logic between the two macro rows. The
+status pins lie in the gap between the two north slice macros, and
+``core_clk``, ``scan_clk`` and ``core_rst_n`` in the gap of the south row
+near the middle of the die, where the ``core_clk`` tree starts. The other
+scan pins take the free south-west corner.
+
+4 Clocks
 ========
 
 The block takes four clocks, each on its own port, as the table below gives.
@@ -33,15 +94,41 @@ Clock         Frequency   Period     Source                              Edge
 
 The three functional clocks are asynchronous to each other, and the block
 makes no assumption about their phase. The block is timed at the nominal
-frequencies, and a clock that runs slower costs only throughput. The block gates its own units when they are
-idle, so the functional clocks can run continuously. They must all run while
-any reset is asserted or being released, because the reset of one domain is
-completed by a handshake with the other two.
+frequencies, and a clock that runs slower costs only throughput. The block
+gates its own units when they are idle, so the functional clocks can run
+continuously. They must all run while any reset is asserted or being
+released, because the reset of one domain is completed by a handshake with
+the other two.
 
-The stream ports are timed against their own clock at the block's pins, with
-the budgets of the table below. Budgets count from the mean clock arrival at
-the block's port registers, the minimum delay is 0 ns, and an
-``sg13g2_buf_2`` driver and a 20 fF load are assumed on each signal port.
+Each clock pin of the timing views carries the earliest and latest arrival
+at the block's clock sinks as ``min_clock_tree_path`` and
+``max_clock_tree_path``. OpenSTA applies them to the block's clock pins
+while the parent's clocks are ideal, and they give the parent's clock tree
+the insertion delay to balance against. The table below gives them at the rising edge, without derates, beside the
+insertion delay and skew that the clock tree report measures at the slow
+corner with the 5% late derate against the specification's 2.7 ns and
+0.6 ns.
+
+============  ===============  ===============  ===============  ======================  ======================
+Clock         Views, slow ns   Views, typ ns    Views, fast ns   Insertion, report       Skew, report
+============  ===============  ===============  ===============  ======================  ======================
+``core_clk``  2.159 to 2.552   1.364 to 1.603   0.898 to 1.063   from the release run    from the release run
+``mem_clk``   0.979 to 1.060   0.618 to 0.674   0.416 to 0.452   from the release run    from the release run
+``tx_clk``    0.910 to 1.120   0.574 to 0.712   0.384 to 0.477   from the release run    from the release run
+``scan_clk``  2.292 to 2.934                    1.006 to 1.266   from the release run    from the release run
+============  ===============  ===============  ===============  ======================  ======================
+
+The view figures come from the integration run. ``scan_clk`` reaches the
+registers of all three domains in mode ``shift`` and has views at the slow
+and fast corners only (section 9).
+
+5 Port budgets
+==============
+
+The stream and status ports are timed against their own clock with the
+budgets of the table below. Budgets count from the mean clock arrival at the
+block's registers, the minimum delay is 0 ns, and an ``sg13g2_buf_2`` driver
+and a 20 fF load are assumed on each signal port.
 
 ========================================  ============  ===========  ============
 Ports                                     Clock         Input delay  Output delay
@@ -53,10 +140,54 @@ Ports                                     Clock         Input delay  Output dela
 ``stat_frame_done``, ``stat_overflow``    ``core_clk``               3.4 ns
 ========================================  ============  ===========  ============
 
-The status pulses last one ``core_clk`` cycle. A receiver on another clock
-must stretch or count them on ``core_clk`` first.
+The load check reads each timing view beside the kit's Liberty in a parent
+netlist that holds one instance of the block, with no clock tree in the
+parent. It takes the worst setup and hold constraint of each input group and
+the clock-to-output of each output group at 20 fF, and holds them to the
+limits that the budgets leave. With the period ``T``, the setup uncertainty
+``U``, the hold uncertainty of 0.05 ns, the budget ``B`` and the reference
+arrival ``R``, the limits are
 
-3 Resets
+.. code-block:: text
+
+   input setup constraint   <=  T - U - B - R
+   input hold constraint    <=  R - 0.05
+   clock-to-output          <=  T - U - B + R
+   clock-to-output          >=  R + 0.05
+
+where ``R`` is the mid-point of the clock pin's two clock tree path figures,
+which stands for the mean arrival that the budgets count from. The table
+below gives the margin of each group in the integration run. Every margin is
+positive at every corner.
+
+========================================  =========  =========  =========  =========  =========  =========
+Ports                                     Setup      Hold       Setup      Hold       Setup      Hold
+                                          slow ns    slow ns    typ ns     typ ns     fast ns    fast ns
+========================================  =========  =========  =========  =========  =========  =========
+``in_data``, ``in_valid``                 2.053      0.828      2.782      0.494      3.173      0.320
+``in_ready``                              3.250      0.902      3.657      0.516      3.887      0.314
+``out_data``, ``out_valid``               5.511      0.580      5.838      0.335      6.027      0.200
+``out_ready``                             4.627      1.213      5.777      0.740      6.448      0.476
+``stat_frame_done``, ``stat_overflow``    3.366      0.824      3.948      0.467      4.254      0.297
+========================================  =========  =========  =========  =========  =========  =========
+
+The table below gives the arcs behind the slow and fast margins.
+
+========================================  ================  ===============  ===============
+Ports                                     Arc               Slow ns          Fast ns
+========================================  ================  ===============  ===============
+``in_data``, ``in_valid``                 setup, hold       0.807, 0.142     0.273, 0.065
+``in_ready``                              clock-to-output   2.049            0.827
+``out_data``, ``out_valid``               clock-to-output   1.873            0.771
+``out_ready``                             setup, hold       2.026, -0.248    0.789, -0.095
+``stat_frame_done``, ``stat_overflow``    clock-to-output   3.756            1.493
+========================================  ================  ===============  ===============
+
+The reset pins carry setup arcs that stand for the 7.5 ns bound of the
+block's constraints. The resets are asynchronous, and the parent bounds
+their delay in its own constraints.
+
+6 Resets
 ========
 
 Each functional domain has its own active-low reset (``mem_rst_n``,
@@ -64,127 +195,215 @@ Each functional domain has its own active-low reset (``mem_rst_n``,
 relation to any clock, and may release at any time. The block synchronizes
 each reset into its own clock as a request, stops its ports, and has the
 neighbouring domains flush their sides of the shared FIFOs and acknowledge
-before the domain's internal reset asserts. The longest exchange, that of
-``tx_rst_n``, takes at most 8 ``tx_clk`` and 6 ``core_clk`` edges (158 ns).
+before the domain's internal reset asserts. No port accepts a transfer while
+the logic behind it, on either side of a FIFO, is in reset or flushing. The
+longest exchange, that of ``tx_rst_n``, takes at most 8 ``tx_clk`` and
+6 ``core_clk`` edges (158 ns).
 
-The sequence at power-on is the following:
+6.1 Power-on sequence
+---------------------
+
+The resets are applied in the following sequence at power-on:
 
 1. Start all three functional clocks.
 2. Assert all three resets, in any order.
 3. Hold them for at least 16 ``tx_clk`` cycles (215 ns), which exceeds the
    longest exchange, so that every domain is in reset before any is
-   released.
+   released. The synchronizer and handshake flops have no reset of their
+   own and settle only while the raw resets are held.
 4. Release them in any order, and send the first start of frame, which is
    taken once ``in_ready`` is high.
 
+While the resets are held, ``in_ready``, ``out_valid``,
+``stat_frame_done`` and ``stat_overflow`` are low, and ``out_data`` is not
+defined. After the release the configuration holds its reset values.
+
+6.2 One reset alone
+-------------------
+
 Each domain can also be reset alone, in mid-traffic. The table below gives
-what the camera head sees. The interface specification gives the behaviour
-of each port in the cycle of the assertion, during the reset and after the
-release, with bounds on each delay.
+what the camera head sees at the ports. The interface specification
+(section 6.5) gives the behaviour of each port in the cycle of the
+assertion, during the reset and after the release, with bounds on each
+delay.
 
 =================  ===========================================================================
 Reset alone        Seen at the ports
 =================  ===========================================================================
-``mem_rst_n``      ``in_ready`` low, the frame in progress dropped with one ``stat_overflow``
-                   pulse, slices already complete still sent
+``mem_rst_n``      ``in_ready`` low within 5 ``mem_clk`` edges, the frame in progress dropped
+                   with one ``stat_overflow`` pulse, slices already complete still sent,
+                   ``in_ready`` high again within 111 ns of the release
 ``tx_rst_n``       ``out_valid`` low within 5 ``tx_clk`` edges, the slice being sent cut
-                   short, output resumed with the first slice of a later frame
-``core_rst_n``     ``in_ready`` low, the slice being sent completed with zero words, the
-                   configuration back to its reset values, both FIFOs flushed
+                   short, output resumed with the first slice of a later frame, whose
+                   header has bit 31 set
+``core_rst_n``     ``in_ready`` low within 64 ns, the slice being sent completed with zero
+                   words, no new slice within 88 ns, the status outputs low, both FIFOs
+                   flushed and the configuration back to its reset values
 =================  ===========================================================================
 
 A reset shorter than the exchange still resets the whole domain, as long as
-it lasts two cycles of the domain's clock. After ``tx_rst_n`` the link
-receiver must find the next slice header with bit 31 set, because the slice
-that was cut is not completed.
+it lasts two cycles of the domain's clock. A raw reset must stay released
+for at least 120 ns before it is asserted again, so that the previous
+acknowledge has dropped. Resets may overlap in any order, and each overlap
+completes. After ``tx_rst_n`` the link receiver must find the next slice
+header with bit 31 set, because the slice that was cut is not completed.
 
-4 Scan
+7 Scan
 ======
 
-The block has two modes, ``func`` and ``shift``. The test controller sets
-``scan_mode`` high for shift, which switches all three functional clock ports
-to ``scan_clk``, and drives ``scan_en`` high to open all clock gates and
-select the scan path of all flops. In shift the reset pins drive the domain
-resets directly and must be held high. In functional use ``scan_mode`` and
-``scan_en`` are tied low.
+The block has two modes, ``func`` and ``shift``. In functional use
+``scan_mode`` and ``scan_en`` are tied low. For shift, the test controller
+drives the following:
 
-The ten chains lie each within one functional domain, as the table below
-gives. Bit ``i`` of ``scan_in`` and ``scan_out`` belongs to chain ``i``.
+1. ``scan_mode`` high, which switches all three functional clock ports to
+   ``scan_clk`` at the clock multiplexers beside them.
+2. ``scan_en`` high, which opens every clock gate and selects the scan input
+   of every flop.
+3. ``mem_rst_n``, ``core_rst_n`` and ``tx_rst_n`` held high, because in
+   shift the reset synchronizers are bypassed and the reset pins drive the
+   domain resets directly.
+4. ``scan_clk`` at up to 25 MHz. The shift constraints give the tester
+   8 ns, a fifth of the period, on each side of the block, so ``scan_in``
+   changes at most 8 ns after a ``scan_clk`` edge and ``scan_out`` is
+   strobed 8 ns before the next one.
 
-======  ============  ======================================
-Chain   Domain        Contents
-======  ============  ======================================
-0       ``mem_clk``   input FIFO write side
-1 to 8  ``core_clk``  parser to packer, FIFO core sides
-9       ``tx_clk``    output FIFO read side, output register
-======  ============  ======================================
+The ten chains each lie within one functional domain. Bit ``i`` of
+``scan_in`` and ``scan_out`` belongs to chain ``i``. The table below gives
+the chains of the integration run, whose chain list holds 10,064 flops.
 
-Chain lengths follow from the synthesized netlist and are not fixed yet. The
-SRAM macros are not in the chains, and their BIST ports are held inactive
-inside the block.
+======  ============  ======  ======================================
+Chain   Domain        Flops   Contents
+======  ============  ======  ======================================
+0       ``mem_clk``   91      input FIFO write side
+1 to 8  ``core_clk``  1,224   parser to packer, FIFO core sides
+9       ``tx_clk``    171     output FIFO read side, output register
+======  ============  ======  ======================================
 
-5 Power
-=======
+A full load of the longest chain takes 1,224 ``scan_clk`` cycles, or
+48.96 us at 25 MHz. The shift timing views give ``scan_in`` setup and hold
+and ``scan_out`` clock-to-output against ``scan_clk`` (section 9). The chains
+have no lockup latches, and the SRAM macros are not in the chains.
+
+8 Power grid
+============
 
 The block has one supply pair, ``VDD`` and ``VSS``, whose pins are the
 horizontal TopMetal2 straps of its grid. The SRAM array supply is joined to
-``VDD`` inside the block. The grid uses Metal1 rails, Metal5, TopMetal1 and
-TopMetal2, so the block obstructs all routing layers over its whole area,
-and the SoC connects only to the TopMetal2 supply pins.
+``VDD`` inside the block. The table below gives the pins of the integration
+run.
 
-The static IR drop of the block is held to the specification's 3% per rail,
-measured from the block's own supply pins at the full-load workload. This is
-the block's share only. Its drop adds to the drop of the SoC grid in front of
-those pins, so the SoC must budget its own grid separately and keep the sum
-within its own limit. Power figures for full load and idle are not measured
-yet.
+=======  =========  ======  =======  ========  ======================  ==========
+Net      Layer      Straps  Width    Pitch     First to last (y)       Span (x)
+=======  =========  ======  =======  ========  ======================  ==========
+``VDD``  TopMetal2  18      2.20 um  75.60 um  82.06 to 1,367.26 um    core width
+``VSS``  TopMetal2  18      2.20 um  75.60 um  44.26 to 1,329.46 um    core width
+=======  =========  ======  =======  ========  ======================  ==========
 
-6 Hand-off views
-================
+The straps run from x = 11.52 to 2,064.00 um, the width of the core, so they
+end 11.52 um inside each side edge. Because TopMetal1 is obstructed, the
+parent connects on TopMetal2 only, with straps laid on the block's straps or
+with TopMetal2 stubs from the die edge to their ends.
 
-The views in the table below are built by the repository's Makefile, from
-its own checkout and the installed tools, under ``build/venc/``. None of
-them is committed.
+The block is held to the specification's static IR drop of 3% per rail
+(32.4 mV at 1.08 V), measured from its own supply pins at the full-load
+workload. The parent's grid drop in front of those pins adds to it, so the
+IR-drop limit is shared between the levels, and the parent has 3% minus
+the block's own drop. The table below gives the figures.
 
-=============  ==================================================================
-View           Content
-=============  ==================================================================
-GDS            final layout, standard cells and SRAM macros merged
-LEF            abstract: outline, pins with their layers, obstructions
-Liberty        timing model of the block at each corner: slow (1.08 V, 125 C),
-               typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-netlist        final Verilog netlist, with the SRAM macros as instances
-SPEF           parasitics extracted from the final layout
-SDC            constraints of mode ``func`` and of mode ``shift``
-=============  ==================================================================
+==================================  ==============================  ==========================================
+Figure                              One-lane block                  Earlier figure
+==================================  ==============================  ==========================================
+full-load power, typical corner     from the release run            46.3 mW (38.6 mA at 1.20 V)
+static IR drop of the block         from the release run            0.33% (3.97 mV)
+share left to the parent            3% minus the block's drop       2.67% on the earlier figure
+worst grid current to DC limit      from the release run            0.131 (Metal1 rail)
+==================================  ==============================  ==========================================
 
-7 Outline and pins
-==================
+The earlier figures come from the sign-off of the two-lane block (run record
+"Sign-off from a clean checkout"), which holds 41,122 logic cells against
+the 35,615 of the one-lane block. They show the scale of the figures and are
+not the one-lane block's.
 
-The block is a 3:2 rectangle. The placed block of run place-4 has a core of
-2,092.32 x 1,394.82 um at 53% utilization in a die of 2,115.36 x 1,409.94 um.
-The LEF gives the final size. The table below gives the pin sides.
+9 Timing views and constraints
+==============================
 
-=====  ==============================================================================
-Edge   Pins
-=====  ==============================================================================
-west   ``mem_clk``, ``mem_rst_n``, ``in_data[31:0]``, ``in_valid``, ``in_ready``
-east   ``tx_clk``, ``tx_rst_n``, ``out_data[31:0]``, ``out_valid``, ``out_ready``
-north  ``stat_frame_done``, ``stat_overflow``, in the gap between the two north slice macros
-south  ``core_clk`` and ``core_rst_n`` near the middle, the scan pins at the west end
-=====  ==============================================================================
+``make views`` writes the hand-off views from the final database into
+``views/`` of the build folder, and ``make views-check`` loads them as the
+parent would. The table below gives the views.
 
-Signal pins are on Metal3 on the west and east edges and on Metal2 on the
-north and south edges.
+==================================  ==================================================================
+File                                Content
+==================================  ==================================================================
+``venc.gds``                        final layout, standard cells and SRAM macros merged
+``venc.lef``                        abstract: outline, signal pins with their layers, supply pins on
+                                    TopMetal2, obstructions on Metal1 to Metal5 and TopMetal1
+``venc.v``                          final netlist without fill, SRAM macros as instances
+``venc_func_{slow,typ,fast}.lib``   timing model of mode ``func`` at each corner
+``venc_shift_{slow,fast}.lib``      timing model of mode ``shift`` for the scan ports
+``venc_{slow,typ,fast}.spef``       parasitics extracted from the final layout at each corner
+``venc_func.sdc``                   constraints of mode ``func`` as the timer holds them
+``venc_shift.sdc``                  constraints of mode ``shift`` as the timer holds them
+==================================  ==================================================================
 
-8 Known limits
-==============
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). Each timing model is written in a session with only its
+own corner loaded, because with several corners loaded the fast model takes
+the slow clock-to-output and hides hold misses at the parent. The models are
+written without the ports' driving cell, which the timer would otherwise
+add to every arc from the clock pins. The arcs carry no OCV derate, so the
+parent applies its own to them. The models also carry the supply pins as
+``pg_pin`` groups on the corner's voltage.
 
-8.1 Link rate
--------------
+The mode ``shift`` has models at the slow and fast corners only. The
+parent needs them for its scan paths, ``scan_in`` and ``scan_out`` against
+``scan_clk``, which no ``func`` model times, and the specification judges
+setup at the slow corner and hold at both.
 
-A slice carries four macroblocks in at most 256 words (1,024 bytes). The core
-needs at least 4 x 263 = 1,052 ``core_clk`` cycles for a slice, so the
+The kit's extraction rules hold one model, so every SPEF extracts the
+nominal model. The kit's min and max rule sets differ from nominal in
+capacitance only, by 10 to 15%, so the slow SPEF scales the nominal
+capacitances by 1.12 and the fast SPEF by 0.88, the factors of the sign-off
+extraction. Via resistance is that of the technology LEF.
+
+Each SDC is written with all three corners loaded. Its port budgets name the
+register nearest the mean clock arrival at every corner as the reference
+pin, so it reads with the block's netlist alone. The SRAM fast timing views
+are characterized at -55 C and are used at the fast corner of -40 C, so hold
+figures at the fast corner rest on them.
+
+10 SRAM test pins
+=================
+
+The six SRAM macros keep their BIST ports inside the block, tied inactive by
+the SRAM wrappers, so no memory test is reachable from the block's ports.
+The table below gives the tie state of their test and trim pins.
+
+=================================================  ======================  ==============================
+Pins                                               Macros                  Tied to
+=================================================  ======================  ==============================
+``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,     all six                 0
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN``, ``A_BIST_BM``
+``B_BIST_*`` (same set on port B)                  input and output FIFO   0
+``A_DLY``                                          all six                 1, nominal read timing
+``B_DLY``                                          input and output FIFO   1, nominal read timing
+``A_BM``                                           all six                 all ones, every bit written
+``B_BM``, ``B_DIN``, ``B_WEN``                     input and output FIFO   0, port B only reads
+``A_REN``                                          input and output FIFO   0, port A only writes
+=================================================  ======================  ==============================
+
+The SRAM clock pins are gated by the block's own clock gates, whose test
+enable is ``scan_en``, so in shift every macro clock runs on ``scan_clk``.
+The macros' outputs are not captured while the chains shift.
+
+11 Operating limits
+===================
+
+11.1 Link rate
+--------------
+
+A slice carries four macroblocks in at most 256 words (1,024 bytes). The
+core needs at least 4 x 263 = 1,052 ``core_clk`` cycles for a slice, so the
 highest budget asks of the link
 
 .. code-block:: text
@@ -192,41 +411,56 @@ highest budget asks of the link
    1,024 bytes / (1,052 x 8.417 ns)   = 1,024 bytes / 8.855 us   = 115.6 MB/s
    74.25 MHz x 4 bytes                                           = 297 MB/s
 
-The link can therefore carry the largest budget with ``out_ready`` high in 39%
-of ``tx_clk`` cycles. A 1080p frame at that budget is 2,040 slices, which
-occupy the link for 7.03 ms of each 20 ms. The output FIFO holds one slice
-beyond the one being sent. When ``out_ready`` stays low for longer, the core
-waits before its next slice, and the input stream then slows through
-``in_ready``.
+The link can therefore carry the largest budget with ``out_ready`` high in
+39% of ``tx_clk`` cycles. A 1080p frame at that budget is 2,040 slices,
+which occupy the link for 7.03 ms of each 20 ms. The output FIFO holds one
+slice beyond the one being sent. When ``out_ready`` stays low for longer,
+the core waits before its next slice, and the input stream then slows
+through ``in_ready``.
 
-8.2 Input rate
---------------
+11.2 Input rate
+---------------
 
 A 1080p frame is 2,088,960 sample beats, which is 78.3% of the ``mem_clk``
 cycles in 20 ms. The frame-memory controller must deliver them, with the
 start of frame and any packet, within the frame period. The block encodes a
-1080p frame in at most 2,373,680 ``core_clk`` cycles of the 2,376,000 in 20 ms
-at the reset credit. A larger credit or frame size can exceed the frame
-period, which the stream then absorbs through ``in_ready``.
+1080p frame in at most 2,373,680 ``core_clk`` cycles of the 2,376,000 in
+20 ms at the reset credit. A larger credit or frame size can exceed the
+frame period, which the stream then absorbs through ``in_ready``.
 
-8.3 Configuration
------------------
+11.3 Configuration
+------------------
 
-A configuration packet must not be sent between a start of frame and the last
-beat of that frame's first slice, because it would be held in front of the
-samples that release it (section 6.4 of the interface specification). A
-packet between frames, or later within a frame, is safe. The slice number in
-the header has 13 bits and wraps in frames of more than 8,191 slices, which a
-1080p frame (2,040 slices) does not reach.
+A packet takes effect at the first start of frame after it, as the interface
+specification gives in section 6.4. The slice number in the header has
+13 bits and wraps in frames of more than 8,191 slices, which a 1080p frame
+(2,040 slices) does not reach. The status pulses last one ``core_clk``
+cycle, so a receiver on another clock must stretch or count them on
+``core_clk`` first.
 
-8.4 Timing views
-----------------
+12 What was not checked
+=======================
 
-The SRAM macros' fast timing views are characterized at -55 C, and are used
-at the fast corner of -40 C. Hold figures at the fast corner rest on them.
+The items below are not covered by the views or by their load check.
 
-8.5 Status
-----------
-
-The block is not signed off. No figure of timing, power, IR drop or area has
-been measured yet, and the views above have not been built.
+* The views of the integration run come from its database before the hold
+  ECO stage. The ECO adds hold buffers, so the release views will differ
+  from these in the netlist and parasitics and slightly in the arcs.
+* The block is not signed off. Clock insertion delay and skew, IR drop,
+  grid current and power of the one-lane block come from the release run.
+* The load check does not read the GDS. The sign-off DRC and LVS read the
+  same file.
+* The arcs carry no OCV derate, so the margins of section 5 are nominal. The
+  block's sign-off times the same port paths with 5% OCV against the
+  budgets.
+* A model gives one clock-to-output for each output, the latest of its
+  corner. Output hold is judged with it, which is optimistic by the spread
+  between the earliest and latest path to that output.
+* The reference arrival of the load check is the mid-point of the clock tree
+  path figures, not the exact mean over the registers.
+* The LEF has no antenna figures for its pins, so the parent's antenna check
+  does not see the gate and diffusion area behind them.
+* The models carry no power figures. Section 8 gives the block's power.
+* Scan capture (``scan_mode`` high, ``scan_en`` low) is neither timed nor
+  simulated, and mode ``shift`` has no typical-corner model.
+* No signal-integrity analysis was run on the parasitics.

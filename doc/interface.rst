@@ -47,8 +47,8 @@ through at most that register's enable. The reset column gives the value while
 the port's own domain is in reset. Section 6.5 gives each port's behaviour
 when any one domain is reset.
 
-``core_clk`` enters near the middle of the south edge, and the scan and
-reset pins sit in the south-west corner. ``mem_clk`` is placed beside the
+``core_clk``, ``core_rst_n`` and ``scan_clk`` enter near the middle of the
+south edge, and the other scan pins sit in the south-west corner. ``mem_clk`` is placed beside the
 input FIFO and ``tx_clk`` beside the output FIFO.
 
 2 Input stream

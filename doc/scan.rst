@@ -13,7 +13,7 @@ Every flop of ``venc`` outside the SRAM macros is a scan flop
 (``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbpq_2``). The flops are stitched into
 ten chains on the placed database, before the clock tree is built. Each chain
 holds the flops of one functional clock domain, as the block specification
-requires in section 13.2, and the eight chains of ``core_clk`` differ in
+requires in section 13.3, and the eight chains of ``core_clk`` differ in
 length by one flop at most. The table below gives the chains of the current
 placed database, which holds 10,260 scan flops. The lengths follow the
 netlist, so the stitching stage writes them for every build into its chain

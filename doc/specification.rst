@@ -26,8 +26,9 @@ cells left out). That is 11% over the 32,000 cells that the requirements
 estimate, because the DCT's double-buffered flop transpose and the two
 configuration copies with their quantizer matrices hold 10,054 flops, more
 than the estimate allows for (run record "One-lane rate control and the
-register names"). The RTL is frozen at commit ``2aa259a``, and later RTL
-changes need a reason from a report, a review finding or a failing test.
+register names"). The RTL is frozen at commit ``44a82ad``, which holds the
+one-lane rate control, and later RTL changes need a reason from a report, a
+review finding or a failing test.
 
 2 Units
 =======
@@ -812,11 +813,11 @@ each group are placed as one cluster beside its pins.
      - east end of the north row
      - Metal2
    * - south
-     - ``core_clk``, ``core_rst_n``
+     - ``core_clk``, ``core_rst_n``, ``scan_clk``
      - gap near the middle of the south row
      - Metal2
    * - south
-     - ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - west end of the south row
      - Metal2
 
@@ -888,7 +889,79 @@ pins. Synchronizers and reset controllers take the ungated clock, because they
 must follow the other domains while their unit is idle. Each domain is held
 to a skew of 0.6 ns and an insertion delay of 2.7 ns.
 
-13.2 Scan
+The kit's Liberty limits every net to a fanout of 8, clock nets too, so a
+tree over ``n`` sinks needs at least ``ceil(log8 n)`` buffer levels. The
+table below gives the sinks of each domain at one lane and the levels that
+this gives.
+
+=========  ======  ===============  ===========
+Clock      Sinks   Gate levels      Buffer levels
+=========  ======  ===============  ===========
+core_clk   9,742   root, register   5
+mem_clk    92      none             3
+tx_clk     172     none             3
+=========  ======  ===============  ===========
+
+The stage delays below were read at the slow corner with the 5% late
+derate, on placement parasitics, from the built trees. A buffer stage is
+an ``sg13g2_buf_8`` driving eight loads within its cluster.
+
+=====================================  ==========
+Stage                                  Delay ns
+=====================================  ==========
+port to multiplexer output             0.23
+strong buffer beside the multiplexer   0.18
+trunk to the middle of the core        0.30
+buffer stage                           0.16 to 0.20
+root gate, ``sg13g2_slgcp_1``          0.25 to 0.34
+register-level gate                    0.19 to 0.22
+=====================================  ==========
+
+A ``core_clk`` register behind both gates then arrives after
+
+.. code-block:: text
+
+   0.23 + 0.18 + 0.30                  = 0.71 ns   multiplexer, buffer and trunk
+   + 0.30                              = 1.01 ns   root gate
+   + 3 x 0.18                          = 1.55 ns   unit tree to the register-level gates
+   + 0.20                              = 1.75 ns   register-level gate
+   + 2 x 0.18                          = 2.11 ns   two levels to 32 flops
+
+which leaves 0.59 ns of the 2.7 ns for routing and for the spread between
+branches. Register-level gates of over 1,000 sinks would need two more
+levels below the gate, so the flow splits each register-level gate into
+copies of at most 32 flops, placed at the middle of their flops (section
+13.2). The skew target then holds when the branches have equal depth, since
+a level differs from another by at most 0.04 ns.
+
+13.2 Clock tree construction
+----------------------------
+
+The flow builds the trees in the order below.
+
+1. Each clock multiplexer is fixed at the core edge in front of its port.
+2. Each register-level gate with more than 32 flops is split into copies of
+   at most 32 flops by recursive bisection of their placement, and each copy
+   is placed at the middle of its flops.
+3. The tree builder builds the trees with leaf clusters of 8 sinks and
+   buffers every 600 um along the trunks. A clock wire of 600 um adds about
+   65 ps at the slow corner, less than a buffer stage.
+4. Each tree buffer that drives more than 8 loads is split into copies of at
+   most 8 loads.
+5. A strong buffer beside each multiplexer drives the trunk.
+6. The tree builder pads the shallow branches with delay buffers from its
+   own delay model, which adds up to 0.5 ns beyond the deepest unpadded
+   branch. Each chain of delay buffers is cut back, with the timing engine's
+   arrivals, until its earliest branch arrives no later than the latest
+   unpadded sink.
+
+In shift mode ``scan_clk`` enters beside ``core_clk`` and drives the
+``core_clk`` multiplexer through one strong buffer. The ``mem_clk`` and
+``tx_clk`` multiplexers get branches of two strong buffers, and delay cells
+ahead of them bring each domain's mean arrival to within half a cell of the
+``core_clk`` tree's, because those trees are about 1.5 ns shallower.
+
+13.3 Scan
 ---------
 
 Every flop outside the SRAM macros is a scan flop, and the macros' BIST ports

@@ -197,9 +197,9 @@ set groups [list \
     [list [[$output_fifo getBBox] yMax] [expr {[[$output_fifo getBBox] yMax] + $reach}]] \
   status {stat_*} north \
     [list [[lindex $north_gap 0] xMax] [[lindex $north_gap 1] xMin]] \
-  core   {core_clk core_rst_n} south \
+  core   {core_clk core_rst_n scan_clk} south \
     [list [[lindex $south_gap 0] xMax] [[lindex $south_gap 1] xMin]] \
-  scan   {scan_*} south \
+  scan   {scan_en scan_mode scan_in* scan_out*} south \
     [list [$die xMin] [[[lindex $south 0] getBBox] xMin]]]
 
 set placed_pins {}

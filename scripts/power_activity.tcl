@@ -117,6 +117,93 @@ set failed [catch {
   }
 
   # ====================================================================
+  # Groups and domains
+  # ====================================================================
+
+  # Registers and clock gates take the clocks at their clock pin, and
+  # clock-tree cells those at their output. A clock gate is a cell on the
+  # clock network with a setup check on one of its inputs.
+  set group_of [dict create]
+  set domain_of [dict create]
+  set launch [dict create]
+  foreach inst [sta::network_leaf_instances] {
+    if {[$inst liberty_cell] eq "NULL"} {
+      give_up "[get_full_name $inst] has no Liberty cell"
+    }
+    set pins [get_pins -quiet -of_objects $inst]
+    set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+    set clock_pin ""
+    foreach pin $pins {
+      if {[get_property $pin is_register_clock]} {
+        set clock_pin $pin
+        break
+      }
+    }
+    set clock_output ""
+    foreach pin $outputs {
+      if {[sta::is_clock $pin]} {
+        set clock_output $pin
+        break
+      }
+    }
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      set group macro
+      set clocks {}
+      foreach pin $pins {
+        if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+          lappend clocks {*}[lmap clock [get_property $pin clocks] {get_name $clock}]
+        }
+      }
+      foreach pin $outputs {
+        foreach edge [get_timing_edges -to $pin] {
+          if {[$edge role] eq "Reg Clk to Q"} {
+            set source [get_property $edge from_pin]
+            foreach clock [get_property $source clocks] {
+              dict lappend launch [get_name $clock] $pin
+            }
+            break
+          }
+        }
+      }
+    } elseif {![llength $outputs]} {
+      set group other
+      set clocks {}
+    } elseif {$clock_pin ne ""} {
+      set group register
+      set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+      foreach clock $clocks {
+        dict lappend launch $clock {*}$outputs
+      }
+    } elseif {$clock_output ne ""} {
+      set group clock_tree
+      foreach pin $pins {
+        if {[get_property $pin direction] ne "input"} continue
+        foreach edge [get_timing_edges -to $pin] {
+          if {[$edge role] eq "setup"} {
+            set group clock_gate
+          }
+        }
+      }
+      set clocks [lmap clock [get_property $clock_output clocks] {get_name $clock}]
+    } else {
+      set group combinational
+      set clocks {}
+    }
+    dict set group_of $inst $group
+    dict set domain_of $inst [lsort -unique $clocks]
+  }
+
+  # Combinational cells take the clocks of the registers and macros that
+  # launch into them, found by tracing each domain's outputs forward.
+  dict for {clock sources} $launch {
+    foreach inst [get_fanout -from $sources -flat -only_cells -trace_arcs all] {
+      if {[dict exists $group_of $inst] && [dict get $group_of $inst] eq "combinational"} {
+        dict set domain_of $inst [lsort -unique [concat [dict get $domain_of $inst] $clock]]
+      }
+    }
+  }
+
+  # ====================================================================
   # Power by instance
   # ====================================================================
 
@@ -125,36 +212,56 @@ set failed [catch {
   set sums(macros) {0.0 0.0 0.0 0.0}
   set counts(cells) 0
   set counts(macros) 0
-  set pins 0
-  set annotated 0
+  set groups [dict create]
+  set pin_count(cells) 0
+  set pin_count(macros) 0
+  set annotated_count(cells) 0
+  set annotated_count(macros) 0
   set sources {}
-  foreach inst [sta::network_leaf_instances] {
-    if {[$inst liberty_cell] eq "NULL"} {
-      give_up "[get_full_name $inst] has no Liberty cell"
+  dict for {inst group} $group_of {
+    set clocks [dict get $domain_of $inst]
+    switch [llength $clocks] {
+      0       {set domain none}
+      1       {set domain $clocks}
+      default {set domain several}
     }
-    set group cells
-    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
-      set group macros
-    }
-    incr counts($group)
+    set kind [expr {$group eq "macro" ? "macros" : "cells"}]
+    incr counts($kind)
     set power [sta::instance_power $inst $scene]
-    set sums($group) [lmap sum $sums($group) value $power {expr {$sum + $value}}]
+    set sums($kind) [lmap sum $sums($kind) value $power {expr {$sum + $value}}]
+    if {$group eq "macro"} {
+      set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+      puts "MACRO [get_full_name $inst] $master [join [expr {[llength $clocks] ? $clocks : "none"}] +] [join $power]"
+    } else {
+      set key [list $group $domain]
+      if {![dict exists $groups $key]} {
+        dict set groups $key [list 0 0.0 0.0 0.0 0.0]
+      }
+      set figures [dict get $groups $key]
+      set count [expr {[lindex $figures 0] + 1}]
+      dict set groups $key [concat $count [lmap sum [lrange $figures 1 end] value $power {expr {$sum + $value}}]]
+    }
     foreach pin [get_pins -quiet -of_objects $inst] {
       if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
-      incr pins
+      incr pin_count($kind)
       set source [lindex [get_property $pin activity] 2]
       dict incr sources $source
       if {$source in {user vcd saif}} {
-        incr annotated
+        incr annotated_count($kind)
       }
     }
   }
-  puts "PINS $pins $annotated"
+  foreach kind {cells macros} {
+    puts "PINS $kind $pin_count($kind) $annotated_count($kind)"
+  }
   dict for {source count} $sources {
     puts "SOURCE $source $count"
   }
-  foreach group {cells macros} {
-    puts "POWER $group $counts($group) [join $sums($group)]"
+  dict for {key figures} $groups {
+    puts "GROUP [join $key] [join $figures]"
+  }
+  foreach kind {cells macros} {
+    puts "POWER $kind $counts($kind) [join $sums($kind)]"
   }
   puts "DONE"
 

@@ -13,9 +13,9 @@ fi
 netlist=$1
 run=$2
 output=$3
-build=build/reports/power/$run
+build=$(dirname "$output")/$run
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-mkdir -p "$build" "$(dirname "$output")"
+mkdir -p "$build"
 
 if [ ! -r "$netlist" ]; then
   echo "POWER DUMP ERROR: netlist $netlist cannot be read"
@@ -80,6 +80,7 @@ else
   plusargs=(+test=workload "+period_ns=$period")
   verdict="BENCH PASS"
 fi
+run_log=${output%.*}.log
 
 # Netlist nets are named _123_ by synthesis, so underscore signals are traced too.
 verilator --binary --timing --timescale 1ns/1ps -j 2 "$trace" --trace-underscore \
@@ -94,14 +95,25 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 "$trace" --trace-underscore
 # Run
 # ======================================================================
 
+rm -f "$output" "$run_log"
 "$build/obj/bench" +verilator+rand+reset+2 "${plusargs[@]}" "+dump=$output" > "$build/run.log" 2>&1 || true
 if ! grep -q "^$verdict" "$build/run.log" || grep -q -e 'FAIL' -e '%Error' -e '%Fatal' "$build/run.log"; then
   grep -m 5 -e 'FAIL' -e '%Error' -e '%Fatal' "$build/run.log" || tail -n 5 "$build/run.log"
   echo "POWER DUMP ERROR: the $run run did not pass, see $build/run.log"
   exit 2
 fi
+if [ "$run" = workload ] && ! grep -q "^FIGURE mb_cycles" "$build/run.log"; then
+  echo "POWER DUMP ERROR: the workload run printed no FIGURE mb_cycles, see $build/run.log"
+  exit 2
+fi
 if [ ! -s "$output" ]; then
   echo "POWER DUMP ERROR: the $run run wrote no activity to $output"
   exit 2
 fi
-echo "power dump: $run activity in $output ($(du -h "$output" | cut -f1))"
+
+# The report checks that the activity belongs to the netlist it times.
+{
+  echo "netlist $netlist $(sha256sum < "$netlist" | cut -d' ' -f1)"
+  cat "$build/run.log"
+} > "$run_log"
+echo "power dump: $run activity in $output ($(du -h "$output" | cut -f1)), log $run_log"

@@ -61,23 +61,156 @@ foreach mux $clock_muxes {
 }
 
 # ======================================================================
+# Register-level gate clones
+# ======================================================================
+
+# Synthesis gives one register-level gate to each enable, and some of
+# them clock over 1,000 flops spread across a unit, whose tree below the
+# gate then takes seven buffer levels. Each such gate is cloned so that
+# every copy clocks one placement cluster of at most 32 flops and sits at
+# its middle, where its branch leaves the unit's tree. With 32 flops the
+# copy drives four leaf buffers of eight, inside the kit's fanout limit.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc sink_point {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+
+# Recursive bisection across the longer side into groups of at most
+# limit sinks, each as near the same size as the count allows
+proc split_sinks {sinks limit} {
+  set count [llength $sinks]
+  if {$count <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks {lindex [sink_point $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [sink_point $iterm] 1}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+  set keyed [lmap iterm $sinks {list [lindex [sink_point $iterm] $axis] $iterm}]
+  set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set first [expr {($groups / 2) * $count / $groups}]
+  return [concat [split_sinks [lrange $ordered 0 $first-1] $limit] \
+                 [split_sinks [lrange $ordered $first end] $limit]]
+}
+
+proc middle {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [sink_point $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set gate_sinks_max 32
+set clones 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell} continue
+  if {[string match *u_gate* [$gate getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [clock_sinks $output]
+  if {[llength $sinks] <= $gate_sinks_max} continue
+  set groups [split_sinks $sinks $gate_sinks_max]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$output getName]_clone_$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    lassign [middle $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts "cts: [$gate getName] with [llength $sinks] sinks split into [llength $groups] gates"
+}
+puts "cts: $clones register-level gate clones"
+
+# Every copy adds a load to its gate's enable and to scan_en, so those
+# nets are repaired again, with the test ports freed as at placement.
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $test_ports
+detailed_placement
+
+# ======================================================================
 # Clock trees
 # ======================================================================
 
 # The kit's Liberty limits every net to a fanout of 8, clock nets too, so
-# leaf clusters take 8 sinks and the trunks are buffered every 200 um.
+# leaf clusters take 8 sinks. A clock wire of 600 um adds about 65 ps at
+# the slow corner (2.5 ohm and 0.145 fF per um), less than a buffer
+# stage, so the trunks are buffered every 600 um. The first buffer of
+# each net drives its longest wires, so it is the strongest one.
 # The trees of core_clk, mem_clk and tx_clk start at the outputs of their
 # clock multiplexers, so in shift mode scan_clk uses the same trees.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 clock_tree_synthesis \
   -buf_list $clock_buffers \
-  -root_buf sg13g2_buf_8 \
+  -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 \
+  -distance_between_buffers 600 \
   -repair_clock_nets
+
+# Where a net holds both clock gates and flops, the builder gives the
+# flops a tree of their own whose first buffer can drive 16 leaf buffers.
+# Each such driver is split into copies of at most eight loads, placed at
+# the middle of their loads.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  set loads [clock_sinks $output]
+  if {[llength $loads] <= 8} continue
+  set groups [split_sinks $loads 8]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split_$index]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set net [odb::dbNet_create $block [$output getName]_split_$index]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[middle $group]
+    $copy setPlacementStatus PLACED
+  }
+  $inst setLocation {*}[middle [lindex $groups 0]]
+  puts "cts: [$inst getName] with [llength $loads] loads split into [llength $groups] buffers"
+}
 
 # The builder puts each tree's first buffer at the middle of its sinks,
 # 700 um from the multiplexer, whose small output stage then drives that

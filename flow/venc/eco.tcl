@@ -1,10 +1,14 @@
 # ----------------------------------------------------------------------
-# eco.tcl   timing ECO on the signed-off database of venc
+# eco.tcl   routed hold repair of venc in one mode
 # ----------------------------------------------------------------------
 
 source flow/venc/config.tcl
 source flow/lib/flow.tcl
 source flow/lib/report.tcl
+
+set mode        $::env(MODE)
+set stage_in    $::env(STAGE_IN)
+set stage_out   $::env(STAGE_OUT)
 
 # ======================================================================
 # Libraries at both corners
@@ -26,71 +30,105 @@ foreach lib [concat $cell_lib_fast $sram_libs_fast] {
   read_liberty -corner fast $lib
 }
 
-read_db $build_dir/final.odb
+# Each mode gets a session of its own, because an input delay that has
+# a reference pin cannot be replaced once the SDC has set it.
+read_db $build_dir/$stage_in.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_constraints constraints/venc_$mode.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Sign-off's own extraction, one file a corner, so that the repair sees
-# the slack that sign-off reported
-set signoff_dir build/signoff/venc
-if {[info exists ::env(SIGNOFF_DIR)]} {
-  set signoff_dir $::env(SIGNOFF_DIR)
-}
-read_spef -corner slow $signoff_dir/parasitics/slow_1p08V_125C.spef
-read_spef -corner fast $signoff_dir/parasitics/fast_1p32V_m40C.spef
+# ======================================================================
+# Parasitics
+# ======================================================================
+
+# The stage before wrote its extraction. Extracting here would leave
+# wires that the detailed router then refuses as non-orthogonal.
+read_spef -corner slow $build_dir/$stage_in.spef
+read_spef -corner fast $build_dir/$stage_in.spef
 
 file mkdir $report_dir
-set report $report_dir/10_eco.txt
-tee -file $report -quiet {report_checks -path_delay min_max -group_path_count 5 -format end}
+set report [open $report_dir/10_eco_$mode.txt w]
+proc hold_line {title} {
+  set lines [list $title [format "%-6s %10s %10s %10s" corner "WHS ns" "THS ns" failing]]
+  foreach scene {slow fast} {
+    set worst 0.0
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    lappend lines [format "%-6s %10.3f %10.3f %10d" $scene $worst $total $failing]
+  }
+  return [join $lines \n]
+}
+puts $report [hold_line "Hold on the routed database, mode $mode"]
 
 # ======================================================================
 # Repair
 # ======================================================================
 
 set block [ord::get_db_block]
+
+# The tree builder gives its clock nets (809 in the one-lane block) a
+# non-default rule of double spacing. A detailed route on the routed
+# database holds their existing pin access to that rule, reports over
+# 7,000 Metal1 spacing faults on wires that met it when they were made,
+# and never converges. The rule is cleared, so that the router judges the
+# existing wires by the kit's rules.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-remove_fillers
+# Sign-off extracts with its own via resistances and scales the
+# capacitance by 0.88 at the fast corner, which the nominal extraction
+# here does not repeat. On the integration run a slice-buffer data path
+# that this extraction left above 0.05 ns read -0.013 ns at sign-off, so
+# the repair keeps a margin of 0.10 ns.
+set hold_margin 0.10
 
-# Each cell's master and place before the repair, so that the nets whose
-# pins change can be found afterwards
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-set hold_before [lsearch -all -inline -glob [dict keys $before] hold*]
 
+# The incremental global route follows every edit from here on.
+remove_fillers
 global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
 
-repair_design
-repair_timing -setup -setup_margin 0.02 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
-
-set hold_after {}
+set inserted {}
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]] && [$inst getName] ni $hold_before} {
-    lappend hold_after [$inst getName]
+  if {[string match hold* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+    lappend inserted [$inst getName]
   }
 }
-set listing [open $build_dir/hold_func_eco.txt w]
-puts $listing [join $hold_after \n]
+set listing [open $build_dir/hold_eco_$mode.txt w]
+puts $listing [join $inserted \n]
 close $listing
+puts $report "\n[llength $inserted] hold cells inserted"
 
-# Unchanged cells are locked while the new and resized ones are
-# legalized, so that no routed cell moves.
-set unchanged {}
+# Every routed cell is locked while the new ones are legalized, so that
+# only the new and resized cells move.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
   if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
+    lappend locked $inst
   }
 }
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
-foreach inst $unchanged {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
@@ -99,8 +137,8 @@ check_placement -verbose
 # Incremental route
 # ======================================================================
 
-# Wires of every net whose pins were added, resized or moved are
-# removed, so that the router connects them afresh.
+# Wires of every net with a new, resized or moved pin are removed, so
+# that the router connects them afresh.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -113,40 +151,45 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+puts $report "[dict size $touched] nets rerouted"
+
+if {[dict size $touched]} {
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
-
 global_route -end_incremental
-detailed_route \
-  -output_drc $report_dir/10_eco_drc.rpt \
-  -verbose 1
-
-# Rerouted long nets can break the antenna ratio again.
-if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
-  detailed_route \
-    -output_drc $report_dir/10_eco_drc.rpt \
-    -verbose 1
+if {[dict size $touched]} {
+  detailed_route -output_drc $report_dir/10_eco_${mode}_drc.rpt -verbose 1
 }
 
 # ======================================================================
-# Fill and views
+# Fill and save
 # ======================================================================
 
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supplies
+save_stage $stage_out
+if {$stage_out eq "final"} {
+  write_def $build_dir/final.def
+  write_verilog -remove_cells $fill_cells $build_dir/final.v
+}
 
-save_stage 10_eco
-write_def $build_dir/eco.def
-write_verilog -remove_cells $fill_cells $build_dir/eco.v
+# ======================================================================
+# Checks and reports
+# ======================================================================
 
-set channel [open $report a]
-puts $channel "\n[llength $hold_after] hold cells inserted, [dict size $touched] nets rerouted"
-puts $channel "Antenna violations: [check_antennas]"
-close $channel
-puts "report: $report"
+define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$stage_out.spef
+read_spef -corner slow $build_dir/$stage_out.spef
+read_spef -corner fast $build_dir/$stage_out.spef
+puts $report "\n[hold_line "Hold after the ECO, mode $mode"]"
+puts $report "Antenna violations: [check_antennas]"
+close $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $report_dir/10_eco_$mode.txt
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end >> $report_dir/10_eco_$mode.txt

@@ -44,14 +44,12 @@ global_connect
 check_supplies
 
 # ======================================================================
-# Final views
+# Save
 # ======================================================================
 
-# Extraction drops the router's patches, so every view is written first.
+# Extraction drops the router's patches, so the database is written
+# first. The routed hold ECO writes the final views from it.
 save_stage 9_final
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $fill_cells $build_dir/final.v
 
 # ======================================================================
 # Reports
@@ -62,9 +60,9 @@ set report $report_dir/9_final.txt
 
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+write_spef $build_dir/9_final.spef
+read_spef -corner slow $build_dir/9_final.spef
+read_spef -corner fast $build_dir/9_final.spef
 
 tee -file $report -quiet {report_design_area}
 

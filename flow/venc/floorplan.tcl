@@ -159,14 +159,16 @@ set_io_pin_constraint -pin_names [port_names {out_* tx_clk tx_rst_n}] \
 set_io_pin_constraint -pin_names [port_names {stat_*}] \
   -region top:[expr {[lindex $north_gap 0] + $macro_halo}]-[expr {[lindex $north_gap 1] - $macro_halo}]
 # core_clk and its reset enter at the part of the gap nearest the middle
-# of the core, where the clock tree starts.
+# of the core, where the clock tree starts. scan_clk enters beside them,
+# because in shift mode it drives the core_clk tree through the same
+# multiplexer, and the mem_clk and tx_clk trees from there.
 set core_middle [expr {($core_left + $core_right) / 2}]
 set window_low [expr {[lindex $south_gap_span 0] + $macro_halo}]
 set window_high [expr {[lindex $south_gap_span 1] - $macro_halo - $clock_pin_window}]
 set window [expr {min(max($core_middle - $clock_pin_window / 2, $window_low), $window_high)}]
-set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n}] \
+set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n scan_clk}] \
   -region bottom:$window-[expr {$window + $clock_pin_window}]
-set_io_pin_constraint -pin_names [port_names {scan_*}] \
+set_io_pin_constraint -pin_names [port_names {scan_en scan_mode scan_in* scan_out*}] \
   -region bottom:0-[expr {$south0_x - $macro_halo}]
 
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver

@@ -86,11 +86,12 @@ puts $report [hold_summary "Hold slack before repair, mode $mode"]
 # Hold repair
 # ======================================================================
 
-# Routing and extraction move hold by a few tens of ps, so the pass
-# leaves a margin of 0.05 ns. A margin of 0.3 ns on the shift paths took
-# a hold cell for every scan flop, so what routing takes from them is
-# left to the ECO.
-set hold_margin 0.05
+# Routing and extraction took 0.087 ns from the worst functional hold
+# path of the last release (+0.050 ns here, -0.037 ns at sign-off), so the
+# functional passes leave 0.10 ns. A margin of 0.3 ns on the shift paths
+# took a hold cell for every scan flop, so they keep 0.05 ns, and what
+# routing takes from them is left to the routed ECO.
+set hold_margin [expr {$mode eq "func" ? 0.10 : 0.05}]
 set before [hold_cells]
 
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -85,8 +85,17 @@ close $channel
 # ======================================================================
 
 # The global route's wires are longer than the placement estimate, and
-# the quantizer's multiply paths lose about 0.2 ns of setup on them.
-repair_design
+# the quantizer's multiply paths lose about 0.2 ns of setup on them. The
+# last release read 0.666 ns at sign-off on slice-buffer data pins whose
+# limit is 0.595 ns, 12% over a slew that this estimate had passed, so
+# slews and loads are repaired with a margin of 20%, with the test ports
+# freed as at placement.
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $test_ports
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 
 proc hold_cells {} {

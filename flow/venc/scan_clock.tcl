@@ -22,19 +22,63 @@ set block [ord::get_db_block]
 # Distribution to the clock multiplexers
 # ======================================================================
 
-# scan_clk enters in the south-west corner and reaches the three clock
-# multiplexers, up to 2.4 mm away, through one port buffer.
+# scan_clk enters beside core_clk in the south gap, so its own buffer
+# there drives the core_clk multiplexer directly. The mem_clk and
+# tx_clk multiplexers lie on the west and east edges, 1.0 to 2.0 mm
+# away, and each gets a branch of two strong buffers, one halfway and
+# one beside the multiplexer. A clock wire of 700 um adds about 90 ps
+# here (2.5 ohm and 0.145 fF per um), against over 0.7 ns for the whole
+# 2 mm on one buffer.
 set clock_muxes {}
 foreach port {core_clk mem_clk tx_clk} {
   lappend clock_muxes [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
 }
-set scan_net [[[lindex $clock_muxes 0] findITerm A1] getNet]
+set scan_port [$block findBTerm scan_clk]
+set pin_box [[lindex [$scan_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
 
-clock_tree_synthesis -clk_nets [$scan_net getName] \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_8 \
-  -distance_between_buffers 200 \
-  -repair_clock_nets
+# Buffers that placement repair left between the port buffer and the
+# multiplexers are taken out first.
+set port_buffer [[lindex [[$scan_port getNet] getITerms] 0] getInst]
+set scan_net [[$port_buffer findITerm X] getNet]
+set repair_buffers {}
+foreach mux $clock_muxes {
+  set net [[$mux findITerm A1] getNet]
+  while {$net ne $scan_net} {
+    set driver [[$net getFirstOutput] getInst]
+    lappend repair_buffers [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set repair_buffers [lsort -unique $repair_buffers]
+if {[llength $repair_buffers]} {
+  remove_buffers {*}$repair_buffers
+}
+puts "scan_clock: [llength $repair_buffers] repair buffers removed"
+
+proc microns {x y} {
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+set pin_x [$pin_box xMin]
+set pin_y [expr {max([$pin_box yMin], [$core yMin])}]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$scan_net getName] \
+  -location [microns $pin_x $pin_y] \
+  -buffer_name scan_clock_root -net_name scan_clock_root_net
+
+foreach mux [lrange $clock_muxes 1 end] {
+  set name [lindex [split [$mux getName] .] 0]
+  set pin [get_pins [$mux getName]/A1]
+  lassign [$mux getLocation] mux_x mux_y
+  set half_x [expr {($pin_x + $mux_x) / 2}]
+  set half_y [expr {($pin_y + $mux_y) / 2}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin -location [microns $mux_x $mux_y] \
+    -buffer_name scan_clock_near_$name -net_name scan_clock_near_net_$name
+  set near [[[[$mux findITerm A1] getNet] getFirstOutput] getInst]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$near getName]/A] \
+    -location [microns $half_x $half_y] \
+    -buffer_name scan_clock_half_$name -net_name scan_clock_half_net_$name
+}
 
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
@@ -75,7 +119,9 @@ proc domain_means {} {
 # tx_clk trees, which shift mode would show as skew between the tester's
 # port registers. Delay cells ahead of the shallower multiplexers bring
 # each domain's mean arrival to within half a cell of the deepest one.
-set delay_cell sg13g2_dlygate4sd3_1
+# The shortest delay cell of the kit keeps the steps, and so the spread
+# left between the domains, small.
+set delay_cell sg13g2_dlygate4sd1_1
 set means [domain_means]
 set deepest [tcl::mathfunc::max {*}[dict values $means]]
 foreach mux $clock_muxes {

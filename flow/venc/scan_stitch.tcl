@@ -258,13 +258,28 @@ foreach port [lsort -unique [dict values $chain_domains]] {
 # ======================================================================
 
 # Buffer before each scan output, so the port load stays off the last
-# flop's functional net
+# flop's functional net, and one behind each scan input, so the port's
+# driver sees one cell pin beside the pin
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+
+proc beside_pin {bterm master core} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  return [list $x $y]
+}
 
 foreach index [lsort -integer [dict keys $chains]] {
   set chain [dict get $chains $index]
 
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set input [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+  set previous [odb::dbNet_create $block scan_in_buffered_$index]
+  [$input findITerm A] connect [$port getNet]
+  [$input findITerm X] connect $previous
+  $input setLocation {*}[beside_pin $port $buffer_master $core]
+  $input setPlacementStatus PLACED
   foreach inst $chain {
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect

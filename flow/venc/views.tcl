@@ -1,64 +1,191 @@
 # ----------------------------------------------------------------------
-# views.tcl   hand-off views of venc
+# views.tcl   hand-off views of venc, one mode and corner
 # ----------------------------------------------------------------------
 
 source flow/venc/config.tcl
 source flow/lib/flow.tcl
 
-# One corner a session, because with several corners loaded the fast
-# timing view takes the slow clock-to-output and hides hold at the SoC.
+set mode     $::env(MODE)
 set corner   $::env(CORNER)
 set view_dir $build_dir/views
-file mkdir $view_dir
+set work_dir $view_dir/work
+file mkdir $work_dir
 
 # ======================================================================
-# Libraries of the corner
+# Libraries
 # ======================================================================
 
-set cell_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+# A timing view is written with one corner loaded, because with several
+# corners loaded the fast model takes the slow clock-to-output and hides
+# hold misses at the parent. Only the mode's SDC session loads all three.
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set supply_voltage {slow 1.08 typ 1.20 fast 1.32}
+if {$corner eq "all"} {
+  set corners [dict keys $cell_corners]
+  define_corners {*}$corners
+} else {
+  set corners [list $corner]
+}
 
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
-foreach name $sram_masters {
-  read_liberty $sram_dir/lib/${name}_$sram_suffix.lib
+foreach name $corners {
+  set corner_option [expr {$corner eq "all" ? [list -corner $name] : {}}]
+  read_liberty {*}$corner_option $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $name].lib
+  foreach master $sram_masters {
+    read_liberty {*}$corner_option $sram_dir/lib/${master}_[dict get $sram_corners $name].lib
+  }
+}
+
+# The flow's RC settings leave the database's cut resistances at a tenth
+# of the technology LEF's. Extraction takes the LEF's values, as sign-off
+# does, so they are kept here before the database replaces them.
+set cut_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    dict set cut_resistance [$layer getName] [$layer getResistance]
+  }
 }
 
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
-source $platform_dir/setRC.tcl
 
 # ======================================================================
 # Parasitics
 # ======================================================================
 
-set rc_corner [dict get {slow max typ nom fast min} $corner]
-define_process_corner -ext_model_index 0 $rc_corner
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $view_dir/venc_$corner.spef
-read_spef $view_dir/venc_$corner.spef
+# The kit's rule file holds one model (DensityModel 0), so each corner
+# extracts the nominal model. Its min and max Magic rule sets differ from
+# nominal in capacitance only, by 10 to 15%, so the slow and fast SPEFs
+# scale the nominal capacitances by 1.12 and 0.88, as sign-off does.
+set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
+
+if {$mode eq "func" && $corner ne "all"} {
+  dict for {name ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+  file delete -force $view_dir/venc_$corner.spef
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  set scale [dict get $capacitance_scale $corner]
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  write_spef $view_dir/venc_$corner.spef
+}
+
+# The SDC places each port budget by the mean clock arrival, so the
+# parasitics are read first.
+foreach name $corners {
+  set corner_option [expr {$corner eq "all" ? [list -corner $name] : {}}]
+  read_spef {*}$corner_option $view_dir/venc_$name.spef
+}
+
+# ======================================================================
+# Constraints of the mode
+# ======================================================================
+
+set mode_sdc constraints/venc_$mode.sdc
+
+# The SDC session writes the mode's constraints as the timer holds them,
+# with every port budget on the register nearest the mean clock arrival
+# at all three corners, so that they read without the sign-off helper.
+if {$corner eq "all"} {
+  read_constraints $mode_sdc
+  write_sdc -no_timestamp $view_dir/venc_$mode.sdc
+  puts "views: $view_dir/venc_$mode.sdc"
+  exit
+}
+
+# write_timing_model adds the delay of an input's driving cell to every
+# arc that starts at that input, the clock ports' included. The model is
+# therefore written from a copy of the SDC without set_driving_cell.
+set channel [open $mode_sdc]
+set lines [split [read $channel] \n]
+close $channel
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+if {[llength $kept] == [llength $lines]} {
+  error "$mode_sdc sets no driving cell, so the model SDC cannot be derived"
+}
+set model_sdc $work_dir/venc_${mode}_model.sdc
+set channel [open $model_sdc w]
+puts -nonewline $channel [join $kept \n]
+close $channel
+read_constraints $model_sdc
 
 # ======================================================================
 # Timing model
 # ======================================================================
 
-write_timing_model -library_name venc_$corner $view_dir/venc_$corner.lib
+set library_name venc_${mode}_$corner
+set model_lib $work_dir/$library_name.lib
+write_timing_model -library_name $library_name -cell_name venc $model_lib
+
+# The timer writes the supply ports as signal inputs. They become pg_pin
+# groups on the corner's voltage, so that a parent neither times nor
+# drives them.
+set channel [open $model_lib]
+set text [read $channel]
+close $channel
+set voltage [dict get $supply_voltage $corner]
+set supplies {VDD primary_power VSS primary_ground}
+dict for {supply type} $supplies {
+  set signal_pin [format {\n\s*pin\("%s"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}} $supply]
+  set pg_pin [format "\n    pg_pin(\"%s\") {\n      voltage_name : %s;\n      pg_type : %s;\n    }" $supply $supply $type]
+  if {![regsub $signal_pin $text $pg_pin text]} {
+    error "$model_lib has no signal pin $supply to turn into a pg_pin"
+  }
+}
+set voltage_maps "\n  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);\n"
+if {![regsub {\n(\s*nom_voltage\s*:[^\n]*\n)} $text "\n\\1$voltage_maps" text]} {
+  error "$model_lib has no nom_voltage line to place the voltage maps after"
+}
+set channel [open $view_dir/$library_name.lib w]
+puts -nonewline $channel $text
+close $channel
+puts "views: $view_dir/$library_name.lib"
 
 # ======================================================================
 # Corner-free views
 # ======================================================================
 
-# The abstract, netlist and constraints do not depend on the corner, so
-# the slow session writes them.
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/venc.lef
-  write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $view_dir/venc.v
-  file copy -force $build_dir/final.gds $view_dir/venc.gds
-  file copy -force constraints/venc_func.sdc $view_dir/venc_func.sdc
-  file copy -force constraints/venc_shift.sdc $view_dir/venc_shift.sdc
+# The abstract, netlist and layout do not depend on the corner or mode,
+# so the first session writes them.
+if {$mode ne "func" || $corner ne "slow"} {
+  exit
 }
+
+# Every layer that the block uses is obstructed over the whole die except
+# TopMetal2, which holds only the supply pins. The parent grid must reach
+# those pins on TopMetal2, because TopMetal1 is obstructed.
+set raw_lef $work_dir/venc_abstract.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
+set channel [open $raw_lef]
+set lines [split [read $channel] \n]
+close $channel
+set kept {}
+set in_obstruction 0
+set skip 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    set in_obstruction 0
+  }
+  if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set skip [expr {$layer eq "TopMetal2"}]
+  }
+  if {!($in_obstruction && $skip)} {
+    lappend kept $line
+  }
+}
+set channel [open $view_dir/venc.lef w]
+puts -nonewline $channel [join $kept \n]
+close $channel
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+write_verilog -remove_cells $fill_cells $view_dir/venc.v
+file copy -force $build_dir/final.gds $view_dir/venc.gds
+puts "views: $view_dir/venc.lef $view_dir/venc.v $view_dir/venc.gds"

@@ -1,0 +1,574 @@
+# ----------------------------------------------------------------------
+# views_check.tcl   hand-off views of venc loaded as a parent would
+# ----------------------------------------------------------------------
+
+source flow/venc/config.tcl
+
+set view_dir $::env(VIEW_DIR)
+set check    $::env(CHECK)
+switch -- $check {
+  lef     { set label lef }
+  netlist { set label "netlist $::env(MODE)" }
+  default { set label "liberty $::env(MODE) $::env(CORNER)" }
+}
+set failures 0
+set checks 0
+
+proc judge {name passed detail} {
+  global failures checks
+  incr checks
+  if {$passed} {
+    puts [format "PASS  %-28s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-28s %s" $name $detail]
+    incr failures
+  }
+}
+
+# A view that cannot be read leaves the check unjudged, which exits with 2
+proc unreadable {name detail} {
+  puts [format "ERROR %-28s %s" $name $detail]
+  puts "VIEWS CHECK ERROR ($::label): a view cannot be read"
+  exit 2
+}
+
+proc verdict {} {
+  if {$::failures} {
+    puts "VIEWS CHECK FAIL ($::label): $::failures of $::checks failed"
+    exit 1
+  }
+  puts "VIEWS CHECK PASS ($::label): $::checks passed"
+  exit 0
+}
+
+# ======================================================================
+# Ports of the block
+# ======================================================================
+
+# Port list of the interface specification (section 1), and the edge,
+# layer and group of each pin as the block specification places them
+# (section 12.3)
+set ports {
+  mem_clk          1   input   west   Metal3  input
+  mem_rst_n        1   input   west   Metal3  input
+  in_data          32  input   west   Metal3  input
+  in_valid         1   input   west   Metal3  input
+  in_ready         1   output  west   Metal3  input
+  tx_clk           1   input   east   Metal3  output
+  tx_rst_n         1   input   east   Metal3  output
+  out_data         32  output  east   Metal3  output
+  out_valid        1   output  east   Metal3  output
+  out_ready        1   input   east   Metal3  output
+  stat_frame_done  1   output  north  Metal2  status
+  stat_overflow    1   output  north  Metal2  status
+  core_clk         1   input   south  Metal2  core
+  core_rst_n       1   input   south  Metal2  core
+  scan_clk         1   input   south  Metal2  core
+  scan_en          1   input   south  Metal2  scan
+  scan_mode        1   input   south  Metal2  scan
+  scan_in          10  input   south  Metal2  scan
+  scan_out         10  output  south  Metal2  scan
+}
+
+set port_bits {}
+foreach {name width direction side layer group} $ports {
+  if {$width == 1} {
+    dict set port_bits $name [list $direction $side $layer $group]
+  } else {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      dict set port_bits "$name\[$bit\]" [list $direction $side $layer $group]
+    }
+  }
+}
+
+# ======================================================================
+# LEF abstract
+# ======================================================================
+
+if {$check eq "lef"} {
+  set lef $view_dir/venc.lef
+  puts "views check: $lef beside [file tail $tech_lef] and [file tail $cell_lef]"
+  read_lef $tech_lef
+  read_lef $cell_lef
+  if {![file readable $lef] || [catch {read_lef $lef} message]} {
+    unreadable lef/read "$lef: [expr {[info exists message] ? $message : {missing}}]"
+  }
+  set master [[ord::get_db] findMaster venc]
+  if {$master eq "NULL"} {
+    unreadable lef/read "$lef holds no macro venc"
+  }
+  judge lef/class [expr {[$master getType] eq "BLOCK"}] "CLASS [$master getType]"
+
+  # Outline and macros of the routed database
+  set design [odb::dbDatabase_create]
+  if {![file readable $build_dir/final.odb] || [catch {odb::read_db $design $build_dir/final.odb} message]} {
+    unreadable lef/database "$build_dir/final.odb: [expr {[info exists message] ? $message : {missing}}]"
+  }
+  set block [[$design getChip] getBlock]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  judge lef/size [expr {$width == [$die dx] && $height == [$die dy] && [$die xMin] == 0 && [$die yMin] == 0}] \
+    [format "%.2f x %.2f um, die of %s %.2f x %.2f um (core %.2f x %.2f um)" \
+      [expr {$width / double($units)}] [expr {$height / double($units)}] [file tail $build_dir/final.odb] \
+      [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}] \
+      [expr {[$core dx] / double($units)}] [expr {[$core dy] / double($units)}]]
+
+  set north {}
+  set south {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] > ([$core yMin] + [$core yMax]) / 2} {
+      lappend north $inst
+    } else {
+      lappend south $inst
+    }
+  }
+  set by_x {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}}
+  set north [lsort -command $by_x $north]
+  set south [lsort -command $by_x $south]
+  if {[llength $north] != 3 || [llength $south] != 3} {
+    unreadable lef/macros "[file tail $build_dir/final.odb] holds [llength $north] north and [llength $south] south macros, not three each"
+  }
+  lassign [lmap inst $north {$inst getBBox}] input_fifo north0 north1
+  lassign [lmap inst $south {$inst getBBox}] south0 south1 output_fifo
+  set south_top [tcl::mathfunc::max {*}[lmap box [list $south0 $south1 $output_fifo] {$box yMax}]]
+  set north_bottom [tcl::mathfunc::min {*}[lmap box [list $input_fifo $north0 $north1] {$box yMin}]]
+
+  # Span of each group along its edge: the band between the rows for the
+  # stream pins, the row gaps for status and core_clk, and the free
+  # south-west corner for the scan pins
+  set spans [dict create \
+    input  [list $south_top [$input_fifo yMin]] \
+    output [list [$output_fifo yMax] $north_bottom] \
+    status [list [$north0 xMax] [$north1 xMin]] \
+    core   [list [$south1 xMax] [$output_fifo xMin]] \
+    scan   [list 0 [$south0 xMin]]]
+
+  # Signal pins
+  set found {}
+  set missing {}
+  set wrong {}
+  set misplaced {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set name [$mterm getName]
+    if {![dict exists $port_bits $name]} {
+      lappend wrong "$name (no such port)"
+      continue
+    }
+    lappend found $name
+    lassign [dict get $port_bits $name] direction side layer group
+    if {[string tolower [$mterm getIoType]] ne $direction} {
+      lappend wrong "$name [$mterm getIoType]"
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+    if {![llength $boxes]} {
+      lappend wrong "$name has no shape"
+    }
+    lassign [dict get $spans $group] low high
+    foreach box $boxes {
+      set box_layer [[$box getTechLayer] getName]
+      switch -- $side {
+        west  { set on_side [expr {[$box xMin] == 0}] }
+        east  { set on_side [expr {[$box xMax] == $width}] }
+        south { set on_side [expr {[$box yMin] == 0}] }
+        north { set on_side [expr {[$box yMax] == $height}] }
+      }
+      set along [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+      if {$box_layer ne $layer || !$on_side || $along < $low || $along > $high} {
+        dict lappend misplaced $group [format "%s %s at (%.2f, %.2f)" $name $box_layer \
+          [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+      }
+    }
+
+    # Same shape as the database pin
+    set bterm [$block findBTerm $name]
+    set placed {}
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set drawn [lmap box $boxes {list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    if {[lsort $placed] ne [lsort $drawn]} {
+      dict lappend misplaced $group "$name differs from the database pin"
+    }
+  }
+  foreach name [dict keys $port_bits] {
+    if {$name ni $found} {
+      lappend missing $name
+    }
+  }
+  judge lef/pins_present [expr {[llength $missing] == 0}] \
+    "[llength $found] of [dict size $port_bits] signal pins[expr {[llength $missing] ? ", missing: [lrange $missing 0 9]" : ""}]"
+  judge lef/pins_signal [expr {[llength $wrong] == 0}] \
+    "direction and shape of every pin[expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 9]" : ""}]"
+
+  # Pins of each group, edge and layer
+  foreach {group side layer} {input west Metal3 output east Metal3 status north Metal2 core south Metal2 scan south Metal2} {
+    set members [dict keys [dict filter $port_bits script {name value} {expr {[lindex $value 3] eq $group}}]]
+    set present [llength [lmap name $members {expr {$name in $found ? $name : [continue]}}]]
+    lassign [dict get $spans $group] low high
+    set faults [expr {[dict exists $misplaced $group] ? [dict get $misplaced $group] : {}}]
+    judge lef/group_$group [expr {$present == [llength $members] && ![llength $faults]}] \
+      [format "%d of %d pins on the %s edge, %s, between %.1f and %.1f um%s" $present [llength $members] \
+        $side $layer [expr {$low / double($units)}] [expr {$high / double($units)}] \
+        [expr {[llength $faults] ? ", misplaced: [lrange $faults 0 4]" : ""}]]
+  }
+
+  # Supply pins
+  foreach {supply use} {VDD POWER VSS GROUND} {
+    set mterm [$master findMTerm $supply]
+    if {$mterm eq "NULL"} {
+      judge lef/supply_$supply 0 "no pin $supply"
+      continue
+    }
+    set layers {}
+    set count 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend layers [[$box getTechLayer] getName]
+        incr count
+      }
+    }
+    set layers [lsort -unique $layers]
+    judge lef/supply_$supply [expr {[$mterm getSigType] eq $use && $layers eq "TopMetal2" && $count > 0}] \
+      "USE [$mterm getSigType], $count shapes on $layers"
+  }
+
+  # Obstructions
+  set outline [list 0 0 $width $height]
+  set obstructed {}
+  foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $outline} {
+      dict set obstructed $layer whole
+    } elseif {![dict exists $obstructed $layer]} {
+      dict set obstructed $layer part
+    }
+  }
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set state [expr {[dict exists $obstructed $layer] ? [dict get $obstructed $layer] : "none"}]
+    judge lef/obstruction_$layer [expr {$state eq "whole"}] "obstruction over the outline: $state"
+  }
+  judge lef/open_TopMetal2 [expr {![dict exists $obstructed TopMetal2]}] \
+    "TopMetal2 holds only the supply pins: [expr {[dict exists $obstructed TopMetal2] ? "obstructed" : "no obstruction"}]"
+
+  verdict
+}
+
+# ======================================================================
+# Netlist, SDC and SPEF
+# ======================================================================
+
+if {$check eq "netlist"} {
+  set mode $::env(MODE)
+  set netlist $view_dir/venc.v
+  set sdc $view_dir/venc_$mode.sdc
+  puts "views check: $netlist with $sdc and the SPEF of each corner"
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+  read_liberty $cell_lib_slow
+  foreach lib $sram_libs_slow {
+    read_liberty $lib
+  }
+  if {![file readable $netlist] || [catch {read_verilog $netlist; link_design venc} message]} {
+    unreadable netlist/read "$netlist: [expr {[info exists message] ? $message : {missing}}]"
+  }
+  set names [lmap port [get_ports *] {get_full_name $port}]
+  set missing [lmap name [dict keys $port_bits] {expr {$name in $names ? [continue] : $name}}]
+  set extra [lmap name $names {expr {[dict exists $port_bits $name] ? [continue] : $name}}]
+  judge netlist/ports [expr {![llength $missing] && ![llength $extra]}] \
+    "[llength $names] ports[expr {[llength $missing] ? ", missing: [lrange $missing 0 9]" : ""}][expr {[llength $extra] ? ", not in the specification: [lrange $extra 0 9]" : ""}]"
+  judge netlist/cells [expr {[llength [get_cells *]] > 0}] "[llength [get_cells *]] instances"
+
+  # The SDC must read with every object query matching
+  source flow/lib/flow.tcl
+  set ::clock_tree_built 1
+  if {![file readable $sdc] || [catch {read_constraints $sdc} message]} {
+    unreadable sdc/read_$mode "$sdc: [expr {[info exists message] ? $message : {missing}}]"
+  }
+  judge sdc/clocks_$mode [expr {[llength [all_clocks]] > 0}] \
+    "clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
+
+  foreach corner {slow typ fast} {
+    set spef $view_dir/venc_$corner.spef
+    if {![file readable $spef] || [catch {read_spef $spef} message]} {
+      unreadable spef/read_$corner "$spef: [expr {[info exists message] ? $message : {missing}}]"
+    }
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+
+    # Drivers of nets with no load (dummy clock loads, unused macro
+    # outputs) carry no parasitics and are left out
+    set loaded {}
+    set loadless 0
+    set whole ""
+    set partial ""
+    set section ""
+    foreach line [split $text \n] {
+      set name [string trim $line]
+      if {$name eq ""} continue
+      if {[regexp {^Found (\d+) unannotated drivers} $name -> whole]} {
+        set section unannotated
+      } elseif {[regexp {^Found (\d+) partially unannotated drivers} $name -> partial]} {
+        set section partial
+      } elseif {$section eq "unannotated"} {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+          lappend loaded $name
+          continue
+        }
+        set net [$pin net]
+        if {$net ne "NULL" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
+                               [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+          lappend loaded $name
+        } else {
+          incr loadless
+        }
+      } elseif {$section eq "partial"} {
+        lappend loaded $name
+      } else {
+        unreadable spef/annotation_$corner "unparsed line in the annotation report: $name"
+      }
+    }
+    if {$whole eq "" || $partial eq ""} {
+      unreadable spef/annotation_$corner "no annotation summary in the report"
+    }
+    judge spef/annotation_$corner [expr {![llength $loaded]}] \
+      "[llength $loaded] loaded drivers unannotated or partly annotated[expr {[llength $loaded] ? ": [lrange $loaded 0 4]" : ""}], $loadless drivers without load"
+  }
+
+  verdict
+}
+
+# ======================================================================
+# Liberty in a parent netlist
+# ======================================================================
+
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set kit_lib $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+set library_name venc_${mode}_$corner
+set view_lib $view_dir/$library_name.lib
+puts "views check: $view_lib beside [file tail $kit_lib]"
+
+read_liberty $kit_lib
+if {![file readable $view_lib] || [catch {read_liberty $view_lib} message]} {
+  unreadable liberty/read "$view_lib: [expr {[info exists message] ? $message : {missing}}]"
+}
+if {[get_lib_cells -quiet $library_name/venc] eq ""} {
+  unreadable liberty/read "$view_lib holds no cell venc in library $library_name"
+}
+judge liberty/read 1 "library $library_name, cell venc"
+
+# Parent netlist with one instance of the block
+set parent $view_dir/work/venc_parent_${mode}_$corner.v
+file mkdir [file dirname $parent]
+set declarations {}
+set connections {}
+foreach {name width direction side layer group} $ports {
+  set range [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}]
+  lappend declarations "  $direction $range$name"
+  lappend connections "    .$name ($name)"
+}
+set channel [open $parent w]
+puts $channel "module venc_parent (\n[join $declarations ,\n]\n);\n"
+puts $channel "  venc u_venc (\n[join $connections ,\n]\n  );\n\nendmodule"
+close $channel
+read_verilog $parent
+if {[catch {link_design venc_parent} message]} {
+  unreadable liberty/link "$message"
+}
+
+set missing {}
+set wrong {}
+dict for {name properties} $port_bits {
+  set pin [get_pins -quiet u_venc/$name]
+  if {$pin eq ""} {
+    lappend missing $name
+  } elseif {[get_property $pin direction] ne [lindex $properties 0]} {
+    lappend wrong "$name [get_property $pin direction]"
+  }
+}
+set extra {}
+foreach pin [get_pins u_venc/*] {
+  set name [get_property $pin lib_pin_name]
+  if {![dict exists $port_bits $name] && ![[sta::Pin_liberty_port $pin] is_pwr_gnd]} {
+    lappend extra $name
+  }
+}
+set faults {}
+foreach {kind names} [list missing $missing "wrong direction" $wrong "not in the specification" $extra] {
+  if {[llength $names]} {
+    lappend faults "$kind: [lrange $names 0 9]"
+  }
+}
+judge liberty/ports [expr {![llength $faults]}] \
+  "[expr {[dict size $port_bits] - [llength $missing]}] of [dict size $port_bits] ports linked in the parent[expr {[llength $faults] ? ", [join $faults {, }]" : ""}]"
+
+# ======================================================================
+# Port timing against the budgets
+# ======================================================================
+
+# Each group: ports, clock, period, setup uncertainty, kind and budget of
+# the specification (section 15 and the interface specification, section 1).
+# The shift views hold the scan ports to the tester's fifth of the period.
+set hold_uncertainty 0.05
+set load_pf 0.020
+set groups [dict get {
+  func {
+    in_stream   {in_data[*] in_valid}            mem_clk   7.5     0.22  input   3.4
+    in_ready    {in_ready}                       mem_clk   7.5     0.22  output  3.0
+    out_stream  {out_data[*] out_valid}          tx_clk    13.468  0.40  output  6.7
+    out_ready   {out_ready}                      tx_clk    13.468  0.40  input   5.4
+    status      {stat_frame_done stat_overflow}  core_clk  8.417   0.25  output  3.4
+  }
+  shift {
+    scan_in     {scan_in[*]}                     scan_clk  40.0    1.0   input   8.0
+    scan_out    {scan_out[*]}                    scan_clk  40.0    1.0   output  8.0
+  }
+} $mode]
+
+# Clock tree path of each clock pin, as the model states it. The budgets
+# count from the mean clock arrival at the registers, which the check
+# takes as the mid-point of the earliest and latest arrival.
+set channel [open $view_lib]
+set text [read $channel]
+close $channel
+set reference {}
+foreach clock [lsort -unique [lmap {group patterns clock period setup kind budget} $groups {set clock}]] {
+  set start [string first "pin(\"$clock\")" $text]
+  set body ""
+  if {$start >= 0} {
+    set depth 0
+    for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+      set character [string index $text $index]
+      if {$character eq "\{"} {
+        incr depth
+      } elseif {$character eq "\}"} {
+        incr depth -1
+        if {$depth == 0} break
+      }
+    }
+    set body [string range $text $start $index]
+  }
+  set tree {}
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $side]
+    if {[regexp $pattern $body -> value]} {
+      dict set tree $side $value
+    }
+  }
+  if {[dict size $tree] != 2} {
+    judge liberty/clock_tree_$clock 0 "no min and max clock tree path on pin $clock"
+    continue
+  }
+  set middle [expr {([dict get $tree min] + [dict get $tree max]) / 2}]
+  dict set reference $clock $middle
+  judge liberty/clock_tree_$clock 1 [format "rising edge %.3f to %.3f ns, reference %.3f ns" \
+    [dict get $tree min] [dict get $tree max] $middle]
+}
+
+# The arcs are read against a parent clock with no tree of its own, so
+# each constraint and clock-to-output counts from the block's clock pin.
+foreach {group patterns clock period setup kind budget} $groups {
+  if {[get_clocks -quiet $clock] eq ""} {
+    create_clock -name $clock -period $period [get_ports $clock]
+  }
+  if {$kind eq "input"} {
+    set_input_delay 0 -clock $clock [get_ports $patterns]
+  } else {
+    set_output_delay 0 -clock $clock [get_ports $patterns]
+    set_load $load_pf [get_ports $patterns]
+  }
+}
+set_propagated_clock [all_clocks]
+
+set rows {}
+foreach {group patterns clock period setup kind budget} $groups {
+  if {![dict exists $reference $clock]} {
+    judge $mode/$corner/$group 0 "no reference arrival for $clock"
+    continue
+  }
+  set middle [dict get $reference $clock]
+  foreach side {max min} {
+    set worst ""
+    set worst_port ""
+    set faults {}
+    foreach port [get_ports $patterns] {
+      set name [get_full_name $port]
+      set direction [expr {$kind eq "input" ? "-from" : "-to"}]
+      set ends [find_timing_paths $direction $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] != 1} {
+        lappend faults "$name has no arc"
+        continue
+      }
+      set end_clock [get_property $ends endpoint_clock]
+      if {$end_clock eq "" || [get_name $end_clock] ne $clock} {
+        lappend faults "$name is timed against [expr {$end_clock eq "" ? "no clock" : [get_name $end_clock]}]"
+        continue
+      }
+      set slack [get_property $ends slack]
+
+      # Setup and hold constraints for inputs, clock-to-output for outputs.
+      # The model gives one clock-to-output, the latest of the corner.
+      if {$kind eq "input"} {
+        set arc [expr {$side eq "max" ? $period - $slack : -$slack}]
+        set larger 1
+      } else {
+        set arc [expr {$side eq "max" ? $period - $slack : $slack}]
+        set larger [expr {$side eq "max"}]
+      }
+      if {$worst eq "" || ($larger && $arc > $worst) || (!$larger && $arc < $worst)} {
+        set worst $arc
+        set worst_port $name
+      }
+    }
+    set check_name [dict get {max setup min hold} $side]
+    if {[llength $faults] || $worst eq ""} {
+      judge $mode/$corner/$group/$check_name 0 "[lrange $faults 0 4]"
+      continue
+    }
+
+    # Limit on the arc that the budget leaves, with the reference arrival
+    if {$kind eq "input" && $side eq "max"} {
+      set limit [expr {$period - $setup - $budget - $middle}]
+      set margin [expr {$limit - $worst}]
+    } elseif {$kind eq "input"} {
+      set limit [expr {$middle - $hold_uncertainty}]
+      set margin [expr {$limit - $worst}]
+    } elseif {$side eq "max"} {
+      set limit [expr {$period - $setup - $budget + $middle}]
+      set margin [expr {$limit - $worst}]
+    } else {
+      set limit [expr {$middle + $hold_uncertainty}]
+      set margin [expr {$worst - $limit}]
+    }
+    set shown_budget [expr {$side eq "max" ? $budget : 0.0}]
+    lappend rows [format "%-11s %-9s %-6s %8.3f %8.3f %9.3f %9.3f %9.3f" \
+      $group $clock $check_name $worst $middle $shown_budget $limit $margin]
+    set arc_name [expr {$kind eq "input" ? "$check_name constraint" : "clock-to-output"}]
+    set bound [expr {$kind eq "output" && $side eq "min" ? "at least" : "at most"}]
+    judge $mode/$corner/$group/$check_name [expr {$margin >= 0}] \
+      [format "%s %.3f ns (%s), %s %.3f ns, margin %.3f ns" $arc_name $worst $worst_port $bound $limit $margin]
+  }
+}
+
+puts [format "\n%-11s %-9s %-6s %8s %8s %9s %9s %9s" group clock check "arc ns" "ref ns" "budget ns" "limit ns" "margin ns"]
+puts [join $rows \n]
+verdict

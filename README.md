@@ -25,7 +25,7 @@ The table below gives the specification's targets against the measured figures. 
 
 ## Status
 
-The RTL is frozen at commit `2aa259a`. Later RTL changes need a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit `44a82ad` (one trial lane, register names kept by synthesis). Later RTL changes need a reason from a report, a review finding or a failing test.
 
 Closed:
 
