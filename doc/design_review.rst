@@ -12,7 +12,9 @@ Houlton-VENC encoder block: design review
 The plan was reviewed against the requirements before design work began.
 Each finding was worked as a concrete case, and the specification now carries
 the fix. No target was eased. The table below lists the findings with the
-test or run that covers each. Bench runs are named by their ``test`` argument.
+test or run that covers each. Bench scenarios are named by their ``test``
+argument, which plays the scenario alone. The sign-off bench plays every
+scenario within one of its nine runs, as the checks document lists.
 
 .. list-table::
    :header-rows: 1

@@ -18,10 +18,9 @@ specification, and its function in the block specification.
 
 The block is built with one trial lane. Every measured figure below names
 the run it comes from. Most come from the integration run of the one-lane
-block, on its routed and filled database before the hold ECO stage
-(``9_final``), because the ECO stage of that run stopped in detailed
-routing. Figures that only a sign-off run gives are marked "from the release
-run" until that run exists.
+block, on its final database after the hold ECO. Figures that only a
+sign-off run gives are marked "from the release run" until that run
+exists.
 
 2 Outline
 =========
@@ -113,9 +112,9 @@ corner with the 5% late derate against the specification's 2.7 ns and
 Clock         Views, slow ns   Views, typ ns    Views, fast ns   Insertion, report       Skew, report
 ============  ===============  ===============  ===============  ======================  ======================
 ``core_clk``  2.159 to 2.552   1.364 to 1.603   0.898 to 1.063   from the release run    from the release run
-``mem_clk``   0.979 to 1.060   0.618 to 0.674   0.416 to 0.452   from the release run    from the release run
+``mem_clk``   0.979 to 1.061   0.618 to 0.674   0.416 to 0.452   from the release run    from the release run
 ``tx_clk``    0.910 to 1.120   0.574 to 0.712   0.384 to 0.477   from the release run    from the release run
-``scan_clk``  2.292 to 2.934                    1.006 to 1.266   from the release run    from the release run
+``scan_clk``  2.292 to 2.936                    1.006 to 1.267   from the release run    from the release run
 ============  ===============  ===============  ===============  ======================  ======================
 
 The view figures come from the integration run. ``scan_clk`` reaches the
@@ -164,11 +163,11 @@ positive at every corner.
 Ports                                     Setup      Hold       Setup      Hold       Setup      Hold
                                           slow ns    slow ns    typ ns     typ ns     fast ns    fast ns
 ========================================  =========  =========  =========  =========  =========  =========
-``in_data``, ``in_valid``                 2.053      0.828      2.782      0.494      3.173      0.320
+``in_data``, ``in_valid``                 2.053      0.827      2.782      0.494      3.173      0.319
 ``in_ready``                              3.250      0.902      3.657      0.516      3.887      0.314
 ``out_data``, ``out_valid``               5.511      0.580      5.838      0.335      6.027      0.200
-``out_ready``                             4.627      1.213      5.777      0.740      6.448      0.476
-``stat_frame_done``, ``stat_overflow``    3.366      0.824      3.948      0.467      4.254      0.297
+``out_ready``                             4.627      1.213      5.777      0.740      6.448      0.475
+``stat_frame_done``, ``stat_overflow``    3.367      0.823      3.949      0.467      4.254      0.297
 ========================================  =========  =========  =========  =========  =========  =========
 
 The table below gives the arcs behind the slow and fast margins.
@@ -180,7 +179,7 @@ Ports                                     Arc               Slow ns          Fas
 ``in_ready``                              clock-to-output   2.049            0.827
 ``out_data``, ``out_valid``               clock-to-output   1.873            0.771
 ``out_ready``                             setup, hold       2.026, -0.248    0.789, -0.095
-``stat_frame_done``, ``stat_overflow``    clock-to-output   3.756            1.493
+``stat_frame_done``, ``stat_overflow``    clock-to-output   3.755            1.493
 ========================================  ================  ===============  ===============
 
 The reset pins carry setup arcs that stand for the 7.5 ns bound of the
@@ -280,9 +279,22 @@ Chain   Domain        Flops   Contents
 ======  ============  ======  ======================================
 
 A full load of the longest chain takes 1,224 ``scan_clk`` cycles, or
-48.96 us at 25 MHz. The shift timing views give ``scan_in`` setup and hold
-and ``scan_out`` clock-to-output against ``scan_clk`` (section 9). The chains
-have no lockup latches, and the SRAM macros are not in the chains.
+48.96 us at 25 MHz. The chains have no lockup latches, and the SRAM macros
+are not in the chains.
+
+The shift timing views give ``scan_in`` setup and hold and ``scan_out``
+clock-to-output against ``scan_clk`` (section 9). The load check holds them
+to the tester's 8 ns with the limits of section 5, a setup uncertainty of
+1.0 ns and the reference arrival of ``scan_clk``. The table below gives the
+margins in the integration run.
+
+====================  =========  =========  =========  =========
+Ports                 Setup      Hold       Setup      Hold
+                      slow ns    slow ns    fast ns    fast ns
+====================  =========  =========  =========  =========
+``scan_in[9:0]``      29.468     0.531      30.368     0.233
+``scan_out[9:0]``     29.241     0.441      30.356     0.146
+====================  =========  =========  =========  =========
 
 8 Power grid
 ============
@@ -443,13 +455,10 @@ cycle, so a receiver on another clock must stretch or count them on
 
 The items below are not covered by the views or by their load check.
 
-* The views of the integration run come from its database before the hold
-  ECO stage. The ECO adds hold buffers, so the release views will differ
-  from these in the netlist and parasitics and slightly in the arcs.
 * The block is not signed off. Clock insertion delay and skew, IR drop,
   grid current and power of the one-lane block come from the release run.
-* The load check does not read the GDS. The sign-off DRC and LVS read the
-  same file.
+* The load check does not read the GDS, which is a copy of the final GDS
+  that the sign-off DRC and LVS read.
 * The arcs carry no OCV derate, so the margins of section 5 are nominal. The
   block's sign-off times the same port paths with 5% OCV against the
   budgets.

@@ -15,7 +15,7 @@ ten chains on the placed database, before the clock tree is built. Each chain
 holds the flops of one functional clock domain, as the block specification
 requires in section 13.3, and the eight chains of ``core_clk`` differ in
 length by one flop at most. The table below gives the chains of the current
-placed database, which holds 10,260 scan flops. The lengths follow the
+placed database of the one-lane block, which holds 10,064 scan flops. The lengths follow the
 netlist, so the stitching stage writes them for every build into its chain
 list, together with the domain and the ordered flop names of each chain.
 
@@ -23,21 +23,23 @@ list, together with the domain and the ordered flop names of each chain.
 Chain  Domain        Flops   Input               Output
 =====  ============  ======  ==================  ===================
 0      ``mem_clk``   91      ``scan_in[0]``      ``scan_out[0]``
-1      ``core_clk``  1,250   ``scan_in[1]``      ``scan_out[1]``
-2      ``core_clk``  1,250   ``scan_in[2]``      ``scan_out[2]``
-3      ``core_clk``  1,249   ``scan_in[3]``      ``scan_out[3]``
-4      ``core_clk``  1,250   ``scan_in[4]``      ``scan_out[4]``
-5      ``core_clk``  1,250   ``scan_in[5]``      ``scan_out[5]``
-6      ``core_clk``  1,250   ``scan_in[6]``      ``scan_out[6]``
-7      ``core_clk``  1,249   ``scan_in[7]``      ``scan_out[7]``
-8      ``core_clk``  1,250   ``scan_in[8]``      ``scan_out[8]``
+1      ``core_clk``  1,224   ``scan_in[1]``      ``scan_out[1]``
+2      ``core_clk``  1,224   ``scan_in[2]``      ``scan_out[2]``
+3      ``core_clk``  1,224   ``scan_in[3]``      ``scan_out[3]``
+4      ``core_clk``  1,224   ``scan_in[4]``      ``scan_out[4]``
+5      ``core_clk``  1,224   ``scan_in[5]``      ``scan_out[5]``
+6      ``core_clk``  1,224   ``scan_in[6]``      ``scan_out[6]``
+7      ``core_clk``  1,224   ``scan_in[7]``      ``scan_out[7]``
+8      ``core_clk``  1,224   ``scan_in[8]``      ``scan_out[8]``
 9      ``tx_clk``    171     ``scan_in[9]``      ``scan_out[9]``
 =====  ============  ======  ==================  ===================
 
 Each flop shifts from its ``Q`` output into the scan input of the next one.
 The last flop of a chain drives its ``scan_out`` port through a buffer
 (``sg13g2_buf_2``) placed beside it, which keeps the port load off the flop's
-functional net. The scan enable of every flop and every clock gate reaches
+functional net. Each ``scan_in`` port drives its chain's first flop through a
+buffer of the same kind placed beside the pin, so the tester's driver sees one
+cell pin. The scan enable of every flop and every clock gate reaches
 ``scan_en`` through one buffer tree, and the stitching stage stops if any
 does not.
 

@@ -727,17 +727,20 @@ gives the macros.
 
 The plan's estimate of 550,000 um2 for the standard cells gave a core of
 about 1,777 x 1,185 um. The flow sizes the core by the same rule from the
-synthesized cell area after scan mapping and tie cells. With 984,098 um2 of
-standard cells at two lanes (run place-4) the core area and size are
+synthesized cell area after scan mapping and tie cells. With 921,978 um2 of
+standard cells at one lane (the one-lane synthesis of RTL ``44a82ad``) the
+core area and size are
 
 .. code-block:: text
 
-   area   = (565,796 + 984,098) / 0.53   = 2,924,328 um2
-   height = sqrt(2,924,328 / 1.5)        = 1,396.3 um
-   width  = 1.5 x 1,396.3                = 2,094.4 um
+   area   = (565,796 + 921,978) / 0.53   = 2,807,121 um2
+   height = sqrt(2,807,121 / 1.5)        = 1,368.0 um
+   width  = 1.5 x 1,368.0                = 2,052.1 um
 
-and the flow's core, on the row and track grid, is 2,092.32 x 1,394.82 um
-inside a die of 2,115.36 x 1,409.94 um. These figures move with synthesis.
+and the flow's core, on the row and track grid, is 2,052.48 x 1,368.36 um
+inside a die of 2,075.52 x 1,383.48 um, 2,871,423 um2 with a width of 1.500
+times the height. The die margins are 11.52 um at the sides and 7.56 um at
+the top and bottom. These figures move with synthesis.
 
 12.2 Macro rows
 ---------------
@@ -761,30 +764,30 @@ with its row's core edge and keeps a 20 um halo, and neighbours are 40 um
 apart. The input FIFO takes the north-west corner and the output FIFO the
 south-east corner, next to their stream pins.
 
-The table below gives the macro positions of run place-4 (lower-left
-corner in the core, um).
+The table below gives the macro positions of the one-lane floorplan
+(lower-left corner in the core, um).
 
 ===========================  ===========  ============  ==========
 Macro                        Row          x             Width
 ===========================  ===========  ============  ==========
 input FIFO                   north        0             702.83
 slice N0 (bank 0)            north        743.04        416.64
-slice N1 (bank 0)            north        1,675.20      416.64
+slice N1 (bank 0)            north        1,635.84      416.64
 slice S0 (bank 1)            south        80.16         416.64
 slice S1 (bank 1)            south        537.12        416.64
-output FIFO                  south        1,406.40      685.49
+output FIFO                  south        1,366.56      685.49
 ===========================  ===========  ============  ==========
 
 The macros block Metal1 to Metal4, so no signal crosses them and a pin on the
 north or south edge needs a free stretch of edge in front of it. The spare
 width of each row goes to one gap. In the north row it lies between N0 and
-N1 (515.5 um), over the rate controller, and holds the status pins. In the
-south row it lies between S1 and the output FIFO (452.6 um), where
-``core_clk`` enters at the point nearest the core's middle (x = 1,046.8 um).
+N1 (476.2 um), over the rate controller, and holds the status pins. In the
+south row it lies between S1 and the output FIFO (412.8 um), where
+``core_clk`` and ``scan_clk`` enter at the point nearest the core's middle.
 The root of the ``core_clk`` tree, with its clock multiplexer and root gates,
 is placed there, close to the centre of its sinks. The 80 um at the west end
-of the south row take the scan pins. The band between the rows is
-1,394.82 - 191.34 - 219.77 = 983.7 um high.
+of the south row take the other scan pins. The band between the rows is
+1,368.36 - 191.34 - 219.77 = 957.3 um high.
 
 12.3 Pins
 ---------
@@ -810,7 +813,7 @@ each group are placed as one cluster beside its pins.
      - Metal3
    * - north
      - ``stat_frame_done``, ``stat_overflow``
-     - east end of the north row
+     - gap between the two slice macros of the north row, over the rate controller
      - Metal2
    * - south
      - ``core_clk``, ``core_rst_n``, ``scan_clk``

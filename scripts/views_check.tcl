@@ -425,9 +425,10 @@ judge liberty/ports [expr {![llength $faults]}] \
 # Port timing against the budgets
 # ======================================================================
 
-# Each group: ports, clock, period, setup uncertainty, kind and budget of
-# the specification (section 15 and the interface specification, section 1).
-# The shift views hold the scan ports to the tester's fifth of the period.
+# Each group: ports, clock, period, setup uncertainty, kind and budget, as
+# the block specification (section 15) and the interface specification
+# (section 1) give them. The shift views hold the scan ports to the
+# tester's fifth of the period.
 set hold_uncertainty 0.05
 set load_pf 0.020
 set groups [dict get {
