@@ -345,3 +345,250 @@ reset.
 A copy with the re-encode step left unclamped gives the same steps, because
 the steps are clamped again where the lanes load them, so no check can fail
 on it.
+
+9 Hand-off reports
+==================
+
+Two reports go to chip integration beside the GDS: the hold-cell report and
+the power report. Make writes both from the final routed database into
+``BUILD_DIR/checks``, and both follow the exit codes of section 1. The table
+below lists the targets and their files.
+
+==================  ==================================  ===========================================================
+Target              Files                               Inputs
+==================  ==================================  ===========================================================
+``hold-report``     ``hold_cells.txt``,                 routed database, functional SDC, the list of every hold
+                    ``hold_cells_by_cell.txt``          repair pass
+``power-activity``  ``power/idle.vcd``, ``idle.log``,   final netlist, ``tests/power/venc_idle_tb.sv``, the
+                    ``power/workload.saif``,            top-level testbench with ``+test=workload``
+                    ``workload.log``
+``power-report``    ``power.txt``, one tool log a run   routed database, functional SDC, slow-corner SPEF of the
+                                                        sign-off run, the two activity files and their logs
+==================  ==================================  ===========================================================
+
+The reports are run as below. ``SIGNOFF_OUT`` names the sign-off run whose
+extraction is used, and ``power-activity`` reruns the two simulations only
+when the netlist's content or a testbench file has changed.
+
+.. code-block:: sh
+
+   make hold-report
+   make -j 2 power-activity
+   make power-report SIGNOFF_OUT=build/signoff/venc
+
+9.1 Hold-cell report
+--------------------
+
+Hold repair runs in three stages of the flow, and every pass writes the
+names of the cells that it inserted to a list in the build folder. The table
+below gives the passes as the report labels them.
+
+=====  =====================================  ======  =========  ============================================
+Stage  Pass                                   Mode    Corner     List
+=====  =====================================  ======  =========  ============================================
+cts    placed database after the clock trees  func    slow       ``hold_func_slow.txt``
+cts    placed database after the clock trees  func    fast       ``hold_func_fast.txt``
+cts    placed database after the clock trees  shift   slow       ``hold_shift_slow.txt``
+cts    placed database after the clock trees  shift   fast       ``hold_shift_fast.txt``
+route  global route                           func    slow+fast  ``hold_func_route.txt``
+eco    routed ECO on the extracted database   func    slow+fast  ``hold_eco_func.txt``
+eco    routed ECO on the extracted database   shift   slow+fast  ``hold_eco_shift.txt``
+=====  =====================================  ======  =========  ============================================
+
+The clock-tree passes run one corner after the other, so each of their cells
+is charged to the corner of its pass. The route and ECO passes time both
+corners together, and their cells are counted under ``slow+fast``. A list of
+the cts or route stage must exist. A routed ECO list may be missing, on a
+database built before that stage, and the report then prints ``absent``
+for its pass wherever the pass would appear, never a zero. A total that
+lacks an absent list says so. A hold cell that a missing list should have
+named is in no list and fails the check.
+
+Each hold cell takes the stage, mode and corner of the first list that names
+it, and its area from its master. Two traces through the timing graph give
+the rest:
+
+- forward from its output, through buffers and logic, to the checked pins
+  (pins with a hold, setup, removal or recovery arc from a clock pin of
+  their own instance) and to output ports
+- backward from its input to the launch points (register and SRAM outputs,
+  which have an arc from a clock pin), to input ports and to tie cells
+
+In mode ``func`` the domain of a cell is the clock that the functional SDC
+brings to the clock pins of its checked pins. In mode ``shift`` every
+register runs on ``scan_clk``. The report confirms it by tracing the
+``scan_clk`` port through the clock multiplexers, gates and buffers to the
+clock pin of each checked pin, and it gives the functional domain of the
+chain in a table of its own. The report gives the cells by stage, mode,
+corner and domain, with totals for each domain, mode, corner and stage.
+
+The path set of a cell follows from the kinds of its launch and checked pins
+and from the mode of its pass. Ports A and B of a two-port macro are its
+write and read ports. The table below gives the sets in the order in which
+they are tried, and a cell takes the first that matches. The sets marked as
+risks are the three that the requirements name as hold risks at the fast
+corner, split by macro and side, and the report marks them with ``*``.
+
+==========================================  ====  ===============================================================
+Path set                                    Risk  Match
+==========================================  ====  ===============================================================
+input FIFO, write side, flop to macro       yes   a checked pin on port A of ``RM_IHPSG13_2P_256x32``
+input FIFO, read side, macro to flop        yes   launched by the port B read data of ``RM_IHPSG13_2P_256x32``
+input FIFO, read side, flop to macro        yes   a checked pin on port B of ``RM_IHPSG13_2P_256x32``
+output FIFO, write side, flop to macro      yes   a checked pin on port A of ``RM_IHPSG13_2P_512x32``
+output FIFO, read side, macro to flop       yes   launched by the port B read data of ``RM_IHPSG13_2P_512x32``
+output FIFO, read side, flop to macro       yes   a checked pin on port B of ``RM_IHPSG13_2P_512x32``
+slice buffer, read, macro to flop           yes   launched by the read data of an ``RM_IHPSG13_1P_512x32``
+slice buffer, flop to macro                 no    a checked pin on an ``RM_IHPSG13_1P_512x32``
+flop to flop, shift                         yes   mode ``shift``, launched by registers and checked at registers
+                                                  only
+port to flop or flop to port, shift         no    mode ``shift``, with an input port among the launch points or an
+                                                  output port among the checked pins
+shift, other                                no    any other cell of mode ``shift``
+port to flop or flop to port, functional    no    mode ``func``, with a port as above
+flop to clock-gate enable, functional       no    mode ``func``, checked at a clock-gate enable
+flop to reset pin, functional               no    mode ``func``, checked at reset pins only
+flop to flop, functional                    no    any other cell of mode ``func``
+==========================================  ====  ===============================================================
+
+A cell is not attributed when a trace stops after 20,000 pins, when it
+reaches no checked pin or no launch point, when it is in no list, or when
+its checked pins have no clock or more than one in the mode of its pass. The
+report lists these cells by reason with their count, and counts the cells
+that touch more than one FIFO or slice-buffer pin group.
+``hold_cells_by_cell.txt`` gives every cell with its pass, domain, set,
+launch and checked kinds and its first checked pin.
+
+The share is the hold cells' area over the area of every placed standard
+cell, ties and antenna diodes included, without macros, fill or decap. The
+limit of 8% applies to the sum over both modes and both corners. The check
+fails when the share exceeds it, when the prefix ``hold`` matches no cell or
+when a hold cell is in no list. It cannot judge, and exits with 2, when a
+required list is missing or has a line that is not one name, when a list
+names a cell that the database lacks, or when a macro master has no role in
+the script's settings.
+
+9.2 Power report
+----------------
+
+The specification's idle target is standard-cell power with the clocks
+running and no input, against the power at full load. Both figures are
+computed on the routed database with the slow-corner Liberty of the
+standard cells and the SRAM macros (1.08 V, 125 C) and with the slow-corner
+SPEF of the sign-off extraction. Only the activity differs between them. The
+two runs simulate the final netlist without delays in Verilator, as the
+table below gives.
+
+=========  =============================================  =================================================
+Run        Stimulus                                       Activity
+=========  =============================================  =================================================
+idle       ``tests/power/venc_idle_tb.sv``, the three     VCD of 20 us, from 2 us after the resets release,
+           functional clocks at their periods, no input,  must end with ``IDLE PASS``
+           ``out_ready`` high
+full load  ``tb/venc_tb.sv`` with ``+test=workload``,     SAIF of the whole run, must end with ``BENCH PASS``
+           wrapped by ``tests/power/venc_dump.sv``        and print ``FIGURE mb_cycles``
+=========  =============================================  =================================================
+
+The full-load activity includes the reset and the first frame's start, so
+its average is at most the sustained load and the ratio errs high. Each
+activity file has a log beside it that starts with the SHA-256 of the
+netlist that was simulated. The report cannot judge when that checksum
+differs from the final netlist, when a run's verdict line is missing, when
+the activity covers less than 95% of the pins, or when the SPEF leaves a
+loaded driver without parasitics.
+
+Standard-cell power is given in the five groups of the table below, each
+with its idle and full-load power and their ratio.
+
+======================  ===================================================================
+Group                   Cells
+======================  ===================================================================
+clock tree              non-register cells whose output is on a clock network (buffers,
+                        inverters, clock multiplexers)
+registers               cells with a register clock pin, synchronizers included
+clock gates             cells on a clock network with a setup check on an input
+combinational           every other cell with an output, hold cells and tie cells included
+fill, taps and diodes   cells without an output
+======================  ===================================================================
+
+The same power is also given by domain. Registers and clock gates take the
+clock at their clock pin, and clock-tree cells the clock at their output.
+Combinational cells take the clocks of the registers and macros that launch
+into them. A cell reached from two domains is counted under ``several``, and
+one reached from none (ties, scan-enable buffers, fill) under ``none``.
+Switching power is charged to the cell that drives the net.
+
+The six SRAM macros are listed one by one, outside the standard-cell totals.
+Their figures are estimates, because they rest on the scalar energy per
+access and the leakage of the kit's SRAM Liberty models. The standard-cell
+figures rest on the SRAM models only through the input capacitance of the
+macro pins.
+
+The report gives the share of pins with a value from the activity file, for
+cells and macros separately, and lists the others by kind. Verilator records
+the outputs of an SRAM model only inside the model, so the read-data pins of
+the macros are not found in either file, and a few cell pins are not found
+either. These pins count as static, so the switching power of the
+read-data nets and the internal power at the other pins are missing from
+both runs. The check fails when idle standard-cell power exceeds 15% of
+full load.
+
+9.3 Figures of the integration run
+----------------------------------
+
+The reports were run on the final database of the integration run of the
+one-lane block, after its routed ECO, with the slow-corner SPEF of a
+sign-off extraction of that database. The workload run of that netlist
+reported ``mb_cycles`` 263.00 and covered 309.2 us, and the idle run 20 us.
+The table below gives the main figures. Hold-cell percentages are of the
+standard-cell area of 1,060,577 um2 (52,159 cells).
+
+=============================================  =========================  =======
+Figure                                         Value                      Limit
+=============================================  =========================  =======
+hold cells, both modes and corners             1,295 cells, 1.994%        8%
+hold cells, cts / route / eco stage            980 / 296 / 19
+hold cells, mode func / shift                  1,256 / 39
+hold cells, corner slow / fast / slow+fast     168 / 812 / 315
+hold cells, core / mem / tx / scan clock       1,148 / 95 / 13 / 39
+hold cells in the three risk sets              201 cells, 0.309%
+hold cells not attributed                      0
+standard cells, idle, slow corner              2.404 mW
+standard cells, full load, slow corner         30.81 mW
+standard cells, idle over full load            7.80%                      15%
+clock trees, idle / full load                  1.470 / 9.003 mW
+SRAM macros, idle / full load (estimate)       0.008 / 6.872 mW
+pins with activity, cells / macros             99.8% / 86.6%
+=============================================  =========================  =======
+
+Most hold cells are on functional flop-to-flop paths at the fast corner
+(981 cells, 1.510%), and 797 of them end at the quantizer's weight
+registers (``u_quant.luma`` and ``u_quant.chroma``). Of the risk sets, the
+flop-to-macro paths of the two FIFOs take 174 cells and the shift
+flop-to-flop paths 27. No cell was needed on a macro-to-flop path, neither
+at the FIFO read data nor at the slice-buffer read data.
+
+The clock trees draw most of the idle power. The ``mem_clk`` and ``tx_clk``
+domains draw 66% and 71% of their full-load power when idle, against 4.9%
+for ``core_clk``. The 192 read-data pins of the six macros and 314 cell pins
+had no activity in either run, as section 9.2 describes. No other corner
+was run for power.
+
+9.4 Failure tests
+-----------------
+
+The hold-cell report was seen to stop on a list that names a cell that the
+database lacks. A copy of ``hold_func_slow.txt`` with the added line
+``hold999999`` was given in ``HOLD_PASSES`` on the database of section 9.3,
+and ``make hold-report`` exited with an error after the line below.
+
+.. code-block:: text
+
+   HOLD CELLS ERROR: 1 listed hold cells are not in the database, first hold999999 (build/int1/checks/bad_list/hold_func_slow.txt)
+
+With both routed ECO lists pointed at files that do not exist, the report
+printed ``absent`` for the ECO stage and failed with ``HOLD CELLS FAIL: 19
+hold cells are in no pass list``, so ECO cells without a list are never
+dropped. The power report stopped with ``POWER ERROR: idle: the activity
+was simulated on another netlist`` when given the idle activity of an older
+netlist.

@@ -218,6 +218,7 @@ set failed [catch {
   set annotated_count(cells) 0
   set annotated_count(macros) 0
   set sources {}
+  set missing [dict create]
   dict for {inst group} $group_of {
     set clocks [dict get $domain_of $inst]
     switch [llength $clocks] {
@@ -248,6 +249,8 @@ set failed [catch {
       dict incr sources $source
       if {$source in {user vcd saif}} {
         incr annotated_count($kind)
+      } else {
+        dict lappend missing [list $kind [get_property $pin direction] $source] [get_full_name $pin]
       }
     }
   }
@@ -256,6 +259,9 @@ set failed [catch {
   }
   dict for {source count} $sources {
     puts "SOURCE $source $count"
+  }
+  dict for {key names} $missing {
+    puts "MISSING [join $key -] [llength $names] [lindex $names 0]"
   }
   dict for {key figures} $groups {
     puts "GROUP [join $key] [join $figures]"

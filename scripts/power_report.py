@@ -68,7 +68,7 @@ def tool_error(text, message):
 
 
 def parse(name, text, returncode, log):
-    result = {"read": [], "clocks": {}, "sources": {}, "pins": {}, "groups": {}, "macro_rows": []}
+    result = {"read": [], "clocks": {}, "sources": {}, "pins": {}, "groups": {}, "macro_rows": [], "missing": []}
     finished = False
     for line in text.splitlines():
         words = line.split()
@@ -86,6 +86,10 @@ def parse(name, text, returncode, log):
                 result["clocks"][words[1]] = float(words[2])
             elif key == "PINS":
                 result["pins"][words[1]] = (int(words[2]), int(words[3]))
+            elif key == "MISSING":
+                if len(words) != 4:
+                    raise ValueError
+                result["missing"].append((words[1], int(words[2]), words[3]))
             elif key == "SOURCE":
                 result["sources"][words[1]] = int(words[2])
             elif key == "GROUP":
@@ -260,6 +264,13 @@ def judge(args, idle, full, facts):
             lines.append(f"{name:<10} {kind:<10} {pins:>8} {annotated:>10} {share:>8.1f}")
         lines.append(f"{name:<10} {'sources':<10} "
                      + ", ".join(f"{key} {value}" for key, value in sorted(result["sources"].items())))
+    lines.append("Pins without a value from the file, by kind, direction and source. Pins of source clock")
+    lines.append("take the activity of the SDC clock. Pins of source unknown count as static, so the")
+    lines.append("switching power of the nets that they drive and their own internal power are not counted.")
+    lines.append(f"{'run':<10} {'pins':<28} {'count':>6}  first")
+    for name, result in (("idle", idle), ("full load", full)):
+        for key, count, first in sorted(result["missing"]):
+            lines.append(f"{name:<10} {key:<28} {count:>6}  {first}")
     lines.append("")
 
     # Standard cells by group and by domain
