@@ -57,44 +57,19 @@ the register arrivals on this kit.
 3 Hold cells
 ============
 
-Hold repair names every cell that it inserts with a common prefix, and the
-flow writes one file for each repair pass with the names that the pass
-inserted, one a line. A pass is given as its mode, its corner and its file.
-Each hold cell takes the mode and corner of the first pass that lists it.
-Its domain is the clock of the checked pins that its output reaches through
-buffers and logic, read with the functional SDC, so that a cell inserted on
-a shift path still counts in the domain of its chain. The table of the report
-also says whether the cell feeds registers, SRAM pins or clock gates.
-
-The share is the hold cells' area over the area of all standard cells, which
-excludes macros, fill, decap and tap cells. The check fails when the share
-is over 8%, when the prefix matches no cell, or when a hold cell appears in
-no pass list.
+The hold-cell check is the hold-cell report of section 9.1. It fails when
+the hold cells take more than 8% of the standard-cell area over both
+corners and both modes, when a pass list names a cell that is not in the
+database, or when a hold cell is in no pass list.
 
 4 Power
 =======
 
-Both activity runs use the routed netlist, the kit's typical Liberty models
-and the SRAM models of the kit, and the power is computed on the routed
-database with the slow-corner SPEF and Liberty. The table below gives the two
-runs.
-
-=========  ==========================================  ===================================================
-Run        Stimulus                                    Activity window
-=========  ==========================================  ===================================================
-idle       ``tests/power/venc_idle_tb.sv``: the three  20 us, starting 2 us after the resets release
-           functional clocks at their periods, no
-           input, ``out_ready`` high
-full load  ``tb/venc_tb.sv`` with ``+test=workload``,  the whole run (SAIF counts from time 0)
-           wrapped by ``tests/power/venc_dump.sv``
-=========  ==========================================  ===================================================
-
-The configuration after ``core_rst_n`` counts as taken, so the idle run
-sends no configuration packet. The idle bench fails if ``out_valid`` or a
-status output moves. The check compares the power of the standard cells only
-and lists the SRAM macros beside it. It cannot judge when an activity file
-covers less than 95% of the cell pins or when the SPEF leaves a loaded
-driver without parasitics.
+The idle-power check is the power report of section 9.2. It compares the
+standard-cell power of the idle run with that of the sustained workload at
+the slow corner, and fails when the ratio is over 15% or when it cannot
+judge (an activity file from another netlist, too few annotated pins, or a
+driver without parasitics).
 
 5 Grid electromigration
 =======================
@@ -121,15 +96,15 @@ segment lies on no shape of the grid or a layer has no limit.
 
 Each check has been seen to fail on a bad input. ``grid_em_check.py
 --self-test`` runs six small cases without a layout and expects each verdict.
-The others are run with a deliberately bad input and must exit with 1, as the
-table below gives.
+The others are run with a deliberately bad input and must fail, as the
+table below gives (1 for a miss, 2 for a check that cannot judge).
 
 =========================  ============================================================  =========
 Check                      Bad input                                                     Exit
 =========================  ============================================================  =========
 ``clock_tree_report.tcl``  ``SKEW_LIMIT_NS=0.001``                                       1
-``hold_cell_report.tcl``   a prefix that names no cell                                   1
-``power_report.py``        the workload activity given as the idle activity              1
+``hold_cell_report.tcl``   a pass list naming a cell that is not in the database         2
+``power_report.py``        idle activity simulated on another netlist                    2
 ``grid_em_check.py``       self-test cases: a wire and a via over their limits, a        1 and 2
                            broken line, a layer without a limit, a segment off the grid
 =========================  ============================================================  =========
