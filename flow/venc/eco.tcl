@@ -165,6 +165,11 @@ if {[dict size $touched]} {
   detailed_route -output_drc $report_dir/10_eco_${mode}_drc.rpt -verbose 1
 }
 
+# Rerouted nets can break the antenna ratio, as on the routed database.
+if {[repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} {
+  detailed_route -output_drc $report_dir/10_eco_${mode}_drc.rpt -verbose 1
+}
+
 # ======================================================================
 # Fill and save
 # ======================================================================
