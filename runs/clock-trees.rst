@@ -79,3 +79,30 @@ is the floor of this structure at placement. The derivation in the
 specification (section 13.1) gives 2.11 ns for a tree of the kit's fanout
 limit, and the difference is the builder's binary branching near the top
 of each net, which adds two buffer levels.
+
+4 Routed figures
+================
+
+The table below compares the routed trees of the last release and of
+release 1.0, at the slow corner with sign-off's extraction.
+
+====================  ====================  ====================
+Clock                 Last release          Release 1.0
+====================  ====================  ====================
+core_clk insertion    3.324 ns              2.756 ns
+core_clk skew         0.764 ns              0.453 ns
+scan_clk insertion    5.480 ns (shift)      3.148 ns (shift)
+scan_clk skew         0.764 ns (shift)      0.453 ns (shift)
+mem_clk               1.159 / 0.032 ns      1.219 / 0.166 ns
+tx_clk                1.246 / 0.226 ns      1.258 / 0.296 ns
+====================  ====================  ====================
+
+Skew now meets 0.6 ns in every domain and mode. Insertion still misses
+2.7 ns on ``core_clk`` by 0.056 ns, and on ``scan_clk`` by 0.448 ns, which
+adds its port buffer, one strong buffer and the multiplexer to the
+``core_clk`` tree. Three attempts have now missed the insertion target (the
+delay-buffer trim of the last release, the split gates of this record, and
+the split root gates), so both misses stay in the pending list with these
+figures. A tree of the kit's fanout limit with fanout-8 branching at every
+level, built by hand instead of by the tree builder, is the remaining
+answer that the derivation supports.

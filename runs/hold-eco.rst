@@ -86,8 +86,8 @@ routed ECO, shift           -0.082 ns slow, -0.022 ns fast    11
 The functional ECO rerouted 16 nets and its router went from 16 faults to 0
 in four iterations. The shift ECO rerouted 22 nets. Hold was met at both
 corners in both modes after each ECO, on the ECO's own extraction.
-Sign-off of that database (all checks but DRC and LVS timing-related ones
-as listed) gave hold -0.013 ns at the fast corner in both modes, on
+A sign-off run of that database, without the bench checks, gave hold
+-0.013 ns at the fast corner in both modes, on
 ``u_slice_buf.stage_data[5]`` to ``A_DIN[5]`` of slice macro 0, one
 endpoint each, and setup met. It also found 222 clock-gate test-enable
 pins over the slew limit (4.801 ns against 2.507 ns), because the gate
@@ -95,4 +95,6 @@ copies had joined ``scan_en`` after its last repair, and one
 slice-buffer capture register driving 315.4 fF against 300 fF. The
 clock-tree stage now repairs the enables after it copies the gates, and
 the repair at global route frees the test ports and keeps a margin of
-20% on capacitance too. The release run gives the final figures.
+20% on capacitance too. In the release run the ECO inserted 150 cells in
+``func`` and 21 in ``shift``, and sign-off read hold +0.039 ns at the fast
+corner in both modes, with ``electrical`` passing (release record).

@@ -23,3 +23,5 @@ release-1,2026-12-20,4d9f2bf,2,sign-off,49468,41122,1116005,0.553,0,,,,,-0.302,0
 synth-3-lanes1,2026-12-20,e077d92a,1,synthesis,42882,35615,789423,,,,,,,,,,one-lane
 synth-3-lanes2,2026-12-20,e077d92a,2,synthesis,48926,40789,855939,,,,,,,,,,one-lane
 synth-3-lanes3,2026-12-20,e077d92a,3,synthesis,90550,46019,1318885,,,,,,,,,,one-lane
+int1,2026-12-20,e077d92a,1,sign-off without bench,52159,35615,1060577,0.468,0,,,,,-0.013,0,0,hold-eco
+release-1.0,2026-12-20,e077d92a,1,sign-off,52427,35615,1124748,0.178,0,,,,,0.039,0,0,release-1.0
