@@ -1,27 +1,29 @@
 # Houlton-VENC
 
-Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast camera head, built as one flat hard block in IHP SG13G2. It encodes 1080p50 10-bit video at 118.8 MHz into fixed-size slices of four macroblocks for the cable link. The block holds about 41,000 logic cells with two trial lanes and six SRAM macros.
+Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast camera head, built as one flat hard block in IHP SG13G2. It encodes 1080p50 10-bit video at 118.8 MHz into fixed-size slices of four macroblocks for the cable link. The block is built with one trial lane and holds 35,615 logic cells and six SRAM macros.
 
 ![venc layout](runs/venc_layout.png)
 
-The table below gives the specification's targets against the measured figures. They come from `make signoff` run from a clean checkout of commit `4d9f2bf` (`runs/release-1.rst`): the flow from RTL to GDS, the whole sign-off and the project's own checks. The block is **not signed off**: the sign-off verdict of that run is SIGNOFF FAIL (27 checks passed, `rtl` failed, `slack`, `electrical` and `record` open).
+Release 1.0, commit `04d62b6`: `make signoff RECORD=1` from a clean checkout built the flow from RTL to GDS, the sign-off, the hand-off views and the own checks (`runs/release-1.0.rst`). The sign-off command then ran on that database from a clone of commit `b223df3`, whose only changes are the pending list and the recorded figures, and gave **SIGNOFF PASS** (31 checks passed). The block is still **not signed off** as a whole, because one own check misses: the `core_clk` and `scan_clk` insertion delays are 2.756 ns and 3.148 ns against the specification's 2.7 ns, and both stand in `signoff/pending`.
 
-| Target | Specification | Measured | Verdict |
+The table below gives the specification's targets against the release run's figures.
+
+| Target | Specification | Measured (release 1.0) | Verdict |
 |---|---|---|---|
 | Throughput | 263 cycles per macroblock pass | 263.00 (`bench_mb_cycles`) | met |
-| Setup, slow corner, 5% OCV | no negative slack | +0.553 ns (func) | met |
-| Hold, slow and fast corners, both modes | no negative slack | func +0.038 ns slow, -0.037 ns fast (5 endpoints); shift -0.302 ns fast (49 endpoints) | **missed** |
+| Setup, slow corner, 5% OCV | no negative slack | +0.178 ns (func) | met |
+| Hold, slow and fast corners, both modes | no negative slack | +0.039 ns (func and shift, fast corner) | met |
 | Port budgets | input 3.4 / output 3.0 ns (mem_clk), input 5.4 / output 6.7 ns (tx_clk), output 3.4 ns (status) | held in the SDC and timed in `slack`; `sdc` and `clocks` pass | met |
-| Clock skew | 0.6 ns per domain | core_clk 0.764 ns, mem_clk 0.032 ns, tx_clk 0.226 ns, scan_clk 0.764 ns | **missed** (core_clk, scan_clk) |
-| Clock insertion delay | 2.7 ns per domain | core_clk 3.324 ns, mem_clk 1.159 ns, tx_clk 1.246 ns, scan_clk 5.480 ns | **missed** (core_clk, scan_clk) |
-| Hold buffers | 8% of standard-cell area | 2.14% (1,463 cells over both corners and modes) | met |
-| Idle power | 15% of full load | 8.37% (2.69 of 32.11 mW, slow corner) | met |
-| Outline | 3:2, 53% utilization | 2,092 x 1,395 um core (1.500), 53.1% at the floorplan | met |
+| Clock skew | 0.6 ns per domain | core_clk 0.453, mem_clk 0.166, tx_clk 0.296, scan_clk (shift) 0.453 ns | met |
+| Clock insertion delay | 2.7 ns per domain | core_clk 2.756, mem_clk 1.219, tx_clk 1.258, scan_clk (shift) 3.148 ns | **missed** (core_clk, scan_clk) |
+| Hold buffers | 8% of standard-cell area | 2.157% (1,486 cells over both corners and modes) | met |
+| Idle power | 15% of full load | 9.37% (3.34 of 35.62 mW, slow corner) | met |
+| Grid electromigration | technology LEF limits | worst ratio 0.208 | met |
+| Outline | 3:2, 53% utilization | die 2,075.52 x 1,383.48 um (1.500), 2,871,440 um2 against at most 2,925,000 | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5; `routing` passes | met |
-| Static IR drop | 3% per rail | 0.33% (3.97 mV) | met |
-| Grid electromigration | technology LEF limits | worst ratio 0.131 | met |
+| Static IR drop | 3% per rail | 0.19% (2.22 mV) | met |
 | DRC, LVS | clean | 0 markers, LVS clean | met |
-| Size | about 32,000 cells (plan), 64,000 ceiling | 41,122 logic cells at `TRIAL_LANES` = 2 | over the plan, within the ceiling |
+| Size | about 32,000 cells (estimate), 64,000 ceiling | 35,615 logic cells | 11% over the estimate (specification, section 1) |
 
 ## Status
 
@@ -29,26 +31,22 @@ The RTL is frozen at commit `44a82ad` (one trial lane, register names kept by sy
 
 Closed:
 
-- Specification, interface description, integration notes and design review table (`doc/`).
-- Bit-exact reference model with its own decoder and self-test, and the test cases it writes.
-- Full RTL of every unit with all six macros behind wrappers, pipelined for 118.8 MHz.
-- Testbench: all twelve runs pass against the model on the RTL and on both netlists; coverage is 99.3% of lines and 98.6% of branches; the mutant run catches 26 of 30 and 20 of 20 (`runs/mutants.rst`).
-- Constraints for `func` and `shift`, the flow from RTL to GDS and hand-off views in make, and CI (`make ci`, about 13 minutes).
+- Specification, interface description, integration notes, scan and checks documents, and the design review table with the review of the one-lane rate control (`doc/`).
+- Bit-exact reference model with its own decoder and self-test, the test cases it writes and its worst-frame script.
+- Full RTL of every unit with all six macros behind wrappers, pipelined for 118.8 MHz, with one trial lane.
+- Testbench: nine runs play every scenario against the model from the ports only, on the RTL and on both netlists; coverage and mutants pass (26 of 30 and 19 of 20).
+- Constraints for `func` and `shift`; the flow from RTL to GDS with the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO; hand-off views and their load check; CI (`make ci`, about 9 minutes from a clean clone).
+- Sign-off: SIGNOFF PASS on the release database, 31 checks (`runs/release-1.0.rst`).
 - Own checks: floorplan targets, scan shift simulation of ten chains, four-state reset check, clock-tree, hold-cell, idle-power and grid electromigration reports (`doc/checks.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Hold misses after routing (func fast -0.037 ns, shift -0.302 ns), and the ECO script that would repair them does not converge in its incremental detailed route.
-- Electrical: three SRAM data pins over the slew limit, five clock buffers with 16 loads against the fanout limit of 8, nine `scan_in` ports without a port buffer.
-- The `rtl` check reports 142 registers of the DCT transpose with next states that differ from the RTL, although `equiv` and gate simulation of both netlists pass. The cause is not found.
-- `core_clk` skew and insertion delay, and `scan_clk` skew and insertion delay in shift mode (`runs/first-route.rst`, `runs/release-1.rst`).
-- Size: 41,122 logic cells against the planned 32,000. One lane gives 35,241 but removes pricing at a coarser step (`runs/first-synthesis.rst`).
-- `runs/signoff.csv` is not recorded yet.
+- `core_clk` insertion delay 2.756 ns and `scan_clk` insertion delay 3.148 ns in shift mode, against 2.7 ns (`runs/clock-trees.rst`).
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Build and test
 
-`make ci` is the test command of every landing: the model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the flow to the placed and stitched database, the early sign-off run, the floorplan check, the scan shift simulation and the four-state reset check. `make gds` runs the flow to the GDS, `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), and `make signoff` does both and then runs the whole sign-off and the own checks. Each stage reruns only when the content of its inputs changes.
+`make ci` is the test command of every landing: the model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the flow to the placed and stitched database, the early sign-off run, the floorplan check, the scan shift simulation and the four-state reset check. `make gds` runs the flow to the GDS, `make views` writes the hand-off views (GDS, LEF, Liberty per mode and corner, SPEF per corner, netlist, SDC per mode) and `make views-check` loads them as the integrator would. `make signoff` runs the flow to the GDS, the whole sign-off, the views and their load check, and the own checks; `make hold-report` and `make power-report` write the two hand-off reports. `RECORD=1` records the sign-off figures in `runs/signoff.csv`. Each stage reruns only when the content of its inputs changes.
 
 The tools needed are the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 PDK at `$PDK_ROOT`.
 
