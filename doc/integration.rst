@@ -19,8 +19,8 @@ specification, and its function in the block specification.
 The block is built with one trial lane. Every measured figure below names
 the run it comes from. Most come from the integration run of the one-lane
 block, on its final database after the hold ECO. Figures that only a
-sign-off run gives are marked "from the release run" until that run
-exists.
+sign-off run gives come from the release run of release 1.0, whose
+database is built by the same flow from the same netlist.
 
 2 Outline
 =========
@@ -111,13 +111,15 @@ corner with the 5% late derate against the specification's 2.7 ns and
 ============  ===============  ===============  ===============  ======================  ======================
 Clock         Views, slow ns   Views, typ ns    Views, fast ns   Insertion, report       Skew, report
 ============  ===============  ===============  ===============  ======================  ======================
-``core_clk``  2.159 to 2.552   1.364 to 1.603   0.898 to 1.063   from the release run    from the release run
-``mem_clk``   0.979 to 1.061   0.618 to 0.674   0.416 to 0.452   from the release run    from the release run
-``tx_clk``    0.910 to 1.120   0.574 to 0.712   0.384 to 0.477   from the release run    from the release run
-``scan_clk``  2.292 to 2.936                    1.006 to 1.267   from the release run    from the release run
+``core_clk``  2.159 to 2.552   1.364 to 1.603   0.898 to 1.063   2.756 (release run)     0.453 (release run)
+``mem_clk``   0.979 to 1.061   0.618 to 0.674   0.416 to 0.452   1.219 (release run)     0.166 (release run)
+``tx_clk``    0.910 to 1.120   0.574 to 0.712   0.384 to 0.477   1.258 (release run)     0.296 (release run)
+``scan_clk``  2.292 to 2.936                    1.006 to 1.267   3.148 (release run)     0.453 (release run)
 ============  ===============  ===============  ===============  ======================  ======================
 
-The view figures come from the integration run. ``scan_clk`` reaches the
+The view figures come from the integration run. The insertion delays of
+``core_clk`` and ``scan_clk`` miss the specification's 2.7 ns, and both stand
+among the block's open items. ``scan_clk`` reaches the
 registers of all three domains in mode ``shift`` and has views at the slow
 and fast corners only (section 9).
 
@@ -325,10 +327,10 @@ the block's own drop. The table below gives the figures.
 ==================================  ==============================  ==========================================
 Figure                              One-lane block                  Earlier figure
 ==================================  ==============================  ==========================================
-full-load power, typical corner     from the release run            46.3 mW (38.6 mA at 1.20 V)
-static IR drop of the block         from the release run            0.33% (3.97 mV)
-share left to the parent            3% minus the block's drop       2.67% on the earlier figure
-worst grid current to DC limit      from the release run            0.131 (Metal1 rail)
+full-load power, typical corner     50.8 mW (42.4 mA at 1.20 V)     46.3 mW (38.6 mA at 1.20 V)
+static IR drop of the block         0.19% (2.22 mV)                 0.33% (3.97 mV)
+share left to the parent            2.81%                           2.67% on the earlier figure
+worst grid current to DC limit      0.208 (Metal1 rail)             0.131 (Metal1 rail)
 ==================================  ==============================  ==========================================
 
 The earlier figures come from the sign-off of the two-lane block (run record
@@ -455,8 +457,9 @@ cycle, so a receiver on another clock must stretch or count them on
 
 The items below are not covered by the views or by their load check.
 
-* The block is not signed off. Clock insertion delay and skew, IR drop,
-  grid current and power of the one-lane block come from the release run.
+* The block is not signed off as a whole. The sign-off command passes on
+  the release database, while the ``core_clk`` and ``scan_clk`` insertion
+  delays (2.756 ns and 3.148 ns) miss the specification's 2.7 ns.
 * The load check does not read the GDS, which is a copy of the final GDS
   that the sign-off DRC and LVS read.
 * The arcs carry no OCV derate, so the margins of section 5 are nominal. The
