@@ -954,14 +954,34 @@ The flow builds the trees in the order below.
 5. A strong buffer beside each multiplexer drives the trunk.
 6. The tree builder pads the shallow branches with delay buffers from its
    own delay model, which adds up to 0.5 ns beyond the deepest unpadded
-   branch. Each chain of delay buffers is cut back, with the timing engine's
-   arrivals, until its earliest branch arrives no later than the latest
-   unpadded sink.
+   branch. The buffers are legalized, and each chain of delay buffers is
+   cut back, from the root down, until its latest sink arrives no later
+   than the latest unpadded sink, as long as the latest sink of each of its
+   branches stays within 0.10 ns below that target. A chain that is cut
+   whole hands its wire and loads to its driver, which also drives other
+   branches: such a cut stays only if no other sink then arrives later
+   than both its own arrival before and the target with 30 ps of
+   allowance, and a strong buffer goes back in its place otherwise.
 
-In shift mode ``scan_clk`` enters beside ``core_clk`` and drives the
-``core_clk`` multiplexer through one strong buffer. The ``mem_clk`` and
-``tx_clk`` multiplexers get branches of two strong buffers, and delay cells
-ahead of them bring each domain's mean arrival to within half a cell of the
+The tree stages estimate clock wires with 1.0 ohm and 0.145 fF per um
+instead of the platform's 2.49 ohm and 0.145 fF per um. Fitted to the
+routed trees of release 1.0 with sign-off extraction, the platform values
+put the ``core_clk`` sinks 0.214 ns late on average (0.115 to 0.331 ns),
+since the router takes the long clock wires to the upper layers; the
+fitted values put them 0.040 ns late (-0.032 to +0.112 ns). The trim
+then balances the branches as they arrive once routed: with the platform
+values, the unpadded branches gained about 0.3 ns from the placement
+estimate to the routed block, the padded ones about 0.1 ns, and the
+padded branches became the latest.
+
+In shift mode ``scan_clk`` enters beside ``core_clk`` and the port drives
+the ``core_clk`` multiplexer directly, since any buffer ahead of it adds
+to the insertion delay of the whole core tree. A small buffer beside the
+port, which loads it about as little as the multiplexer's pin, drives one
+strong buffer that feeds the branches to the ``mem_clk`` and ``tx_clk``
+multiplexers, each of two strong buffers. Delay cells ahead of those
+multiplexers, the kit's shortest delay cell while a whole one fits and
+then small buffers, bring each domain's mean arrival up to the
 ``core_clk`` tree's, because those trees are about 1.5 ns shallower.
 
 13.3 Scan

@@ -106,3 +106,77 @@ the split root gates), so both misses stay in the pending list with these
 figures. A tree of the kit's fanout limit with fanout-8 branching at every
 level, built by hand instead of by the tree builder, is the remaining
 answer that the derivation supports.
+
+5 Insertion delay after release 1.0
+===================================
+
+Release 1.0 missed the insertion target on ``core_clk`` (2.756 ns) and on
+``scan_clk`` in shift (3.148 ns). The routed trees of that release were
+read sink by sink, with sign-off extraction at the slow corner, by the
+number of the builder's delay buffers on each sink's path.
+
+- Only 611 of the 9,798 ``core_clk`` sinks had no delay buffer on their
+  path, and the latest of them arrived at 2.40 to 2.45 ns. Every sink
+  after 2.45 ns sat behind one to fifteen delay buffers, and the latest
+  (``u_pack.entry_data[3][10]``, 2.756 ns) behind four single buffers that
+  the trim keeps as the first of their chains.
+- The placement estimate that the trim reads put the unpadded sinks about
+  0.3 ns later than routing did, and the padded ones only about 0.1 ns
+  later, so a trim that balanced them at placement left the padded
+  branches latest once routed.
+- In shift, ``scan_clk`` reached the ``core_clk`` multiplexer through its
+  port buffer (0.155 ns), a strong buffer (0.185 ns) and the multiplexer's
+  second input, 0.391 ns in all ahead of the core tree.
+
+Three ideas were judged at placement on the same placed netlist and
+dropped:
+
+- A hand-built tree of the kit's fanout limit, bottom-up by bisection of
+  each net's sinks with the deeper gate levels kept at the top of each
+  net, in three versions. Its latest unpadded sink came at 3.28, 3.34 and
+  3.44 ns (platform estimate), against 2.67 ns for the builder's tree. The
+  sinks of some gates lie scattered over the die (132 slice-buffer capture
+  registers on one root gate), so the upper levels of a fanout-8 tree
+  drive long star wires, and one buffer at the core edge driving the root
+  gates took 0.81 ns.
+- Removing every delay buffer and padding again with delay cells only in
+  front of early branches: the latest sink came at 3.37 ns, because the
+  builder's delay buffers also drive long wires, and their loads then
+  joined drivers that also serve the deepest branches.
+- Cutting whole chains without a check: the deepest unpadded branch (the
+  parser's) came 0.15 ns later, for the same reason.
+
+What was changed:
+
+- The clock wires of the tree stages are estimated with 1.0 ohm and
+  0.145 fF per um, fitted with ``scripts/clock_rc_fit.tcl`` to the routed
+  trees of release 1.0. The fit below compares each ``core_clk`` sink's
+  arrival on the placement estimate with its extracted arrival.
+
+  .. code-block:: text
+
+     extracted: 9798 sinks, 2.303 to 2.756 ns
+     ohm/um    fF/um     min ns  max ns  mean err    from      to
+     2.486     0.1448     2.591   2.960    +0.214  +0.115  +0.331   platform
+     1.500     0.1450     2.442   2.856    +0.097  +0.016  +0.152
+     1.000     0.1450     2.365   2.806    +0.040  -0.032  +0.112   chosen
+     1.000     0.1200     2.277   2.703    -0.045  -0.110  +0.053
+     0.500     0.1450     2.292   2.758    -0.012  -0.076  +0.089
+
+  The chosen pair has the narrowest spread of error, 0.144 ns against
+  0.216 ns for the platform's, and errs late.
+- The trim reads the arrivals after the tree is legalized, cuts each chain
+  until its latest sink reaches the latest unpadded sink, and keeps the
+  latest sink of every branch within 0.10 ns below that target. A chain
+  may go whole, where its driver can take its loads within the fanout
+  limit; the cut then stays only if no other sink that arrived within
+  30 ps of the target moves past that, and the latest sink of the clock
+  moves no later; a strong buffer goes back in place of the chain
+  otherwise.
+- The ``scan_clk`` port drives the ``core_clk`` multiplexer directly; a
+  small buffer beside the port drives the strong buffer that feeds the
+  ``mem_clk`` and ``tx_clk`` branches, since the strong buffer's input
+  alone slowed the port's edge by 0.08 ns. The delay cells ahead of those
+  multiplexers no longer overshoot the ``core_clk`` mean by up to one
+  cell: whole delay cells go in while they fit under the gap, then small
+  buffers.

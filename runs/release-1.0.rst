@@ -26,6 +26,16 @@ cleared of them (commit ``b223df3``), and the sign-off command ran once
 more on the same database from a clone of that commit, which also reaches
 the locked limits.
 
+One ``make signoff`` then ran in a single pass from a clean clone of
+commit ``9c83e9e`` (flow as at ``04d62b6``, pending list as at
+``b223df3``), with an empty build folder and an empty home folder, at 8
+threads, in 122 minutes. Its sign-off run ended ``SIGNOFF PASS venc: 31
+passed; not applicable: frozen, rebuilt, levels``, with the same figures
+line as below (``record`` 17 of 17 against ``runs/signoff.csv``); the
+views check passed 89 of 89, and every own check passed except the clock
+trees (the same 2.756 ns and 3.148 ns), so the make ended with exit code
+2.
+
 2 Sign-off
 ==========
 

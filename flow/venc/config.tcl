@@ -134,3 +134,16 @@ set route_adjust {
   Metal4  0.15
   Metal5  0.15
 }
+
+# ======================================================================
+# Clock trees
+# ======================================================================
+
+# Clock wire resistance (kohm/um) and capacitance (pF/um) of the
+# placement estimate in the clock tree stages, fitted to the routed trees
+# of release 1.0 with sign-off extraction by scripts/clock_rc_fit.tcl
+# (runs/clock-trees.rst). The kit's platform values put the core_clk
+# sinks 0.214 ns late on average (0.115 to 0.331 ns); these put them
+# 0.040 ns late (-0.032 to +0.112 ns), so that the trim below the tree
+# balances the branches as they will arrive once routed.
+set clock_wire_rc      {1.0e-3 1.45e-4}

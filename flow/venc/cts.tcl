@@ -29,6 +29,7 @@ foreach lib [concat $cell_lib_fast $sram_libs_fast] {
 read_db $build_dir/6_scan.odb
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 set_dont_use $dont_use_cells
 
 # ======================================================================
@@ -230,9 +231,11 @@ foreach mux $clock_muxes {
 # The builder pads the shallow branches of core_clk with delay buffers
 # up to 0.75 ns beyond the latency of its deepest unpadded branch. Each
 # chain of delay buffers is cut back, from the root down, until the
-# latest sink of its earliest branch arrives no later than that branch.
-# The first buffer of every chain stays, because without it the chain's
-# loads would join its driver's and break the fanout limit of 8.
+# latest sink of its earliest branch arrives no later than the target
+# below.
+# The trim reads the arrivals with the tree's buffers at their legal
+# sites, where the later stages find them.
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -298,26 +301,95 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# A chain is cut where its latest sink arrives after the latest unpadded
+# sink, by as many buffers as that lateness takes, as long as the latest
+# sink of each branch below it stays within the window below that target.
+# A cut that keeps the chain's first buffer leaves its driver's load as it
+# was. A cut of the whole chain hands the chain's wire and loads to its
+# driver, which also drives other branches: that cut stays only if no
+# other sink of the clock that arrived within 30 ps of the target then
+# arrives later than that, and the latest sink of the clock arrives no
+# later than before; a strong buffer goes back in place of the chain
+# otherwise.
+set trim_window 0.10
+set trim_allowance 0.03
+set clock_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1} {
+    dict lappend clock_sinks [get_name $clocks] $pin
+  }
+}
 set removed 0
+set restored 0
 foreach first [lsort -command {apply {{a b} {
     expr {[dict get $::chains $a depth] - [dict get $::chains $b depth]}}}} [dict keys $chains]] {
   set buffers [dict get $chains $first buffers]
-  set target [dict get $latest [dict get $chains $first clock]]
+  set clock [dict get $chains $first clock]
+  set target [dict get $latest $clock]
+  set late -Inf
   set earliest Inf
+  set sinks [concat {*}[dict values [dict get $branches $first]]]
   dict for {next pins} [dict get $branches $first] {
     set branch [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set late [expr {max($late, $branch)}]
     set earliest [expr {min($earliest, $branch)}]
   }
   set step [expr {([get_property [get_pins [lindex $buffers end]/X] arrival_max_rise] -
                    [get_property [get_pins $first/A] arrival_max_rise]) / [llength $buffers]}]
-  set count [expr {$step > 0 ? min([llength $buffers] - 1, int(($earliest - $target) / $step)) : 0}]
-  if {$count > 0} {
-    remove_buffers {*}[lrange $buffers end-[expr {$count - 1}] end]
+  if {$step <= 0 || $late <= $target} continue
+  set needed [expr {int(ceil(($late - $target) / $step))}]
+  set allowed [expr {int(floor(($earliest - ($target - $trim_window)) / $step))}]
+  set count [expr {min([llength $buffers], $needed, $allowed)}]
+  if {$count <= 0} continue
+  set whole [expr {$count == [llength $buffers]}]
+  if {$whole} {
+    set driver [[[[$block findInst $first] findITerm A] getNet] getFirstOutput]
+    if {[llength [[$driver getNet] getITerms]] - 2 + [fanout [lindex $buffers end]] > 8} {
+      incr count -1
+      set whole 0
+      if {$count <= 0} continue
+    }
+  }
+  if {$whole} {
+    set inside [dict create]
+    foreach pin $sinks {
+      dict set inside $pin 1
+    }
+    set others [lmap pin [dict get $clock_sinks $clock] {expr {[dict exists $inside $pin] ? [continue] : $pin}}]
+    set before [lmap pin $others {get_property $pin arrival_max_rise}]
+    set latest_before [tcl::mathfunc::max $late {*}$before]
+    lassign [[$block findInst $first] getLocation] x y
+    set loads [lmap iterm [[[[$block findInst [lindex $buffers end]] findITerm X] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+  }
+  remove_buffers {*}[lrange $buffers end-[expr {$count - 1}] end]
+  estimate_parasitics -placement
+  incr removed $count
+  set slower 0
+  if {$whole} {
+    set limit [expr {$target + $trim_allowance}]
+    set latest_after [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+    foreach pin $others time $before {
+      set after [get_property $pin arrival_max_rise]
+      set latest_after [expr {max($latest_after, $after)}]
+      if {$time <= $limit && $after > $limit} {
+        set slower 1
+      }
+    }
+    if {$latest_after > $latest_before} {
+      set slower 1
+    }
+  }
+  if {$slower} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $loads] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clock_restore -net_name clock_restore_net
     estimate_parasitics -placement
-    incr removed $count
+    incr restored
   }
 }
-puts "cts: $removed delay buffers removed, targets [dict get $latest core_clk] ns on core_clk"
+puts "cts: $removed delay buffers removed, $restored restored, target [dict get $latest core_clk] ns on core_clk"
 
 detailed_placement
 

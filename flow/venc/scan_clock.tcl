@@ -13,6 +13,7 @@ read_db $build_dir/$stage_in.odb
 set ::clock_tree_built 1
 read_constraints constraints/venc_shift.sdc
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
@@ -22,24 +23,26 @@ set block [ord::get_db_block]
 # Distribution to the clock multiplexers
 # ======================================================================
 
-# scan_clk enters beside core_clk in the south gap, so its own buffer
-# there drives the core_clk multiplexer directly. The mem_clk and
-# tx_clk multiplexers lie on the west and east edges, 1.0 to 2.0 mm
-# away, and each gets a branch of two strong buffers, one halfway and
-# one beside the multiplexer. A clock wire of 700 um adds about 90 ps
-# here (2.5 ohm and 0.145 fF per um), against over 0.7 ns for the whole
-# 2 mm on one buffer.
+# scan_clk enters beside core_clk in the south gap, and the port drives
+# the core_clk multiplexer beside it directly, since every buffer ahead of
+# that multiplexer adds to the insertion delay of the whole core tree in
+# shift mode. The mem_clk and tx_clk multiplexers lie on the west and
+# east edges, 1.0 to 2.0 mm away: one strong buffer beside the port feeds
+# a branch to each, of two strong buffers, one halfway and one beside the
+# multiplexer. A clock wire of 700 um adds about 90 ps here (2.5 ohm and
+# 0.145 fF per um), against over 0.7 ns for the whole 2 mm on one buffer.
 set clock_muxes {}
 foreach port {core_clk mem_clk tx_clk} {
   lappend clock_muxes [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
 }
 set scan_port [$block findBTerm scan_clk]
+set port_net [$scan_port getNet]
 set pin_box [[lindex [$scan_port getBPins] 0] getBBox]
 set core [$block getCoreArea]
 
-# Buffers that placement repair left between the port buffer and the
-# multiplexers are taken out first.
-set port_buffer [[lindex [[$scan_port getNet] getITerms] 0] getInst]
+# Buffers that placement repair left between the port and the
+# multiplexers are taken out first, the port buffer last.
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
 set scan_net [[$port_buffer findITerm X] getNet]
 set repair_buffers {}
 foreach mux $clock_muxes {
@@ -55,6 +58,17 @@ if {[llength $repair_buffers]} {
   remove_buffers {*}$repair_buffers
 }
 puts "scan_clock: [llength $repair_buffers] repair buffers removed"
+if {[llength [$port_net getITerms]] != 1} {
+  error "scan_clock: the scan_clk port drives more than its port buffer"
+}
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm getInst] eq $port_buffer} continue
+  $iterm disconnect
+  $iterm connect $port_net
+}
+puts "scan_clock: port buffer [$port_buffer getName] removed"
+odb::dbInst_destroy $port_buffer
+odb::dbNet_destroy $scan_net
 
 proc microns {x y} {
   return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -62,10 +76,7 @@ proc microns {x y} {
 
 set pin_x [$pin_box xMin]
 set pin_y [expr {max([$pin_box yMin], [$core yMin])}]
-insert_buffer -buffer_cell sg13g2_buf_16 -net [$scan_net getName] \
-  -location [microns $pin_x $pin_y] \
-  -buffer_name scan_clock_root -net_name scan_clock_root_net
-
+set branch_pins {}
 foreach mux [lrange $clock_muxes 1 end] {
   set name [lindex [split [$mux getName] .] 0]
   set pin [get_pins [$mux getName]/A1]
@@ -78,7 +89,28 @@ foreach mux [lrange $clock_muxes 1 end] {
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$near getName]/A] \
     -location [microns $half_x $half_y] \
     -buffer_name scan_clock_half_$name -net_name scan_clock_half_net_$name
+  set half [[[[$near findITerm A] getNet] getFirstOutput] getInst]
+  lappend branch_pins [get_pins [$half getName]/A]
 }
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $branch_pins \
+  -location [microns $pin_x $pin_y] \
+  -buffer_name scan_clock_root -net_name scan_clock_root_net
+
+# The strong buffer's input would load the port with six times the
+# multiplexer's pin and slow the edge that enters the core tree, so a
+# small buffer beside the port drives it.
+set root ""
+foreach iterm [$port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_16"} {
+    set root [$iterm getInst]
+  }
+}
+if {$root eq ""} {
+  error "scan_clock: no strong buffer on the scan_clk port"
+}
+insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$root getName]/A] \
+  -location [microns $pin_x $pin_y] \
+  -buffer_name scan_clock_tap -net_name scan_clock_tap_net
 
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
@@ -115,30 +147,33 @@ proc domain_means {} {
   return [dict map {mux times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
 
-# The gated core_clk tree is about 2 ns deeper than the mem_clk and
+# The gated core_clk tree is about 1.5 ns deeper than the mem_clk and
 # tx_clk trees, which shift mode would show as skew between the tester's
 # port registers. Delay cells ahead of the shallower multiplexers bring
-# each domain's mean arrival to within half a cell of the deepest one.
-# The shortest delay cell of the kit keeps the steps, and so the spread
-# left between the domains, small.
-set delay_cell sg13g2_dlygate4sd1_1
+# each domain's mean arrival up to the deepest one: first the kit's
+# shortest delay cell (about 0.3 ns here) while a whole cell still fits
+# under the gap, then small buffers (about 0.1 ns) until the gap is under
+# half of one. No domain then passes the deepest by more than half a small
+# buffer.
 set means [domain_means]
 set deepest [tcl::mathfunc::max {*}[dict values $means]]
 foreach mux $clock_muxes {
   set name [$mux getName]
+  set short [lindex [split $name .] 0]
   set pin [get_pins $name/A1]
-  set step 0.0
   set count 0
-  while {$deepest - [dict get $means $name] > $step / 2} {
-    set before [get_property $pin arrival_max_rise]
-    lassign [$mux getLocation] x y
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name scan_clock_delay_[incr count]_[lindex [split $name .] 0] \
-      -net_name scan_clock_delayed_${count}_[lindex [split $name .] 0]
-    estimate_parasitics -placement
-    set step [expr {[get_property $pin arrival_max_rise] - $before}]
-    dict set means $name [expr {[dict get $means $name] + $step}]
+  foreach {cell step share} {sg13g2_dlygate4sd1_1 0.30 1.0 sg13g2_buf_2 0.10 0.5} {
+    while {$deepest - [dict get $means $name] > $step * $share} {
+      set before [get_property $pin arrival_max_rise]
+      lassign [$mux getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name scan_clock_delay_[incr count]_$short \
+        -net_name scan_clock_delayed_${count}_$short
+      estimate_parasitics -placement
+      set step [expr {[get_property $pin arrival_max_rise] - $before}]
+      dict set means $name [expr {[dict get $means $name] + $step}]
+    }
   }
   puts [format "scan_clock: %-24s %d delay cells" $name $count]
 }
