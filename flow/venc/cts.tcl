@@ -311,6 +311,10 @@ foreach pin [all_registers -clock_pins] {
 # arrives later than that, and the latest sink of the clock arrives no
 # later than before; a strong buffer goes back in place of the chain
 # otherwise.
+# Only core_clk is cut. The mem_clk and tx_clk trees are 1.5 ns shallower
+# and their padding keeps each macro branch with its registers: cut, the
+# tx_clk macro came 0.13 ns earlier, and in shift mode, where scan_clk
+# drives all three trees, that spread adds to core_clk's.
 set trim_window 0.10
 set trim_allowance 0.03
 set clock_sinks [dict create]
@@ -326,6 +330,7 @@ foreach first [lsort -command {apply {{a b} {
     expr {[dict get $::chains $a depth] - [dict get $::chains $b depth]}}}} [dict keys $chains]] {
   set buffers [dict get $chains $first buffers]
   set clock [dict get $chains $first clock]
+  if {$clock ne "core_clk"} continue
   set target [dict get $latest $clock]
   set late -Inf
   set earliest Inf
