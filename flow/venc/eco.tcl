@@ -102,6 +102,16 @@ foreach inst [$block getInsts] {
 # The incremental global route follows every edit from here on.
 remove_fillers
 global_route -start_incremental
+
+# A routed net can still exceed a pin's load or slew limit at sign-off,
+# whose extraction at the slow corner reads 12% more capacitance than
+# this one (a 2,000 um scan and data net of release 1.0's successor read
+# 324 fF against 300 fF). Such nets are buffered here with margins that
+# cover that difference.
+set design_before [llength [$block getInsts]]
+repair_design -slew_margin 15 -cap_margin 15
+puts $report "\n[expr {[llength [$block getInsts]] - $design_before}] cells added by load and slew repair"
+
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 set inserted {}
