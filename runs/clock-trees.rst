@@ -180,3 +180,20 @@ What was changed:
   multiplexers no longer overshoot the ``core_clk`` mean by up to one
   cell: whole delay cells go in while they fit under the gap, then small
   buffers.
+
+Routed, with sign-off extraction at the slow corner (release 1.1):
+
+====================  ====================  ====================  ====================
+Clock                 Release 1.0           rel-a (``dda80f0``)   rel-b (``1503c7e``)
+====================  ====================  ====================  ====================
+core_clk              2.303 to 2.756 ns     2.272 to 2.632 ns     2.273 to 2.636 ns
+mem_clk               1.052 to 1.219 ns     1.055 to 1.221 ns     1.060 to 1.225 ns
+tx_clk                0.962 to 1.258 ns     0.847 to 1.261 ns     1.076 to 1.262 ns
+scan_clk (shift)      2.694 to 3.148 ns     1.878 to 2.648 ns     1.892 to 2.651 ns
+====================  ====================  ====================  ====================
+
+Insertion now meets 2.7 ns everywhere. rel-a also cut the ``tx_clk``
+macro branch, which left that macro earliest in shift; rel-b trims
+``core_clk`` alone. In both, the ``scan_clk`` branches to the ``mem_clk``
+and ``tx_clk`` multiplexers came faster routed than at placement, so the
+shift skew misses 0.6 ns (runs/release-1.1.rst, section 3).

@@ -25,3 +25,5 @@ synth-3-lanes2,2026-12-20,e077d92a,2,synthesis,48926,40789,855939,,,,,,,,,,one-l
 synth-3-lanes3,2026-12-20,e077d92a,3,synthesis,90550,46019,1318885,,,,,,,,,,one-lane
 int1,2026-12-20,e077d92a,1,sign-off without bench,52159,35615,1060577,0.468,0,,,,,-0.013,0,0,hold-eco
 release-1.0,2026-12-20,e077d92a,1,sign-off,52427,35615,1124748,0.178,0,,,,,0.039,0,0,release-1.0
+rel-a,2026-12-20,e077d92a,1,sign-off,,35615,1116800,0.344,0,,,,,0.025,0,0,release-1.1
+rel-b,2026-12-20,e077d92a,1,sign-off,,35615,1117330,0.410,0,,,,,0.085,0,0,release-1.1

@@ -4,25 +4,25 @@ Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast ca
 
 ![venc layout](runs/venc_layout.png)
 
-Release 1.0, commit `04d62b6`: `make signoff RECORD=1` from a clean checkout built the flow from RTL to GDS, the sign-off, the hand-off views and the own checks (`runs/release-1.0.rst`). The sign-off command then ran on that database from a clone of commit `b223df3`, whose only changes are the pending list and the recorded figures, and gave **SIGNOFF PASS** (31 checks passed). The block is still **not signed off** as a whole, because one own check misses: the `core_clk` and `scan_clk` insertion delays are 2.756 ns and 3.148 ns against the specification's 2.7 ns, and both stand in `signoff/pending`.
+Release 1.1, commit `1503c7e` (run rel-b, `runs/release-1.1.rst`): `make signoff RECORD=1` gave **SIGNOFF PASS** (30 checks passed) on the routed block of this commit. That build reused the synthesis and placement databases of a clean-clone build of `dda80f0` (run rel-a), whose inputs have the same content, and ran every stage from the clock tree on. The block is still **not signed off** as a whole, because one own check misses: the `scan_clk` skew in shift mode is 0.760 ns against the specification's 0.6 ns. Both insertion delays now meet 2.7 ns. Release 1.0 (commit `9c83e9e`) also gave SIGNOFF PASS in one `make signoff` from a clean checkout (`runs/release-1.0.rst`), with both insertion delays missed.
 
-The table below gives the specification's targets against the release run's figures.
+The table below gives the specification's targets against the figures of rel-b.
 
-| Target | Specification | Measured (release 1.0) | Verdict |
+| Target | Specification | Measured (release 1.1, rel-b) | Verdict |
 |---|---|---|---|
 | Throughput | 263 cycles per macroblock pass | 263.00 (`bench_mb_cycles`) | met |
-| Setup, slow corner, 5% OCV | no negative slack | +0.178 ns (func) | met |
-| Hold, slow and fast corners, both modes | no negative slack | +0.039 ns (func and shift, fast corner) | met |
+| Setup, slow corner, 5% OCV | no negative slack | +0.410 ns (func) | met |
+| Hold, slow and fast corners, both modes | no negative slack | +0.085 ns | met |
 | Port budgets | input 3.4 / output 3.0 ns (mem_clk), input 5.4 / output 6.7 ns (tx_clk), output 3.4 ns (status) | held in the SDC and timed in `slack`; `sdc` and `clocks` pass | met |
-| Clock skew | 0.6 ns per domain | core_clk 0.453, mem_clk 0.166, tx_clk 0.296, scan_clk (shift) 0.453 ns | met |
-| Clock insertion delay | 2.7 ns per domain | core_clk 2.756, mem_clk 1.219, tx_clk 1.258, scan_clk (shift) 3.148 ns | **missed** (core_clk, scan_clk) |
-| Hold buffers | 8% of standard-cell area | 2.157% (1,486 cells over both corners and modes) | met |
-| Idle power | 15% of full load | 9.37% (3.34 of 35.62 mW, slow corner) | met |
-| Grid electromigration | technology LEF limits | worst ratio 0.208 | met |
+| Clock insertion delay | 2.7 ns per domain | core_clk 2.636, mem_clk 1.225, tx_clk 1.262, scan_clk (shift) 2.651 ns | met |
+| Clock skew | 0.6 ns per domain | core_clk 0.363, mem_clk 0.165, tx_clk 0.185 ns; scan_clk (shift) 0.760 ns | **missed** (scan_clk) |
+| Hold buffers | 8% of standard-cell area | rel-a 1.610%; rel-b not yet read | met (rel-a) |
+| Idle power | 15% of full load | rel-a 9.21%; rel-b not yet read | met (rel-a) |
+| Grid electromigration | technology LEF limits | rel-a worst ratio 0.208 | met (rel-a) |
 | Outline | 3:2, 53% utilization | die 2,075.52 x 1,383.48 um (1.500), 2,871,440 um2 against at most 2,925,000 | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5; `routing` passes | met |
-| Static IR drop | 3% per rail | 0.19% (2.22 mV) | met |
-| DRC, LVS | clean | 0 markers, LVS clean | met |
+| Static IR drop, power | 3% per rail | `ir` passes; 50.14 mW | met |
+| DRC, LVS | clean | `drc` and `lvs` pass | met |
 | Size | about 32,000 cells (estimate), 64,000 ceiling | 35,615 logic cells | 11% over the estimate (specification, section 1) |
 
 ## Status
@@ -36,12 +36,14 @@ Closed:
 - Full RTL of every unit with all six macros behind wrappers, pipelined for 118.8 MHz, with one trial lane.
 - Testbench: nine runs play every scenario against the model from the ports only, on the RTL and on both netlists; coverage and mutants pass (26 of 30 and 19 of 20).
 - Constraints for `func` and `shift`; the flow from RTL to GDS with the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO; hand-off views and their load check; CI (`make ci`, about 9 minutes from a clean clone).
-- Sign-off: SIGNOFF PASS on the release database, 31 checks (`runs/release-1.0.rst`).
+- Sign-off: SIGNOFF PASS on the release 1.1 database, 30 checks (`runs/release-1.1.rst`), and on release 1.0 in one clean `make signoff` (`runs/release-1.0.rst`).
+- Clock insertion delay in every domain and mode: clock wires estimated as fitted to routed trees, delay-buffer trim to the latest unpadded sink, `scan_clk` straight to the `core_clk` multiplexer (`runs/clock-trees.rst`, section 5).
 - Own checks: floorplan targets, scan shift simulation of ten chains, four-state reset check, clock-tree, hold-cell, idle-power and grid electromigration reports (`doc/checks.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- `core_clk` insertion delay 2.756 ns and `scan_clk` insertion delay 3.148 ns in shift mode, against 2.7 ns (`runs/clock-trees.rst`).
+- `scan_clk` skew 0.760 ns in shift mode against 0.6 ns: the `mem_clk` and `tx_clk` branches of the scan clock are balanced at placement and came 0.45 ns faster once routed (`runs/release-1.1.rst`, section 3).
+- The own checks of rel-b after the clock report had not finished when this was written; those of rel-a passed.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Build and test
