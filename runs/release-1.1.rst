@@ -115,11 +115,12 @@ not see.
 4 Not run or not checked
 ========================
 
-- The own checks of rel-b after the clock report (views and their load
-  check, hold cells, idle power, grid electromigration, floorplan, scan
-  shift, four-state reset) were still running when this record was
-  written; rel-a's passed (hold cells 1.610%, idle power 9.21%, worst grid
-  ratio 0.208, views check 8 of 8 sessions).
+- Of rel-b's own checks, the views load check (8 of 8), the floorplan
+  check (27 items), the scan shift simulation (ten chains, 4,928 cycles),
+  the four-state reset check and the hold-cell report (1.631% of 8%)
+  passed; the idle power and grid electromigration checks were still
+  running when this record was written. rel-a's passed (idle power 9.21%,
+  worst grid ratio 0.208).
 - No run went from an empty build folder at the final commit in a single
   pass; rel-b reused rel-a's databases up to placement, whose inputs are
   unchanged.

@@ -16,7 +16,7 @@ The table below gives the specification's targets against the figures of rel-b.
 | Port budgets | input 3.4 / output 3.0 ns (mem_clk), input 5.4 / output 6.7 ns (tx_clk), output 3.4 ns (status) | held in the SDC and timed in `slack`; `sdc` and `clocks` pass | met |
 | Clock insertion delay | 2.7 ns per domain | core_clk 2.636, mem_clk 1.225, tx_clk 1.262, scan_clk (shift) 2.651 ns | met |
 | Clock skew | 0.6 ns per domain | core_clk 0.363, mem_clk 0.165, tx_clk 0.185 ns; scan_clk (shift) 0.760 ns | **missed** (scan_clk) |
-| Hold buffers | 8% of standard-cell area | rel-a 1.610%; rel-b not yet read | met (rel-a) |
+| Hold buffers | 8% of standard-cell area | 1.631% | met |
 | Idle power | 15% of full load | rel-a 9.21%; rel-b not yet read | met (rel-a) |
 | Grid electromigration | technology LEF limits | rel-a worst ratio 0.208 | met (rel-a) |
 | Outline | 3:2, 53% utilization | die 2,075.52 x 1,383.48 um (1.500), 2,871,440 um2 against at most 2,925,000 | met |
@@ -43,7 +43,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 
 - `scan_clk` skew 0.760 ns in shift mode against 0.6 ns: the `mem_clk` and `tx_clk` branches of the scan clock are balanced at placement and came 0.45 ns faster once routed (`runs/release-1.1.rst`, section 3).
-- The own checks of rel-b after the clock report had not finished when this was written; those of rel-a passed.
+- The idle power and grid electromigration checks of rel-b had not finished when this was written; the figures in the table are rel-a's. The views load check (8 of 8), floorplan, scan shift (ten chains, 4,928 cycles), four-state reset and hold-cell checks of rel-b passed.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Build and test
