@@ -74,6 +74,25 @@ proc microns {x y} {
   return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
+# insert_buffer gives the nets that it makes the signal type, and the
+# placement estimate then prices them with the signal wire (2.07 ohm and
+# 0.173 fF per um) instead of the clock wire of config.tcl. On the routed
+# block of 1503c7e that made the two 1 mm segments of the mem_clk branch
+# 0.38 ns slower in the estimate than after routing, and the balance
+# below then left the mem_clk registers 0.45 ns early. The port net and
+# every net of this distribution are marked as clock nets.
+proc mark_clock_nets {} {
+  set marked 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" &&
+        ($net eq $::port_net || [string match scan_clock_* [$net getName]])} {
+      $net setSigType CLOCK
+      incr marked
+    }
+  }
+  return $marked
+}
+
 set pin_x [$pin_box xMin]
 set pin_y [expr {max([$pin_box yMin], [$core yMin])}]
 set branch_pins {}
@@ -111,6 +130,8 @@ if {$root eq ""} {
 insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$root getName]/A] \
   -location [microns $pin_x $pin_y] \
   -buffer_name scan_clock_tap -net_name scan_clock_tap_net
+
+puts "scan_clock: [mark_clock_nets] nets marked as clock nets"
 
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
@@ -170,6 +191,7 @@ foreach mux $clock_muxes {
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name scan_clock_delay_[incr count]_$short \
         -net_name scan_clock_delayed_${count}_$short
+      mark_clock_nets
       estimate_parasitics -placement
       set step [expr {[get_property $pin arrival_max_rise] - $before}]
       dict set means $name [expr {[dict get $means $name] + $step}]
