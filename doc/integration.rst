@@ -111,17 +111,17 @@ corner with the 5% late derate against the specification's 2.7 ns and
 ============  ===============  ===============  ===============  ======================  ======================
 Clock         Views, slow ns   Views, typ ns    Views, fast ns   Insertion, report       Skew, report
 ============  ===============  ===============  ===============  ======================  ======================
-``core_clk``  2.159 to 2.552   1.364 to 1.603   0.898 to 1.063   2.756 (release run)     0.453 (release run)
-``mem_clk``   0.979 to 1.061   0.618 to 0.674   0.416 to 0.452   1.219 (release run)     0.166 (release run)
-``tx_clk``    0.910 to 1.120   0.574 to 0.712   0.384 to 0.477   1.258 (release run)     0.296 (release run)
-``scan_clk``  2.292 to 2.936                    1.006 to 1.267   3.148 (release run)     0.453 (release run)
+``core_clk``  2.100 to 2.429   1.349 to 1.555   0.907 to 1.047   2.626 (release 1.2)     0.344 (release 1.2)
+``mem_clk``   0.948 to 1.099   0.604 to 0.710   0.410 to 0.482   1.213 (release 1.2)     0.165 (release 1.2)
+``tx_clk``    0.976 to 1.144   0.622 to 0.739   0.423 to 0.501   1.259 (release 1.2)     0.180 (release 1.2)
+``scan_clk``  2.100 to 2.429                    0.908 to 1.048   2.642 (release 1.2)     0.344 (release 1.2)
 ============  ===============  ===============  ===============  ======================  ======================
 
-The view figures come from the integration run. The insertion delays of
-``core_clk`` and ``scan_clk`` miss the specification's 2.7 ns, and both stand
-among the block's open items. ``scan_clk`` reaches the
-registers of all three domains in mode ``shift`` and has views at the slow
-and fast corners only (section 9).
+The view figures come from the views of release 1.2 (run rel-c, commit
+``b9b6d03``), and the report figures from its clock tree report. Every
+domain meets the specification's 2.7 ns and 0.6 ns. ``scan_clk`` reaches
+the registers of all three domains in mode ``shift`` and has views at the
+slow and fast corners only (section 9).
 
 5 Port budgets
 ==============
@@ -457,9 +457,6 @@ cycle, so a receiver on another clock must stretch or count them on
 
 The items below are not covered by the views or by their load check.
 
-* The block is not signed off as a whole. The sign-off command passes on
-  the release database, while the ``core_clk`` and ``scan_clk`` insertion
-  delays (2.756 ns and 3.148 ns) miss the specification's 2.7 ns.
 * The load check does not read the GDS, which is a copy of the final GDS
   that the sign-off DRC and LVS read.
 * The arcs carry no OCV derate, so the margins of section 5 are nominal. The

@@ -982,7 +982,13 @@ strong buffer that feeds the branches to the ``mem_clk`` and ``tx_clk``
 multiplexers, each of two strong buffers. Delay cells ahead of those
 multiplexers, the kit's shortest delay cell while a whole one fits and
 then small buffers, bring each domain's mean arrival up to the
-``core_clk`` tree's, because those trees are about 1.5 ns shallower.
+``core_clk`` tree's, because those trees are about 1.5 ns shallower. The
+nets of this distribution are clock nets, so that the estimate prices them
+with the fitted clock wire: made as signal nets by the buffer insertion,
+they were priced at 2.07 ohm and 0.173 fF per um, each 1 mm segment of a
+branch read about 0.19 ns slower than routed, and on the routed block of
+1503c7e the ``mem_clk`` registers arrived 0.45 ns before the ``core_clk``
+mean in shift (skew 0.760 ns).
 
 13.3 Scan
 ---------

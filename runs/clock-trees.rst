@@ -197,3 +197,53 @@ macro branch, which left that macro earliest in shift; rel-b trims
 ``core_clk`` alone. In both, the ``scan_clk`` branches to the ``mem_clk``
 and ``tx_clk`` multiplexers came faster routed than at placement, so the
 shift skew misses 0.6 ns (runs/release-1.1.rst, section 3).
+
+6 Shift skew after release 1.1
+==============================
+
+Cause, read on the routed block of rel-b with sign-off extraction and on
+its scan-clock stage database with the flow's placement estimate (shift
+mode, slow corner, no derate; scratch traces, not part of the flow):
+
+====================================  ===============  ===============
+``mem_clk`` branch of ``scan_clk``    Placement, ns    Routed, ns
+====================================  ===============  ===============
+root buffer output                    0.315            0.326
+half-way buffer input                 0.560            0.387
+near buffer input                     1.031            0.614
+near buffer output                    1.258            0.750
+mean over the ``mem_clk`` sinks       2.479            1.955
+mean over the ``tx_clk`` sinks        2.508            2.214
+mean over the ``core_clk`` sinks      2.521            2.492
+====================================  ===============  ===============
+
+The buffer insertion that builds the ``scan_clk`` branches makes signal
+nets, and the placement estimate prices signal nets with the platform's
+signal wire (2.07 ohm and 0.173 fF per um) rather than the fitted clock
+wire; the slew at the half-way buffer read 0.471 ns against 0.158 ns
+routed. Of the 3,249 nets of the shift clock network, these nine were the
+only signal nets. Marked as clock nets, the same database put the near
+buffer's output at 0.902 ns (0.356 ns earlier), and the balance then adds
+three delay cells to each branch instead of one and two. The remaining
+0.15 ns between estimate and route on this branch is the router's use of
+Metal4 and Metal5 for its two 1 mm segments.
+
+Routed, with sign-off extraction at the slow corner and the 5% late
+derate, ``make clock-report`` of release 1.2 (run rel-c, ``b9b6d03``):
+
+====================  ====================  ====================
+Clock                 rel-b (``1503c7e``)   rel-c (``b9b6d03``)
+====================  ====================  ====================
+core_clk              2.273 to 2.636 ns     2.283 to 2.626 ns
+mem_clk               1.060 to 1.225 ns     1.048 to 1.213 ns
+tx_clk                1.076 to 1.262 ns     1.080 to 1.259 ns
+scan_clk (shift)      1.892 to 2.651 ns     2.298 to 2.642 ns
+====================  ====================  ====================
+
+The shift skew is 0.344 ns against 0.6 ns, and the earliest sink in shift
+is a ``core_clk`` register, as in func. On the flow's own extraction of the
+routed block before the ECO (no derate, same scratch script), the sink
+means in shift were
+2.444 ns (``core_clk``), 2.394 ns (``mem_clk``) and 2.397 ns (``tx_clk``),
+against 2.519, 2.559 and 2.497 ns in the placement estimate of the
+scan-clock stage.

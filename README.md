@@ -4,24 +4,24 @@ Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast ca
 
 ![venc layout](runs/venc_layout.png)
 
-Release 1.1, commit `1503c7e` (run rel-b, `runs/release-1.1.rst`): `make signoff RECORD=1` gave **SIGNOFF PASS** (30 checks passed) on the routed block of this commit. That build reused the synthesis and placement databases of a clean-clone build of `dda80f0` (run rel-a), whose inputs have the same content, and ran every stage from the clock tree on. The block is still **not signed off** as a whole, because one own check misses: the `scan_clk` skew in shift mode is 0.760 ns against the specification's 0.6 ns. Both insertion delays now meet 2.7 ns. Release 1.0 (commit `9c83e9e`) also gave SIGNOFF PASS in one `make signoff` from a clean checkout (`runs/release-1.0.rst`), with both insertion delays missed.
+Release 1.2, commit `b9b6d03` (run rel-c, `runs/release-1.2.rst`): one `make signoff RECORD=1` from a clean clone with empty build and home folders, in a single pass of 125 minutes, gave **SIGNOFF PASS** (30 checks passed; `record` not applicable, as that run wrote `runs/signoff.csv`), and every own check passed: clock trees in both modes, hold cells, idle power, grid electromigration, floorplan, scan shift simulation, four-state reset and the views load check. The block is signed off at every target of the specification below. Release 1.1 (`1503c7e`, `runs/release-1.1.rst`) had missed the `scan_clk` skew in shift mode (0.760 ns).
 
-The table below gives the specification's targets against the figures of rel-b.
+The table below gives the specification's targets against the figures of rel-c.
 
-| Target | Specification | Measured (release 1.1, rel-b) | Verdict |
+| Target | Specification | Measured (release 1.2, rel-c) | Verdict |
 |---|---|---|---|
 | Throughput | 263 cycles per macroblock pass | 263.00 (`bench_mb_cycles`) | met |
-| Setup, slow corner, 5% OCV | no negative slack | +0.410 ns (func) | met |
+| Setup, slow corner, 5% OCV | no negative slack | +0.343 ns (func) | met |
 | Hold, slow and fast corners, both modes | no negative slack | +0.085 ns | met |
 | Port budgets | input 3.4 / output 3.0 ns (mem_clk), input 5.4 / output 6.7 ns (tx_clk), output 3.4 ns (status) | held in the SDC and timed in `slack`; `sdc` and `clocks` pass | met |
-| Clock insertion delay | 2.7 ns per domain | core_clk 2.636, mem_clk 1.225, tx_clk 1.262, scan_clk (shift) 2.651 ns | met |
-| Clock skew | 0.6 ns per domain | core_clk 0.363, mem_clk 0.165, tx_clk 0.185 ns; scan_clk (shift) 0.760 ns | **missed** (scan_clk) |
-| Hold buffers | 8% of standard-cell area | 1.631% | met |
-| Idle power | 15% of full load | rel-a 9.21%; rel-b not yet read | met (rel-a) |
-| Grid electromigration | technology LEF limits | rel-a worst ratio 0.208 | met (rel-a) |
+| Clock insertion delay | 2.7 ns per domain | core_clk 2.626, mem_clk 1.213, tx_clk 1.259, scan_clk (shift) 2.642 ns | met |
+| Clock skew | 0.6 ns per domain | core_clk 0.344, mem_clk 0.165, tx_clk 0.180, scan_clk (shift) 0.344 ns | met |
+| Hold buffers | 8% of standard-cell area | 1.674% | met |
+| Idle power | 15% of full load | 9.30% | met |
+| Grid electromigration | technology LEF limits | worst ratio 0.208 | met |
 | Outline | 3:2, 53% utilization | die 2,075.52 x 1,383.48 um (1.500), 2,871,440 um2 against at most 2,925,000 | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5; `routing` passes | met |
-| Static IR drop, power | 3% per rail | `ir` passes; 50.14 mW | met |
+| Static IR drop, power | 3% per rail | `ir` passes; 50.15 mW | met |
 | DRC, LVS | clean | `drc` and `lvs` pass | met |
 | Size | about 32,000 cells (estimate), 64,000 ceiling | 35,615 logic cells | 11% over the estimate (specification, section 1) |
 
@@ -36,14 +36,14 @@ Closed:
 - Full RTL of every unit with all six macros behind wrappers, pipelined for 118.8 MHz, with one trial lane.
 - Testbench: nine runs play every scenario against the model from the ports only, on the RTL and on both netlists; coverage and mutants pass (26 of 30 and 19 of 20).
 - Constraints for `func` and `shift`; the flow from RTL to GDS with the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO; hand-off views and their load check; CI (`make ci`, about 9 minutes from a clean clone).
-- Sign-off: SIGNOFF PASS on the release 1.1 database, 30 checks (`runs/release-1.1.rst`), and on release 1.0 in one clean `make signoff` (`runs/release-1.0.rst`).
-- Clock insertion delay in every domain and mode: clock wires estimated as fitted to routed trees, delay-buffer trim to the latest unpadded sink, `scan_clk` straight to the `core_clk` multiplexer (`runs/clock-trees.rst`, section 5).
+- Sign-off: SIGNOFF PASS on release 1.2 in one clean `make signoff` (`runs/release-1.2.rst`); the worst path of each mode, corner and check is in `runs/release-1.2/worst_paths.txt`.
+- Clock trees in every domain and mode: clock wires estimated as fitted to routed trees, delay-buffer trim to the latest unpadded sink, `scan_clk` straight to the `core_clk` multiplexer, and its branches to the `mem_clk` and `tx_clk` multiplexers estimated as clock nets (`runs/clock-trees.rst`, sections 5 and 6).
 - Own checks: floorplan targets, scan shift simulation of ten chains, four-state reset check, clock-tree, hold-cell, idle-power and grid electromigration reports (`doc/checks.rst`).
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-- `scan_clk` skew 0.760 ns in shift mode against 0.6 ns: the `mem_clk` and `tx_clk` branches of the scan clock are balanced at placement and came 0.45 ns faster once routed (`runs/release-1.1.rst`, section 3).
-- The idle power and grid electromigration checks of rel-b had not finished when this was written; the figures in the table are rel-a's. The views load check (8 of 8), floorplan, scan shift (ten chains, 4,928 cycles), four-state reset and hold-cell checks of rel-b passed.
+- No sign-off item or own check is open (`signoff/pending` lists none).
+- The logic is 11% over the specification's size estimate of 32,000 cells (35,615 logic cells, within the 64,000 ceiling); specification, section 1, gives the cause.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Build and test
