@@ -63,3 +63,31 @@ decide compare                                   counter returns to 0 after 10
 
 The all-modules draw meets its bar with no margin. An RTL change can move
 the draw, so the mutant run is part of every CI run.
+
+4 Draw at the frozen RTL
+========================
+
+The sign-off runs of release 1.0, release 1.1 (rel-b) and release 1.2 (rel-c, and its
+``--release`` run) drew the same mutants on the RTL frozen at ``44a82ad``:
+26 of 30 killed in all modules (bar 26) and 19 of 20 in control logic (bar
+14). The four survivors of section 3 survive again, with the same reasons.
+One control-logic survivor is new to this draw:
+
+===============================================  ==================================================
+Mutant                                           Reason
+===============================================  ==================================================
+``venc_dct``: ``copy_pending`` stuck at 1 as     ``col_slice_first`` then also loads at a pass end
+the load condition of ``col_slice_first``        with no block waiting, when ``col_active`` falls;
+(survivor 91)                                    every pipeline entry made while ``col_active`` is
+                                                 low is invalid, the slice buffer samples the flag
+                                                 only with a valid last word, and the next pass
+                                                 reloads it from ``copy_slice_first`` as before
+===============================================  ==================================================
+
+The reason above comes from reading the RTL (``venc_dct`` column schedule,
+pipeline flags and slice-buffer write stage), not from a proof. A Yosys
+equivalence run of the module against the mutant (``equiv_simple`` and
+``equiv_induct``) proved every register but ``col_slice_first`` itself,
+which does differ while the column side is idle; the unqualified
+``sb_wr_slice_first`` output can then differ too, so a proof needs the
+slice buffer's sampling condition and was not made.

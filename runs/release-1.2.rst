@@ -99,6 +99,19 @@ register to a clock-gate enable) and the least hold slack +0.085 ns (func
 and shift, fast corner, a slice-buffer staging register to an SRAM data
 pin, one of the known-risk path sets).
 
+After the run, ``signoff run signoff/venc.toml --release -j 8`` with an
+output folder of its own read the same build folder and the committed
+``runs/signoff.csv``: ``SIGNOFF PASS venc: 31 passed; not applicable:
+frozen, rebuilt, levels``, with ``record`` passing 17 of 17 items (every
+figure equal to the recorded one) and exit code 0. Its notes list what the
+checks left out; among them: the SRAM macros are black boxes to ``drc``
+and ``lvs``, the kit's extra DRC rules and density were not run for a
+release of over 10,000 cells, the extraction rules are nominal (max and
+min RC scale capacitance by 1.12 and 0.88), ``rtl`` rests 61 of 31,579
+compare points on 20,000 random cycles, power leaves out glitch power,
+and ``ir`` is static with ideal supplies on the TopMetal2 pins. The five
+mutant survivors are in the mutant record, section 4.
+
 The routed ECO added 8 and 0 cells for load and slew limits (func and
 shift) and 136 and 13 hold cells, rerouted 284 and 26 nets, and its own
 antenna check found no violation after either pass.
@@ -145,6 +158,13 @@ spread (clock tree record, section 6).
 ========================
 
 - The run used the flow's pinned thread count (8) only.
+- The notes of the ``--release`` run in section 2 (black-box macros in
+  ``drc`` and ``lvs``, no extra DRC rules or density, nominal extraction,
+  61 compare points of ``rtl`` on random simulation, no glitch power,
+  static IR with ideal supplies, ``scan_out`` not compared by ``equiv`` and
+  ``rtl``).
+- Five mutants survive; each has a reason in the mutant record, section 4,
+  from reading the RTL, none proven equivalent.
 - Flat timing across a hierarchy does not apply to this flat block.
 - The timing models carry no OCV derate and one clock-to-output arc per
   output, and the LEF has no antenna data (integration notes, section on

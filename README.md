@@ -4,7 +4,7 @@ Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast ca
 
 ![venc layout](runs/venc_layout.png)
 
-Release 1.2, commit `b9b6d03` (run rel-c, `runs/release-1.2.rst`): one `make signoff RECORD=1` from a clean clone with empty build and home folders, in a single pass of 125 minutes, gave **SIGNOFF PASS** (30 checks passed; `record` not applicable, as that run wrote `runs/signoff.csv`), and every own check passed: clock trees in both modes, hold cells, idle power, grid electromigration, floorplan, scan shift simulation, four-state reset and the views load check. The block is signed off at every target of the specification below. Release 1.1 (`1503c7e`, `runs/release-1.1.rst`) had missed the `scan_clk` skew in shift mode (0.760 ns).
+Release 1.2, commit `b9b6d03` (run rel-c, `runs/release-1.2.rst`): one `make signoff RECORD=1` from a clean clone with empty build and home folders, in a single pass of 125 minutes, gave **SIGNOFF PASS** (30 checks passed; `record` not applicable, as that run wrote `runs/signoff.csv`), and every own check passed: clock trees in both modes, hold cells, idle power, grid electromigration, floorplan, scan shift simulation, four-state reset and the views load check. `signoff run signoff/venc.toml --release` on the same build then gave SIGNOFF PASS with 31 checks, `record` included (every figure equal to the committed `runs/signoff.csv`). The block is signed off at every target of the specification below; what the checks leave out is listed in `runs/release-1.2.rst`, section 4, and in the mutant record, section 4. Release 1.1 (`1503c7e`, `runs/release-1.1.rst`) had missed the `scan_clk` skew in shift mode (0.760 ns).
 
 The table below gives the specification's targets against the figures of rel-c.
 
