@@ -19,8 +19,10 @@ specification, and its function in the block specification.
 The block is built with one trial lane. Every measured figure below names
 the run it comes from. Most come from the integration run of the one-lane
 block, on its final database after the hold ECO. Figures that only a
-sign-off run gives come from the release run of release 1.0, whose
-database is built by the same flow from the same netlist.
+sign-off run gives, the clock trees and the supply figures come from the
+release run of release 1.2 (run rel-c, commit ``b9b6d03``), whose
+database is built from the same synthesized netlist by the flow of that
+commit, with the clock trees of specification section 13.2.
 
 2 Outline
 =========
@@ -325,11 +327,11 @@ IR-drop limit is shared between the levels, and the parent has 3% minus
 the block's own drop. The table below gives the figures.
 
 ==================================  ==============================  ==========================================
-Figure                              One-lane block                  Earlier figure
+Figure                              Release 1.2 (rel-c)             Earlier figure
 ==================================  ==============================  ==========================================
-full-load power, typical corner     50.8 mW (42.4 mA at 1.20 V)     46.3 mW (38.6 mA at 1.20 V)
-static IR drop of the block         0.19% (2.22 mV)                 0.33% (3.97 mV)
-share left to the parent            2.81%                           2.67% on the earlier figure
+full-load power, typical corner     50.1 mW (41.8 mA at 1.20 V)     46.3 mW (38.6 mA at 1.20 V)
+static IR drop of the block         0.18% (2.15 mV)                 0.33% (3.97 mV)
+share left to the parent            2.82%                           2.67% on the earlier figure
 worst grid current to DC limit      0.208 (Metal1 rail)             0.131 (Metal1 rail)
 ==================================  ==============================  ==========================================
 
