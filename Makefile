@@ -24,7 +24,7 @@ FUNC_SDC    := constraints/venc_func.sdc
 
 .PHONY: all synth scan floorplan pdn global_place place stitch image check-floorplan check-scan \
         model-test cases xprop bench coverage mutants ci views signoff own-checks clock-report \
-        hold-report power-activity power-report em-check FORCE
+        hold-report power-activity power-report em-check drc-extra FORCE
 
 all: gds
 
@@ -375,6 +375,17 @@ signoff: gds
 	$(MAKE) views views-check || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules, which the sign-off configuration leaves out
+# as a release of over 10,000 cells does (most of an hour at this size).
+# A copy of the configuration with them switched on runs the drc check
+# alone; the run is then no sign-off, and its verdict is SIGNOFF PARTIAL.
+EXTRA_DRC_CONFIG := build/venc_extra_drc.toml
+drc-extra: gds
+	@mkdir -p $(dir $(EXTRA_DRC_CONFIG))
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/venc.toml > $(EXTRA_DRC_CONFIG)
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC_CONFIG) || { echo "drc-extra: no extra_rules line to switch on"; exit 1; }
+	signoff run $(EXTRA_DRC_CONFIG) --only drc --out build/signoff/venc-extra-drc
 
 # ======================================================================
 # Continuous integration

@@ -112,6 +112,14 @@ compare points on 20,000 random cycles, power leaves out glitch power,
 and ``ir`` is static with ideal supplies on the TopMetal2 pins. The five
 mutant survivors are in the mutant record, section 4.
 
+The configuration leaves the kit's extra DRC rules out, as a release of
+over 10,000 cells does. They were run once on rel-c's GDS with a copy of
+the configuration that switches them on (``decks.extra_rules``), the
+``drc`` check alone, 8 cores, as ``make drc-extra`` now does: ``PASS
+drc 3 of 3 items passed, 2779 s``, with the notes that the SRAM macros
+are black boxes and density was not checked; the verdict of such a run
+is ``SIGNOFF PARTIAL``, since every other check is left out.
+
 The routed ECO added 8 and 0 cells for load and slew limits (func and
 shift) and 136 and 13 hold cells, rerouted 284 and 26 nets, and its own
 antenna check found no violation after either pass.
@@ -159,7 +167,7 @@ spread (clock tree record, section 6).
 
 - The run used the flow's pinned thread count (8) only.
 - The notes of the ``--release`` run in section 2 (black-box macros in
-  ``drc`` and ``lvs``, no extra DRC rules or density, nominal extraction,
+  ``drc`` and ``lvs``, no density rules, nominal extraction,
   61 compare points of ``rtl`` on random simulation, no glitch power,
   static IR with ideal supplies, ``scan_out`` not compared by ``equiv`` and
   ``rtl``).
