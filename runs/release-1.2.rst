@@ -20,6 +20,11 @@ Release 1.2
   estimate (clock tree record, section 6; specification, section 13.2).
   The RTL is the frozen one of ``44a82ad``.
 
+The commits after ``b9b6d03`` change records, documents, a report
+script and a new make target (``drc-extra``), and no input of a flow stage:
+with the clone moved to ``491153d``, ``make gds`` on rel-c's build folder
+reran no stage, since every stage's content hash was unchanged.
+
 2 Sign-off
 ==========
 
