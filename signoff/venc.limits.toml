@@ -36,6 +36,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+optional = true
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
