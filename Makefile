@@ -126,6 +126,7 @@ $(BUILD_DIR)/6_scan.odb $(BUILD_DIR)/6_scan_chains.txt &: $(HASH)/stitch
 	$(call run_stage,DATABASE_IN=$(BUILD_DIR)/6_placed.odb DATABASE_OUT=$(BUILD_DIR)/6_scan.odb CHAIN_FILE=$(BUILD_DIR)/6_scan_chains.txt $(OPENROAD) flow/venc/scan_stitch.tcl,6_scan)
 
 SHIFT_SDC   := constraints/venc_shift.sdc
+CAPTURE_SDC := constraints/venc_capture.sdc
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAMES  := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -141,7 +142,7 @@ SRAM_NAMES  := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist R
 # session, so that its cells are charged to one mode and corner.
 cts: $(BUILD_DIR)/7_cts.odb
 
-$(HASH)/cts: $(CONFIG) $(LIBRARY) $(FUNC_SDC) $(SHIFT_SDC) flow/venc/cts.tcl flow/venc/scan_clock.tcl flow/venc/hold.tcl $(BUILD_DIR)/6_scan.odb FORCE
+$(HASH)/cts: $(CONFIG) $(LIBRARY) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/venc/cts.tcl flow/venc/scan_clock.tcl flow/venc/hold.tcl $(BUILD_DIR)/6_scan.odb FORCE
 	$(call content_hash,$(shell openroad -version))
 
 $(BUILD_DIR)/7_cts.odb: $(HASH)/cts
@@ -150,7 +151,9 @@ $(BUILD_DIR)/7_cts.odb: $(HASH)/cts
 	$(call run_stage,MODE=func CORNER=slow STAGE_IN=7_2_scan_clock STAGE_OUT=7_3_func_slow $(OPENROAD) flow/venc/hold.tcl,7_3_func_slow)
 	$(call run_stage,MODE=func CORNER=fast STAGE_IN=7_3_func_slow STAGE_OUT=7_4_func_fast $(OPENROAD) flow/venc/hold.tcl,7_4_func_fast)
 	$(call run_stage,MODE=shift CORNER=slow STAGE_IN=7_4_func_fast STAGE_OUT=7_5_shift_slow $(OPENROAD) flow/venc/hold.tcl,7_5_shift_slow)
-	$(call run_stage,MODE=shift CORNER=fast STAGE_IN=7_5_shift_slow STAGE_OUT=7_cts $(OPENROAD) flow/venc/hold.tcl,7_6_shift_fast)
+	$(call run_stage,MODE=shift CORNER=fast STAGE_IN=7_5_shift_slow STAGE_OUT=7_6_shift_fast $(OPENROAD) flow/venc/hold.tcl,7_6_shift_fast)
+	$(call run_stage,MODE=capture CORNER=slow STAGE_IN=7_6_shift_fast STAGE_OUT=7_7_capture_slow $(OPENROAD) flow/venc/hold.tcl,7_7_capture_slow)
+	$(call run_stage,MODE=capture CORNER=fast STAGE_IN=7_7_capture_slow STAGE_OUT=7_cts $(OPENROAD) flow/venc/hold.tcl,7_8_capture_fast)
 
 # ======================================================================
 # Routing
@@ -172,13 +175,14 @@ final: $(BUILD_DIR)/final.odb
 
 # Fill, then hold repair on the routed and extracted database, one mode
 # a session, each with its own incremental route.
-$(HASH)/final: $(CONFIG) $(LIBRARY) $(FUNC_SDC) $(SHIFT_SDC) flow/venc/final.tcl flow/venc/eco.tcl $(BUILD_DIR)/8_route.odb FORCE
+$(HASH)/final: $(CONFIG) $(LIBRARY) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/venc/final.tcl flow/venc/eco.tcl $(BUILD_DIR)/8_route.odb FORCE
 	$(call content_hash,$(shell openroad -version))
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(HASH)/final
 	$(call run_stage,$(OPENROAD) flow/venc/final.tcl,9_final)
 	$(call run_stage,MODE=func STAGE_IN=9_final STAGE_OUT=10_eco_func $(OPENROAD) flow/venc/eco.tcl,10_eco_func)
-	$(call run_stage,MODE=shift STAGE_IN=10_eco_func STAGE_OUT=final $(OPENROAD) flow/venc/eco.tcl,10_eco_shift)
+	$(call run_stage,MODE=shift STAGE_IN=10_eco_func STAGE_OUT=10_eco_shift $(OPENROAD) flow/venc/eco.tcl,10_eco_shift)
+	$(call run_stage,MODE=capture STAGE_IN=10_eco_shift STAGE_OUT=final $(OPENROAD) flow/venc/eco.tcl,10_eco_capture)
 
 gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/9_final.png
 
@@ -300,8 +304,10 @@ CHECK_DIR     := $(BUILD_DIR)/checks
 HOLD_PREFIX   := hold
 HOLD_PASSES   := cts func slow $(BUILD_DIR)/hold_func_slow.txt cts func fast $(BUILD_DIR)/hold_func_fast.txt \
                  cts shift slow $(BUILD_DIR)/hold_shift_slow.txt cts shift fast $(BUILD_DIR)/hold_shift_fast.txt \
+                 cts capture slow $(BUILD_DIR)/hold_capture_slow.txt cts capture fast $(BUILD_DIR)/hold_capture_fast.txt \
                  route func slow+fast $(BUILD_DIR)/hold_func_route.txt
-HOLD_ECO      := eco func slow+fast $(BUILD_DIR)/hold_eco_func.txt eco shift slow+fast $(BUILD_DIR)/hold_eco_shift.txt
+HOLD_ECO      := eco func slow+fast $(BUILD_DIR)/hold_eco_func.txt eco shift slow+fast $(BUILD_DIR)/hold_eco_shift.txt \
+                 eco capture slow+fast $(BUILD_DIR)/hold_eco_capture.txt
 OPENROAD_RUN  := openroad -no_init -no_splash -exit
 
 # Both modes are reported, and the target fails if either misses.

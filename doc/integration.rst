@@ -254,9 +254,9 @@ header with bit 31 set, because the slice that was cut is not completed.
 7 Scan
 ======
 
-The block has two modes, ``func`` and ``shift``. In functional use
-``scan_mode`` and ``scan_en`` are tied low. For shift, the test controller
-drives the following:
+The block has three modes, ``func``, ``shift`` and ``capture``. In
+functional use ``scan_mode`` and ``scan_en`` are tied low. For shift, the
+test controller drives the following:
 
 1. ``scan_mode`` high, which switches all three functional clock ports to
    ``scan_clk`` at the clock multiplexers beside them.
@@ -285,6 +285,21 @@ Chain   Domain        Flops   Contents
 A full load of the longest chain takes 1,224 ``scan_clk`` cycles, or
 48.96 us at 25 MHz. The chains have no lockup latches, and the SRAM macros
 are not in the chains.
+
+For capture, ``scan_mode`` and the three resets stay high and ``scan_en`` is
+low, so every flop takes its functional input and every clock gate follows
+its own enable. ``scan_en`` changes only while ``scan_clk`` is low, between
+the last shift edge and the capture pulses and again before the unload. The
+functional clocks are held still, and one or more ``scan_clk`` pulses at
+the shift period capture. All three domains and the six SRAM macros then
+run on ``scan_clk``, and the capture constraints time every path, those that
+cross domains in ``func`` included, with the tester's 8 ns on each side.
+The macros' contents are not loaded by a pattern, so their read data is
+unknown to pattern generation. It is captured by the input FIFO's
+``head_data_q`` and ``spare_data``, by the output FIFO's ``out_data_q``,
+``skid_head`` and ``skid_tail`` and, through its decode, its read-side
+pointer and count registers, and by the slice buffer's ``capture``
+register. The scan document gives the protocol in full.
 
 The shift timing views give ``scan_in`` setup and hold and ``scan_out``
 clock-to-output against ``scan_clk`` (section 9). The load check holds them
@@ -472,6 +487,6 @@ The items below are not covered by the views or by their load check.
 * The LEF has no antenna figures for its pins, so the parent's antenna check
   does not see the gate and diffusion area behind them.
 * The models carry no power figures. Section 8 gives the block's power.
-* Scan capture (``scan_mode`` high, ``scan_en`` low) is neither timed nor
-  simulated, and mode ``shift`` has no typical-corner model.
+* Modes ``shift`` and ``capture`` have no typical-corner model, and no
+  pattern generation or fault simulation of capture was run.
 * No signal-integrity analysis was run on the parasitics.

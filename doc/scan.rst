@@ -128,5 +128,70 @@ it to write the netlist and build it in Verilator, and shifts in under 0.1 s.
 
 The simulation has no delays, so it does not judge shift timing, which the
 sign-off timing of mode ``shift`` covers. It compares only the length of each
-chain with its chain list, not the order of the flops in it. Capture is not
-simulated.
+chain with its chain list, not the order of the flops in it. Capture has a
+bench run of its own on the RTL (section 5).
+
+5 Capture
+=========
+
+A pattern is loaded with ``scan_en`` high, captured with ``scan_en`` low and
+unloaded with ``scan_en`` high again, while ``scan_mode`` stays high from the
+first load to the last unload. The clock multiplexers then pass ``scan_clk``
+to all three domains, so every register of the block, the SRAM macros
+included, is clocked from the one ``scan_clk`` tree in capture. The table
+below gives the pin states during capture.
+
+==============================  ==================  ===========================================
+Pin                             State               Reason
+==============================  ==================  ===========================================
+``scan_mode``                   1                   all domains on ``scan_clk``, reset
+                                                    synchronizers bypassed
+``scan_en``                     0                   every scan flop takes its functional input
+``core_rst_n``, ``mem_rst_n``,  1                   with the bypass each raw reset is a direct
+``tx_rst_n``                                        flop reset, so it is held released
+``core_clk``, ``mem_clk``,      held still          not selected by the clock multiplexers
+``tx_clk``
+``scan_clk``                    capture pulses      at most 25 MHz (40 ns period)
+``in_data``, ``in_valid``,      tester-driven       8 ns after a ``scan_clk`` edge at most
+``out_ready``, ``scan_in``
+outputs                         tester-strobed      8 ns before a ``scan_clk`` edge at most
+==============================  ==================  ===========================================
+
+``scan_en`` falls after the last shift edge and rises before the first
+unload edge, with ``scan_clk`` low in between, because it is held by case
+analysis and not timed as a signal. One or more ``scan_clk`` pulses at the
+shift period then capture. The capture constraints time every path of the
+block on ``scan_clk`` with the tester's 8 ns on each side, a setup
+uncertainty of 1.0 ns, a hold uncertainty of 50 ps and 5% OCV, at every
+corner. Paths that cross between the functional domains in ``func``, such
+as the Gray pointers and the reset and flush flags into the synchronizers'
+first stages, are single-clock paths in capture, and hold repair before
+routing and in the routed ECO covers them with the other modes.
+
+The clock gates follow their own enables in capture, since their test
+enable is ``scan_en``. A gate is a latch that opens while its clock is low,
+so the enable that a capture pulse uses is the one loaded into the chain
+ahead of it.
+
+The SRAM macros are not in the chains and their contents are not set by a
+pattern. In capture they are clocked through their gates like any register,
+so a macro writes or reads whenever the loaded enables ask for it. Their
+read data is therefore unknown to pattern generation, and the registers
+below capture it. The output FIFO decodes its read data, so unknown values
+also reach its read-side control registers.
+
+=============================  ======================================================================
+Macro                          Registers that capture its read data
+=============================  ======================================================================
+input FIFO                     ``u_in_fifo.head_data_q``, ``u_in_fifo.spare_data``
+output FIFO                    ``u_out_fifo.out_data_q``, ``skid_head``, ``skid_tail``, and through
+                               its decode ``read_ptr``, ``read_gray``, ``words_left``, ``code_left``,
+                               ``phase``, ``zero_fill``, ``flight_zero``
+slice buffer (four macros)     ``u_slice_buf.capture``
+=============================  ======================================================================
+
+The bench runs the block in capture configuration on the RTL, with
+``scan_mode`` high, ``scan_en`` low and ``scan_clk`` as its only running
+clock, and sends a short frame through the whole block, judged from the
+ports as the other runs are. No pattern generation or fault simulation of
+capture was run.

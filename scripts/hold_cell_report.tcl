@@ -46,6 +46,9 @@ set path_sets {
   func_port                {other  "port to flop or flop to port, functional"}
   func_gate                {other  "flop to clock-gate enable, functional"}
   func_reset               {other  "flop to reset pin, functional"}
+  capture_flop             {other  "flop to flop, capture"}
+  capture_port             {other  "port to flop or flop to port, capture"}
+  capture_other            {other  "capture, other"}
 }
 
 set lines {}
@@ -270,6 +273,15 @@ proc path_set {mode starts ends} {
   if {"slice_in" in $end_kinds} {
     return slice_in
   }
+  if {$mode eq "capture"} {
+    if {"port" in $starts || "port" in $end_kinds} {
+      return capture_port
+    }
+    if {$starts eq "flop" && [llength $flop_ends] == [llength $end_kinds]} {
+      return capture_flop
+    }
+    return capture_other
+  }
   if {$mode eq "shift"} {
     if {$starts eq "flop" && [llength $flop_ends] == [llength $end_kinds]} {
       return shift_flop
@@ -319,8 +331,8 @@ set failed [catch {
     lappend all_passes [list $stage $mode $corner $file 0]
   }
   foreach pass $all_passes {
-    if {[lindex $pass 1] ni {func shift}} {
-      give_up "pass [join [lrange $pass 0 2]]: mode must be func or shift"
+    if {[lindex $pass 1] ni {func shift capture}} {
+      give_up "pass [join [lrange $pass 0 2]]: mode must be func, shift or capture"
     }
   }
   if {[info exists ::env(AREA_LIMIT_PCT)] && $::env(AREA_LIMIT_PCT) ne ""} {
@@ -603,7 +615,7 @@ set failed [catch {
     }
   }
   table_rows by_domain "Totals by domain" {core_clk mem_clk tx_clk scan_clk}
-  table_rows by_mode "Totals by mode" {func shift} 1
+  table_rows by_mode "Totals by mode" {func shift capture} 1
   table_rows by_corner "Totals by corner (slow+fast: a pass timed at both corners together)" $pass_corners 2
   table_rows by_stage "Totals by stage (cts: before routing, route: at global route, eco: routed ECO)" $pass_stages 0
   table_rows chain_domains "Shift-mode cells by the functional domain of their chain" {core_clk mem_clk tx_clk}
@@ -679,7 +691,7 @@ set failed [catch {
 
   set share [share $hold_area]
   say ""
-  say [format "hold cells %d, %.1f um2, %.3f%% of standard-cell area, both modes and corners (limit %.1f%%)" \
+  say [format "hold cells %d, %.1f um2, %.3f%% of standard-cell area, all modes and corners (limit %.1f%%)" \
     [llength $hold_cells] $hold_area $share $area_limit_pct]
   if {$repeated} {
     say "note: $repeated names are listed by more than one pass, and count for the first"

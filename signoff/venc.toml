@@ -26,6 +26,10 @@ sdc  = ["constraints/venc_func.sdc"]
 name = "shift"
 sdc  = ["constraints/venc_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/venc_capture.sdc"]
+
 # ======================================================================
 # Ports beyond the specification's budgets
 # ======================================================================
@@ -51,7 +55,7 @@ load_ff   = 20
 
 [[timing.port]]
 name      = "*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver    = "sg13g2_buf_2"
@@ -92,8 +96,8 @@ reason = "raw resets, each released through its own domain's synchronizer"
 [[crossing]]
 scheme = "static"
 from   = ["core_rst_n", "mem_rst_n", "tx_rst_n"]
-modes  = ["shift"]
-reason = "shift bypasses the reset synchronizers, and the tester holds every raw reset released while it shifts"
+modes  = ["shift", "capture"]
+reason = "scan mode bypasses the reset synchronizers, and the tester holds every raw reset released while it shifts and captures"
 
 # Synthesis merges the top bit of a Gray count with the equal top bit of
 # its binary count, so that register keeps the binary name.

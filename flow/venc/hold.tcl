@@ -90,8 +90,12 @@ puts $report [hold_summary "Hold slack before repair, mode $mode"]
 # path of the last release (+0.050 ns here, -0.037 ns at sign-off), so the
 # functional passes leave 0.10 ns. A margin of 0.3 ns on the shift paths
 # took a hold cell for every scan flop, so they keep 0.05 ns, and what
-# routing takes from them is left to the routed ECO.
-set hold_margin [expr {$mode eq "func" ? 0.10 : 0.05}]
+# routing takes from them is left to the routed ECO. Capture adds only
+# the paths into the synchronizers' first stages, which routing moved by
+# -0.136 to +0.293 ns in release 1.2, so capture keeps the functional
+# 0.10 ns. At 0.15 ns it would have buffered 1,533 paths that it shares
+# with func, and the routed ECO takes the rest.
+set hold_margin [expr {$mode in {func capture} ? 0.10 : 0.05}]
 set before [hold_cells]
 
 repair_timing -hold -hold_margin $hold_margin -verbose
