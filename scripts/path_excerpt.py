@@ -15,7 +15,7 @@ import pathlib
 import re
 import sys
 
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 
@@ -39,7 +39,7 @@ def main():
     print(f"Worst path of each mode, corner and check, from the sign-off timing")
     print(f"reports of run {run}; written by scripts/path_excerpt.py.")
     print()
-    print(f"{'mode':<6} {'corner':<16} {'check':<6} {'slack ns':>9}  {'group':<14} startpoint -> endpoint")
+    print(f"{'mode':<7} {'corner':<16} {'check':<6} {'slack ns':>9}  {'group':<14} startpoint -> endpoint")
     for mode in MODES:
         for corner in CORNERS:
             for check in ("setup", "hold"):
@@ -50,7 +50,7 @@ def main():
                 if not found:
                     sys.exit(f"path_excerpt: no path parsed in {report}")
                 group, start, end, slack = min(found, key=lambda p: p[3])
-                print(f"{mode:<6} {corner:<16} {check:<6} {slack:>9.4f}  {group:<14} {start} -> {end}")
+                print(f"{mode:<7} {corner:<16} {check:<6} {slack:>9.4f}  {group:<14} {start} -> {end}")
 
 
 if __name__ == "__main__":
