@@ -79,7 +79,8 @@
       "+test=random +seed=7",
       "+test=reset_mem",
       "+test=reset_tx",
-      "+test=reset_core"
+      "+test=reset_core",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -194,6 +194,8 @@ Run                             Scenarios                   Stimulus and purpose
                                 ``reset_tx_reencode``       of ``reencode_miss``
 ``test=reset_core``             ``reset_core``,             ``core_rst_n`` with a slice in flight, then during a re-encode
                                 ``reset_core_reencode``     of ``reencode_miss``
+``test=capture``                ``capture``                 ``reencode_backlog`` in scan capture, every domain on
+                                                            ``scan_clk``, full input rate, ``out_ready`` high
 ==============================  ==========================  ===============================================================
 
 A scenario can be played alone with ``+test=NAME``, except ``credit`` and
@@ -204,6 +206,19 @@ and no word sent while a reset stands behind the port, slices kept whole on
 ``out_data``, the beat offered in the first cycle after the release taken
 once within its bound, and a first-slice flag on the first slice after the
 reset.
+
+``test=capture`` runs the block in scan capture. The testbench holds
+``core_clk``, ``mem_clk`` and ``tx_clk`` low, ``scan_mode`` high and
+``scan_en`` low, and clocks ``scan_clk`` at 40 ns. Every domain then runs on
+``scan_clk``, every scan flop takes its functional input and each clock gate
+follows its own enable. Scan mode takes each raw reset to its domain without
+the synchronizer, so the three raw resets are asserted together, held for 64
+``scan_clk`` cycles beyond the usual 600 ns while the synchronizer and
+handshake flops settle, and released together on a falling edge of
+``scan_clk``. The scenario is judged like the others, with its pass times
+counted in ``scan_clk`` cycles. With the ``scan_clk`` input of the ``tx_clk``
+multiplexer stuck at 0, no word leaves the block and the run fails at its
+watchdog.
 
 8.1 Pass timing
 ---------------
@@ -255,6 +270,7 @@ Scenario              Exact slices  Bounded slices  Exact frames  Bounded frames
 ``credit``            7             0               0             0
 ``credit_out``        4             0               0             0
 ``random``            0             31              0             3
+``capture``           1             0               0             0
 ====================  ============  ==============  ============  ==============
 
 The largest difference in an exact slice check is 1.5 cycles, and every

@@ -193,5 +193,8 @@ slice buffer (four macros)     ``u_slice_buf.capture``
 The bench runs the block in capture configuration on the RTL, with
 ``scan_mode`` high, ``scan_en`` low and ``scan_clk`` as its only running
 clock, and sends a short frame through the whole block, judged from the
-ports as the other runs are. No pattern generation or fault simulation of
-capture was run.
+ports as the other runs are (checks document, section 8). It resets the
+block through the bypass first, with the three raw resets asserted and
+released together while ``scan_clk`` runs, because the synchronizer and
+handshake flops have no reset and settle only while clocked. No pattern
+generation or fault simulation of capture was run.

@@ -279,6 +279,13 @@ logic in front of it, because the macro's clock-to-output at the slow corner
 selection follow that register, so read data reaches the quantizer two cycles
 after the read.
 
+Each macro sits behind the single-port wrapper ``venc_sram_1p``, which drives
+the macro's ``A_REN`` low during a write. The wrapper's ``read_data`` takes
+the addressed word at the clock edge of a read (``enable`` high, ``write``
+low) and keeps it through idle cycles and writes, because the macro writes
+through to ``A_DOUT`` only when ``A_REN`` is high. An assertion in the wrapper
+holds ``read_data`` unchanged after every write.
+
 The rate controller reads the first two words of the next pass speculatively,
 at loop cycles 5 and 6 (section 7.1), from both candidates: the current
 macroblock (for a re-encode) and the next one, which lies in the other macro of

@@ -42,4 +42,13 @@ module venc_sram_1p (
     .A_BIST_BM   (32'd0)
   );
 
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+
+  // A_REN is low during a write, so the macro does not write through and
+  // read_data keeps the last word read.
+  read_data_held_by_write : assert property (
+    @(posedge clk) enable && write |=> $stable(read_data));
+
 endmodule

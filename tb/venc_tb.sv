@@ -109,6 +109,9 @@ module venc_tb;
   string reset_domain   = "";
   int    seed           = 1;
   real   core_period    = 8.417;
+  real   mem_period     = MEM_PERIOD;
+  real   tx_period      = TX_PERIOD;
+  bit    capture        = 1'b0;
   int    valid_percent  = 100;
   int    ready_mode     = READY_HIGH;
   int    ready_percent  = 100;
@@ -243,24 +246,30 @@ module venc_tb;
   // Clocks
   // ======================================================================
 
+  // The capture run holds the functional clocks low from time 0.
   initial begin
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever #(core_period / 2.0) core_clk = ~core_clk & !capture;
   end
 
   initial begin
     #1.3;
-    forever #(MEM_PERIOD / 2.0) mem_clk = ~mem_clk;
+    forever #(MEM_PERIOD / 2.0) mem_clk = ~mem_clk & !capture;
   end
 
   initial begin
     #2.9;
-    forever #(TX_PERIOD / 2.0) tx_clk = ~tx_clk;
+    forever #(TX_PERIOD / 2.0) tx_clk = ~tx_clk & !capture;
   end
 
-  // scan_clk runs with scan_mode and scan_en held low, so no flop sees it
+  // scan_clk runs in every run, but only the capture run raises scan_mode
   initial begin
     forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
   end
+
+  // bench side of each domain
+  wire bench_mem_clk  = capture ? scan_clk : mem_clk;
+  wire bench_core_clk = capture ? scan_clk : core_clk;
+  wire bench_tx_clk   = capture ? scan_clk : tx_clk;
 
   // ======================================================================
   // Reporting
@@ -515,9 +524,9 @@ module venc_tb;
   function automatic bit input_blocked();
     real now;
     now = $realtime;
-    if (!mem_rst_n && now - mem_fall_ns > 5.0 * MEM_PERIOD)
+    if (!mem_rst_n && now - mem_fall_ns > 5.0 * mem_period)
       return 1'b1;
-    if (!core_rst_n && now - core_fall_ns > 4.0 * core_period + 4.0 * MEM_PERIOD)
+    if (!core_rst_n && now - core_fall_ns > 4.0 * core_period + 4.0 * mem_period)
       return 1'b1;
     if (mem_edges - input_release_edge <= 2)
       return 1'b1;
@@ -548,15 +557,15 @@ module venc_tb;
     edges = int'(mem_edges - input_release_edge);
     delay = $realtime - release_ns;
     $display("bench: first post-reset beat taken at mem_clk edge %0d, %0.1f ns after the release", edges, delay);
-    if (reset_domain == "mem" && delay > 9.0 * MEM_PERIOD + 6.0 * core_period)
+    if (reset_domain == "mem" && delay > 9.0 * mem_period + 6.0 * core_period)
       fail($sformatf("in_ready returned %0.1f ns after the mem_clk reset, more than 8 mem_clk and 6 core_clk edges",
-                     delay - MEM_PERIOD));
-    if (reset_domain == "core" && delay > 4.0 * core_period + 7.0 * MEM_PERIOD)
+                     delay - mem_period));
+    if (reset_domain == "core" && delay > 4.0 * core_period + 7.0 * mem_period)
       fail($sformatf("in_ready returned %0.1f ns after the core_clk reset, more than 4 core_clk and 6 mem_clk edges",
-                     delay - MEM_PERIOD));
+                     delay - mem_period));
   endtask
 
-  always @(posedge mem_clk or posedge source_restart) begin
+  always @(posedge bench_mem_clk or posedge source_restart) begin
     logic [1:0] events;
 
     if (source_restart) begin
@@ -626,7 +635,7 @@ module venc_tb;
   // A tx_clk reset lowers out_valid within five edges, and a core_clk
   // reset stops new slices within four edges of each clock.
   function automatic bit transfer_blocked();
-    if (!tx_rst_n && $realtime - tx_fall_ns > 5.0 * TX_PERIOD)
+    if (!tx_rst_n && $realtime - tx_fall_ns > 5.0 * tx_period)
       return 1'b1;
     if (tx_edges - output_release_edge <= 2)
       return 1'b1;
@@ -636,7 +645,7 @@ module venc_tb;
   function automatic bit slice_blocked();
     if (transfer_blocked())
       return 1'b1;
-    if (!core_rst_n && $realtime - core_fall_ns > 4.0 * core_period + 4.0 * TX_PERIOD)
+    if (!core_rst_n && $realtime - core_fall_ns > 4.0 * core_period + 4.0 * tx_period)
       return 1'b1;
     if (tx_edges - slice_release_edge <= 2)
       return 1'b1;
@@ -722,7 +731,7 @@ module venc_tb;
       inside_slice = 1'b0;
   endtask
 
-  always @(posedge tx_clk) begin
+  always @(posedge bench_tx_clk) begin
     tx_edges++;
 
     if (monitor_active) begin
@@ -740,7 +749,7 @@ module venc_tb;
       hold_data    = out_data;
 
       // transfer
-      if (out_valid && !tx_rst_n && $realtime - tx_fall_ns > 5.0 * TX_PERIOD)
+      if (out_valid && !tx_rst_n && $realtime - tx_fall_ns > 5.0 * tx_period)
         fail("out_valid high while the tx_clk reset is asserted");
       if (out_valid && out_ready) begin
         if (transfer_blocked())
@@ -875,7 +884,7 @@ module venc_tb;
   // Status
   // ======================================================================
 
-  always @(posedge core_clk) begin
+  always @(posedge bench_core_clk) begin
     core_cycles++;
     if (!core_rst_n && $realtime - core_fall_ns > 5.0 * core_period && (stat_frame_done || stat_overflow))
       fail("a status output pulsed while the core_clk reset is asserted");
@@ -915,18 +924,34 @@ module venc_tb;
     monitor_active = 1'b1;
 
     #(RELEASE_NS - TRAFFIC_NS);
-    @(negedge mem_clk);
-    mem_rst_n          = 1'b1;
-    input_release_edge = mem_edges;
-    @(negedge core_clk);
-    core_rst_n          = 1'b1;
-    input_release_edge  = mem_edges;
-    slice_release_edge  = tx_edges;
-    @(negedge tx_clk);
-    tx_rst_n            = 1'b1;
-    output_release_edge = tx_edges;
+    if (capture) begin
+      // In scan mode the raw resets reach the domain flops with no
+      // synchronizer, so all three are released together half a scan_clk
+      // cycle before an edge. They are held for RESET_CYCLES edges first,
+      // because the synchronizer and handshake flops have no reset and
+      // settle only while clocked.
+      repeat (RESET_CYCLES) @(posedge scan_clk);
+      @(negedge scan_clk);
+      mem_rst_n           = 1'b1;
+      core_rst_n          = 1'b1;
+      tx_rst_n            = 1'b1;
+      input_release_edge  = mem_edges;
+      slice_release_edge  = tx_edges;
+      output_release_edge = tx_edges;
+    end else begin
+      @(negedge bench_mem_clk);
+      mem_rst_n          = 1'b1;
+      input_release_edge = mem_edges;
+      @(negedge bench_core_clk);
+      core_rst_n          = 1'b1;
+      input_release_edge  = mem_edges;
+      slice_release_edge  = tx_edges;
+      @(negedge bench_tx_clk);
+      tx_rst_n            = 1'b1;
+      output_release_edge = tx_edges;
+    end
 
-    repeat (8) @(posedge tx_clk);
+    repeat (8) @(posedge bench_tx_clk);
     check_known("the power-on reset");
     counting = 1'b1;
   endtask
@@ -1005,25 +1030,25 @@ module venc_tb;
       ahead -= slice_cycles[MAIN][index];
 
     while (done_count < 1)
-      @(negedge core_clk);
+      @(negedge bench_core_clk);
     anchor = done_cycle[0];
     aim    = anchor + longint'(target_offset + FULL_PASS / 2);
     $display("bench: pass %0d, a full re-encode at cycle %0d of slice %0d, starts %0d core_clk cycles after the first frame",
              target, ahead, target_slice, target_offset);
 
     while (stream_slice < target_slice && core_cycles < aim)
-      @(posedge tx_clk);
+      @(posedge bench_tx_clk);
 
     // Hold the slice before the re-encode's own in flight.
     if (reset_domain != "mem") begin
       while (!(inside_slice && word_in_slice >= 2 && words_left >= 3) && core_cycles < aim)
-        @(posedge tx_clk);
+        @(posedge bench_tx_clk);
       output_stalled = 1'b1;
       $display("bench: out_ready held low from %0.1f ns, slice word %0d", $realtime, word_in_slice);
     end
 
     while (core_cycles < aim)
-      @(negedge core_clk);
+      @(negedge bench_core_clk);
 
     // position from the observed close
     if (stream_slice < target_slice || !header_clean[target_slice - 1] || !header_clean[first_end]) begin
@@ -1050,7 +1075,7 @@ module venc_tb;
       aim_reencode();
     end else begin
       forever begin
-        @(posedge tx_clk);
+        @(posedge bench_tx_clk);
         if (reset_due())
           break;
       end
@@ -1075,8 +1100,8 @@ module venc_tb;
     if (reset_domain == "mem") begin
       mem_rst_n   = 1'b0;
       mem_fall_ns = $realtime;
-      repeat (RESET_CYCLES) @(posedge mem_clk);
-      @(negedge mem_clk);
+      repeat (RESET_CYCLES) @(posedge bench_mem_clk);
+      @(negedge bench_mem_clk);
       mem_rst_n          = 1'b1;
       input_release_edge = mem_edges;
       source_restart     = 1'b1;
@@ -1087,10 +1112,10 @@ module venc_tb;
       output_disturbed = 1'b1;
       if (inside_slice)
         zero_fill_allowed = 1'b1;
-      repeat (8) @(posedge tx_clk);
+      repeat (8) @(posedge bench_tx_clk);
       output_stalled = 1'b0;
-      repeat (RESET_CYCLES) @(posedge core_clk);
-      @(negedge mem_clk);
+      repeat (RESET_CYCLES) @(posedge bench_core_clk);
+      @(negedge bench_mem_clk);
       core_rst_n          = 1'b1;
       input_release_edge  = mem_edges;
       slice_release_edge  = tx_edges;
@@ -1100,10 +1125,10 @@ module venc_tb;
       tx_rst_n         = 1'b0;
       tx_fall_ns       = $realtime;
       output_disturbed = 1'b1;
-      repeat (8) @(posedge tx_clk);
+      repeat (8) @(posedge bench_tx_clk);
       output_stalled = 1'b0;
-      repeat (RESET_CYCLES - 8) @(posedge tx_clk);
-      @(negedge tx_clk);
+      repeat (RESET_CYCLES - 8) @(posedge bench_tx_clk);
+      @(negedge bench_tx_clk);
       tx_rst_n            = 1'b1;
       output_release_edge = tx_edges;
       if (inside_slice)
@@ -1116,7 +1141,7 @@ module venc_tb;
     release_ns     = $realtime;
     $display("bench: %s reset released at %0.1f ns", reset_domain, $realtime);
 
-    repeat (8) @(posedge tx_clk);
+    repeat (8) @(posedge bench_tx_clk);
     check_known({"the ", reset_domain, " reset"});
   endtask
 
@@ -1280,6 +1305,7 @@ module venc_tb;
         ready_mode    = READY_RANDOM;
         ready_percent = 55;
       end
+      "capture":          main_case = "reencode_backlog";
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_run();
@@ -1355,8 +1381,8 @@ module venc_tb;
   task automatic end_scenario();
     source_active  = 1'b0;
     monitor_active = 1'b0;
-    repeat (4) @(posedge tx_clk);
-    repeat (4) @(posedge mem_clk);
+    repeat (4) @(posedge bench_tx_clk);
+    repeat (4) @(posedge bench_mem_clk);
   endtask
 
   // ======================================================================
@@ -1369,6 +1395,17 @@ module venc_tb;
     void'($value$plusargs("cases=%s", case_folder));
     if ($value$plusargs("period_ns=%s", period_text))
       core_period = period_text.atoreal();
+
+    // capture mode
+    if (test_name == "capture") begin
+      capture     = 1'b1;
+      scan_mode   = 1'b1;
+      core_period = SCAN_PERIOD;
+      mem_period  = SCAN_PERIOD;
+      tx_period   = SCAN_PERIOD;
+      $display("bench: scan_mode high, scan_en low, every domain on scan_clk at %0.1f ns", SCAN_PERIOD);
+    end
+
     plan_run(test_name);
     $display("bench: test %s, seed %0d, core_clk period %0.3f ns, %0d scenarios", test_name, seed, core_period,
              plan.size());
@@ -1388,7 +1425,7 @@ module venc_tb;
         domain_reset();
 
       while (!run_complete())
-        @(posedge tx_clk);
+        @(posedge bench_tx_clk);
       $display("bench: last expected word at %0.1f ns", $realtime);
       #(DRAIN_NS);
       check_status();
