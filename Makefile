@@ -255,26 +255,35 @@ mutants:
 # ======================================================================
 
 # One mode and corner a session, because with several corners loaded the
-# fast model would take the slow clock-to-output. The func sessions extract
-# the SPEF of their corner, which the later sessions read. Mode shift has a
-# slow and a fast model only, for the parent's scan paths on scan_clk,
-# which no func model times. Each mode's SDC is written last, with all
-# three corners loaded.
+# fast model would take the slow clock-to-output. Each session writes the
+# late and the early model of its mode and corner. The func sessions run
+# first and extract the SPEF of their corner, which the later sessions
+# read. The other modes have slow and fast models only, for the parent's
+# paths on scan_clk, which no func model times. Each mode's SDC is written
+# last, with all three corners loaded.
+VIEW_MODES  := func shift capture
+VIEW_LIST   := func:slow func:typ func:fast $(foreach mode,$(filter-out func,$(VIEW_MODES)),$(mode):slow $(mode):fast)
 VIEW_RUN    := $(OPENROAD) flow/venc/views.tcl
+OPENROAD_PY := openroad -python -no_init -exit -threads $(THREADS)
 
-views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/venc/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/venc/views.tcl flow/venc/lef_antenna.py \
+       $(foreach mode,$(VIEW_MODES),constraints/venc_$(mode).sdc)
 	rm -rf $(BUILD_DIR)/views
-	$(call run_stage,MODE=func CORNER=slow $(VIEW_RUN),views_func_slow)
-	$(call run_stage,MODE=func CORNER=typ $(VIEW_RUN),views_func_typ)
-	$(call run_stage,MODE=func CORNER=fast $(VIEW_RUN),views_func_fast)
-	$(call run_stage,MODE=shift CORNER=slow $(VIEW_RUN),views_shift_slow)
-	$(call run_stage,MODE=shift CORNER=fast $(VIEW_RUN),views_shift_fast)
-	$(call run_stage,MODE=func CORNER=all $(VIEW_RUN),views_func_sdc)
-	$(call run_stage,MODE=shift CORNER=all $(VIEW_RUN),views_shift_sdc)
+	@mkdir -p $(LOG)
+	for view in $(VIEW_LIST) $(addsuffix :all,$(VIEW_MODES)); do \
+	  mode=$${view%:*}; corner=$${view#*:}; \
+	  log=$(LOG)/views_$${mode}_$${corner/all/sdc}.log; \
+	  MODE=$$mode CORNER=$$corner $(VIEW_RUN) > $$log 2>&1 || { tail -40 $$log; exit 1; }; \
+	done
+	mv $(BUILD_DIR)/views/venc.lef $(BUILD_DIR)/views/work/venc_plain.lef
+	$(call run_stage,DATABASE=$(BUILD_DIR)/final.odb LEF_IN=$(BUILD_DIR)/views/work/venc_plain.lef \
+	  LEF_OUT=$(BUILD_DIR)/views/venc.lef $(OPENROAD_PY) flow/venc/lef_antenna.py,views_lef_antenna)
 
 # Loads every view as the parent would: the abstract beside the kit's
-# LEFs, each timing model in a parent netlist with its port timing held
-# to the budgets, and the netlist with each mode's SDC and every SPEF.
+# LEFs, each late and early model in a parent netlist with its port
+# timing held to the budgets, and the netlist with each mode's SDC and
+# every SPEF. At the fast corner the parent's hold at every port is also
+# compared with the block's own flat hold, in OpenSTA and in OpenROAD.
 # It builds nothing, so that a damaged copy can be checked too, as in
 # make views-check VIEW_DIR=build/damaged
 VIEW_DIR    ?= $(BUILD_DIR)/views
@@ -283,11 +292,17 @@ VIEW_DIR    ?= $(BUILD_DIR)/views
 views-check:
 	status=0; \
 	VIEW_DIR=$(VIEW_DIR) CHECK=lef $(OPENROAD) scripts/views_check.tcl || status=1; \
-	for view in func:slow func:typ func:fast shift:slow shift:fast; do \
+	VIEW_DIR=$(VIEW_DIR) BUILD_DIR=$(BUILD_DIR) $(OPENROAD_PY) scripts/lef_antenna_check.py || status=1; \
+	for mode in $(VIEW_MODES); do \
+	  VIEW_DIR=$(VIEW_DIR) CHECK=flat MODE=$$mode CORNER=fast \
+	    sta -no_init -no_splash -exit scripts/views_check.tcl || status=1; \
+	done; \
+	for view in $(VIEW_LIST); do \
 	  VIEW_DIR=$(VIEW_DIR) CHECK=liberty MODE=$${view%:*} CORNER=$${view#*:} \
 	    sta -no_init -no_splash -exit scripts/views_check.tcl || status=1; \
 	done; \
-	for mode in func shift; do \
+	for mode in $(VIEW_MODES); do \
+	  VIEW_DIR=$(VIEW_DIR) CHECK=liberty MODE=$$mode CORNER=fast $(OPENROAD) scripts/views_check.tcl || status=1; \
 	  VIEW_DIR=$(VIEW_DIR) CHECK=netlist MODE=$$mode $(OPENROAD) scripts/views_check.tcl || status=1; \
 	done; \
 	exit $$status

@@ -143,11 +143,12 @@ Ports                                     Clock         Input delay  Output dela
 ``stat_frame_done``, ``stat_overflow``    ``core_clk``               3.4 ns
 ========================================  ============  ===========  ============
 
-The load check reads each timing view beside the kit's Liberty in a parent
-netlist that holds one instance of the block, with no clock tree in the
-parent. It takes the worst setup and hold constraint of each input group and
-the clock-to-output of each output group at 20 fF, and holds them to the
-limits that the budgets leave. With the period ``T``, the setup uncertainty
+The load check reads the late and early timing views of each mode and
+corner beside the kit's Liberty in a parent netlist that holds one instance
+of the block, with no clock tree in the parent. It takes the worst setup and
+hold constraint of each input group and the latest and earliest
+clock-to-output of each output group at 20 fF, and holds them to the limits
+that the budgets leave. With the period ``T``, the setup uncertainty
 ``U``, the hold uncertainty of 0.05 ns, the budget ``B`` and the reference
 arrival ``R``, the limits are
 
@@ -185,6 +186,21 @@ Ports                                     Arc               Slow ns          Fas
 ``out_ready``                             setup, hold       2.026, -0.248    0.789, -0.095
 ``stat_frame_done``, ``stat_overflow``    clock-to-output   3.755            1.493
 ========================================  ================  ===============  ===============
+
+At the fast corner the check also times hold at every stream and status
+port (every scan port in mode ``shift``) twice, against the port's clock at
+the block's clock pin with 0 ns of delay, 0.05 ns of hold uncertainty, an
+``sg13g2_buf_2`` driver on every input and 20 fF on every output. The first
+time is through the models in the parent, in OpenSTA and again in OpenROAD.
+The second is the block's own flat timing from the netlist, the fast SPEF
+and the mode's SDC without derates. Each port's two hold slacks must agree
+within 10 ps. The models take an ideal edge at every port, while the driver
+gives an edge of up to 18 ps at the fast corner (14 ps at the clock pins),
+and a cell's delay moves by up to about half of its input edge, which gives
+9 ps. The output tables add at most 1 ps between their load points. On the
+views of the release 1.2 database the largest difference was 8.7 ps
+(``out_data[3]`` in mode ``capture``). Mode ``capture`` is compared on its
+tester ports as mode ``shift`` is on the scan ports.
 
 The reset pins carry setup arcs that stand for the 7.5 ns bound of the
 block's constraints. The resets are asynchronous, and the parent bounds
@@ -369,8 +385,13 @@ File                                Content
 ``venc.lef``                        abstract: outline, signal pins with their layers, supply pins on
                                     TopMetal2, obstructions on Metal1 to Metal5 and TopMetal1
 ``venc.v``                          final netlist without fill, SRAM macros as instances
-``venc_func_{slow,typ,fast}.lib``   timing model of mode ``func`` at each corner
-``venc_shift_{slow,fast}.lib``      timing model of mode ``shift`` for the scan ports
+``venc_func_{slow,typ,fast}.lib``   late timing model of mode ``func`` at each corner
+``venc_func_*_early.lib``           early timing model of mode ``func`` at each corner
+``venc_shift_{slow,fast}.lib``      late timing model of mode ``shift`` for the scan ports
+``venc_shift_*_early.lib``          early timing model of mode ``shift`` at each corner
+``venc_capture_{slow,fast}.lib``    late timing model of mode ``capture`` for the tester ports
+``venc_capture_*_early.lib``        early timing model of mode ``capture`` at each corner
+``venc_capture.sdc``                constraints of mode ``capture`` as the timer holds them
 ``venc_{slow,typ,fast}.spef``       parasitics extracted from the final layout at each corner
 ``venc_func.sdc``                   constraints of mode ``func`` as the timer holds them
 ``venc_shift.sdc``                  constraints of mode ``shift`` as the timer holds them
@@ -385,10 +406,50 @@ add to every arc from the clock pins. The arcs carry no OCV derate, so the
 parent applies its own to them. The models also carry the supply pins as
 ``pg_pin`` groups on the corner's voltage.
 
-The mode ``shift`` has models at the slow and fast corners only. The
-parent needs them for its scan paths, ``scan_in`` and ``scan_out`` against
-``scan_clk``, which no ``func`` model times, and the specification judges
-setup at the slow corner and hold at both.
+Each mode and corner has two models of the same cell ``venc``. The late
+model gives every output its latest clock-to-output, and the early model
+(library name with ``_early``) its earliest. Both give every input the setup
+constraint of its latest path and the hold constraint of its earliest path.
+A parent reads them as the max and min library of the corner, which
+OpenSTA and OpenROAD both accept:
+
+.. code-block:: tcl
+
+   define_corners slow fast
+   read_liberty -corner fast -max venc_func_fast.lib
+   read_liberty -corner fast -min venc_func_fast_early.lib
+
+The clock-to-output tables are measured rather than taken from the timer's
+model writer. The writer's table of an output reads, at a parent load, the
+arrival at about 22 fF more load than the flat block sees, which put the
+clock-to-output about 30 ps late at the fast corner and made the parent's
+output hold that much optimistic. Each table now holds,
+at each of its load points, the earliest or latest arrival at the port with
+that load less the output's pin capacitance. Because every output comes
+straight from a register, the earliest and latest clock-to-output of an
+output differ by at most 2 ps at the fast corner.
+
+The modes ``shift`` and ``capture`` have models at the slow and fast
+corners only, and the specification judges setup at the slow corner and
+hold at both. The parent needs the ``shift`` models for its scan paths,
+``scan_in`` and ``scan_out`` against ``scan_clk``, which no ``func`` model
+times. The tester's pattern generator and the parent also need the block's
+port timing on ``scan_clk`` with ``scan_en`` low, which neither the
+``func`` models (functional clocks) nor the ``shift`` models (``scan_en``
+high, functional inputs blocked at the flops) give, so mode ``capture`` has
+models of its own.
+
+Each signal pin of the abstract carries antenna figures for the block's
+side of its net, measured on the routed database. ``ANTENNAGATEAREA`` is the
+sum of the gate areas of the cell inputs on the net, and ``ANTENNADIFFAREA``
+the diffusion area of its driver or antenna diode, as the kit's cell LEF
+gives them. Both are written without a layer, so they apply on every layer.
+``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give, for each
+layer, the area of the net's metal (wire segments with their extensions,
+router patches, via enclosures and cell pin shapes, without the pin shape
+itself) and of its via cuts, with overlaps counted once. The views check
+reads every figure back from the LEF in a fresh session and compares it
+with the routed database.
 
 The kit's extraction rules hold one model, so every SPEF extracts the
 nominal model. The kit's min and max rule sets differ from nominal in
@@ -479,13 +540,21 @@ The items below are not covered by the views or by their load check.
 * The arcs carry no OCV derate, so the margins of section 5 are nominal. The
   block's sign-off times the same port paths with 5% OCV against the
   budgets.
-* A model gives one clock-to-output for each output, the latest of its
-  corner. Output hold is judged with it, which is optimistic by the spread
-  between the earliest and latest path to that output.
+* The models' arcs are scalar in the input edge, so a parent's slow edge
+  at a clock or data pin is not followed. The flat comparison of section 5
+  bounds the effect of an ``sg13g2_buf_2`` edge at the fast corner only.
+* The flat comparison cannot tell the early model from the late one at the
+  outputs, because their difference (at most 2 ps) lies well within its
+  10 ps tolerance.
 * The reference arrival of the load check is the mid-point of the clock tree
   path figures, not the exact mean over the registers.
-* The LEF has no antenna figures for its pins, so the parent's antenna check
-  does not see the gate and diffusion area behind them.
+* The antenna partial areas of the LEF are the whole net on each layer,
+  which overstates the area that a lower layer connects before the pin
+  layer is built. No ``ANTENNAMAXAREACAR`` is given, so the parent does not
+  see the block's own cumulative ratios. The LEF check reads the figures
+  back against the same measurement that wrote them, and the measurement
+  itself was compared once with OpenROAD's ``check_antennas`` on the 51
+  single-gate input nets, not in a script.
 * The models carry no power figures. Section 8 gives the block's power.
 * Modes ``shift`` and ``capture`` have no typical-corner model, and no
   pattern generation or fault simulation of capture was run.

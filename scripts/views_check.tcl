@@ -6,10 +6,12 @@ source flow/venc/config.tcl
 
 set view_dir $::env(VIEW_DIR)
 set check    $::env(CHECK)
+set tool [expr {[info commands ord::get_db] ne "" ? "openroad" : "sta"}]
 switch -- $check {
   lef     { set label lef }
   netlist { set label "netlist $::env(MODE)" }
-  default { set label "liberty $::env(MODE) $::env(CORNER)" }
+  flat    { set label "flat $::env(MODE) $::env(CORNER)" }
+  default { set label "liberty $::env(MODE) $::env(CORNER), $tool" }
 }
 set failures 0
 set checks 0
@@ -80,6 +82,35 @@ foreach {name width direction side layer group} $ports {
     }
   }
 }
+
+# Each group: ports, clock, period, setup uncertainty, kind and budget, as
+# the block specification (section 15) and the interface specification
+# (section 1) give them. The shift and capture views hold the tester's
+# ports to a fifth of the scan_clk period.
+set hold_uncertainty 0.05
+set load_pf 0.020
+set mode_groups {
+  func {
+    in_stream   {in_data[*] in_valid}            mem_clk   7.5     0.22  input   3.4
+    in_ready    {in_ready}                       mem_clk   7.5     0.22  output  3.0
+    out_stream  {out_data[*] out_valid}          tx_clk    13.468  0.40  output  6.7
+    out_ready   {out_ready}                      tx_clk    13.468  0.40  input   5.4
+    status      {stat_frame_done stat_overflow}  core_clk  8.417   0.25  output  3.4
+  }
+  shift {
+    scan_in     {scan_in[*]}                     scan_clk  40.0    1.0   input   8.0
+    scan_out    {scan_out[*]}                    scan_clk  40.0    1.0   output  8.0
+  }
+  capture {
+    tester_in   {in_data[*] in_valid out_ready}  scan_clk  40.0    1.0   input   8.0
+    tester_out  {in_ready out_data[*] out_valid stat_frame_done stat_overflow scan_out[*]}
+                                                 scan_clk  40.0    1.0   output  8.0
+  }
+}
+
+# Corners of each kit Liberty and SRAM view
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 # ======================================================================
 # LEF abstract
@@ -356,25 +387,127 @@ if {$check eq "netlist"} {
 }
 
 # ======================================================================
+# Flat hold at the ports
+# ======================================================================
+
+# The block's own hold at every port of the mode, from the netlist, the
+# SPEF and the mode's SDC at one corner. Each port is held against its
+# clock at the clock port with 0 ns of delay, and without derates, as the
+# parent sees the timing model. The Liberty check of the same corner
+# compares its own figures with these.
+proc hold_slack {port kind clock} {
+  set direction [expr {$kind eq "input" ? "-from" : "-to"}]
+  set slack ""
+  foreach end [find_timing_paths $direction $port -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set end_clock [get_property $end endpoint_clock]
+    if {$end_clock ne "" && [get_name $end_clock] eq $clock} {
+      set slack [get_property $end slack]
+    }
+  }
+  return $slack
+}
+
+if {$check eq "flat"} {
+  set mode $::env(MODE)
+  set corner $::env(CORNER)
+  set netlist $view_dir/venc.v
+  set sdc $view_dir/venc_$mode.sdc
+  set spef $view_dir/venc_$corner.spef
+  set figures $view_dir/work/venc_flat_${mode}_$corner.txt
+  file mkdir [file dirname $figures]
+  file delete -force $figures
+  puts "views check: $netlist with $sdc and $spef"
+
+  read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  foreach master $sram_masters {
+    read_liberty $sram_dir/lib/${master}_[dict get $sram_corners $corner].lib
+  }
+  if {![file readable $netlist] || [catch {read_verilog $netlist; link_design venc} message]} {
+    unreadable flat/read "$netlist: [expr {[info exists message] ? $message : {missing}}]"
+  }
+  if {![file readable $spef] || [catch {read_spef $spef} message]} {
+    unreadable flat/spef "$spef: [expr {[info exists message] ? $message : {missing}}]"
+  }
+
+  # The SDC without its port delays and derates
+  if {![file readable $sdc]} {
+    unreadable flat/sdc "$sdc: missing"
+  }
+  set channel [open $sdc]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_input_delay|set_output_delay|set_timing_derate)\M}]
+  set flat_sdc $view_dir/work/venc_flat_$mode.sdc
+  set channel [open $flat_sdc w]
+  puts $channel [join $kept \n]
+  close $channel
+  if {[catch {read_sdc $flat_sdc} message]} {
+    unreadable flat/sdc "$flat_sdc: $message"
+  }
+
+  set rows {}
+  foreach {group patterns clock period setup kind budget} [dict get $mode_groups $mode] {
+    if {$kind eq "input"} {
+      set_input_delay -min 0 -clock $clock [get_ports $patterns]
+    } else {
+      set_output_delay -min 0 -clock $clock [get_ports $patterns]
+    }
+  }
+  foreach {group patterns clock period setup kind budget} [dict get $mode_groups $mode] {
+    set missing {}
+    foreach port [get_ports $patterns] {
+      set name [get_full_name $port]
+      set slack [hold_slack $port $kind $clock]
+      if {$slack eq ""} {
+        lappend missing $name
+      } else {
+        lappend rows [list $group $name $slack]
+      }
+    }
+    judge flat/$group [expr {![llength $missing]}] \
+      "[llength [get_ports $patterns]] ports timed against $clock[expr {[llength $missing] ? ", no hold path at [lrange $missing 0 4]" : ""}]"
+  }
+  set channel [open $figures w]
+  puts $channel [join $rows \n]
+  close $channel
+  puts "views check: [llength $rows] hold figures in $figures"
+  verdict
+}
+
+# ======================================================================
 # Liberty in a parent netlist
 # ======================================================================
 
 set mode   $::env(MODE)
 set corner $::env(CORNER)
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set kit_lib $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+set kit_lib $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 set library_name venc_${mode}_$corner
 set view_lib $view_dir/$library_name.lib
-puts "views check: $view_lib beside [file tail $kit_lib]"
+set early_lib $view_dir/${library_name}_early.lib
+puts "views check: $view_lib and $early_lib beside [file tail $kit_lib]"
 
-read_liberty $kit_lib
-if {![file readable $view_lib] || [catch {read_liberty $view_lib} message]} {
-  unreadable liberty/read "$view_lib: [expr {[info exists message] ? $message : {missing}}]"
+# The late model serves the max paths and the early model the min paths
+# of the corner, as a parent reads them
+if {$tool eq "openroad"} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  if {[catch {read_lef $view_dir/venc.lef} message]} {
+    unreadable liberty/lef "$view_dir/venc.lef: $message"
+  }
 }
-if {[get_lib_cells -quiet $library_name/venc] eq ""} {
-  unreadable liberty/read "$view_lib holds no cell venc in library $library_name"
+define_corners $corner
+read_liberty -corner $corner $kit_lib
+foreach {side lib} [list max $view_lib min $early_lib] {
+  if {![file readable $lib] || [catch {read_liberty -corner $corner -$side $lib} message]} {
+    unreadable liberty/read "$lib: [expr {[info exists message] ? $message : {missing}}]"
+  }
 }
-judge liberty/read 1 "library $library_name, cell venc"
+foreach name [list $library_name ${library_name}_early] {
+  if {[get_lib_cells -quiet $name/venc] eq ""} {
+    unreadable liberty/read "library $name holds no cell venc"
+  }
+}
+judge liberty/read 1 "cell venc of $library_name (max) and ${library_name}_early (min)"
 
 # Parent netlist with one instance of the block
 set parent $view_dir/work/venc_parent_${mode}_$corner.v
@@ -425,25 +558,7 @@ judge liberty/ports [expr {![llength $faults]}] \
 # Port timing against the budgets
 # ======================================================================
 
-# Each group: ports, clock, period, setup uncertainty, kind and budget, as
-# the block specification (section 15) and the interface specification
-# (section 1) give them. The shift views hold the scan ports to the
-# tester's fifth of the period.
-set hold_uncertainty 0.05
-set load_pf 0.020
-set groups [dict get {
-  func {
-    in_stream   {in_data[*] in_valid}            mem_clk   7.5     0.22  input   3.4
-    in_ready    {in_ready}                       mem_clk   7.5     0.22  output  3.0
-    out_stream  {out_data[*] out_valid}          tx_clk    13.468  0.40  output  6.7
-    out_ready   {out_ready}                      tx_clk    13.468  0.40  input   5.4
-    status      {stat_frame_done stat_overflow}  core_clk  8.417   0.25  output  3.4
-  }
-  shift {
-    scan_in     {scan_in[*]}                     scan_clk  40.0    1.0   input   8.0
-    scan_out    {scan_out[*]}                    scan_clk  40.0    1.0   output  8.0
-  }
-} $mode]
+set groups [dict get $mode_groups $mode]
 
 # Clock tree path of each clock pin, as the model states it. The budgets
 # count from the mean clock arrival at the registers, which the check
@@ -527,7 +642,7 @@ foreach {group patterns clock period setup kind budget} $groups {
       set slack [get_property $ends slack]
 
       # Setup and hold constraints for inputs, clock-to-output for outputs.
-      # The model gives one clock-to-output, the latest of the corner.
+      # The max paths take the late model and the min paths the early one.
       if {$kind eq "input"} {
         set arc [expr {$side eq "max" ? $period - $slack : -$slack}]
         set larger 1
@@ -572,4 +687,72 @@ foreach {group patterns clock period setup kind budget} $groups {
 
 puts [format "\n%-11s %-9s %-6s %8s %8s %9s %9s %9s" group clock check "arc ns" "ref ns" "budget ns" "limit ns" "margin ns"]
 puts [join $rows \n]
+
+# ======================================================================
+# Hold through the model against the flat block
+# ======================================================================
+
+if {$corner eq "fast"} {
+  set tolerance 0.010
+  set figures $view_dir/work/venc_flat_${mode}_$corner.txt
+  if {![file readable $figures]} {
+    unreadable $mode/$corner/flat "$figures: missing, so the flat check of the mode did not run"
+  }
+  set channel [open $figures]
+  set flat {}
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+      unreadable $mode/$corner/flat "unparsed line in $figures: $line"
+    }
+    dict set flat [lindex $line 1] [lindex $line 2]
+  }
+  close $channel
+
+  # As on the flat side, every input is driven by sg13g2_buf_2 and hold
+  # has its uncertainty
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+  set rows {}
+  foreach {group patterns clock period setup kind budget} $groups {
+    set faults {}
+    set widest ""
+    set widest_port ""
+    set parent_worst ""
+    set flat_worst ""
+    foreach port [get_ports $patterns] {
+      set name [get_full_name $port]
+      set slack [hold_slack $port $kind $clock]
+      if {![dict exists $flat $name]} {
+        lappend faults "$name has no flat figure"
+        continue
+      }
+      if {$slack eq ""} {
+        lappend faults "$name has no hold path through the model"
+        continue
+      }
+      set flat_slack [dict get $flat $name]
+      set difference [expr {$slack - $flat_slack}]
+      if {$widest eq "" || abs($difference) > abs($widest)} {
+        set widest $difference
+        set widest_port $name
+      }
+      set parent_worst [expr {$parent_worst eq "" ? $slack : min($parent_worst, $slack)}]
+      set flat_worst [expr {$flat_worst eq "" ? $flat_slack : min($flat_worst, $flat_slack)}]
+    }
+    if {[llength $faults] || $widest eq ""} {
+      judge $mode/$corner/$group/flat_hold 0 "[lrange $faults 0 4]"
+      continue
+    }
+    lappend rows [format "%-11s %-6s %5d %10.3f %10.3f %11.3f  %s" \
+      $group $kind [llength [get_ports $patterns]] $flat_worst $parent_worst $widest $widest_port]
+    judge $mode/$corner/$group/flat_hold [expr {abs($widest) <= $tolerance}] \
+      [format "hold through the model %.3f ns, flat %.3f ns, largest difference %+.4f ns (%s), within %.3f ns" \
+        $parent_worst $flat_worst $widest $widest_port $tolerance]
+  }
+  puts [format "\n%-11s %-6s %5s %10s %10s %11s  %s" group kind ports "flat ns" "model ns" "largest ns" port]
+  puts [join $rows \n]
+}
+
 verdict

@@ -101,7 +101,10 @@ if {$corner eq "all"} {
 
 # write_timing_model adds the delay of an input's driving cell to every
 # arc that starts at that input, the clock ports' included. The model is
-# therefore written from a copy of the SDC without set_driving_cell.
+# therefore written from a copy of the SDC without set_driving_cell. The
+# derates and port delays go too, because the clock-to-output tables are
+# measured below in the same session and must be nominal and start at a
+# register. The timer leaves both out of its own arcs anyway.
 set channel [open $mode_sdc]
 set lines [split [read $channel] \n]
 close $channel
@@ -109,6 +112,7 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
 if {[llength $kept] == [llength $lines]} {
   error "$mode_sdc sets no driving cell, so the model SDC cannot be derived"
 }
+set kept [lsearch -all -inline -not -regexp $kept {^\s*(set_timing_derate|set_input_delay|set_output_delay)\M}]
 set model_sdc $work_dir/venc_${mode}_model.sdc
 set channel [open $model_sdc w]
 puts -nonewline $channel [join $kept \n]
@@ -142,10 +146,144 @@ set voltage_maps "\n  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);\n"
 if {![regsub {\n(\s*nom_voltage\s*:[^\n]*\n)} $text "\n\\1$voltage_maps" text]} {
   error "$model_lib has no nom_voltage line to place the voltage maps after"
 }
-set channel [open $view_dir/$library_name.lib w]
-puts -nonewline $channel $text
-close $channel
-puts "views: $view_dir/$library_name.lib"
+
+# ======================================================================
+# Earliest and latest clock-to-output
+# ======================================================================
+
+# The timer gives each output one clock-to-output table, from the latest
+# path, and a parent reads it at about 22 fF more load than the flat
+# block sees (37 ps on out_data at the fast corner). Both tables of every
+# output are therefore measured here. At each load of the table, the port
+# carries that load less the pin capacitance that the model gives the
+# output, and the earliest and latest arrivals at the port fill the early
+# and the late model.
+if {![regexp {\n\s*time_unit\s*:\s*"1ns";} $text]} {
+  error "$model_lib is not in ns, so the measured tables cannot be written"
+}
+set outputs {}
+set pin ""
+set direction ""
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set direction ""
+  } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+  } elseif {$direction eq "output" && [regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> capacitance]} {
+    dict set outputs $pin capacitance $capacitance
+  } elseif {$direction eq "output" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> axis]} {
+    dict set outputs $pin axis [lmap value [split $axis ,] {string trim $value}]
+  }
+}
+set outputs [dict filter $outputs script {pin data} {dict exists $data axis}]
+if {![dict size $outputs]} {
+  error "$model_lib has no output pin with a table"
+}
+set points [lsort -unique [lmap {pin data} $outputs {llength [dict get $data axis]}]]
+if {[llength $points] != 1} {
+  error "$model_lib has output tables of [join $points { and }] loads"
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict lappend clock_ports [get_name $clock] [get_full_name $source]
+  }
+}
+
+# arrivals: {port clock_pin edge transition side} -> one figure per load
+set arrivals {}
+for {set point 0} {$point < $points} {incr point} {
+  dict for {port data} $outputs {
+    set load [expr {[lindex [dict get $data axis] $point] - [dict get $data capacitance]}]
+    set_load -pin_load [expr {max(0.0, $load)}] [get_ports $port]
+  }
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  dict for {port data} $outputs {
+    set vertex [lindex [[sta::find_pin $port] vertices] 0]
+    set found {}
+    foreach transition {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+          set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+          set time [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
+          foreach clock_pin [dict get $clock_ports $clock] {
+            set key [list $port $clock_pin $edge $transition $side]
+            if {[dict exists $found $key]} {
+              set time [tcl::mathfunc::$side $time [dict get $found $key]]
+            }
+            dict set found $key $time
+          }
+        }
+        $paths finish
+      }
+    }
+    dict for {key time} $found {
+      dict lappend arrivals $key $time
+    }
+  }
+}
+
+# Every clock-to-output table of the model takes the measured figures
+proc measured_tables {text side arrivals} {
+  set lines {}
+  set replaced 0
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+              && [regexp {^(\s*)values\(} $line -> indent]} {
+      set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+      set transition [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      set key [list $pin $related $edge $transition $side]
+      if {![dict exists $arrivals $key]} {
+        error "no $side arrival at $pin from the $edge edge of $related ($transition)"
+      }
+      set line "${indent}values(\"[join [lmap time [dict get $arrivals $key] {format %.5f $time}] ,]\");"
+      set table ""
+      incr replaced
+    }
+    lappend lines $line
+  }
+  if {!$replaced} {
+    error "no clock-to-output table to replace"
+  }
+  return [join $lines \n]
+}
+
+set late_text [measured_tables $text max $arrivals]
+set early_text [measured_tables $text min $arrivals]
+set early_name ${library_name}_early
+if {![regsub "library \\($library_name\\)" $early_text "library ($early_name)" early_text]} {
+  error "$model_lib has no library group $library_name"
+}
+
+set spread {}
+dict for {key times} $arrivals {
+  lassign $key port clock_pin edge transition side
+  if {$side ne "max"} continue
+  set early [dict get $arrivals [lreplace $key end end min]]
+  lappend spread [list [tcl::mathfunc::max {*}[lmap late $times first $early {expr {$late - $first}}]] $port]
+}
+lassign [lindex [lsort -real -index 0 -decreasing $spread] 0] widest widest_port
+puts [format "views: %d outputs, widest spread between earliest and latest %.3f ns (%s)" \
+  [dict size $outputs] $widest $widest_port]
+
+foreach {name content} [list $library_name $late_text $early_name $early_text] {
+  set channel [open $view_dir/$name.lib w]
+  puts -nonewline $channel $content
+  close $channel
+  puts "views: $view_dir/$name.lib"
+}
 
 # ======================================================================
 # Corner-free views
