@@ -251,6 +251,16 @@ mutants:
 	signoff run signoff/venc.toml --only mutants --out build/signoff/mutants
 
 # ======================================================================
+# Formal proofs of mutant survivors
+# ======================================================================
+
+# Each proof runs into build/formal, and the target fails if any of them
+# fails or does not finish.
+.PHONY: formal
+formal:
+	formal/run.sh
+
+# ======================================================================
 # Hand-off views
 # ======================================================================
 
@@ -418,6 +428,7 @@ drc-extra: gds
 ci:
 	python3 model/test_model.py
 	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
+	$(MAKE) formal
 	$(MAKE) $(BUILD_DIR)/6_scan.odb
 	signoff run signoff/venc.toml --early $(BUILD_DIR)/6_scan.odb --out build/ci/early
 	$(MAKE) check-floorplan PLACED=6_placed

@@ -14,7 +14,7 @@ Each finding was worked as a concrete case, and the specification now carries
 the fix. No target was eased. The table below lists the findings with the
 test or run that covers each. Bench scenarios are named by their ``test``
 argument, which plays the scenario alone. The sign-off bench plays every
-scenario within one of its nine runs, as the checks document lists.
+scenario within one of its ten runs, as the checks document lists.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +354,71 @@ the reciprocal of min(q + stride, ``q_max``) known from the start of the first
 pass and selected in loop cycle 7 for its first use in cycle 9, and the step
 after a re-encode from q = 8 at stride 2 being 9 to 11 after a commit and 10
 after a fallback.
+
+5 Review of the hand-off
+========================
+
+The hand-off of release 1.2 left four gaps for the camera-head integrator
+and the test engineer, each already listed in its integration notes or its
+mutant record. The table below lists them with the test or run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - In scan capture (``scan_mode`` high, ``scan_en`` low) the clock
+       multiplexers put all three domains on ``scan_clk``, so the Gray
+       pointers, the reset and flush flags into the synchronizers' first
+       stages and both sides of the two-port FIFOs become single-clock
+       paths. No mode timed them, and a hold miss there fails patterns on
+       the tester.
+     - serious
+     - Mode ``capture`` with its own constraints, timed at every corner,
+       with hold repair before routing and in the routed ECO. The capture
+       protocol is given in the scan document, section 5, and the
+       integration notes, section 7.
+     - Sign-off timing of mode ``capture``; ``test=capture`` runs a frame
+       on ``scan_clk`` alone.
+   * - H2
+     - Each timing model gave one clock-to-output per output, the latest of
+       its corner, so the parent's output hold was optimistic by the spread
+       between the earliest and latest path. The model writer's tables also
+       read the clock-to-output about 30 ps late at the fast corner.
+     - minor
+     - An early and a late model for each mode and corner, read as the min
+       and max library, with measured clock-to-output tables (integration
+       notes, section 9).
+     - ``make views-check`` compares the parent's fast-corner hold through
+       the models with the flat hold at every port within 10 ps. It fails
+       on the release 1.2 models. It does not fail on a copy whose early
+       arcs are the late ones, because the spread is at most 2 ps.
+   * - H3
+     - The LEF gave no antenna figures, so the parent's antenna check did
+       not see the gate area behind an input or the diffusion behind an
+       output.
+     - minor
+     - ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``, ``ANTENNAPARTIALMETALAREA``
+       and ``ANTENNAPARTIALCUTAREA`` on every signal pin, measured on the
+       routed database.
+     - ``make views-check`` reads every figure back; it fails on a copy of
+       the LEF with one ``ANTENNAGATEAREA`` removed.
+   * - H4
+     - Five mutants survived the release draw, each with a reason from
+       reading the RTL and none proven: ``scan_clk`` stuck at a clock
+       multiplexer (6), ``col_slice_last`` not reset (0), ``tail[2]`` cut
+       from the decide compare (20), the single-port read enable high
+       during a write (13), and ``copy_pending`` as the load condition of
+       ``col_slice_first`` (91).
+     - minor
+     - No design change. The single-port wrapper states what its read data
+       does during a write and asserts it (specification, section 5).
+     - ``test=capture`` kills 6. ``make formal`` proves 0, 20 and 91
+       unchanged at their unit's outputs, and 13 at every cycle that the
+       quantizer uses (mutant record, section 5).

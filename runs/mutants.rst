@@ -91,3 +91,79 @@ equivalence run of the module against the mutant (``equiv_simple`` and
 which does differ while the column side is idle; the unqualified
 ``sb_wr_slice_first`` output can then differ too, so a proof needs the
 slice buffer's sampling condition and was not made.
+
+5 Survivors of release 1.2
+==========================
+
+Each survivor of section 4 now has a better test or a proof, with the
+design and the draw unchanged. The table below gives the outcome of each.
+The proofs run in ``make formal`` (1 min 52 s, part of CI), which fails on
+any proof that fails, times out or stays undecided.
+
+========  ==============================================  ==============================================
+Survivor  Outcome                                         Draw
+========  ==============================================  ==============================================
+6         killed by ``test=capture``, which runs the      caught (27 of 30 in all modules)
+          block on ``scan_clk`` alone and fails at its
+          watchdog when ``scan_clk`` is stuck at the
+          ``tx_clk`` multiplexer
+0         proven: no output of ``venc_dct`` changes       survives, as the draw does not take a proof
+                                                          over a unit
+20        proven: no output of ``venc_rate`` changes      survives, as above
+91        proven: no output of ``venc_dct`` changes       survives, as above
+13        proven in part: ``rd_data1`` of the slice       survives, and is not equivalent in every cycle
+          buffer differs, but never two cycles after a
+          port-1 read, the only cycle that the
+          quantizer takes it
+========  ==============================================  ==============================================
+
+For survivors 0, 20 and 91 a script writes each mutant as an edit of a
+copy of the RTL under ``build/formal``. A miter holds the unit and its
+mutant on the same inputs, from one arbitrary power-up state and a reset,
+and SBY proves it by k-induction (smtbmc with Yices). The registers that
+feed ``sb_wr_data`` are proven instead by a Yosys equivalence run, which
+shares every signal of the two copies except the mutated flag, its
+pipeline flags and its output. No proof needs an assumption about a
+neighbouring unit. The table below gives the invariant that each proof adds
+to the equal registers and outputs.
+
+========  =====================================================  =======  =====
+Survivor  Invariant                                              Result   Time
+========  =====================================================  =======  =====
+0         ``col_slice_last`` differs only with ``col_active``    proven   49 s
+          low and ``pipe_valid`` at 0
+20        ``tail`` never exceeds 10                              proven   3 s
+91        ``col_slice_first`` differs only with the column       proven   48 s
+          side empty, and equals ``copy_slice_first`` whenever
+          the column side is busy with no copy pending
+========  =====================================================  =======  =====
+
+Survivor 91 therefore never reaches ``sb_wr_slice_first``, and the slice
+buffer's sampling condition named in section 4 is not needed. The mutant
+of survivor 0 written for the proof holds its flop during reset, while the
+draw's mutant loads its functional input; during reset ``copy_pending`` and
+``frame_open`` read 0, so that input equals the flop's own value, which was
+reasoned and not proven.
+
+Survivor 13 is a miter of two ``venc_slice_buf`` copies with free inputs,
+from reset and one power-up state. Each macro is a model of the kit's
+output register (a write with ``A_REN`` high loads the written word, one
+with ``A_REN`` low keeps the last word read), and a read returns a free
+word shared by both copies. k-induction at depth 6 proves every output
+equal in every cycle except ``rd_data1``, which is equal two cycles after
+``rd_en[1]``, also with the written-through word unknown. A PDR proof on
+``venc_rate`` with free inputs shows that port-1 words are taken only then.
+``rd_data1`` itself does differ after a bank swap with no read of macro 3,
+which a simulation with the kit's model showed, so the proof is not an
+equivalence and the survivor stays. The wrapper's assertion that its read
+data holds through a write fires in a bench run of a copy with the fault,
+but the mutant check removes assertions before it simulates.
+
+Each harness was seen to fail on a bad input: survivor 0 with the reset of
+``pipe_slice_last`` also removed, survivor 91 without its idle exception,
+survivor 20 with the compare cut to three bits (a trace from reset at step
+20), the equivalence run with a changed rounding constant, and survivor 13
+with ``A_REN`` stuck at 0. The base case of the k-induction proofs of
+survivors 0, 20 and 91 is one cycle deep, so their bad-input failures were
+failed induction steps, except that of survivor 20. The proofs are made on
+the RTL with one trial lane and do not cover the scan chains.
