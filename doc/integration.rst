@@ -19,10 +19,11 @@ specification, and its function in the block specification.
 The block is built with one trial lane. Every measured figure below names
 the run it comes from. Most come from the integration run of the one-lane
 block, on its final database after the hold ECO. Figures that only a
-sign-off run gives, the clock trees and the supply figures come from the
-release run of release 1.2 (run rel-c, commit ``b9b6d03``), whose
-database is built from the same synthesized netlist by the flow of that
-commit, with the clock trees of specification section 13.2.
+sign-off run gives, the clock trees, the supply figures and the port
+margins of the views come from the release runs named beside them (release
+1.2, run rel-c, commit ``b9b6d03``, and release 1.3, run rel-d, commit
+``513aa42``), whose databases are built from the same synthesized netlist
+with the clock trees of specification section 13.2.
 
 2 Outline
 =========
@@ -161,30 +162,31 @@ arrival ``R``, the limits are
 
 where ``R`` is the mid-point of the clock pin's two clock tree path figures,
 which stands for the mean arrival that the budgets count from. The table
-below gives the margin of each group in the integration run. Every margin is
-positive at every corner.
+below gives the margin of each group in release 1.3 (run rel-d). Every
+margin is positive at every corner.
 
 ========================================  =========  =========  =========  =========  =========  =========
 Ports                                     Setup      Hold       Setup      Hold       Setup      Hold
                                           slow ns    slow ns    typ ns     typ ns     fast ns    fast ns
 ========================================  =========  =========  =========  =========  =========  =========
-``in_data``, ``in_valid``                 2.053      0.827      2.782      0.494      3.173      0.319
-``in_ready``                              3.250      0.902      3.657      0.516      3.887      0.314
-``out_data``, ``out_valid``               5.511      0.580      5.838      0.335      6.027      0.200
-``out_ready``                             4.627      1.213      5.777      0.740      6.448      0.475
-``stat_frame_done``, ``stat_overflow``    3.367      0.823      3.949      0.467      4.254      0.297
+``in_data``, ``in_valid``                 2.117      1.163      2.801      0.687      3.178      0.424
+``in_ready``                              3.432      0.738      3.767      0.419      3.952      0.255
+``out_data``, ``out_valid``               5.593      0.475      5.890      0.279      6.061      0.175
+``out_ready``                             4.596      1.237      5.761      0.746      6.439      0.468
+``stat_frame_done``, ``stat_overflow``    3.712      0.571      4.155      0.314      4.378      0.201
 ========================================  =========  =========  =========  =========  =========  =========
 
-The table below gives the arcs behind the slow and fast margins.
+The table below gives the arcs behind the slow and fast margins. The hold
+margins of the outputs come from the early models.
 
 ========================================  ================  ===============  ===============
 Ports                                     Arc               Slow ns          Fast ns
 ========================================  ================  ===============  ===============
-``in_data``, ``in_valid``                 setup, hold       0.807, 0.142     0.273, 0.065
-``in_ready``                              clock-to-output   2.049            0.827
-``out_data``, ``out_valid``               clock-to-output   1.873            0.771
-``out_ready``                             setup, hold       2.026, -0.248    0.789, -0.095
-``stat_frame_done``, ``stat_overflow``    clock-to-output   3.755            1.493
+``in_data``, ``in_valid``                 setup, hold       0.740, -0.190    0.256, -0.029
+``in_ready``                              clock-to-output   1.811 to 1.871   0.750 to 0.773
+``out_data``, ``out_valid``               clock-to-output   1.586 to 1.836   0.688 to 0.769
+``out_ready``                             setup, hold       2.012, -0.226    0.767, -0.056
+``stat_frame_done``, ``stat_overflow``    clock-to-output   2.884 to 3.318   1.228 to 1.366
 ========================================  ================  ===============  ===============
 
 At the fast corner the check also times hold at every stream and status
@@ -197,9 +199,9 @@ and the mode's SDC without derates. Each port's two hold slacks must agree
 within 10 ps. The models take an ideal edge at every port, while the driver
 gives an edge of up to 18 ps at the fast corner (14 ps at the clock pins),
 and a cell's delay moves by up to about half of its input edge, which gives
-9 ps. The output tables add at most 1 ps between their load points. On the
-views of the release 1.2 database the largest difference was 8.7 ps
-(``out_data[3]`` in mode ``capture``). Mode ``capture`` is compared on its
+9 ps. The output tables add at most 1 ps between their load points. In
+release 1.3 (run rel-d) the largest difference was 8.3 ps (``scan_out[9]``
+in mode ``shift`` and ``out_data[27]`` in mode ``capture``). Mode ``capture`` is compared on its
 tester ports as mode ``shift`` is on the scan ports.
 
 The reset pins carry setup arcs that stand for the 7.5 ns bound of the
@@ -318,18 +320,21 @@ pointer and count registers, and by the slice buffer's ``capture``
 register. The scan document gives the protocol in full.
 
 The shift timing views give ``scan_in`` setup and hold and ``scan_out``
-clock-to-output against ``scan_clk`` (section 9). The load check holds them
-to the tester's 8 ns with the limits of section 5, a setup uncertainty of
-1.0 ns and the reference arrival of ``scan_clk``. The table below gives the
-margins in the integration run.
+clock-to-output against ``scan_clk``, and the capture views give every
+signal port against ``scan_clk`` with ``scan_en`` low (section 9). The load
+check holds them to the tester's 8 ns with the limits of section 5, a setup
+uncertainty of 1.0 ns and the reference arrival of ``scan_clk``. The table
+below gives the margins in release 1.3 (run rel-d).
 
-====================  =========  =========  =========  =========
-Ports                 Setup      Hold       Setup      Hold
-                      slow ns    slow ns    fast ns    fast ns
-====================  =========  =========  =========  =========
-``scan_in[9:0]``      29.468     0.531      30.368     0.233
-``scan_out[9:0]``     29.241     0.441      30.356     0.146
-====================  =========  =========  =========  =========
+=======  =====================  =========  =========  =========  =========
+Mode     Ports                  Setup      Hold       Setup      Hold
+                                slow ns    slow ns    fast ns    fast ns
+=======  =====================  =========  =========  =========  =========
+shift    ``scan_in[9:0]``       29.049     0.536      30.279     0.172
+shift    ``scan_out[9:0]``      29.319     0.681      30.329     0.230
+capture  signal inputs          27.895     1.161      29.762     0.401
+capture  signal outputs         29.319     0.443      30.329     0.166
+=======  =====================  =========  =========  =========  =========
 
 8 Power grid
 ============
