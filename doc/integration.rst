@@ -114,17 +114,18 @@ corner with the 5% late derate against the specification's 2.7 ns and
 ============  ===============  ===============  ===============  ======================  ======================
 Clock         Views, slow ns   Views, typ ns    Views, fast ns   Insertion, report       Skew, report
 ============  ===============  ===============  ===============  ======================  ======================
-``core_clk``  2.100 to 2.429   1.349 to 1.555   0.907 to 1.047   2.626 (release 1.2)     0.344 (release 1.2)
-``mem_clk``   0.948 to 1.099   0.604 to 0.710   0.410 to 0.482   1.213 (release 1.2)     0.165 (release 1.2)
-``tx_clk``    0.976 to 1.144   0.622 to 0.739   0.423 to 0.501   1.259 (release 1.2)     0.180 (release 1.2)
-``scan_clk``  2.100 to 2.429                    0.908 to 1.048   2.642 (release 1.2)     0.344 (release 1.2)
+``core_clk``  2.093 to 2.432   1.345 to 1.558   0.905 to 1.050   2.630 (release 1.3)     0.354 (release 1.3)
+``mem_clk``   0.949 to 1.097   0.605 to 0.707   0.411 to 0.480   1.211 (release 1.3)     0.161 (release 1.3)
+``tx_clk``    0.977 to 1.145   0.624 to 0.739   0.424 to 0.501   1.260 (release 1.3)     0.179 (release 1.3)
+``scan_clk``  2.093 to 2.432                    0.906 to 1.051   2.646 (release 1.3)     0.354 (release 1.3)
 ============  ===============  ===============  ===============  ======================  ======================
 
-The view figures come from the views of release 1.2 (run rel-c, commit
-``b9b6d03``), and the report figures from its clock tree report. Every
+The view figures come from the views of release 1.3 (run rel-d, commit
+``513aa42``), and the report figures from its clock tree report. Every
 domain meets the specification's 2.7 ns and 0.6 ns. ``scan_clk`` reaches
-the registers of all three domains in mode ``shift`` and has views at the
-slow and fast corners only (section 9).
+the registers of all three domains in modes ``shift`` and ``capture``,
+with the same figures in both, and has views at the slow and fast corners
+only (section 9).
 
 5 Port budgets
 ==============
@@ -363,12 +364,12 @@ IR-drop limit is shared between the levels, and the parent has 3% minus
 the block's own drop. The table below gives the figures.
 
 ==================================  ==============================  ==========================================
-Figure                              Release 1.2 (rel-c)             Earlier figure
+Figure                              Release 1.3 (rel-d)             Earlier figure
 ==================================  ==============================  ==========================================
 full-load power, typical corner     50.1 mW (41.8 mA at 1.20 V)     46.3 mW (38.6 mA at 1.20 V)
 static IR drop of the block         0.18% (2.15 mV)                 0.33% (3.97 mV)
 share left to the parent            2.82%                           2.67% on the earlier figure
-worst grid current to DC limit      0.208 (Metal1 rail)             0.131 (Metal1 rail)
+worst grid current to DC limit      0.209 (Metal1 rail)             0.131 (Metal1 rail)
 ==================================  ==============================  ==========================================
 
 The earlier figures come from the sign-off of the two-lane block (run record
