@@ -107,7 +107,18 @@ Check                      Bad input                                            
 ``power_report.py``        idle activity simulated on another netlist                    2
 ``grid_em_check.py``       self-test cases: a wire and a via over their limits, a        1 and 2
                            broken line, a layer without a limit, a segment off the grid
+``views_check.tcl``        release 1.2 timing models, whose clock-to-output reads        2
+                           30 ps late at the fast corner, in the flat hold compare
+``lef_antenna_check.py``   the LEF with one ``ANTENNAGATEAREA`` line removed             1
+``formal/run.sh``          survivor 0's mutant with the reset of ``pipe_slice_last``     1
+                           also removed
+``formal/survivor13``      the slice buffer with ``A_REN`` stuck at 0 in its proof       1
 =========================  ============================================================  =========
+
+The views check's flat hold compare does not fail on a copy of the models
+whose early arcs are the late ones, because the block's earliest and latest
+clock-to-output differ by at most 2 ps, inside its 10 ps tolerance. The
+mutant record, section 5, gives the bad input of every other proof.
 
 7 Four-state reset check
 ========================

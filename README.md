@@ -27,7 +27,7 @@ The table below gives the specification's targets against the figures of rel-d.
 
 ## Status
 
-The RTL is frozen at commit `44a82ad` (one trial lane, register names kept by synthesis). Later RTL changes need a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit `44a82ad` (one trial lane, register names kept by synthesis). The only later RTL change is an assertion in the single-port SRAM wrapper, which leaves the synthesized netlist unchanged. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 Closed:
 
