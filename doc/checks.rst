@@ -107,8 +107,9 @@ Check                      Bad input                                            
 ``power_report.py``        idle activity simulated on another netlist                    2
 ``grid_em_check.py``       self-test cases: a wire and a via over their limits, a        1 and 2
                            broken line, a layer without a limit, a segment off the grid
-``views_check.tcl``        release 1.2 timing models, whose clock-to-output reads        2
-                           30 ps late at the fast corner, in the flat hold compare
+``views_check.tcl``        release 1.2 timing models, whose clock-to-output reads        1
+                           about 30 ps late at the fast corner, as the early models of
+                           release 1.3 (4 of 20 items fail at func, fast)
 ``lef_antenna_check.py``   the LEF with one ``ANTENNAGATEAREA`` line removed             1
 ``formal/run.sh``          survivor 0's mutant with the reset of ``pipe_slice_last``     1
                            also removed
