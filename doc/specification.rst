@@ -552,7 +552,7 @@ Clock         Period              Setup unc.   Domain
 ``core_clk``  8.417 ns            0.25 ns      main
 ``mem_clk``   7.5 ns              0.22 ns      input FIFO write side
 ``tx_clk``    13.468 ns           0.40 ns      output FIFO read side
-``scan_clk``  40 ns               1.0 ns       scan shift only
+``scan_clk``  40 ns               1.0 ns       scan shift and capture
 ============  ==================  ===========  ========================
 
 Hold uncertainty is 50 ps on every clock. The three functional clocks are
@@ -588,6 +588,26 @@ In mode ``shift``, ``scan_mode`` switches a clock multiplexer beside each
 functional clock port to ``scan_clk``, ``scan_en`` opens every clock gate, and
 the reset synchronizers are bypassed. There are ten chains: chain 0 in
 ``mem_clk``, chains 1 to 8 in ``core_clk`` and chain 9 in ``tx_clk``.
+
+In mode ``capture``, ``scan_mode`` stays high and ``scan_en`` is low, so every
+flop takes its functional input, every clock gate follows its own enable and
+all three domains, the SRAM macros included, run on ``scan_clk``. The raw
+resets are held released. Paths that cross domains in ``func``, into the
+synchronizers' first stages and on both sides of the two-port FIFOs, are
+then single-clock paths, and capture times them at the tester's 8 ns on each
+side. The scan document gives the protocol.
+
+Hold repair before routing keeps a margin of 0.10 ns in ``func`` and
+``capture`` and 0.05 ns in ``shift``, and the routed ECO keeps 0.10 ns in
+every mode. Routing and sign-off extraction took 0.087 ns from the worst
+functional hold path of release 1.0, hence 0.10 ns. At 0.3 ns in ``shift``
+every scan flop took a hold cell, so shift keeps 0.05 ns and leaves what
+routing takes to the routed ECO. The paths that only capture adds, into the
+synchronizers' first stages, moved by -0.136 to +0.293 ns from placement to
+sign-off in release 1.2, and a capture margin of 0.15 ns would have
+buffered 1,533 paths that capture shares with ``func``, so capture keeps
+0.10 ns and its routed ECO takes the rest. In release 1.3 the capture passes
+inserted 2 hold cells before routing and none in the routed ECO.
 
 11 Internal interfaces
 ======================
