@@ -600,7 +600,7 @@ side. The scan document gives the protocol.
 Hold repair before routing keeps a margin of 0.10 ns in ``func`` and
 ``capture`` and 0.05 ns in ``shift``, and the routed ECO keeps 0.10 ns in
 every mode. Routing and sign-off extraction took 0.087 ns from the worst
-functional hold path of release 1.0, hence 0.10 ns. At 0.3 ns in ``shift``
+functional hold path of the first release run (+0.050 ns before routing, -0.037 ns at sign-off), hence 0.10 ns. At 0.3 ns in ``shift``
 every scan flop took a hold cell, so shift keeps 0.05 ns and leaves what
 routing takes to the routed ECO. The paths that only capture adds, into the
 synchronizers' first stages, moved by -0.136 to +0.293 ns from placement to
