@@ -166,7 +166,8 @@ uncertainty of 1.0 ns, a hold uncertainty of 50 ps and 5% OCV, at every
 corner. Paths that cross between the functional domains in ``func``, such
 as the Gray pointers and the reset and flush flags into the synchronizers'
 first stages, are single-clock paths in capture, and hold repair before
-routing and in the routed ECO covers them with the other modes.
+routing and in the routed ECO covers them with the other modes. The capture
+constraints hold no timing exception.
 
 The clock gates follow their own enables in capture, since their test
 enable is ``scan_en``. A gate is a latch that opens while its clock is low,
