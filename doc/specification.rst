@@ -600,14 +600,15 @@ side. The scan document gives the protocol.
 Hold repair before routing keeps a margin of 0.10 ns in ``func`` and
 ``capture`` and 0.05 ns in ``shift``, and the routed ECO keeps 0.10 ns in
 every mode. Routing and sign-off extraction took 0.087 ns from the worst
-functional hold path of the first release run (+0.050 ns before routing, -0.037 ns at sign-off), hence 0.10 ns. At 0.3 ns in ``shift``
-every scan flop took a hold cell, so shift keeps 0.05 ns and leaves what
-routing takes to the routed ECO. The paths that only capture adds, into the
-synchronizers' first stages, moved by -0.136 to +0.293 ns from placement to
-sign-off in release 1.2, and a capture margin of 0.15 ns would have
-buffered 1,533 paths that capture shares with ``func``, so capture keeps
-0.10 ns and its routed ECO takes the rest. In release 1.3 the capture passes
-inserted 2 hold cells before routing and none in the routed ECO.
+functional hold path of the first release run (+0.050 ns before routing,
+-0.037 ns at sign-off), hence 0.10 ns. At 0.3 ns in ``shift`` every scan flop
+took a hold cell, so shift keeps 0.05 ns and leaves what routing takes to the
+routed ECO. The paths that only capture adds, into the synchronizers' first
+stages, moved by -0.136 to +0.293 ns from placement to sign-off in release
+1.2, and a capture margin of 0.15 ns would have buffered 1,533 paths that
+capture shares with ``func``, so capture keeps 0.10 ns and its routed ECO
+takes the rest. In release 1.3 the capture passes inserted 2 hold cells before
+routing and none in the routed ECO.
 
 11 Internal interfaces
 ======================
