@@ -136,6 +136,13 @@ points on 20,000 random cycles, power leaves out glitch power, and ``ir``
 is static with ideal supplies on the TopMetal2 pins. The four mutant
 survivors are in the mutant record, section 5.
 
+The configuration leaves the kit's extra DRC rules out, as a release of
+over 10,000 cells does. ``make drc-extra`` ran them on rel-d's GDS at
+``ad0ec52``, the ``drc`` check alone from a copy of the configuration that
+switches them on, and rebuilt no stage: ``PASS  drc          3 of 3 items passed, 2124 s``, with the notes that the
+SRAM macros are black boxes and density was not checked. The verdict of
+such a run is ``SIGNOFF PARTIAL``, since every other check is left out.
+
 3 Own checks
 ============
 

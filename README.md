@@ -52,7 +52,7 @@ Open:
 
 ## Build and test
 
-`make ci` is the test command of every landing: the model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the formal proofs of the mutant survivors, the flow to the placed and stitched database, the early sign-off run, the floorplan check, the scan shift simulation and the four-state reset check. `make gds` runs the flow to the GDS, `make views` writes the hand-off views (GDS, LEF with antenna figures, early and late Liberty per mode and corner, SPEF per corner, netlist, SDC per mode) and `make views-check` loads them as the integrator would. `make signoff` runs the flow to the GDS, the whole sign-off, the views and their load check, and the own checks; `make hold-report` and `make power-report` write the two hand-off reports. `RECORD=1` records the sign-off figures in `runs/signoff.csv`. `make drc-extra` runs the sign-off `drc` check alone with the kit's extra DRC rules, which the configuration leaves out as a release of over 10,000 cells does (about 46 minutes; passed on release 1.2; on release 1.3 it was still running when this README was written). Each stage reruns only when the content of its inputs changes.
+`make ci` is the test command of every landing: the model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the formal proofs of the mutant survivors, the flow to the placed and stitched database, the early sign-off run, the floorplan check, the scan shift simulation and the four-state reset check. `make gds` runs the flow to the GDS, `make views` writes the hand-off views (GDS, LEF with antenna figures, early and late Liberty per mode and corner, SPEF per corner, netlist, SDC per mode) and `make views-check` loads them as the integrator would. `make signoff` runs the flow to the GDS, the whole sign-off, the views and their load check, and the own checks; `make hold-report` and `make power-report` write the two hand-off reports. `RECORD=1` records the sign-off figures in `runs/signoff.csv`. `make drc-extra` runs the sign-off `drc` check alone with the kit's extra DRC rules, which the configuration leaves out as a release of over 10,000 cells does (about 40 to 46 minutes; passed on release 1.2 and on release 1.3, rel-d's GDS, in 2,124 s). Each stage reruns only when the content of its inputs changes.
 
 The tools needed are the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, SBY with Yices, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 PDK at `$PDK_ROOT`.
 
