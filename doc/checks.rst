@@ -59,7 +59,7 @@ the register arrivals on this kit.
 
 The hold-cell check is the hold-cell report of section 9.1. It fails when
 the hold cells take more than 8% of the standard-cell area over both
-corners and both modes, when a pass list names a cell that is not in the
+corners and all three modes, when a pass list names a cell that is not in the
 database, or when a hold cell is in no pass list.
 
 4 Power
@@ -464,7 +464,7 @@ launch and checked kinds and its first checked pin.
 
 The share is the hold cells' area over the area of every placed standard
 cell, ties and antenna diodes included, without macros, fill or decap. The
-limit of 8% applies to the sum over both modes and both corners. The check
+limit of 8% applies to the sum over all three modes and both corners. The check
 fails when the share exceeds it, when the prefix ``hold`` matches no cell or
 when a hold cell is in no list. It cannot judge, and exits with 2, when a
 required list is missing or has a line that is not one name, when a list
@@ -544,7 +544,9 @@ one-lane block, after its routed ECO, with the slow-corner SPEF of a
 sign-off extraction of that database. The workload run of that netlist
 reported ``mb_cycles`` 263.00 and covered 309.2 us, and the idle run 20 us.
 The table below gives the main figures. Hold-cell percentages are of the
-standard-cell area of 1,060,577 um2 (52,159 cells).
+standard-cell area of 1,060,577 um2 (52,159 cells). They predate mode
+``capture``; release 1.3 gives 1,113 cells and 1.627% over all three modes
+(release record 1.3, section 3).
 
 =============================================  =========================  =======
 Figure                                         Value                      Limit
