@@ -546,7 +546,7 @@ reported ``mb_cycles`` 263.00 and covered 309.2 us, and the idle run 20 us.
 The table below gives the main figures. Hold-cell percentages are of the
 standard-cell area of 1,060,577 um2 (52,159 cells). They predate mode
 ``capture``; release 1.3 gives 1,113 cells and 1.627% over all three modes
-(release record 1.3, section 3).
+(run record "Release 1.3", section 3).
 
 =============================================  =========================  =======
 Figure                                         Value                      Limit
