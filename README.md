@@ -36,7 +36,7 @@ Closed:
 - Full RTL of every unit with all six macros behind wrappers, pipelined for 118.8 MHz, with one trial lane.
 - Testbench: ten runs play every scenario against the model from the ports only, on the RTL and on both netlists, one of them (`test=capture`) with the block on `scan_clk` alone in scan capture; coverage and mutants pass (27 of 30 and 19 of 20).
 - Formal proofs (`make formal`, part of CI): mutant survivors 0, 20 and 91 change no output of their unit; survivor 13 changes the slice buffer's port-1 read data only in cycles that the quantizer does not take (`runs/mutants.rst`, section 5).
-- Constraints for `func`, `shift` and `capture` (scan document, section 5, gives the capture protocol); the flow from RTL to GDS with the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views (early and late Liberty models per mode and corner, capture-mode views, antenna figures on every LEF signal pin) and their load check, which compares the parent's hold through the models with the block's flat hold; CI (`make ci`, 10 min 46 s from a clean clone with an empty home folder, at `88eb9a4`).
+- Constraints for `func`, `shift` and `capture` (scan document, section 5, gives the capture protocol); the flow from RTL to GDS with the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views (early and late Liberty models per mode and corner, capture-mode views, antenna figures on every LEF signal pin) and their load check, which compares the parent's hold through the models with the block's flat hold; CI (`make ci`, 8 min 29 s from a clean clone with an empty home folder, at `48600b3`).
 - Sign-off: SIGNOFF PASS on release 1.3 in one clean `make signoff` (`runs/release-1.3.rst`); the worst path of each mode, corner and check is in `runs/release-1.3/worst_paths.txt`.
 - Clock trees in every domain and mode: clock wires estimated as fitted to routed trees, delay-buffer trim to the latest unpadded sink, `scan_clk` straight to the `core_clk` multiplexer, and its branches to the `mem_clk` and `tx_clk` multiplexers estimated as clock nets (`runs/clock-trees.rst`, sections 5 and 6).
 - Own checks: floorplan targets, scan shift simulation of ten chains, four-state reset check, clock-tree, hold-cell, idle-power and grid electromigration reports (`doc/checks.rst`).
