@@ -107,7 +107,7 @@ $(BUILD_DIR)/5_global_place.odb: $(HASH)/global_place
 
 place: $(BUILD_DIR)/6_placed.odb image
 
-$(HASH)/place: $(CONFIG) $(LIBRARY) $(FUNC_SDC) flow/venc/detail_place.tcl $(BUILD_DIR)/5_global_place.odb FORCE
+$(HASH)/place: $(CONFIG) $(LIBRARY) $(FUNC_SDC) flow/venc/detail_place.tcl flow/venc/spares.tcl $(BUILD_DIR)/5_global_place.odb FORCE
 	$(call content_hash,$(shell openroad -version))
 
 $(BUILD_DIR)/6_placed.odb: $(HASH)/place

@@ -5,9 +5,16 @@
 source flow/venc/config.tcl
 source flow/lib/flow.tcl
 source flow/lib/report.tcl
+source flow/venc/spares.tcl
 
 load_stage 5_global_place
 set_dont_use $dont_use_cells
+
+# ======================================================================
+# Spare cells
+# ======================================================================
+
+insert_spares
 
 # ======================================================================
 # Electrical repair
