@@ -160,7 +160,7 @@ proc spare_clock_roots {block} {
 proc spare_tie {block cluster master port index} {
   global spare_prefix
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${spare_prefix}_${cluster}_tie_$index]
-  set net [odb::dbNet_create $block ${spare_prefix}_${cluster}_tie_$index]
+  set net [odb::dbNet_create $block ${spare_prefix}_${cluster}_tie_${index}_net]
   [$inst findITerm $port] connect $net
   return [list $inst $net]
 }
