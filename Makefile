@@ -189,16 +189,24 @@ gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/9_final.png
 # KLayout finds the LEFs relative to the DEF's folder, so the run-time
 # technology file is written beside the DEF.
 $(BUILD_DIR)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_NAMES:%=$(SRAM_VIEWS)/lef/%.lef) \
-	  --reference-dir $(BUILD_DIR) --map-files $(PLATFORM)/sg13g2.map
+	$(call klayout_tech,$(BUILD_DIR))
 
 # The SRAM views hold empty bit-cell placeholders that their GDS lacks.
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt
+define stream_gds
 	$(call run_stage,GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_.*' klayout -zz -rd design_name=venc \
-	  -rd in_def=$(BUILD_DIR)/final.def -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd in_def=$(1)/final.def -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_NAMES:%=$(SRAM_VIEWS)/gds/%.gds)" \
-	  -rd seal_file= -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,9_gds)
+	  -rd seal_file= -rd out_file=$(1)/final.gds -r $(FLOW_HOME)/util/def2stream.py,$(2))
+endef
+
+define klayout_tech
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_NAMES:%=$(SRAM_VIEWS)/lef/%.lef) \
+	  --reference-dir $(1) --map-files $(PLATFORM)/sg13g2.map
+endef
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt
+	$(call stream_gds,$(BUILD_DIR),9_gds)
 
 $(BUILD_DIR)/reports/9_final.png: $(BUILD_DIR)/final.odb flow/lib/image.tcl
 	$(call run_stage,QT_QPA_PLATFORM=offscreen STAGE=9_final openroad -gui -no_init -exit flow/lib/image.tcl,9_image)
@@ -276,8 +284,13 @@ VIEW_LIST   := func:slow func:typ func:fast $(foreach mode,$(filter-out func,$(V
 VIEW_RUN    := $(OPENROAD) flow/venc/views.tcl
 OPENROAD_PY := openroad -python -no_init -exit -threads $(THREADS)
 
-views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/venc/views.tcl flow/venc/lef_antenna.py \
-       $(foreach mode,$(VIEW_MODES),constraints/venc_$(mode).sdc)
+views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	$(MAKE) views-write
+
+# Writes the views of whatever final database and GDS the build folder
+# holds, and builds nothing, so that it serves the changed block too.
+.PHONY: views-write
+views-write:
 	rm -rf $(BUILD_DIR)/views
 	@mkdir -p $(LOG)
 	for view in $(VIEW_LIST) $(addsuffix :all,$(VIEW_MODES)); do \
