@@ -434,3 +434,9 @@ ci:
 	$(MAKE) check-floorplan PLACED=6_placed
 	$(MAKE) check-scan
 	$(MAKE) xprop
+
+# ======================================================================
+# Changes on the released base
+# ======================================================================
+
+include eco/fill_word/fill_word.mk

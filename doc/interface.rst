@@ -82,17 +82,34 @@ Bits   Field
 
 A control word has the fields in the table below.
 
-=====  =============================================
+=====  ==================================================================
 Bits   Field
-=====  =============================================
+=====  ==================================================================
 31     1
-30:24  type: 0x01 start of frame, 0x02 packet header
+30:24  type: 0x01 start of frame, 0x02 packet header, 0x03 fill word in
+       the changed layout of release 1.4
 23:0   ignored
-=====  =============================================
+=====  ==================================================================
 
-A control word of any other type is dropped and gives one pulse on
-``stat_overflow``. The 35 words that follow a packet header are payload,
-whatever their bit 31.
+Release 1.4 has two layouts with the same ports. The base layout keeps the
+function of release 1.3. The changed layout is made from it in the metal and
+via layers alone and adds the fill word. The table below gives each type of
+control word in the two layouts, with the pulses that it gives on
+``stat_overflow``.
+
+=====  =================================  =================================
+Type   Base layout                        Changed layout
+=====  =================================  =================================
+0x01   start of frame                     start of frame
+0x02   packet header                      packet header
+0x03   unknown, dropped with one pulse    fill word, dropped with no pulse
+other  unknown, dropped with one pulse    unknown, dropped with one pulse
+=====  =================================  =================================
+
+A fill word takes one beat and one entry of the input FIFO like any other
+word. The parser takes it in one ``core_clk`` cycle, so a run of fill words
+passes at one word a cycle. The 35 words that follow a packet header are
+payload, whatever their bit 31 and type.
 
 2.3 Frames
 ----------
@@ -111,7 +128,8 @@ Word                                           Outcome                          
 sample before the first start of frame         dropped                                  no
 sample after a frame's last sample             dropped until the next start of frame    no
 start of frame before the current frame's end  current frame dropped, new frame starts  one pulse
-control word of unknown type                   dropped                                  one pulse
+control word of unknown type                   dropped, a frame in progress goes on     one pulse
+fill word, changed layout                      dropped, a frame in progress goes on     no
 =============================================  =======================================  =================
 
 When a frame is dropped, slices of it that are already complete in the slice
@@ -192,7 +210,8 @@ cuts (section 6.5).
 Port                 Pulse for each
 ===================  ===========================================================
 ``stat_frame_done``  frame whose last slice header is written to the output FIFO
-``stat_overflow``    dropped packet, dropped control word and dropped frame
+``stat_overflow``    dropped packet, dropped control word and dropped frame, but
+                     no fill word of the changed layout (section 2.2)
 ===================  ===========================================================
 
 A frame is done when its last slice is closed in the output FIFO, before that

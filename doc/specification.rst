@@ -82,7 +82,8 @@ Bits        Field
 A control word has bit 31 set and its type in bits 30:24. Type 0x01 is a start
 of frame and type 0x02 opens a configuration packet. The other bits of a start
 of frame are ignored. A control word of any other type is dropped and reported
-on ``stat_overflow``.
+on ``stat_overflow``, except type 0x03 in the changed layout of release 1.4,
+which is the fill word of section 3.6.
 
 3.2 Sample order
 ----------------
@@ -182,8 +183,9 @@ frame and before the next start of frame, are dropped without a report. A
 start of frame that arrives before the last sample of the current frame drops
 that frame, even when none of its samples has arrived, and is reported on
 ``stat_overflow``. A control word of unknown type inside a frame is dropped and
-reported, and the frame goes on. A reset of ``mem_clk`` alone also drops the
-frame in progress.
+reported, and the frame goes on. A fill word inside a frame is dropped in the
+same way, and is reported only in the base layout (section 3.6). A reset of
+``mem_clk`` alone also drops the frame in progress.
 
 When a frame is dropped, the DCT discards its partial macroblock and the slice
 it was filling. Slices already complete in the slice buffer are coded and sent
@@ -192,6 +194,43 @@ slice 0 carries the first-slice flag. The dropped frame gives no
 ``stat_frame_done`` pulse, and the back
 end starts the next frame's state (slice count, step, credit, configuration)
 at that frame's first slice.
+
+3.6 Fill word
+-------------
+
+Release 1.4 is built in two layouts with the same ports. The base layout holds
+the RTL of release 1.3 and adds spare cells. The changed layout is the base
+layout with a change in the metal and via layers alone, which makes type 0x03
+the fill word. The table below gives the outcome of a type 0x03 word outside a
+packet in each layout.
+
+====================================  =========================  =================
+Layout                                Type 0x03 word             ``stat_overflow``
+====================================  =========================  =================
+release 1.3, base layout of 1.4       unknown type, dropped      one pulse
+changed layout of 1.4                 fill word, dropped         none
+====================================  =========================  =================
+
+A fill word has bit 31 set and type 0x03 in bits 30:24, and bits 23:0 are
+ignored. The parser drops it wherever it takes one outside a packet: before
+the first start of frame, between frames, right after a start of frame and
+between the samples of a frame, which then goes on. Every other unknown type
+still gives one pulse, and the 35 words after a packet header are payload
+whatever their bits, so a payload word with the fill type is taken as payload.
+
+A fill word takes one beat of the input stream and one entry of the input FIFO
+like any other word, and the parser takes it in one ``core_clk`` cycle. A run
+of fill words therefore passes the parser at one word a cycle, and a fill word
+between the samples of a frame takes a parser cycle that the samples behind it
+would otherwise have used. A start of frame that waits at the head of the FIFO
+holds the fill words behind it, as it holds samples.
+
+In the RTL the change is one term of the parser's overflow condition: the pop
+of an unknown type reaches ``stat_overflow`` only when the type is not 0x03.
+No flop is added, so the clock trees and scan chains of the base stay as they
+are. The change is kept as patches of the RTL, the reference model and the
+testbench in ``eco/fill_word/``, which make applies to a copy of the base's
+sources, so that the base still builds from its own sources.
 
 4 Transform
 ===========
@@ -538,8 +577,20 @@ so the stream moves a word every ``tx_clk`` cycle while ``out_ready`` is high.
 
 ``stat_frame_done`` is high for one ``core_clk`` cycle when the closed-slice
 count of a frame's last slice increments. ``stat_overflow`` is high for one
-``core_clk`` cycle for each dropped packet, each dropped control word and each
-dropped frame.
+``core_clk`` cycle for each event in the table below, which gives both layouts
+of release 1.4 (section 3.6).
+
+==============================================================  ===============  ==============
+Event                                                           Base layout      Changed layout
+==============================================================  ===============  ==============
+packet dropped for a field outside its legal values             one pulse        one pulse
+control word of type 0x00 or 0x04 to 0x7F, outside a packet     one pulse        one pulse
+control word of type 0x03, outside a packet                     one pulse        none
+start of frame before the current frame's last sample           one pulse        one pulse
+frame or packet cut by a ``mem_clk`` reset                      one pulse        one pulse
+==============================================================  ===============  ==============
+
+A ``mem_clk`` reset that cuts both a frame and a packet gives a single pulse.
 
 10 Clocks, resets and modes
 ===========================
