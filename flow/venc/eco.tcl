@@ -107,9 +107,15 @@ global_route -start_incremental
 # whose extraction at the slow corner reads 12% more capacitance than
 # this one (a 2,000 um scan and data net of release 1.0's successor read
 # 324 fF against 300 fF). Such nets are buffered here with margins that
-# cover that difference.
+# cover that difference. A buffer that this repair adds drives a net that
+# is sized on the global-route estimate and is extracted only after the
+# pass, so it is never a buf_1, whose 300 fF limit such a net can exceed
+# (one drove 290 fF here and 327 fF at sign-off in the first build with
+# spare cells).
 set design_before [llength [$block getInsts]]
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 15 -cap_margin 15
+unset_dont_use sg13g2_buf_1
 puts $report "\n[expr {[llength [$block getInsts]] - $design_before}] cells added by load and slew repair"
 
 repair_timing -hold -hold_margin $hold_margin -verbose

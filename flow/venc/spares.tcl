@@ -197,25 +197,34 @@ proc insert_spares {} {
     set cells {}
     set logic_nets {}
 
-    # Logic cells with every input on a low tie, at most eight a tie
-    set tie_index 0
-    set tie_loads $spare_tie_fanout
+    # Logic cells with every input on a low tie, at most eight a tie. The
+    # inputs take the ties in turn, so that no two inputs of one cell share
+    # a net. The router would otherwise strap them together on Metal1,
+    # which the sign-off extraction leaves partly unannotated, and a later
+    # change would have to cut the strap.
+    set logic {}
+    set inputs {}
     foreach {name master} $spare_logic {
       set inst [odb::dbInst_create $block [$db findMaster $master] ${spare_prefix}_${cluster}_$name]
+      lappend logic $inst
       foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
-        if {$tie_loads == $spare_tie_fanout} {
-          lassign [spare_tie $block $cluster [lindex $tie_low_cell 0] [lindex $tie_low_cell 1] $tie_index] tie net
-          lappend cells $tie
-          lappend logic_nets $net
-          incr tie_index
-          set tie_loads 0
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+          lappend inputs $iterm
         }
-        $iterm connect $net
-        incr tie_loads
       }
-      lappend cells $inst
     }
+    set tie_count [expr {int(ceil([llength $inputs] / double($spare_tie_fanout)))}]
+    for {set tie_index 0} {$tie_index < $tie_count} {incr tie_index} {
+      lassign [spare_tie $block $cluster [lindex $tie_low_cell 0] [lindex $tie_low_cell 1] $tie_index] tie net
+      lappend cells $tie
+      lappend logic_nets $net
+    }
+    set index 0
+    foreach iterm $inputs {
+      $iterm connect [lindex $logic_nets [expr {$index % $tie_count}]]
+      incr index
+    }
+    lappend cells {*}$logic
 
     # Flop on the clock that most of its eight nearest functional flops use
     set nearest [lrange [lsort -real -index 0 [lmap flop $flops {
@@ -272,4 +281,23 @@ proc insert_spares {} {
   }
   puts "spares: [llength $centres] clusters in [llength $regions] regions, pitch $spare_pitch um"
   return $cluster
+}
+
+# ======================================================================
+# Fixing
+# ======================================================================
+
+# Spares are fixed once legal, because every later legalization would
+# otherwise push them away from their grid points (up to 44 um once
+# routed), out of the reach that the floorplan check holds.
+proc fix_spares {} {
+  global spare_prefix
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  puts "spares: $count cells fixed"
 }
