@@ -114,6 +114,9 @@ Check                      Bad input                                            
 ``formal/run.sh``          survivor 0's mutant with the reset of ``pipe_slice_last``     1
                            also removed
 ``formal/survivor13``      the slice buffer with ``A_REN`` stuck at 0 in its proof       1
+``check_floorplan.tcl``    placed copies with one spare-cell fault each (section 10.1)   1
+``base_digest.py``         release 1.3's routed database with one flop moved one site    1
+                           (section 11.1)
 =========================  ============================================================  =========
 
 The views check's flat hold compare does not fail on a copy of the models
@@ -463,8 +466,9 @@ that touch more than one FIFO or slice-buffer pin group.
 launch and checked kinds and its first checked pin.
 
 The share is the hold cells' area over the area of every placed standard
-cell, ties and antenna diodes included, without macros, fill or decap. The
-limit of 8% applies to the sum over all three modes and both corners. The check
+cell, spare cells, ties and antenna diodes included, without macros, fill or
+decap. The report gives the number and area of the spare cells in a line of
+its own. The limit of 8% applies to the sum over all three modes and both corners. The check
 fails when the share exceeds it, when the prefix ``hold`` matches no cell or
 when a hold cell is in no list. It cannot judge, and exits with 2, when a
 required list is missing or has a line that is not one name, when a list
@@ -597,3 +601,189 @@ hold cells are in no pass list``, so ECO cells without a list are never
 dropped. The power report stopped with ``POWER ERROR: idle: the activity
 was simulated on another netlist`` when given the idle activity of an older
 netlist.
+
+10 Floorplan check
+==================
+
+``scripts/check_floorplan.tcl`` holds the flow's settings and the placed
+block to the floorplan targets of the specification (section 12), and runs
+in CI as ``make check-floorplan PLACED=6_placed``. It reads
+``3_floorplan.odb`` for the starting utilization and the outline, and the
+database named by ``PLACED`` for the rest. It builds nothing, so a damaged
+copy can be checked too. Each item prints one line with ``PASS`` or
+``FAIL``, and the script exits with 1 when an item fails or when the tool
+stops on a database that it cannot read.
+
+The spare-cell items are given in the table below. Two lines without a
+verdict give the spare area with its share of the standard-cell area, and
+the utilization as placed with and without the spares beside the figure at
+the floorplan, which is taken before the spares exist (specification,
+section 12.5).
+
+=====================  =========================================================================
+Item                   Fails when
+=====================  =========================================================================
+``spares/clusters``    the cluster numbers are not exactly 0 to N - 1, where N is the number of
+                       grid points that the spare insertion's region query gives on this
+                       floorplan
+``spares/cells``       a cluster lacks a gate or the scan flop of the cluster table, holds a
+                       cell of another type, or has no ``sg13g2_tielo`` or no ``sg13g2_tiehi``
+``spares/inputs``      an input of a free gate, or the ``D`` or ``RESET_B`` of a free flop, is
+                       open or driven by anything but a tie of the right kind in its own cluster
+``spares/ties``        a spare tie drives more than 8 inputs
+``spares/outputs``     the number of spares in use differs from ``SPARES_USED`` (0 unless set)
+``spares/dont_touch``  a spare gate or tie is not dont_touch, or a spare flop is
+``spares/reach``       a site of any row is farther than 200 um (Manhattan) from the middle of
+                       the nearest cluster
+``spares/spread``      a site of any row is farther than 200 um from the nearest spare of some
+                       type, or a type is missing from every cluster
+``spares/clock``       a spare flop's clock is not the clock of most of its 8 nearest functional
+                       flops, or cannot be traced to a port
+=====================  =========================================================================
+
+A gate is in use when its output drives a load, and a flop when its ``D`` is
+driven by anything but a tie, because its ``Q`` is always in a scan chain. A
+spare in use is not held to the input rule. The check can therefore run on
+a database in which a change has used spares, with ``SPARES_USED`` set to
+their number.
+
+The distance to the nearest cluster is taken over every site of every row,
+1,179,620 sites in 432 rows, and not only over placed cells. Along one row
+it is the lowest of one V-shaped function of x for each cluster, so between
+two neighbouring clusters its peak is found in closed form and then taken
+at the nearest site centres. The middle of a cluster is the mean of its
+cells' centres. ``spares/spread`` repeats this for the cells of each type
+alone, so that a cluster spread by legalization is judged by the spares
+that a change would use. It also prints the largest offset of a spare from
+its grid point.
+
+A clock is traced from a flop's clock pin back through buffers, delay cells,
+clock gates and the functional input of the clock multiplexers to its port.
+The functional flops are every flop of the scan mapping that is not a spare.
+A vote that ends in a tie accepts either clock. The line of every spare
+flop that is not on ``core_clk``, or that fails, names its clock and the
+clocks of its 8 neighbours.
+
+The check takes about 20 s on the placed database of commit ``40ef667``.
+It reports 91 complete clusters, 19,483 um2 of spares (1.99%), a placed
+utilization of 55.1% with the spares against 53.0% at the floorplan, a
+reach of 186.2 um (155.9 um within the band), 199.1 um to the nearest
+``sg13g2_xor2_1`` and 88, 1 and 2 spare flops on ``core_clk``, ``mem_clk``
+and ``tx_clk``. Legalization moved spares up to 25.6 um from their grid
+points, against about 15 um for the two rows in which the insertion lays
+out a cluster. Every cell is legal, and the clusters are only slightly
+spread. The legalization of the later stages moves them further. On the
+routed database of the same build the check fails ``spares/spread``, with
+spares up to 44.0 um from their grid points and 201.1 um from a site under
+the input FIFO to the nearest ``sg13g2_o21ai_1``, and passes every other
+item. CI and ``make own-checks`` run it on the placed database only.
+
+10.1 Failure tests
+------------------
+
+Each spare-cell item was seen to fail on a copy of that placed database with
+one fault, written by ``tests/floorplan/damage_spares.tcl`` and checked as
+below.
+
+.. code-block:: sh
+
+   DATABASE_IN=build/venc/6_placed.odb DATABASE_OUT=build/venc/damaged_cluster.odb FAULT=cluster \
+     openroad -no_init -exit tests/floorplan/damage_spares.tcl
+   make check-floorplan PLACED=damaged_cluster
+
+The table below gives the item that each fault was made for and the figure
+that it printed. Every run exited with 1. The ``cluster`` copy also failed
+``spares/spread`` (380.5 um to the nearest ``sg13g2_xor2_1``), the ``cell``
+copy ``spares/spread`` (226.4 um) and the ``output`` copy ``spares/inputs``
+(``spare_7_buf/A``), and no copy failed any other item.
+
+=====================  ==============  ========================================  ==================================
+Item                   ``FAULT``       Damage                                    Figure
+=====================  ==============  ========================================  ==================================
+``spares/clusters``    ``cluster``     the one cluster of the south-west corner  90 clusters, 91 grid points
+                                       (``spare_84``) removed
+``spares/cells``       ``cell``        ``spare_3_xor2`` removed                  ``spare_3`` incomplete
+``spares/inputs``      ``input``       ``spare_5_nand2_0/A`` moved to            1 input not on a tie of its
+                                       ``spare_6_tie_3``                         cluster
+``spares/ties``        ``tie``         the inputs of ``spare_8_tie_1`` moved to  16 loads on ``spare_8_tie_0``
+                                       ``spare_8_tie_0``
+``spares/outputs``     ``output``      ``spare_7_inv_0`` drives                  1 spare in use, 0 expected
+                                       ``spare_7_buf/A``
+``spares/dont_touch``  ``dont_touch``  dont_touch cleared on ``spare_9_mux2``    ``spare_9_mux2`` free
+``spares/reach``       ``cluster``     as above                                  366.4 um at (12, 9) um
+``spares/spread``      ``spread``      ``spare_84_xor2`` moved 120 um north      offset 130.5 um, 268.3 um to the
+                                                                                 nearest ``sg13g2_xor2_1``
+``spares/clock``       ``clock``       ``spare_45_flop`` on the output of the    on ``tx_clk``, nearest flops
+                                       ``tx_clk`` multiplexer                    ``core_clk`` 8
+=====================  ==============  ========================================  ==================================
+
+With ``SPARES_USED=1`` the ``output`` copy passes ``spares/outputs`` and
+still fails ``spares/inputs``, because the buffer that the inverter drives
+is not in use itself. A cluster removed inside the band is found by
+``spares/clusters`` alone, because its neighbours keep every site within
+157.2 um. The placed database of release 1.3, which has no spares, fails
+seven of the spare-cell items.
+
+11 Base digest
+==============
+
+A change in metal only must fit the base that was released, so its build
+stops when the rebuilt base differs from the released one.
+``scripts/base_digest.py`` writes a digest of the placement and fill of a
+routed database, and compares a database with a committed digest. The
+fragment ``scripts/digest.mk`` gives the two targets below, with the
+variables ``DATABASE`` (default ``build/venc/final.odb``) and ``DIGEST``
+(default ``eco/fill_word/base_digest.txt``).
+
+=====================  ==================================================================
+Target                 Action
+=====================  ==================================================================
+``base-digest``        writes the digest of ``DATABASE`` to ``DIGEST``, and the full list
+                       beside it
+``check-base-digest``  compares ``DATABASE`` with ``DIGEST``
+=====================  ==================================================================
+
+The digest takes every instance of the block, fill, antenna diodes and
+macros included, as a line of name, master, origin in database units and
+orientation, and sorts the lines by name. It records the number of
+instances, a SHA-256 hash of all lines and, for each master, its count and
+a hash of its instances' lines. The full list is written beside the digest,
+compressed with xz (``base_digest.list.xz``). For the routed block of
+release 1.3 the digest has 54 masters and 151,726 instances, of which 99,674
+are fill, in 64 lines, and the list takes 569 kB.
+
+The check passes when the count and the total hash match. Otherwise it
+lists the masters whose count or hash differ. When the list is present and
+matches the recorded total, it also names the first 10 differing instances
+by name, as missing, added or changed with the old and new master, origin
+and orientation. It follows the exit codes of section 1, and cannot judge
+when the database or the digest cannot be read, when a line of the digest
+is not parsed, or when its counts do not add up. The check takes about 4 s
+on the routed block.
+
+11.1 Failure test
+-----------------
+
+The digest of release 1.3's routed database (``final.odb`` of that build)
+was written to a scratch folder and checked against the same database,
+which passed, and against a copy in which one flop was moved one site east,
+which failed as below.
+
+.. code-block:: text
+
+   instances  151726 recorded, 151726 in the database
+
+   Masters that differ (instance counts).
+   master                        recorded  database
+   sg13g2_sdfrbpq_1                 10028     10028
+
+   Instances that differ: 1, the first 1 by name.
+     changed  u_quant.s2_low\[16\]$_DFFE_PN0P_ sg13g2_sdfrbpq_1 1071360 721980 MX  ->  sg13g2_sdfrbpq_1 1071840 721980 MX
+   BASE DIGEST FAIL: 1 of 54 masters differ (1 instance)
+
+Without the list the same copy failed with the master line alone. A digest
+with an unparsed line and a database that does not exist each stopped the
+check with exit code 2. The routed database of the build with spare cells
+(151,785 instances, a list of 574 kB) passed against its own digest and
+failed with ``spare_45_nand2_0`` moved one site. Against the digest of
+release 1.3 it failed with 40 of 54 masters and 23,022 instances differing.

@@ -422,3 +422,83 @@ each.
      - ``test=capture`` kills 6. ``make formal`` proves 0, 20 and 91
        unchanged at their unit's outputs, and 13 at every cycle that the
        quantizer uses (mutant record, section 5).
+
+6 Review of the spare cells and the metal-only change
+=====================================================
+
+The spare cells and the first functional change in metal only were reviewed
+in the same way before any of them was built, by working cases through the
+plan. The table below lists the cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Each spare flop took the clock of the nearest port registers. A
+       cluster beside the DCT, about 600 um from the west edge, is nearest
+       the input stream registers, so its flop, and every spare flop west of
+       the middle, would have run on ``mem_clk`` beside logic on
+       ``core_clk``, and the ``mem_clk`` and ``tx_clk`` trees would have
+       spread over half the die.
+     - serious
+     - Each spare flop takes the ungated clock of the domain that most of
+       its 8 nearest functional flops use (specification, section 12.5).
+     - ``spares/clock`` of the floorplan check in CI. On the placement of
+       commit ``40ef667``, 88 spare flops are on ``core_clk``, 1 on
+       ``mem_clk`` and 2 on ``tx_clk``. It fails on a copy with one flop
+       moved to ``tx_clk`` (checks document, section 10.1).
+   * - E2
+     - The change's frozen start is the base that make rebuilds. A rebuild
+       with another thread count or tool build can move cells, and the
+       change would then be signed off against that rebuild while its new
+       metal masks do not fit the released base.
+     - serious
+     - The change is built only on a base whose placement and fill match a
+       digest recorded from the released base.
+     - ``make check-base-digest``, which runs in the change's sign-off. It
+       fails on release 1.3's routed database with one flop moved one site
+       (checks document, section 11.1).
+   * - E3
+     - The plan put every cell within 110 um of a cluster at a pitch of
+       150 um, but a cell at the centre of a grid square is 150 um
+       (Manhattan) from all four clusters around it, and a gate inserted
+       into a net doubles that wire.
+     - minor
+     - The reach is derived from the doubled wire driven by the weakest
+       spare at the slow corner and held to 200 um (specification, section
+       12.5).
+     - ``spares/reach`` and ``spares/spread`` of the floorplan check in CI:
+       186.2 um to a cluster and 199.1 um to the nearest spare of each type
+       on the placement of commit ``40ef667``. Both fail with the south-west
+       cluster removed. On the routed database of the same build
+       ``spares/spread`` fails at 201.1 um, because the later legalization
+       moves spares up to 44.0 um.
+   * - E4
+     - The plan counted 14 cells a cluster where its table lists 13 (12
+       gates and a scan flop), and gave the spare area without saying
+       whether the 53% starting utilization counts it.
+     - minor
+     - 12 gates, a scan flop and five ties a cluster, 91 clusters. The
+       starting utilization is taken before the spares exist, and the
+       placed utilization with spares is given beside it (specification,
+       section 12.5).
+     - ``spares/clusters`` and ``spares/cells`` of the floorplan check in
+       CI, which also prints the spare area (19,483 um2, 1.99%) and the
+       placed utilization (55.1% with spares against 53.0%).
+   * - E5
+     - The seven type bits also feed the configuration registers. Removing
+       and rerouting those nets to tap them would redraw their upper layers
+       and retime every base path on them.
+     - minor
+     - A net that only gains a load keeps its wires where the tools allow,
+       and the new branches use the lowest layers that route.
+     - The frozen layers list of the change's sign-off configuration, which
+       names every unchanged layer, and the change's run record, which
+       names the masks that change. They run in the change's sign-off. Not
+       run yet.

@@ -882,6 +882,209 @@ The macros' array supply joins ``VDD``. Strap widths and pitches are set from
 the full-load current, the static IR-drop limit of 3% per rail and the DC
 current density limits of the technology LEF.
 
+12.5 Spare cells
+----------------
+
+Spare cells in the base layers allow a later change of function to be made
+in the metal and via layers only. They are grouped in clusters, and every
+cluster contains the cells in the table below. The gates were chosen from
+the cell mix of the synthesized logic, whose counts in the routed block of
+release 1.3 are given beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 14 42
+
+   * - Cell
+     - Count
+     - Width (um)
+     - In release 1.3
+     - Reason
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 1.92
+     - 4,349
+     - most used gate
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 1.92
+     - 2,542
+     - two-input gate of the other polarity
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1.44
+     - 3,690
+     - polarity of a net or an enable
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 2.40
+     - 3,083
+     - AND-OR term in one stage
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 2.40
+     - 2,790
+     - OR-AND term in one stage
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 3.84
+     - 1,851
+     - compares and parity
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 3.84
+     - 1,536
+     - compares and parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80
+     - 348
+     - selects
+   * - ``sg13g2_buf_2``
+     - 1
+     - 2.40
+     - 186
+     - drive for a wire longer than the reach below
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 16.80
+     - 10,028
+     - a flop added later, in a scan chain
+   * - ``sg13g2_tielo``
+     - 4
+     - 1.92
+     - 
+     - gate inputs and the flop's ``D``
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1.92
+     - 
+     - the flop's ``RESET_B``
+
+A cluster therefore holds 12 gates and a scan flop, 13 cells in all, and
+five ties. Its 56.64 um of row take 214.1 um2. The cells are named
+``spare_N_CELL`` and the ties ``spare_N_tie_K``, where ``N`` numbers the
+clusters from 0.
+
+Every gate input is tied low by a tie of its own cluster, and a tie drives
+at most 8 inputs, the kit's fanout limit, so the 24 gate inputs take three
+``sg13g2_tielo`` cells. The flop's ``D`` is on a fourth and its ``RESET_B``
+on the ``sg13g2_tiehi``. Every gate output is left open. The flop's ``Q``
+drives only its scan chain, and the flop is
+stitched into a chain of its own clock domain (section 13.3), so the scan
+shift simulation covers it. The gates, the ties and the tie nets are
+dont_touch, so that no repair removes or resizes them. The flop is left
+free, because the clock tree builder stops at a dont_touch flop.
+
+The spare flop's clock pin is connected to the output of the clock
+multiplexer of one domain, ahead of every clock gate. The domain is the one
+that most of the eight functional flops nearest to the spare flop use, so
+that a flop added later runs on the clock of the logic around it. The
+nearest port registers would not do, because the input stream registers
+are the nearest ones for every cluster in the west half of the band, whose
+logic runs on ``core_clk``. The rule gives ``core_clk`` everywhere except
+beside the input FIFO's write side (``mem_clk``) and the output FIFO's read
+side and output register (``tx_clk``).
+
+The clusters are placed after global placement and before legalization, on
+grids of about 150 um over the regions in the table below. The regions are
+found by query from the core, the macros, their halos and the rows. The
+band between the macro rows takes the nearest whole number of pitches each
+way. A row gap rounds its width up to whole pitches, so that its corners
+stay in reach.
+
+==================  ==================  =======  ========
+Region              Size (um)           Grid     Clusters
+==================  ==================  =======  ========
+band                2,052.48 x 957.25   14 x 6   84
+north row gap       436.16 x 191.34     3 x 1    3
+south row gap       372.80 x 219.77     3 x 1    3
+south-west corner   60.16 x 219.77      1 x 1    1
+total                                            91
+==================  ==================  =======  ========
+
+The input FIFO is 54.37 um shorter than the slice macros beside it, so 34.37
+um of rows lie between its halo and the band. They hold no cluster and
+contain the sites farthest from one.
+
+A cell at the centre of a grid square is one pitch (Manhattan) from the
+nearest cluster. A gate inserted into one of its nets doubles that
+distance, because the cut net goes out to the cluster and back, so a reach
+of R gives a wire of 2R. The reach is derived from such a wire at the slow
+corner (1.08 V, 125 C), driven by the spare directly into one load.
+``scripts/spare_reach.tcl`` places each spare with a sharp input beside it
+and one ``sg13g2_nand2_1`` input at the far end of the wire, estimates the
+wire with the flow's signal RC of 2.07 ohm and 0.173 fF per um (the
+platform's ``setRC.tcl``), and times it with the kit's slow Liberty. The
+table below gives, for the worse edge, the delay from the spare's input to
+the load beyond that of the same spare beside its load, and the slew at
+the load.
+
+==========  ===========  ==============  ==============  ==============
+Wire (um)   Reach (um)   inv_1 (ns)      nand2_1 (ns)    buf_2 (ns)
+                         added / slew    added / slew    added / slew
+==========  ===========  ==============  ==============  ==============
+150         75           0.121 / 0.188   0.183 / 0.281   0.060 / 0.106
+200         100          0.161 / 0.241   0.243 / 0.361   0.083 / 0.133
+300         150          0.241 / 0.351   0.366 / 0.520   0.129 / 0.186
+400         200          0.324 / 0.460   0.491 / 0.676   0.174 / 0.243
+500         250          0.409 / 0.570   0.617 / 0.841   0.222 / 0.302
+600         300          0.496 / 0.682   0.745 / 1.004   0.272 / 0.364
+==========  ===========  ==============  ==============  ==============
+
+Delay and slew grow almost linearly with the wire, by about 1.2 ns a
+millimetre for the ``sg13g2_nand2_1``, so the cells set no limit of their
+own. Even at 600 um the slew stays far inside the kit's limit of 2.5 ns.
+The reach is therefore set by the delay that a change may add for the
+distance to a cluster, which is 0.5 ns at the slow corner (6% of the
+``core_clk`` period). The weakest spare, the ``sg13g2_nand2_1``, reaches it
+at a wire of about 407 um, so no row site may be farther than 200 um from
+the middle of a cluster. At that reach the ``sg13g2_inv_1`` adds 0.32 ns and
+the ``sg13g2_buf_2`` 0.17 ns, so on a path with less slack than the weak
+gates need, the cluster's ``sg13g2_buf_2`` drives the long wire.
+
+The floorplan check holds the placed block to these rules. The table below
+gives the figures of the placed database of commit ``40ef667``.
+Utilization counts the six macros and every standard cell.
+
+==============================================  ==========================================
+Figure                                          Value
+==============================================  ==========================================
+clusters                                        91
+spare cells                                     1,638 (1,092 gates, 91 flops and 455 ties)
+spare cells by type                             182 each of ``sg13g2_nand2_1``,
+                                                ``sg13g2_nor2_1`` and ``sg13g2_inv_1``,
+                                                364 ``sg13g2_tielo``, 91 of every other
+spare area                                      19,483 um2
+share of the standard-cell area                 1.99% of 980,377 um2
+utilization at the floorplan, no spares         53.0%
+utilization as placed, without the spares       54.4%
+utilization as placed, with the spares          55.1%
+largest distance from a site to a cluster       186.2 um, under the input FIFO
+largest distance within the band                155.9 um
+largest offset of a spare from its grid point   25.6 um
+largest distance to a spare of each type        199.1 um (``sg13g2_xor2_1``)
+spare flops by clock                            88 ``core_clk``, 1 ``mem_clk``, 2 ``tx_clk``
+==============================================  ==========================================
+
+Legalization spreads each cluster about its grid point, by up to 25.6 um,
+so the distance to the nearest spare of one type is larger than the
+distance to the middle of a cluster. The check holds that distance to the
+same 200 um, which leaves 0.9 um in this placement. The legalization after
+the clock trees and the hold repair moves the spares further, because
+nothing holds them in place. On the routed database of the same build,
+spares lie up to 44.0 um from their grid points and a site under the input
+FIFO is 201.1 um from the nearest ``sg13g2_o21ai_1``, so the check fails
+there, while every site stays within 186.0 um of the middle of a cluster.
+The spares are 1.71% of the 1,137,970 um2 of standard cells of that
+database.
+
+The core is sized from the synthesized cells before the spares exist
+(section 12.1), so the outline and the starting utilization of 53% are
+unchanged. Spare cells are counted apart from the logic cells of the size
+target (section 1), and are included in the standard-cell area of the
+utilization and of the hold-cell share.
+
 13 Clock structure and scan
 ===========================
 
@@ -1202,6 +1405,7 @@ idle power                        15% of full load                             p
 outline                           rectangular, 3:2, 53% utilization            project floorplan script in CI
 die area and aspect               2,925,000 um2 at most, aspect 1.49 to 1.51   sign-off goals ``die_area_um2``, ``die_aspect``
 pin sides                         section 12.3                                 project floorplan script in CI
+spare cells                       section 12.5                                 project floorplan script in CI
 signal layers                     Metal1 to Metal5                             sign-off ``routing``, project floorplan script
 grid layers and electromigration  Metal5, TopMetal1, TopMetal2, LEF DC limits  project script on the sign-off currents
 static IR drop                    3% per rail                                  sign-off ``ir``

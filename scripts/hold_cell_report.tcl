@@ -15,6 +15,7 @@ set sram_lib_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram_lib_suffix  _slow_1p08V_125C.lib
 set scan_clock_port  scan_clk
 set trace_limit      20000
+set spare_prefix     spare_
 set not_cells        {BLOCK CORE_SPACER CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT ENDCAP_TOPRIGHT
                       ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT COVER COVER_BUMP RING PAD PAD_INPUT PAD_OUTPUT
                       PAD_INOUT PAD_POWER PAD_SPACER PAD_AREAIO}
@@ -412,6 +413,8 @@ set failed [catch {
 
   set cell_area 0.0
   set cell_count 0
+  set spare_area 0.0
+  set spare_count 0
   set hold_cells {}
   set present [dict create]
   set units [$block getDbUnitsPerMicron]
@@ -422,6 +425,10 @@ set failed [catch {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
     set name [plain [$inst getName]]
+    if {[string match $spare_prefix* $name]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
     if {[string match $prefix* $name]} {
       lappend hold_cells [list $name $area [$inst getName]]
       dict set present $name 1
@@ -431,6 +438,7 @@ set failed [catch {
     give_up "$database holds no standard cells"
   }
   say [format "%-10s %d cells, %.1f um2 (ties and diodes included, no macros, fill or decap)" "std cells" $cell_count $cell_area]
+  say [format "%-10s over the standard-cell area, which includes %d spare cells of %.1f um2" share $spare_count $spare_area]
 
   # A listed name that the database lacks means that the lists and the
   # database come from different builds, so no figure can be trusted.
