@@ -409,7 +409,8 @@ own-checks:
 
 # Rebuilds every stage whose inputs changed, down to the GDS, runs the
 # whole sign-off, writes and loads the hand-off views and then runs the
-# project's own checks. The target fails if any of them fails.
+# project's own checks, first on the base and then on the fill word
+# change. The target fails if any of them fails.
 # RECORD=1 writes the run's figures to runs/signoff.csv, which later runs
 # are held to.
 RECORD ?=
@@ -418,6 +419,7 @@ signoff: gds
 	signoff run signoff/venc.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) views views-check || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) fill-word-signoff || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which the sign-off configuration leaves out
@@ -452,4 +454,53 @@ ci:
 # Changes on the released base
 # ======================================================================
 
+include scripts/digest.mk
 include eco/fill_word/fill_word.mk
+
+# The changed block is signed off as the base is: the sign-off command on
+# its own configuration, the views written and loaded, and every own
+# check on the changed database. Floorplan, hold-cell and scan checks read
+# the base's floorplan, hold lists and chain list, which the change leaves
+# as they are, and the four-state reset check runs on the changed RTL's
+# synthesis, which the sign-off equivalence check ties to the layout.
+FILL_SIGNOFF_OUT := build/signoff/venc_fill_word
+FILL_CHECK_DIR   := $(FILL_DIR)/checks
+FILL_CHECK_VARS  := FINAL_DB=$(FILL_DIR)/final.odb FINAL_NETLIST=$(FILL_DIR)/final.v \
+                    SIGNOFF_OUT=$(FILL_SIGNOFF_OUT) CHECK_DIR=$(FILL_CHECK_DIR)
+
+.PHONY: fill-word-gds fill-word-signoff fill-word-own-checks
+
+fill-word-gds: $(FILL_DIR)/final.gds
+
+$(FILL_DIR)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
+	@mkdir -p $(FILL_DIR)
+	$(call klayout_tech,$(FILL_DIR))
+
+$(FILL_DIR)/final.gds: $(FILL_DIR)/final.def $(FILL_DIR)/klayout.lyt
+	$(call stream_gds,$(FILL_DIR),fill_word_gds)
+
+fill-word-own-checks:
+	@mkdir -p $(FILL_CHECK_DIR)
+	ln -sfn $(CURDIR)/$(BUILD_DIR)/3_floorplan.odb $(FILL_DIR)/3_floorplan.odb
+	status=0; \
+	BUILD_DIR=$(FILL_DIR) STAGE=final SPARES_USED=$$(cat $(FILL_DIR)/spares_used.txt) \
+	  $(OPENROAD) scripts/check_floorplan.tcl || { echo "own check check-floorplan failed"; status=1; }; \
+	DATABASE=$(FILL_DIR)/final.odb CHAIN_FILE=$(BUILD_DIR)/6_scan_chains.txt WORK_DIR=$(FILL_DIR)/scan_sim \
+	  tests/scan/run_scan_sim.sh || { echo "own check check-scan failed"; status=1; }; \
+	XPROP_WORK=$(FILL_DIR)/xprop tests/xprop/run_xprop.sh $(CURDIR)/$(FILL_DIR)/1_synth.v \
+	  || { echo "own check xprop failed"; status=1; }; \
+	for check in clock-report hold-report power-report em-check; do \
+	  $(MAKE) $$check $(FILL_CHECK_VARS) || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The base must be the one released, because new metal masks must fit it,
+# so the change is built only once the base's digest matches the record.
+fill-word-signoff: fill-word-synth
+	$(MAKE) check-base-digest DATABASE=$(BUILD_DIR)/final.odb
+	$(MAKE) fill-word-gds
+	status=0; \
+	signoff run signoff/venc_fill_word.toml --out $(FILL_SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) views-write views-check BUILD_DIR=$(FILL_DIR) || status=1; \
+	$(MAKE) fill-word-own-checks || status=1; \
+	exit $$status
