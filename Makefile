@@ -443,6 +443,7 @@ drc-extra: gds
 ci:
 	python3 model/test_model.py
 	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
+	$(MAKE) fill-word-bench
 	$(MAKE) formal
 	$(MAKE) $(BUILD_DIR)/6_scan.odb
 	signoff run signoff/venc.toml --early $(BUILD_DIR)/6_scan.odb --out build/ci/early
