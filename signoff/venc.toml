@@ -145,3 +145,17 @@ build   = '''awk '$1 == "chain" && $2 == 3 { $4 += 1 } 1' build/venc/6_scan_chai
 command = "make check-scan"
 says    = "FAIL: 1 of 10 chains do not shift as listed"
 needs   = ["build/venc/6_scan.odb", "build/venc/6_scan_chains.txt"]
+
+[[fault]]
+name    = "spare_cluster_removed"
+build   = "DATABASE_IN=build/venc/6_placed.odb DATABASE_OUT=build/venc/6_placed.odb FAULT=cluster openroad -no_init -exit tests/floorplan/damage_spares.tcl"
+command = "make check-floorplan"
+says    = "FAIL  spares/clusters"
+needs   = ["build/venc/3_floorplan.odb", "build/venc/6_placed.odb"]
+
+[[fault]]
+name    = "spare_flop_clock"
+build   = "DATABASE_IN=build/venc/6_placed.odb DATABASE_OUT=build/venc/6_placed.odb FAULT=clock openroad -no_init -exit tests/floorplan/damage_spares.tcl"
+command = "make check-floorplan"
+says    = "FAIL  spares/clock"
+needs   = ["build/venc/3_floorplan.odb", "build/venc/6_placed.odb"]

@@ -134,6 +134,15 @@ name  = "fill_word_pulses"
 build = "sed -i 's/(pop_unknown && head_data\\[30:24\\] != TYPE_FILL)/pop_unknown/' build/fill_word/src/rtl/venc_parse.sv"
 fails = "bench:run/test=fill,cases=cases"
 
+# A base with one flop moved one site must stop the change before it is
+# built, because its masks would not fit the released base.
+[[fault]]
+name    = "base_moved_cell"
+build   = "DATABASE_IN=build/venc/final.odb DATABASE_OUT=build/venc/final.odb INSTANCE='u_parse.packet_active$_DFFE_PN0P_' openroad -no_init -exit tests/digest/move_cell.tcl"
+command = "make check-base-digest"
+says    = "BASE DIGEST FAIL"
+needs   = ["build/venc/final.odb"]
+
 # ======================================================================
 # Layout of the changed block
 # ======================================================================
