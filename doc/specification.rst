@@ -1019,7 +1019,11 @@ clusters from 0.
 
 Every gate input is tied low by a tie of its own cluster, and a tie drives
 at most 8 inputs, the kit's fanout limit, so the 24 gate inputs take three
-``sg13g2_tielo`` cells. The flop's ``D`` is on a fourth and its ``RESET_B``
+``sg13g2_tielo`` cells. The inputs take the three ties in turn, so that no
+two inputs of one gate share a tie net. The router would otherwise strap
+them together on Metal1, which the sign-off extraction left partly
+unannotated in the first build with spares, and a later change would have
+to cut the strap. The flop's ``D`` is on a fourth and its ``RESET_B``
 on the ``sg13g2_tiehi``. Every gate output is left open. The flop's ``Q``
 drives only its scan chain, and the flop is
 stitched into a chain of its own clock domain (section 13.3), so the scan
@@ -1121,14 +1125,12 @@ spare flops by clock                            88 ``core_clk``, 1 ``mem_clk``, 
 Legalization spreads each cluster about its grid point, by up to 25.6 um,
 so the distance to the nearest spare of one type is larger than the
 distance to the middle of a cluster. The check holds that distance to the
-same 200 um, which leaves 0.9 um in this placement. The legalization after
-the clock trees and the hold repair moves the spares further, because
-nothing holds them in place. On the routed database of the same build,
-spares lie up to 44.0 um from their grid points and a site under the input
-FIFO is 201.1 um from the nearest ``sg13g2_o21ai_1``, so the check fails
-there, while every site stays within 186.0 um of the middle of a cluster.
-The spares are 1.71% of the 1,137,970 um2 of standard cells of that
-database.
+same 200 um, which leaves 0.9 um in this placement. The spares are fixed
+(FIRM) once legal, so that the legalizations after the clock trees and the
+hold repair leave them where they are. In the first build with spares,
+which did not fix them, they moved up to 44.0 um from their grid points on
+the routed database, and a site under the input FIFO was 201.1 um from the
+nearest ``sg13g2_o21ai_1``.
 
 The core is sized from the synthesized cells before the spares exist
 (section 12.1), so the outline and the starting utilization of 53% are
