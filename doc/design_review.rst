@@ -428,7 +428,8 @@ each.
 
 The spare cells and the first functional change in metal only were reviewed
 in the same way before any of them was built, by working cases through the
-plan. The table below lists the cases.
+plan. The table below lists the cases, numbered S1 to S5 as in that review
+and apart from the rows S1 to S5 of section 2.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +440,7 @@ plan. The table below lists the cases.
      - Severity
      - Fix
      - Covered by
-   * - E1
+   * - S1
      - Each spare flop took the clock of the nearest port registers. A
        cluster beside the DCT, about 600 um from the west edge, is nearest
        the input stream registers, so its flop, and every spare flop west of
@@ -453,7 +454,7 @@ plan. The table below lists the cases.
        commit ``40ef667``, 88 spare flops are on ``core_clk``, 1 on
        ``mem_clk`` and 2 on ``tx_clk``. It fails on a copy with one flop
        moved to ``tx_clk`` (checks document, section 10.1).
-   * - E2
+   * - S2
      - The change's frozen start is the base that make rebuilds. A rebuild
        with another thread count or tool build can move cells, and the
        change would then be signed off against that rebuild while its new
@@ -464,7 +465,7 @@ plan. The table below lists the cases.
      - ``make check-base-digest``, which runs in the change's sign-off. It
        fails on release 1.3's routed database with one flop moved one site
        (checks document, section 11.1).
-   * - E3
+   * - S3
      - The plan put every cell within 110 um of a cluster at a pitch of
        150 um, but a cell at the centre of a grid square is 150 um
        (Manhattan) from all four clusters around it, and a gate inserted
@@ -479,7 +480,7 @@ plan. The table below lists the cases.
        cluster removed. On the routed database of the same build
        ``spares/spread`` fails at 201.1 um, because the later legalization
        moves spares up to 44.0 um.
-   * - E4
+   * - S4
      - The plan counted 14 cells a cluster where its table lists 13 (12
        gates and a scan flop), and gave the spare area without saying
        whether the 53% starting utilization counts it.
@@ -491,7 +492,7 @@ plan. The table below lists the cases.
      - ``spares/clusters`` and ``spares/cells`` of the floorplan check in
        CI, which also prints the spare area (19,483 um2, 1.99%) and the
        placed utilization (55.1% with spares against 53.0%).
-   * - E5
+   * - S5
      - The seven type bits also feed the configuration registers. Removing
        and rerouting those nets to tap them would redraw their upper layers
        and retime every base path on them.
