@@ -457,6 +457,7 @@ ci:
 
 include scripts/digest.mk
 include eco/fill_word/fill_word.mk
+include eco/fill_word/change.mk
 
 # The changed block is signed off as the base is: the sign-off command on
 # its own configuration, the views written and loaded, and every own

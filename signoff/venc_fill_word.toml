@@ -153,3 +153,29 @@ needs   = ["build/venc/final.odb"]
 synth = "build/fill_word/1_synth.v"
 odb   = "build/fill_word/final.odb"
 gds   = "build/fill_word/final.gds"
+
+# The change is made in the metal and via layers alone, on the released
+# base. The layers listed are those that the change leaves as they are,
+# so that the record names the masks that change (Metal1 to Metal3, Via1
+# and Via2).
+[frozen]
+start  = "build/venc/final.odb"
+keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only change of the fill word on spare cells of the released base"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
