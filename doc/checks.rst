@@ -664,19 +664,18 @@ A vote that ends in a tie accepts either clock. The line of every spare
 flop that is not on ``core_clk``, or that fails, names its clock and the
 clocks of its 8 neighbours.
 
-The check takes about 20 s on the placed database of commit ``40ef667``.
-It reports 91 complete clusters, 19,483 um2 of spares (1.99%), a placed
-utilization of 55.1% with the spares against 53.0% at the floorplan, a
-reach of 186.2 um (155.9 um within the band), 199.1 um to the nearest
-``sg13g2_xor2_1`` and 88, 1 and 2 spare flops on ``core_clk``, ``mem_clk``
-and ``tx_clk``. Legalization moved spares up to 25.6 um from their grid
-points, against about 15 um for the two rows in which the insertion lays
-out a cluster. Every cell is legal, and the clusters are only slightly
-spread. The legalization of the later stages moves them further. On the
-routed database of the same build the check fails ``spares/spread``, with
-spares up to 44.0 um from their grid points and 201.1 um from a site under
-the input FIFO to the nearest ``sg13g2_o21ai_1``, and passes every other
-item. CI and ``make own-checks`` run it on the placed database only.
+The check takes about 20 s. On the placed database of the release 1.4 base
+(run rel8, commit ``e831a16``) it reports 91 complete clusters, 19,483 um2
+of spares (1.99%), a placed utilization of 55.1% with the spares against
+53.0% at the floorplan, a reach of 185.7 um (155.9 um within the band),
+199.1 um to the nearest ``sg13g2_xor2_1`` and 88, 1 and 2 spare flops on
+``core_clk``, ``mem_clk`` and ``tx_clk``. Legalization moved spares up to
+25.6 um from their grid points, against about 15 um for the two rows in
+which the insertion lays out a cluster. The spares are fixed once legal,
+so the routed database of that build gives the same reach and spread. In
+the first build with spares (run rel7), which did not fix them, the later
+legalizations moved them up to 44.0 um and the routed database failed
+``spares/spread`` at 201.1 um. CI and ``make own-checks`` run it on the placed database, and the sign-off of the fill word change runs it on the changed routed database with ``SPARES_USED`` set to the number of spares that the change uses.
 
 10.1 Failure tests
 ------------------

@@ -451,7 +451,7 @@ and apart from the rows S1 to S5 of section 2.
      - Each spare flop takes the ungated clock of the domain that most of
        its 8 nearest functional flops use (specification, section 12.5).
      - ``spares/clock`` of the floorplan check in CI. On the placement of
-       commit ``40ef667``, 88 spare flops are on ``core_clk``, 1 on
+       the release 1.4 base (run rel8), 88 spare flops are on ``core_clk``, 1 on
        ``mem_clk`` and 2 on ``tx_clk``. It fails on a copy with one flop
        moved to ``tx_clk`` (checks document, section 10.1).
    * - S2
@@ -475,11 +475,12 @@ and apart from the rows S1 to S5 of section 2.
        spare at the slow corner and held to 200 um (specification, section
        12.5).
      - ``spares/reach`` and ``spares/spread`` of the floorplan check in CI:
-       186.2 um to a cluster and 199.1 um to the nearest spare of each type
-       on the placement of commit ``40ef667``. Both fail with the south-west
-       cluster removed. On the routed database of the same build
-       ``spares/spread`` fails at 201.1 um, because the later legalization
-       moves spares up to 44.0 um.
+       185.7 um to a cluster and 199.1 um to the nearest spare of each type
+       on the placed and the routed database of the release 1.4 base (run
+       rel8). Both fail with the south-west cluster removed. In the first
+       build with spares ``spares/spread`` failed at 201.1 um on the routed
+       database, because the later legalizations moved spares up to 44.0
+       um, and the spares are now fixed once legal.
    * - S4
      - The plan counted 14 cells a cluster where its table lists 13 (12
        gates and a scan flop), and gave the spare area without saying

@@ -1099,7 +1099,8 @@ the ``sg13g2_buf_2`` 0.17 ns, so on a path with less slack than the weak
 gates need, the cluster's ``sg13g2_buf_2`` drives the long wire.
 
 The floorplan check holds the placed block to these rules. The table below
-gives the figures of the placed database of commit ``40ef667``.
+gives the figures of the placed database of the release 1.4 base (run rel8,
+commit ``e831a16``), and those of its routed database where they differ.
 Utilization counts the six macros and every standard cell.
 
 ==============================================  ==========================================
@@ -1111,11 +1112,13 @@ spare cells by type                             182 each of ``sg13g2_nand2_1``,
                                                 ``sg13g2_nor2_1`` and ``sg13g2_inv_1``,
                                                 364 ``sg13g2_tielo``, 91 of every other
 spare area                                      19,483 um2
-share of the standard-cell area                 1.99% of 980,377 um2
+share of the standard-cell area                 1.99% of 980,377 um2 placed,
+                                                1.71% of 1,139,423 um2 routed
 utilization at the floorplan, no spares         53.0%
 utilization as placed, without the spares       54.4%
 utilization as placed, with the spares          55.1%
-largest distance from a site to a cluster       186.2 um, under the input FIFO
+utilization as routed, with the spares          60.7%
+largest distance from a site to a cluster       185.7 um, under the input FIFO
 largest distance within the band                155.9 um
 largest offset of a spare from its grid point   25.6 um
 largest distance to a spare of each type        199.1 um (``sg13g2_xor2_1``)
