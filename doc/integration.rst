@@ -469,6 +469,37 @@ pin, so it reads with the block's netlist alone. The SRAM fast timing views
 are characterized at -55 C and are used at the fast corner of -40 C, so hold
 figures at the fast corner rest on them.
 
+9.1 Layouts of release 1.4 and their masks
+------------------------------------------
+
+Release 1.4 has two layouts with the same ports, outline and pins. The base
+layout holds the RTL of release 1.3 and 91 clusters of spare cells. The
+changed layout is the base layout with the fill word (interface, section
+2.2) made in the metal and via layers alone: nine spare gates of two
+clusters beside the parser are joined to the parser's overflow register and
+the input FIFO's head register, and 22 nets are rerouted on Metal1 to
+Metal3. The table below gives the masks of each layout.
+
+=========================================  =================  ==================
+Masks                                      Base layout        Changed layout
+=========================================  =================  ==================
+base layers (wells, diffusion, poly,       base               same as base
+contacts) and the cell placement
+Metal1, Via1, Metal2, Via2, Metal3         base               changed
+Via3, Metal4, Via4, Metal5, TopVia1,       base               same as base
+TopMetal1, TopVia2, TopMetal2
+=========================================  =================  ==================
+
+Each layout has its own set of the views of the table above, written by
+``make views`` from its own database (``build/venc/views`` for the base
+and ``build/fill_word/views`` for the changed layout). The changed layout
+is the one handed off, so the parent reads the changed layout's GDS, LEF,
+timing models, netlist, SPEF and SDC together. The base layout's views
+describe a block whose masks are those of the base column, and serve only
+to compare the two. The sign-off of the change checks with its [frozen]
+table that the placement, fill, pins, outline, clock tree and the eight
+unchanged layers equal those of the base.
+
 10 SRAM test pins
 =================
 
