@@ -477,17 +477,19 @@ layout holds the RTL of release 1.3 and 91 clusters of spare cells. The
 changed layout is the base layout with the fill word (interface, section
 2.2) made in the metal and via layers alone: nine spare gates of two
 clusters beside the parser are joined to the parser's overflow register and
-the input FIFO's head register, and 22 nets are rerouted on Metal1 to
-Metal3. The table below gives the masks of each layout.
+the input FIFO's head register, and 27 nets are routed or rerouted on
+Metal1 to Metal4 (run rel8). The table below gives the masks of each
+layout.
 
 =========================================  =================  ==================
 Masks                                      Base layout        Changed layout
 =========================================  =================  ==================
 base layers (wells, diffusion, poly,       base               same as base
 contacts) and the cell placement
-Metal1, Via1, Metal2, Via2, Metal3         base               changed
-Via3, Metal4, Via4, Metal5, TopVia1,       base               same as base
-TopMetal1, TopVia2, TopMetal2
+Metal1, Via1, Metal2, Via2, Metal3,        base               changed
+Via3, Metal4
+Via4, Metal5, TopVia1, TopMetal1,          base               same as base
+TopVia2, TopMetal2
 =========================================  =================  ==================
 
 Each layout has its own set of the views of the table above, written by
@@ -497,7 +499,7 @@ is the one handed off, so the parent reads the changed layout's GDS, LEF,
 timing models, netlist, SPEF and SDC together. The base layout's views
 describe a block whose masks are those of the base column, and serve only
 to compare the two. The sign-off of the change checks with its [frozen]
-table that the placement, fill, pins, outline, clock tree and the eight
+table that the placement, fill, pins, outline, clock tree and the six
 unchanged layers equal those of the base.
 
 10 SRAM test pins

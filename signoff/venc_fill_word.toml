@@ -156,12 +156,14 @@ gds   = "build/fill_word/final.gds"
 
 # The change is made in the metal and via layers alone, on the released
 # base. The layers listed are those that the change leaves as they are,
-# so that the record names the masks that change (Metal1 to Metal3, Via1
-# and Via2).
+# so that the record names the masks that change: Metal1 to Metal4 and
+# Via1 to Via3. Metal3 was the top layer of the first route, which left
+# one spacing fault on a base net that had to give way, so the change
+# script took Metal4 as the next top layer.
 [frozen]
 start  = "build/venc/final.odb"
 keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal-only change of the fill word on spare cells of the released base"
 
 [[goal]]
