@@ -477,7 +477,7 @@ layout holds the RTL of release 1.3 and 91 clusters of spare cells. The
 changed layout is the base layout with the fill word (interface, section
 2.2) made in the metal and via layers alone: nine spare gates of two
 clusters beside the parser are joined to the parser's overflow register and
-the input FIFO's head register, and 27 nets are routed or rerouted on
+the input FIFO's head register, and 26 nets are routed or rerouted on
 Metal1 to Metal4 (run rel8). The table below gives the masks of each
 layout.
 
