@@ -291,18 +291,20 @@ test controller drives the following:
 
 The ten chains each lie within one functional domain. Bit ``i`` of
 ``scan_in`` and ``scan_out`` belongs to chain ``i``. The table below gives
-the chains of the integration run, whose chain list holds 10,064 flops.
+the chains of release 1.4 (run rel8), whose chain list holds 10,145 flops,
+91 of them spare flops (specification, section 12.5). Both layouts have the
+same chains.
 
 ======  ============  ======  ======================================
 Chain   Domain        Flops   Contents
 ======  ============  ======  ======================================
-0       ``mem_clk``   91      input FIFO write side
-1 to 8  ``core_clk``  1,224   parser to packer, FIFO core sides
-9       ``tx_clk``    171     output FIFO read side, output register
+0       ``mem_clk``   92      input FIFO write side
+1 to 8  ``core_clk``  1,235   parser to packer, FIFO core sides
+9       ``tx_clk``    173     output FIFO read side, output register
 ======  ============  ======  ======================================
 
-A full load of the longest chain takes 1,224 ``scan_clk`` cycles, or
-48.96 us at 25 MHz. The chains have no lockup latches, and the SRAM macros
+A full load of the longest chain takes 1,235 ``scan_clk`` cycles, or
+49.40 us at 25 MHz. The chains have no lockup latches, and the SRAM macros
 are not in the chains.
 
 For capture, ``scan_mode`` and the three resets stay high and ``scan_en`` is

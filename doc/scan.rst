@@ -14,24 +14,26 @@ Every flop of ``venc`` outside the SRAM macros is a scan flop
 ten chains on the placed database, before the clock tree is built. Each chain
 holds the flops of one functional clock domain, as the block specification
 requires in section 13.3, and the eight chains of ``core_clk`` differ in
-length by one flop at most. The table below gives the chains of the current
-placed database of the one-lane block, which holds 10,064 scan flops. The lengths follow the
+length by one flop at most. The table below gives the chains of the placed
+database of release 1.4 (run rel8), which holds 10,145 scan flops, 91 of
+them the spare flops of the spare-cell clusters (block specification,
+section 12.5), each in a chain of the domain of its own clock. The lengths follow the
 netlist, so the stitching stage writes them for every build into its chain
 list, together with the domain and the ordered flop names of each chain.
 
 =====  ============  ======  ==================  ===================
 Chain  Domain        Flops   Input               Output
 =====  ============  ======  ==================  ===================
-0      ``mem_clk``   91      ``scan_in[0]``      ``scan_out[0]``
-1      ``core_clk``  1,224   ``scan_in[1]``      ``scan_out[1]``
-2      ``core_clk``  1,224   ``scan_in[2]``      ``scan_out[2]``
-3      ``core_clk``  1,224   ``scan_in[3]``      ``scan_out[3]``
-4      ``core_clk``  1,224   ``scan_in[4]``      ``scan_out[4]``
-5      ``core_clk``  1,224   ``scan_in[5]``      ``scan_out[5]``
-6      ``core_clk``  1,224   ``scan_in[6]``      ``scan_out[6]``
-7      ``core_clk``  1,224   ``scan_in[7]``      ``scan_out[7]``
-8      ``core_clk``  1,224   ``scan_in[8]``      ``scan_out[8]``
-9      ``tx_clk``    171     ``scan_in[9]``      ``scan_out[9]``
+0      ``mem_clk``   92      ``scan_in[0]``      ``scan_out[0]``
+1      ``core_clk``  1,235   ``scan_in[1]``      ``scan_out[1]``
+2      ``core_clk``  1,235   ``scan_in[2]``      ``scan_out[2]``
+3      ``core_clk``  1,235   ``scan_in[3]``      ``scan_out[3]``
+4      ``core_clk``  1,235   ``scan_in[4]``      ``scan_out[4]``
+5      ``core_clk``  1,235   ``scan_in[5]``      ``scan_out[5]``
+6      ``core_clk``  1,235   ``scan_in[6]``      ``scan_out[6]``
+7      ``core_clk``  1,235   ``scan_in[7]``      ``scan_out[7]``
+8      ``core_clk``  1,235   ``scan_in[8]``      ``scan_out[8]``
+9      ``tx_clk``    173     ``scan_in[9]``      ``scan_out[9]``
 =====  ============  ======  ==================  ===================
 
 Each flop shifts from its ``Q`` output into the scan input of the next one.
@@ -113,12 +115,14 @@ and the single one comes out exactly ``L`` cycles after it went in.
 The script exits with 0 when every chain passes and with 1 when any chain
 fails. It exits with 2 when it cannot judge, such as when the database, the
 chain list or a tool is missing, or the testbench does not build. The table
-below gives the runs on the current placed database.
+below gives the pass on the stitched database of release 1.4 (run rel8) and
+the two failure tests, which were run on an earlier placed database whose
+``core_clk`` chains held 1,250 flops.
 
 ===========================================  ======================================  =========
 Input                                        Result                                  Exit code
 ===========================================  ======================================  =========
-Stitched netlist and its chain list          every chain passes in 5,032 cycles      0
+Stitched netlist and its chain list          every chain passes in 4,972 cycles      0
 Chain list with chain 3 one flop longer      chain 3 measures 1,249 against 1,250    1
 Netlist with one flop of chain 5 bypassed    chain 5 measures 1,249 against 1,250    1
 ===========================================  ======================================  =========
