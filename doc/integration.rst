@@ -21,9 +21,12 @@ the run it comes from. Most come from the integration run of the one-lane
 block, on its final database after the hold ECO. Figures that only a
 sign-off run gives, the clock trees, the supply figures and the port
 margins of the views come from the release runs named beside them (release
-1.2, run rel-c, commit ``b9b6d03``, and release 1.3, run rel-d, commit
-``513aa42``), whose databases are built from the same synthesized netlist
-with the clock trees of specification section 13.2.
+1.2, run rel-c, commit ``b9b6d03``, release 1.3, run rel-d, commit
+``513aa42``, and release 1.4, run rel8, commit ``e831a16`` for its base),
+whose databases are built from the same synthesized netlist with the clock
+trees of specification section 13.2. Release 1.4 adds spare cells, and its
+changed layout, which is the one handed off, adds the fill word in the
+metal and via layers (section 9.1).
 
 2 Outline
 =========
@@ -114,18 +117,18 @@ corner with the 5% late derate against the specification's 2.7 ns and
 ============  ===============  ===============  ===============  ======================  ======================
 Clock         Views, slow ns   Views, typ ns    Views, fast ns   Insertion, report       Skew, report
 ============  ===============  ===============  ===============  ======================  ======================
-``core_clk``  2.093 to 2.432   1.345 to 1.558   0.905 to 1.050   2.630 (release 1.3)     0.354 (release 1.3)
-``mem_clk``   0.949 to 1.097   0.605 to 0.707   0.411 to 0.480   1.211 (release 1.3)     0.161 (release 1.3)
-``tx_clk``    0.977 to 1.145   0.624 to 0.739   0.424 to 0.501   1.260 (release 1.3)     0.179 (release 1.3)
-``scan_clk``  2.093 to 2.432                    0.906 to 1.051   2.646 (release 1.3)     0.354 (release 1.3)
+``core_clk``  2.103 to 2.439   1.355 to 1.574   0.913 to 1.069   2.638                   0.351
+``mem_clk``   0.947 to 1.096   0.606 to 0.707   0.414 to 0.480   1.206                   0.162
+``tx_clk``    0.979 to 1.143   0.625 to 0.738   0.425 to 0.500   1.258                   0.175
+``scan_clk``  2.103 to 2.439                    0.914 to 1.070   2.654                   0.351
 ============  ===============  ===============  ===============  ======================  ======================
 
-The view figures come from the views of release 1.3 (run rel-d, commit
-``513aa42``), and the report figures from its clock tree report. Every
-domain meets the specification's 2.7 ns and 0.6 ns. ``scan_clk`` reaches
-the registers of all three domains in modes ``shift`` and ``capture``,
-with the same figures in both, and has views at the slow and fast corners
-only (section 9).
+The figures come from the views and the clock tree report of the changed
+layout of release 1.4 (run rel8), and the base layout's are the same.
+Every domain meets the specification's 2.7 ns and 0.6 ns. ``scan_clk``
+reaches the registers of all three domains in modes ``shift`` and
+``capture``, with the same figures in both, and has views at the slow and
+fast corners only (section 9).
 
 5 Port budgets
 ==============

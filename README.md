@@ -14,9 +14,9 @@ The table below gives the specification's targets against the changed block of r
 | Setup, slow corner, 5% OCV | no negative slack | +0.463 ns (func); +26.845 ns (shift, capture) | same | met |
 | Hold, slow and fast corners, all three modes | no negative slack | +0.080 ns (func, shift and capture) | same | met |
 | Port budgets | input 3.4 / output 3.0 ns (mem_clk), input 5.4 / output 6.7 ns (tx_clk), output 3.4 ns (status); tester 8 ns on scan_clk | held in the SDC and timed in `slack`; `sdc` and `clocks` pass | same | met |
-| Clock insertion delay | 2.7 ns per domain | CHANGE_CLOCKS | core_clk 2.638, mem_clk 1.206, tx_clk 1.258, scan_clk 2.654 ns | met |
-| Clock skew | 0.6 ns per domain | CHANGE_SKEW | core_clk 0.351, mem_clk 0.162, tx_clk 0.175, scan_clk 0.351 ns | met |
-| Hold buffers | 8% of standard-cell area (spares included) | CHANGE_HOLD | 1.695% | met |
+| Clock insertion delay | 2.7 ns per domain | core_clk 2.638, mem_clk 1.206, tx_clk 1.258, scan_clk (shift and capture) 2.654 ns | same | met |
+| Clock skew | 0.6 ns per domain | core_clk 0.351, mem_clk 0.162, tx_clk 0.175, scan_clk 0.351 ns | same | met |
+| Hold buffers | 8% of standard-cell area (spares included) | 1.695% (hold cells of the base; the change adds none) | 1.695% | met |
 | Idle power | 15% of full load | CHANGE_IDLE | 12.03% | met |
 | Grid electromigration | technology LEF limits | CHANGE_EM | worst ratio 0.164 | met |
 | Outline | 3:2, 53% utilization | die 2,075.52 x 1,383.48 um (1.500), 2,871,440 um2 against at most 2,925,000 | same | met |
