@@ -500,7 +500,23 @@ and apart from the rows S1 to S5 of section 2.
      - minor
      - A net that only gains a load keeps its wires where the tools allow,
        and the new branches use the lowest layers that route.
-     - The frozen layers list of the change's sign-off configuration, which
-       names every unchanged layer, and the change's run record, which
-       names the masks that change. They run in the change's sign-off. Not
-       run yet.
+     - ``frozen`` of the change's sign-off, whose layer list names the six
+       unchanged layers (Via4 to TopMetal2), passed in run rel8. The
+       change's run record names the masks that change (Metal1 to Metal4,
+       Via1 to Via3): every support net kept all of its shapes and gained a
+       branch, and Metal4 was needed because a Metal3-only route left one
+       spacing fault on a base net that had to give way.
+   * - C1
+     - The change itself: type 0x03 outside a packet must be dropped
+       without a pulse on ``stat_overflow``, in metal and via layers only,
+       on the released base.
+     - (change)
+     - A nine-cell patch on spares of clusters 73 and 74, derived from the
+       changed synthesis and proven by SAT, routed with every other wire
+       held (change record, ``runs/fill-word-change.rst``).
+     - The change's sign-off in run rel8: ``equiv`` against the changed
+       synthesis, ``frozen`` with no cell added, removed, moved or
+       resized, the twelve bench runs of the changed copy (``test=fill``
+       and ``test=fill_reset`` among them) on the RTL and both netlists,
+       the fault ``fill_word_pulses`` and the fault ``base_moved_cell``,
+       and every own check on the changed database.
