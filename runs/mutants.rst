@@ -167,3 +167,17 @@ with ``A_REN`` stuck at 0. The base case of the k-induction proofs of
 survivors 0, 20 and 91 is one cycle deep, so their bad-input failures were
 failed induction steps, except that of survivor 20. The proofs are made on
 the RTL with one trial lane and do not cover the scan chains.
+
+6 Draw on the fill word copy
+============================
+
+The sign-off of the fill word change (run rel8, configuration
+``signoff/venc_fill_word.toml``) draws its mutants from the patched copy of
+the RTL with the base's bars. The draw holds the same mutants as the base's
+(51 rows, the paths aside), and the same four survive (0, 13, 20 and 91),
+so the proofs of section 5 apply to them unchanged. ``mutants`` passed with
+90% of all mutants and 95% of the control mutants killed. The new runs
+``test=fill`` and ``test=fill_reset`` are now the first to catch mutants
+15, 21, 26, 90 and 101. No mutant of the changed overflow term is in the
+draw. A compare bit of the fill type held at 0 by hand, outside the draw,
+fails ``test=fill`` (no pulse for a dropped word of another type).
