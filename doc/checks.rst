@@ -782,7 +782,7 @@ which failed as below.
 
 Without the list the same copy failed with the master line alone. A digest
 with an unparsed line and a database that does not exist each stopped the
-check with exit code 2. The routed database of the build with spare cells
+check with exit code 2. The routed database of the first build with spare cells (run rel7)
 (151,785 instances, a list of 574 kB) passed against its own digest and
 failed with ``spare_45_nand2_0`` moved one site. Against the digest of
 release 1.3 it failed with 40 of 54 masters and 23,022 instances differing.

@@ -242,3 +242,63 @@ capture  +26.845 ns           +0.080 ns            the same path
 Through the change itself the least setup slack is 1.022 ns (at
 ``u_core_reset.flush_q[0]``) and the least hold slack 0.218 ns, with the
 flow's extraction (``runs/fill-word-change.rst``, section 4).
+
+5 Own checks
+============
+
+Step 4 ran every own check on the base and then on the changed block. The
+table below gives their results. On the changed block the floorplan check
+ran on the routed database with the nine spares of the change counted as
+used, the scan shift simulation on the changed routed database with the
+base's chain list, and the four-state reset check on the synthesis of the
+patched RTL, which ``equiv`` ties to the changed netlist.
+
+============================  ========================================  ========================================
+Check                         Base layout                               Changed layout
+============================  ========================================  ========================================
+floorplan                     all passed; 91 clusters, reach 185.7 um,  all passed; 9 spares in use, 9 expected;
+                              spread 199.1 um against 200 um            reach and spread as the base
+scan shift                    10 chains shift in 4,972 cycles           10 chains shift in 4,972 cycles
+four-state reset              pass                                      pass
+clock trees (func)            core_clk 2.287 to 2.638 ns (skew 0.351),  same
+                              mem_clk 1.044 to 1.206 (0.162),
+                              tx_clk 1.083 to 1.258 (0.175)
+clock trees (shift)           scan_clk 2.302 to 2.654 ns (skew 0.351)   same
+hold cells                    1,183 cells, 1.695% of 8%                 1.695% of 8%
+idle power                    12.03% of full load (limit 15%)           CHANGE_IDLE
+grid electromigration         worst ratio 0.164                         CHANGE_EM
+views load check              18 of 18                                  18 of 18
+============================  ========================================  ========================================
+
+The idle power of the base rose from 9.28% of full load in release 1.3 to
+12.03%. The 91 spare flops sit on the ungated outputs of the clock
+multiplexers across the die, so the clock tree that reaches them toggles
+while every unit is gated off. The share stays inside the 15% limit.
+
+6 Release runs
+==============
+
+RELEASE_RUNS
+
+7 Not run or not checked
+========================
+
+- The release is not one ``make signoff`` of a single commit from an empty
+  build folder (section 1).
+- ``make drc-extra``, the kit's extra DRC rules, was not run on either
+  layout of release 1.4.
+- The change script has no repair of a hold or slew miss with a spare
+  buffer (it stops on one), and its antenna repair by a layer change was
+  never exercised. Neither was needed.
+- Every cell of the changed database is LOCKED, where the base has PLACED
+  and FIRM cells. ``frozen`` compares places, not placement status.
+- The change was routed with Metal4 as the top layer, so Metal4 and Via3
+  are among the changed masks.
+- No mutant of the changed overflow term is in the draw (mutant record,
+  section 6).
+- The sign-off tool's notes stand for both layouts: SRAMs are black boxes
+  in ``drc`` and ``lvs``, density rules were not run, the extraction rules
+  are nominal, 61 compare points of ``rtl`` rest on random simulation, and
+  power has no glitch component. The static IR drop assumes ideal supplies.
+- No pattern generation or fault simulation of mode ``capture`` was run,
+  and modes ``shift`` and ``capture`` have no typical-corner model.
