@@ -265,8 +265,8 @@ clock trees (func)            core_clk 2.287 to 2.638 ns (skew 0.351),  same
                               tx_clk 1.083 to 1.258 (0.175)
 clock trees (shift)           scan_clk 2.302 to 2.654 ns (skew 0.351)   same
 hold cells                    1,183 cells, 1.695% of 8%                 1.695% of 8%
-idle power                    12.03% of full load (limit 15%)           CHANGE_IDLE
-grid electromigration         worst ratio 0.164                         CHANGE_EM
+idle power                    12.03% of full load (limit 15%)           12.03% of full load (limit 15%)
+grid electromigration         worst ratio 0.164                         worst ratio 0.164
 views load check              18 of 18                                  18 of 18
 ============================  ========================================  ========================================
 

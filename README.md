@@ -17,14 +17,14 @@ The table below gives the specification's targets against the changed block of r
 | Clock insertion delay | 2.7 ns per domain | core_clk 2.638, mem_clk 1.206, tx_clk 1.258, scan_clk (shift and capture) 2.654 ns | same | met |
 | Clock skew | 0.6 ns per domain | core_clk 0.351, mem_clk 0.162, tx_clk 0.175, scan_clk 0.351 ns | same | met |
 | Hold buffers | 8% of standard-cell area (spares included) | 1.695% (hold cells of the base; the change adds none) | 1.695% | met |
-| Idle power | 15% of full load | CHANGE_IDLE | 12.03% | met |
-| Grid electromigration | technology LEF limits | CHANGE_EM | worst ratio 0.164 | met |
+| Idle power | 15% of full load | 12.03% (9.28% in release 1.3, before the spare flops on the ungated clocks) | same | met |
+| Grid electromigration | technology LEF limits | worst ratio 0.164 | same | met |
 | Outline | 3:2, 53% utilization | die 2,075.52 x 1,383.48 um (1.500), 2,871,440 um2 against at most 2,925,000 | same | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 (Metal1 only in pin access); `routing` passes | same | met |
 | Static IR drop, power | 3% per rail | `ir` passes (0.19%); 51.57 mW | same | met |
 | DRC, LVS | clean | `drc` and `lvs` pass | same | met |
 | Size | about 32,000 cells (estimate), 64,000 ceiling | 35,696 logic cells in the changed synthesis, 1,638 spare cells apart | 35,615 logic cells | 12% over the estimate (specification, section 1) |
-| Spare cells | plan section on spare cells | 91 clusters, 19,483 um2 (1.71% of standard-cell area), reach 185.7 um against 200 um, 9 spares used | 91 clusters, none used | met |
+| Spare cells | specification, section 12.5: reach 200 um | 91 clusters, 19,483 um2 (1.71% of standard-cell area), reach 185.7 um, 9 spares used | 91 clusters, none used | met |
 
 ## Status
 
