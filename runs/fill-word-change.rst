@@ -51,19 +51,19 @@ The table below gives the spares used, their distance from the middle of
 the base pins that each connects, and the length of the net that each
 drives.
 
-==================  =========  =======  ============  ==========  ==========
-Spare               Cell       Cluster  Distance um   Output net  Length um
-==================  =========  =======  ============  ==========  ==========
-spare_73_a21oi      a21oi_1    73       139.3         fill_word_0 139.3
-spare_74_inv_1      inv_1      74       107.0         fill_word_1 24.2
-spare_73_inv_1      inv_1      73       169.1         fill_word_2 15.2
-spare_74_nor2_0     nor2_1     74       104.4         fill_word_3 153.5
-spare_74_nand2_0    nand2_1    74       92.1          fill_word_4 152.9
-spare_73_nor2_0     nor2_1     73       35.6          fill_word_5 1.9
-spare_74_nor2_1     nor2_1     74       163.4         fill_word_6 154.5
-spare_73_nand2_1    nand2_1    73       89.4          fill_word_7 4.3
-spare_73_nor2_1     nor2_1     73       85.6          fill_word_8 4.1
-==================  =========  =======  ============  ==========  ==========
+==================  =========  =======  ============  ===========  ==========
+Spare               Cell       Cluster  Distance um   Output net   Length um
+==================  =========  =======  ============  ===========  ==========
+spare_73_a21oi      a21oi_1    73       139.3         fill_word_0  139.3
+spare_74_inv_1      inv_1      74       107.0         fill_word_1  24.2
+spare_73_inv_1      inv_1      73       169.1         fill_word_2  15.2
+spare_74_nor2_0     nor2_1     74       104.4         fill_word_3  153.5
+spare_74_nand2_0    nand2_1    74       92.1          fill_word_4  152.9
+spare_73_nor2_0     nor2_1     73       35.6          fill_word_5  1.9
+spare_74_nor2_1     nor2_1     74       163.4         fill_word_6  154.5
+spare_73_nand2_1    nand2_1    73       89.4          fill_word_7  4.3
+spare_73_nor2_1     nor2_1     73       85.6          fill_word_8  4.1
+==================  =========  =======  ============  ===========  ==========
 
 Every other wire of the block was held while the change was routed in a
 scratch session, so that a net that only gains a load keeps all of its
@@ -92,19 +92,19 @@ The table below gives the worst slack through each register of the change
 in mode ``func``, before and after, with the extraction of the base flow
 (ns).
 
-===============================  ============  ============  ============
-Register                         Setup slow    Hold fast     Hold slow
-===============================  ============  ============  ============
-``u_parse.parse_overflow``       1.975 / 1.266 0.305 / 0.368 0.811 / 1.048
-``u_core_reset.flush_q[0]``      1.254 / 1.022 0.211 / 0.228 0.569 / 0.621
-``u_parse.packet_done``          2.240 / 2.113 0.197 / 0.236 0.550 / 0.656
-``u_in_fifo.head_data_q[25]``    2.041 / 1.954 0.231 / 0.231 0.633 / 0.633
-``u_in_fifo.head_data_q[26]``    1.759 / 1.674 0.199 / 0.221 0.557 / 0.616
-``u_in_fifo.head_data_q[27]``    1.716 / 1.532 0.200 / 0.225 0.580 / 0.616
-``u_in_fifo.head_data_q[28]``    1.653 / 1.535 0.223 / 0.223 0.613 / 0.613
-``u_in_fifo.head_data_q[29]``    1.846 / 1.701 0.174 / 0.218 0.484 / 0.606
-``u_in_fifo.head_data_q[30]``    1.247 / 1.170 0.368 / 0.389 0.978 / 1.040
-===============================  ============  ============  ============
+===============================  =============  =============  =============
+Register                         Setup slow     Hold fast      Hold slow
+===============================  =============  =============  =============
+``u_parse.parse_overflow``       1.975 / 1.266  0.305 / 0.368  0.811 / 1.048
+``u_core_reset.flush_q[0]``      1.254 / 1.022  0.211 / 0.228  0.569 / 0.621
+``u_parse.packet_done``          2.240 / 2.113  0.197 / 0.236  0.550 / 0.656
+``u_in_fifo.head_data_q[25]``    2.041 / 1.954  0.231 / 0.231  0.633 / 0.633
+``u_in_fifo.head_data_q[26]``    1.759 / 1.674  0.199 / 0.221  0.557 / 0.616
+``u_in_fifo.head_data_q[27]``    1.716 / 1.532  0.200 / 0.225  0.580 / 0.616
+``u_in_fifo.head_data_q[28]``    1.653 / 1.535  0.223 / 0.223  0.613 / 0.613
+``u_in_fifo.head_data_q[29]``    1.846 / 1.701  0.174 / 0.218  0.484 / 0.606
+``u_in_fifo.head_data_q[30]``    1.247 / 1.170  0.368 / 0.389  0.978 / 1.040
+===============================  =============  =============  =============
 
 The overflow register loses 0.71 ns of setup to the patch, which is three
 gates deep with three wires of about 150 um, and every register keeps more
