@@ -278,7 +278,19 @@ while every unit is gated off. The share stays inside the 15% limit.
 6 Release runs
 ==============
 
-RELEASE_RUNS
+After step 4, ``signoff run --release`` ran on the same build folder at
+``ceba65d`` for each configuration, with the ``runs/signoff.csv`` that step
+4 recorded. The table below gives the verdicts.
+
+==================================  =========================================================  ==========
+Configuration                       Verdict                                                    Time
+==================================  =========================================================  ==========
+``signoff/venc.toml``               SIGNOFF PASS, 31 checks, ``record`` 17 of 17               26 min 9 s
+``signoff/venc_fill_word.toml``     SIGNOFF PASS, 32 checks, ``record`` 17 of 17               18 min 20 s
+==================================  =========================================================  ==========
+
+The step 4 make ended with exit code 0 after 86 minutes (``real
+86m1.562s``).
 
 7 Not run or not checked
 ========================
