@@ -32,8 +32,9 @@ Step  Commit                 What ran
 4     ``4697959``            ``make signoff RECORD=1``: base sign-off, base views and their load
                              check, base own checks, base digest check, change sign-off, change
                              views and their load check, change own checks
-5     ``ceba65d``            the clone was moved here while step 4 ran the base's sign-off, before
-                             the make reached the change's. The commits in between change the
+5     ``ceba65d``            the clone was moved here five seconds after step 4 had finished the
+                             base's sign-off, long before the make reached the change's sign-off
+                             (40 minutes later). The commits in between change the
                              change's list of unchanged layers (Metal4 and Via3 removed from it)
                              and documents, and no make target.
 ====  =====================  ======================================================================

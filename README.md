@@ -4,7 +4,7 @@ Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast ca
 
 ![venc layout](runs/venc_layout.png)
 
-Release 1.4 adds spare cells to the base layers and makes the first functional change, the fill word, in the metal and via layers alone (run rel8, `runs/release-1.4.rst`). The base layout (RTL of release 1.3 and 91 clusters of spare cells) was built from a clean clone of `e831a16` with empty build and home folders (synthesis to GDS in 86 minutes). On that build, after the clone was moved to `4697959` (the change's make targets and the base digest), the fill word change was built on the base's routed database, and `make signoff RECORD=1` signed off the base and then the change; the clone was moved to `ceba65d` before the make reached the change's sign-off, which corrected the change's list of unchanged layers. Both configurations gave **SIGNOFF PASS**: the base (`signoff/venc.toml`) with 30 checks and the changed block (`signoff/venc_fill_word.toml`) with 31 checks, `frozen` included (no cell added, removed, moved or resized; 26 nets rerouted; masks Metal1 to Metal4 and Via1 to Via3 changed, Via4 to TopMetal2 and every base layer unchanged). Every own check passed on both layouts. `signoff run --release` on the same build then gave SIGNOFF PASS for both, with 31 and 32 checks, `record` included (17 of 17 figures equal to the committed `runs/signoff.csv`). The changed block is the one handed off. Release 1.3 (`513aa42`, run rel-d, `runs/release-1.3.rst`) remains recorded; it has no spare cells.
+Release 1.4 adds spare cells to the base layers and makes the first functional change, the fill word, in the metal and via layers alone (run rel8, `runs/release-1.4.rst`). The base layout (RTL of release 1.3 and 91 clusters of spare cells) was built from a clean clone of `e831a16` with empty build and home folders (synthesis to GDS in 86 minutes). On that build, after the clone was moved to `4697959` (the change's make targets and the base digest), the fill word change was built on the base's routed database, and `make signoff RECORD=1` signed off the base and then the change; the clone was moved to `ceba65d` (the change's list of unchanged layers corrected) before the make reached the change's sign-off. Both configurations gave **SIGNOFF PASS**: the base (`signoff/venc.toml`) with 30 checks and the changed block (`signoff/venc_fill_word.toml`) with 31 checks, `frozen` included (no cell added, removed, moved or resized; 26 nets rerouted; masks Metal1 to Metal4 and Via1 to Via3 changed, Via4 to TopMetal2 and every base layer unchanged). Every own check passed on both layouts. `signoff run --release` on the same build then gave SIGNOFF PASS for both, with 31 and 32 checks, `record` included (17 of 17 figures equal to the committed `runs/signoff.csv`). The changed block is the one handed off. Release 1.3 (`513aa42`, run rel-d, `runs/release-1.3.rst`) remains recorded; it has no spare cells.
 
 The table below gives the specification's targets against the changed block of release 1.4, with the base layout's figure beside it where it differs.
 
