@@ -470,7 +470,7 @@ FILL_CHECK_DIR   := $(FILL_DIR)/checks
 FILL_CHECK_VARS  := FINAL_DB=$(FILL_DIR)/final.odb FINAL_NETLIST=$(FILL_DIR)/final.v \
                     SIGNOFF_OUT=$(FILL_SIGNOFF_OUT) CHECK_DIR=$(FILL_CHECK_DIR)
 
-.PHONY: fill-word-gds fill-word-signoff fill-word-own-checks
+.PHONY: fill-word-gds fill-word-signoff fill-word-own-checks fill-word-drc-extra
 
 fill-word-gds: $(FILL_DIR)/final.gds
 
@@ -506,3 +506,12 @@ fill-word-signoff: fill-word-synth
 	$(MAKE) views-write views-check BUILD_DIR=$(FILL_DIR) || status=1; \
 	$(MAKE) fill-word-own-checks || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules on the changed block's GDS, as drc-extra runs
+# them on the base's.
+FILL_EXTRA_DRC_CONFIG := build/venc_fill_word_extra_drc.toml
+fill-word-drc-extra: fill-word-gds
+	@mkdir -p $(dir $(FILL_EXTRA_DRC_CONFIG))
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/venc_fill_word.toml > $(FILL_EXTRA_DRC_CONFIG)
+	grep -q '^extra_rules = true$$' $(FILL_EXTRA_DRC_CONFIG) || { echo "fill-word-drc-extra: no extra_rules line to switch on"; exit 1; }
+	signoff run $(FILL_EXTRA_DRC_CONFIG) --only drc --out build/signoff/venc_fill_word-extra-drc
