@@ -12,40 +12,41 @@ Release 1.4
 Release 1.4 has two layouts: the base, which adds 91 clusters of spare
 cells to the RTL of release 1.3, and the changed block, which makes the
 fill word in the metal and via layers of that base. Both were built and
-signed off in one build folder, run rel8, in the steps below. Every step
-ran at 8 threads, from a clone of the repository under the work area with
-an empty home folder of its own.
+signed off by one ``make signoff RECORD=1``, run rel9, from a clean clone
+of ``b756006`` with empty build and home folders, at 8 threads. The make
+started at 17:05:46 UTC on 2026-12-21 and ended with exit code 0 after
+3 h 10 min 31 s (``/usr/bin/time``: wall clock 3:10:31, largest resident
+set 7.5 GB). The table below gives its parts, timed from the dates of the
+files that each wrote.
 
-====  =====================  ======================================================================
-Step  Commit                 What ran
-====  =====================  ======================================================================
-1     ``e831a16``            clean clone, empty build folder: ``make signoff``. The flow built the
-                             base from synthesis to GDS in 86 minutes, and its sign-off gave
-                             SIGNOFF FAIL on ``record`` alone (30 passed), because the spare cells
-                             moved the figures of release 1.3 and the run did not record. The make
-                             was stopped before the views.
-2     ``6c8d840``            ``make base-digest`` on that routed database wrote
-                             ``eco/fill_word/base_digest.txt`` (151,863 instances)
-3     ``4697959``            clone moved here. ``make fill-word-gds`` built the patched copy, its
-                             synthesis, the cone, the change and its GDS (16 min 36 s). It reran
-                             no base stage, since no input of one changed after step 1.
-4     ``4697959``            ``make signoff RECORD=1``: base sign-off, base views and their load
-                             check, base own checks, base digest check, change sign-off, change
-                             views and their load check, change own checks
-5     ``ceba65d``            the clone was moved here five seconds after step 4 had finished the
-                             base's sign-off, long before the make reached the change's sign-off
-                             (40 minutes later). The commits in between change the
-                             change's list of unchanged layers (Metal4 and Via3 removed from it)
-                             and documents, and no make target.
-====  =====================  ======================================================================
+=============================================================  ============
+Part of the make                                               Time
+=============================================================  ============
+flow of the base, synthesis to GDS                             88 min
+sign-off of the base (``signoff/venc.toml``, ``--record``)     16 min
+views of the base, their load check, own checks of the base    28 min
+base digest check, patched copy and its synthesis, cone,       15 min
+change on the base's routed database, its GDS
+sign-off of the changed block (``signoff/venc_fill_word.toml``, 15 min
+``--record``)
+views of the changed block, their load check, its own checks   27 min
+=============================================================  ============
 
-The release is therefore not one ``make signoff`` of one commit from an
-empty build folder. Every base stage was built from the clean clone of
-``e831a16``, and the later commits change no input of a base stage.
-Between steps 3 and 4, ``signoff run signoff/venc_fill_word.toml`` was
-also run once on its own (at ``ceba65d``, out folder ``fill-early``): it
-passed 31 checks and failed ``record`` only, because
-``runs/signoff.csv`` had no row for the changed block yet.
+``--record`` wrote ``runs/signoff.csv`` of the clone with the content
+committed at ``b756006``: the clone's working tree was clean after the
+make. ``signoff run --release`` then ran on each configuration in the same
+build folder (section 6).
+
+An earlier build of the same release, run rel8, was made in steps over
+commits ``e831a16`` to ``ceba65d`` (the base from a clean clone of
+``e831a16``, the change after moving the clone), and is described in this
+file as of commit ``b756006``. Run rel9 gave the same layouts: KLayout's
+``strmcmp`` finds no difference between the GDS files of rel8 and rel9,
+for the base and for the changed block (it reports 574 lines of
+differences between the base's and the changed block's GDS, so it does
+see a change), the base digest check passed, and every report kept under
+``release-1.4/`` is equal to rel8's but for the run's name and the
+router's times in the change report.
 
 The spare cells, their checks, the change and its sign-off are described
 in the specification (sections 3.6 and 12.5), the checks document
@@ -54,8 +55,7 @@ change (``runs/fill-word-change.rst``). The first build with spares, run
 rel7 at ``40ef667``, missed sign-off on ``parasitics`` (a tie net that the
 router strapped across the inputs of one spare) and ``electrical`` (a
 ``buf_1`` added by the last routed ECO, 327 fF against 300 fF), and its
-spares drifted up to 44 um once routed. ``e831a16`` fixed all three, and
-rel8 is its build.
+spares drifted up to 44 um once routed. ``e831a16`` fixed all three.
 
 2 Sign-off of the base
 ======================
@@ -68,65 +68,65 @@ rel8 is its build.
    make own-checks || status=1; \
    make fill-word-signoff || status=1; \
    exit $status
-   signoff 1.6d: venc (block, ihp-sg13g2); logs in /var/cache/venc-rel8-build/signoff/venc
+   signoff 1.6d: venc (block, ihp-sg13g2); logs in /var/cache/venc-rel9-build/signoff/venc
    N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 9 s
-   PASS  bench        16 of 16 items passed, 18 s
-   PASS  placement    3 of 3 items passed, 36 s
-   PASS  structure    6 of 6 items passed, 43 s
-   PASS  antenna      1 of 1 items passed, 64 s
-   PASS  grid         7 of 7 items passed, 99 s
-   PASS  equiv        6 of 6 items passed, 118 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 15 s
+   PASS  structure    6 of 6 items passed, 45 s
+   PASS  antenna      1 of 1 items passed, 71 s
+   PASS  placement    3 of 3 items passed, 78 s
+   PASS  grid         7 of 7 items passed, 110 s
+   PASS  equiv        6 of 6 items passed, 119 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 5 more
-   PASS  crossings    9 of 9 items passed, 126 s
+   PASS  crossings    9 of 9 items passed, 125 s
            note: crossings inside RM_IHPSG13_2P_256x32_c2_bm_bist, which takes unrelated clocks, are not seen
            note: crossings inside RM_IHPSG13_2P_512x32_c2_bm_bist, which takes unrelated clocks, are not seen
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: listed with a reason, and not verified: static/core_rst_n
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  macros       15 of 15 items passed, 143 s
-   PASS  coverage     3 of 3 items passed, 144 s
+   PASS  coverage     3 of 3 items passed, 139 s
            note: 37 points in constant functions, or in code that constants switch off, are not counted
-   PASS  parasitics   3 of 3 items passed, 157 s
-   PASS  electrical   28 of 28 items passed, 168 s
-   PASS  corners      15 of 15 items passed, 172 s
+   PASS  macros       15 of 15 items passed, 169 s
+   PASS  parasitics   3 of 3 items passed, 171 s
+   PASS  electrical   28 of 28 items passed, 176 s
+   PASS  corners      15 of 15 items passed, 182 s
            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-   PASS  slack        51 of 51 items passed, 175 s
-   PASS  mutants      2 of 2 items passed, 195 s
+   PASS  slack        51 of 51 items passed, 187 s
+   PASS  mutants      2 of 2 items passed, 228 s
            note: survivor 0 (all): rtl/venc_dct.sv:530: u_dct.col_slice_last is never reset
            note: survivor 13 (all): rtl/venc_sram_1p.sv:29: u_slice_buf.g_macro[3].u_sram.write stuck at 0 in '~write', in the logic of u_slice_buf.g_macro[3].u_sram.read_data
            note: survivor 20 (all): rtl/venc_rate.sv:265: u_rate.tail[2] stuck at 0 in 'tail == TAIL_DECIDE', in the logic of u_rate.decide (Yosys's $eq, pin A, bit 2 of 4)
            note: survivor 91 (control): rtl/venc_dct.sv:545: u_dct.copy_pending stuck at 1 as the condition of 'if (copy_pending) begin', in the logic of u_dct.col_slice_first
-   PASS  gatesim      20 of 20 items passed, 256 s
-   PASS  constrained  26 of 26 items passed, 277 s
+   PASS  gatesim      20 of 20 items passed, 271 s
+   PASS  exceptions   3 of 3 items passed, 287 s
+   PASS  clocks       21 of 21 items passed, 287 s
+   PASS  constrained  26 of 26 items passed, 288 s
            note: timed by set_max_delay alone, with no port budget: core_rst_n, mem_rst_n, tx_rst_n
-   PASS  clocks       21 of 21 items passed, 277 s
-   PASS  exceptions   3 of 3 items passed, 277 s
-   PASS  sdc          35 of 35 items passed, 277 s
-   PASS  power        6 of 6 items passed, 413 s
+   PASS  sdc          35 of 35 items passed, 288 s
+   PASS  power        6 of 6 items passed, 432 s
            note: activity comes from a run without cell delays, so glitch power is left out
-   PASS  routing      6 of 6 items passed, 457 s
+   PASS  routing      6 of 6 items passed, 482 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
-   PASS  ir           2 of 2 items passed, 540 s
+   PASS  ir           2 of 2 items passed, 572 s
            note: static, with ideal supplies: VSS over its 18 pin shapes on TopMetal2; VDD over its 18 pin shapes on TopMetal2
-   PASS  rtl          7 of 7 items passed, 620 s
+   PASS  rtl          7 of 7 items passed, 638 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 5 more
            note: not a full proof: 61 of 31579 compare points rest on 20000 random cycles (u_dct.col2_odd[0][11], u_dct.col2_odd[0][12], u_dct.col2_odd[0][13] and 58 more)
-   PASS  lvs          12 of 12 items passed, 787 s
+   PASS  lvs          12 of 12 items passed, 759 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
-   PASS  drc          3 of 3 items passed, 859 s
+   PASS  drc          3 of 3 items passed, 820 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
            note: density was not checked
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        4 of 4 items passed, 0 s
-   PASS  faults       4 of 4 items passed, 124 s
+   PASS  faults       4 of 4 items passed, 137 s
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    figures: bench_mb_cycles=263 synth_cells=42876 die_area_um2=2.8714e+06 core_area_um2=2.8085e+06 cell_area_um2=1.1394e+06 wire_length_um=2.7273e+06 power_mw=51.574 period_ns=8.417 setup_slack_ns=0.4627 hold_slack_ns=0.079651 timed_endpoints=67271 exceptions=19 excepted_endpoints=110 max_delays_ns=7.5 die_aspect=1.5002
    SIGNOFF PASS venc: 30 passed; not applicable: frozen, rebuilt, levels, record
@@ -141,65 +141,65 @@ clock, each of which the floorplan check must fail.
 
 .. code-block:: text
 
-   signoff 1.6d: venc_fill_word (block, ihp-sg13g2); logs in /var/cache/venc-rel8-build/signoff/venc_fill_word
+   signoff 1.6d: venc_fill_word (block, ihp-sg13g2); logs in /var/cache/venc-rel9-build/signoff/venc_fill_word
    PASS  lock         1 of 1 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 10 s
-   PASS  bench        18 of 18 items passed, 16 s
-   PASS  placement    3 of 3 items passed, 33 s
-   PASS  structure    6 of 6 items passed, 46 s
-   PASS  antenna      1 of 1 items passed, 78 s
-   PASS  grid         7 of 7 items passed, 120 s
-   PASS  parasitics   3 of 3 items passed, 123 s
-   PASS  electrical   28 of 28 items passed, 131 s
-   PASS  corners      15 of 15 items passed, 136 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  bench        18 of 18 items passed, 20 s
+   PASS  placement    3 of 3 items passed, 48 s
+   PASS  structure    6 of 6 items passed, 51 s
+   PASS  antenna      1 of 1 items passed, 92 s
+   PASS  grid         7 of 7 items passed, 118 s
+   PASS  parasitics   3 of 3 items passed, 134 s
+   PASS  electrical   28 of 28 items passed, 138 s
+   PASS  corners      15 of 15 items passed, 140 s
            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
-   PASS  slack        51 of 51 items passed, 143 s
-   PASS  crossings    9 of 9 items passed, 170 s
+   PASS  slack        51 of 51 items passed, 149 s
+   PASS  crossings    9 of 9 items passed, 167 s
            note: crossings inside RM_IHPSG13_2P_256x32_c2_bm_bist, which takes unrelated clocks, are not seen
            note: crossings inside RM_IHPSG13_2P_512x32_c2_bm_bist, which takes unrelated clocks, are not seen
            note: mode shift only shifts scan chains, and was not searched
            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
            note: listed with a reason, and not verified: static/core_rst_n
            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  equiv        6 of 6 items passed, 186 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 5 more
-   PASS  macros       15 of 15 items passed, 197 s
-   PASS  clocks       21 of 21 items passed, 226 s
-   PASS  constrained  26 of 26 items passed, 226 s
+   PASS  macros       15 of 15 items passed, 194 s
+   PASS  constrained  26 of 26 items passed, 224 s
            note: timed by set_max_delay alone, with no port budget: core_rst_n, mem_rst_n, tx_rst_n
-   PASS  exceptions   3 of 3 items passed, 227 s
-   PASS  sdc          35 of 35 items passed, 228 s
-   PASS  mutants      2 of 2 items passed, 247 s
-           note: survivor 0 (all): ../../var/cache/venc-rel8-build/fill_word/src/rtl/venc_dct.sv:530: u_dct.col_slice_last is never reset
-           note: survivor 13 (all): ../../var/cache/venc-rel8-build/fill_word/src/rtl/venc_sram_1p.sv:29: u_slice_buf.g_macro[3].u_sram.write stuck at 0 in '~write', in the logic of u_slice_buf.g_macro[3].u_sram.read_data
-           note: survivor 20 (all): ../../var/cache/venc-rel8-build/fill_word/src/rtl/venc_rate.sv:265: u_rate.tail[2] stuck at 0 in 'tail == TAIL_DECIDE', in the logic of u_rate.decide (Yosys's $eq, pin A, bit 2 of 4)
-           note: survivor 91 (control): ../../var/cache/venc-rel8-build/fill_word/src/rtl/venc_dct.sv:545: u_dct.copy_pending stuck at 1 as the condition of 'if (copy_pending) begin', in the logic of u_dct.col_slice_first
-   PASS  gatesim      24 of 24 items passed, 274 s
-   PASS  frozen       12 of 12 items passed, 286 s
-   PASS  coverage     3 of 3 items passed, 313 s
+   PASS  clocks       21 of 21 items passed, 225 s
+   PASS  exceptions   3 of 3 items passed, 225 s
+   PASS  sdc          35 of 35 items passed, 226 s
+   PASS  mutants      2 of 2 items passed, 233 s
+           note: survivor 0 (all): ../../var/cache/venc-rel9-build/fill_word/src/rtl/venc_dct.sv:530: u_dct.col_slice_last is never reset
+           note: survivor 13 (all): ../../var/cache/venc-rel9-build/fill_word/src/rtl/venc_sram_1p.sv:29: u_slice_buf.g_macro[3].u_sram.write stuck at 0 in '~write', in the logic of u_slice_buf.g_macro[3].u_sram.read_data
+           note: survivor 20 (all): ../../var/cache/venc-rel9-build/fill_word/src/rtl/venc_rate.sv:265: u_rate.tail[2] stuck at 0 in 'tail == TAIL_DECIDE', in the logic of u_rate.decide (Yosys's $eq, pin A, bit 2 of 4)
+           note: survivor 91 (control): ../../var/cache/venc-rel9-build/fill_word/src/rtl/venc_dct.sv:545: u_dct.copy_pending stuck at 1 as the condition of 'if (copy_pending) begin', in the logic of u_dct.col_slice_first
+   PASS  gatesim      24 of 24 items passed, 257 s
+   PASS  frozen       12 of 12 items passed, 277 s
+   PASS  coverage     3 of 3 items passed, 306 s
            note: 37 points in constant functions, or in code that constants switch off, are not counted
-   PASS  power        6 of 6 items passed, 376 s
+   PASS  power        6 of 6 items passed, 381 s
            note: activity comes from a run without cell delays, so glitch power is left out
-   PASS  routing      6 of 6 items passed, 519 s
+   PASS  routing      6 of 6 items passed, 546 s
            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
-   PASS  ir           2 of 2 items passed, 559 s
+   PASS  ir           2 of 2 items passed, 554 s
            note: static, with ideal supplies: VSS over its 18 pin shapes on TopMetal2; VDD over its 18 pin shapes on TopMetal2
-   PASS  rtl          7 of 7 items passed, 669 s
+   PASS  rtl          7 of 7 items passed, 694 s
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 5 more
            note: not a full proof: 61 of 31579 compare points rest on 20000 random cycles (u_dct.col2_odd[0][11], u_dct.col2_odd[0][12], u_dct.col2_odd[0][13] and 58 more)
-   PASS  lvs          12 of 12 items passed, 798 s
+   PASS  lvs          12 of 12 items passed, 846 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
-   PASS  drc          3 of 3 items passed, 864 s
+   PASS  drc          3 of 3 items passed, 898 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
            note: density was not checked
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        8 of 8 items passed, 0 s
-   PASS  faults       2 of 2 items passed, 29 s
+   PASS  faults       2 of 2 items passed, 23 s
            note: the project is over 3 GB, so its copies lack 226 built files of over 1 MB; a fault's needs = [paths] adds some
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    figures: bench_mb_cycles=263 synth_cells=42932 die_area_um2=2.8714e+06 core_area_um2=2.8085e+06 cell_area_um2=1.1394e+06 wire_length_um=2.729e+06 power_mw=51.575 period_ns=8.417 setup_slack_ns=0.4627 hold_slack_ns=0.079651 timed_endpoints=67271 exceptions=19 excepted_endpoints=110 max_delays_ns=7.5 die_aspect=1.5002
@@ -247,7 +247,7 @@ flow's extraction (``runs/fill-word-change.rst``, section 4).
 5 Own checks
 ============
 
-Step 4 ran every own check on the base and then on the changed block. The
+The make ran every own check on the base and then on the changed block. The
 table below gives their results. On the changed block the floorplan check
 ran on the routed database with the nine spares of the change counted as
 used, the scan shift simulation on the changed routed database with the
@@ -279,27 +279,70 @@ while every unit is gated off. The share stays inside the 15% limit.
 6 Release runs
 ==============
 
-After step 4, ``signoff run --release`` ran on the same build folder at
-``ceba65d`` for each configuration, with the ``runs/signoff.csv`` that step
-4 recorded. The table below gives the verdicts.
+After the make, ``signoff run --release`` ran on each configuration in the
+same build folder, from the clone of ``b756006`` with its empty home
+folder, the two side by side (8 and 6 cores), each with an output folder
+of its own (``build/signoff/venc-release`` and
+``build/signoff/venc_fill_word-release``). They compared the figures with
+the ``runs/signoff.csv`` that the make had recorded, which is the
+committed one. The table below gives the verdicts.
 
 ==================================  =========================================================  ==========
 Configuration                       Verdict                                                    Time
 ==================================  =========================================================  ==========
-``signoff/venc.toml``               SIGNOFF PASS, 31 checks, ``record`` 17 of 17               26 min 9 s
+``signoff/venc.toml``               SIGNOFF PASS, 31 checks, ``record`` 17 of 17               16 min 52 s
 ``signoff/venc_fill_word.toml``     SIGNOFF PASS, 32 checks, ``record`` 17 of 17               18 min 20 s
 ==================================  =========================================================  ==========
 
-The step 4 make ended with exit code 0 after 86 minutes (``real
-86m1.562s``).
+The last lines of each:
 
-7 Not run or not checked
+.. code-block:: text
+
+   signoff 1.6d: venc (block, ihp-sg13g2); logs in /var/cache/venc-rel9-build/signoff/venc-release
+   ...
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_mb_cycles=263 synth_cells=42876 die_area_um2=2.8714e+06 core_area_um2=2.8085e+06 cell_area_um2=1.1394e+06 wire_length_um=2.7273e+06 power_mw=51.574 period_ns=8.417 setup_slack_ns=0.4627 hold_slack_ns=0.079651 timed_endpoints=67271 exceptions=19 excepted_endpoints=110 max_delays_ns=7.5 die_aspect=1.5002
+   SIGNOFF PASS venc: 31 passed; not applicable: frozen, rebuilt, levels
+
+   signoff 1.6d: venc_fill_word (block, ihp-sg13g2); logs in /var/cache/venc-rel9-build/signoff/venc_fill_word-release
+   ...
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_mb_cycles=263 synth_cells=42932 die_area_um2=2.8714e+06 core_area_um2=2.8085e+06 cell_area_um2=1.1394e+06 wire_length_um=2.729e+06 power_mw=51.575 period_ns=8.417 setup_slack_ns=0.4627 hold_slack_ns=0.079651 timed_endpoints=67271 exceptions=19 excepted_endpoints=110 max_delays_ns=7.5 die_aspect=1.5002
+   SIGNOFF PASS venc_fill_word: 32 passed; not applicable: rebuilt, levels
+
+7 Extra DRC rules
+=================
+
+The configurations leave the kit's extra DRC rules out, as a release of
+over 10,000 cells does. They ran on both layouts of rel8, the ``drc``
+check alone, from copies of the configurations with
+``decks.extra_rules`` switched on, written by the same ``sed`` as
+``make drc-extra`` and ``make fill-word-drc-extra``, at 6 cores each, one
+after the other, from the clone of ``ceba65d`` on rel8's build folder
+while rel9 ran:
+
+.. code-block:: text
+
+   signoff 1.6d: venc_extra_drc (block, ihp-sg13g2); logs in /var/cache/venc-rel8-build/signoff/venc-extra-drc
+   PASS  drc          3 of 3 items passed, 2682 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+   signoff 1.6d: venc_fill_word_extra_drc (block, ihp-sg13g2); logs in /var/cache/venc-rel8-build/signoff/venc_fill_word-extra-drc
+   PASS  drc          3 of 3 items passed, 2702 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The verdict of each is ``SIGNOFF PARTIAL``, since every other check is
+left out. rel9's GDS files are equal to these by ``strmcmp`` (section 1),
+so the result holds for them; the rules were not run on rel9's files
+themselves.
+
+8 Not run or not checked
 ========================
 
-- The release is not one ``make signoff`` of a single commit from an empty
-  build folder (section 1).
-- ``make drc-extra``, the kit's extra DRC rules, was not run on either
-  layout of release 1.4.
+- The kit's extra DRC rules ran on rel8's GDS files, not on rel9's, which
+  ``strmcmp`` finds equal to them (section 7).
 - The change script has no repair of a hold or slew miss with a spare
   buffer (it stops on one), and its antenna repair by a layer change was
   never exercised. Neither was needed.

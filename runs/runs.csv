@@ -31,3 +31,5 @@ rel-c,2026-12-21,e077d92a,1,sign-off,,35615,1117943,0.343,0,,,,,0.085,0,0,releas
 rel-d,2026-12-21,895d031a,1,sign-off,,35615,1117380,0.399,0,,,,,0.083,0,0,release-1.3
 rel8,2026-12-21,895d031a,1,sign-off,,35615,1139423,0.463,0,,,,,0.080,0,0,release-1.4
 rel8-fill-word,2026-12-21,895d031a+fill_word,1,sign-off,,35696,1139423,0.463,0,,,,,0.080,0,0,release-1.4
+rel9,2026-12-21,895d031a,1,sign-off,,35615,1139423,0.463,0,,,,,0.080,0,0,release-1.4
+rel9-fill-word,2026-12-21,895d031a+fill_word,1,sign-off,,35696,1139423,0.463,0,,,,,0.080,0,0,release-1.4
