@@ -22,11 +22,13 @@ block, on its final database after the hold ECO. Figures that only a
 sign-off run gives, the clock trees, the supply figures and the port
 margins of the views come from the release runs named beside them (release
 1.2, run rel-c, commit ``b9b6d03``, release 1.3, run rel-d, commit
-``513aa42``, and release 1.4, run rel8, commit ``e831a16`` for its base),
-whose databases are built from the same synthesized netlist with the clock
-trees of specification section 13.2. Release 1.4 adds spare cells, and its
-changed layout, which is the one handed off, adds the fill word in the
-metal and via layers (section 9.1).
+``513aa42``, and release 1.4, run rel9, commit ``b756006``; the figures
+marked rel8 come from an earlier build of release 1.4 whose GDS files,
+views and reports run rel9 reproduced), whose databases are built from the
+same synthesized netlist with the clock trees of specification section
+13.2. Release 1.4 adds spare cells, and its changed layout, which is the
+one handed off, adds the fill word in the metal and via layers (section
+9.1).
 
 2 Outline
 =========
