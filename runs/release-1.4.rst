@@ -314,35 +314,33 @@ The last lines of each:
 =================
 
 The configurations leave the kit's extra DRC rules out, as a release of
-over 10,000 cells does. They ran on both layouts of rel8, the ``drc``
+over 10,000 cells does. They ran on both GDS files of rel9, the ``drc``
 check alone, from copies of the configurations with
 ``decks.extra_rules`` switched on, written by the same ``sed`` as
-``make drc-extra`` and ``make fill-word-drc-extra``, at 6 cores each, one
-after the other, from the clone of ``ceba65d`` on rel8's build folder
-while rel9 ran:
+``make drc-extra`` and ``make fill-word-drc-extra``, side by side at 8
+and 6 cores, from the clone of ``b756006`` on rel9's build folder after
+the release runs:
 
 .. code-block:: text
 
-   signoff 1.6d: venc_extra_drc (block, ihp-sg13g2); logs in /var/cache/venc-rel8-build/signoff/venc-extra-drc
-   PASS  drc          3 of 3 items passed, 2682 s
+   signoff 1.6d: venc_extra_drc (block, ihp-sg13g2); logs in /var/cache/venc-rel9-build/signoff/venc-extra-drc
+   PASS  drc          3 of 3 items passed, 1855 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
 
-   signoff 1.6d: venc_fill_word_extra_drc (block, ihp-sg13g2); logs in /var/cache/venc-rel8-build/signoff/venc_fill_word-extra-drc
-   PASS  drc          3 of 3 items passed, 2702 s
+   signoff 1.6d: venc_fill_word_extra_drc (block, ihp-sg13g2); logs in /var/cache/venc-rel9-build/signoff/venc_fill_word-extra-drc
+   PASS  drc          3 of 3 items passed, 1854 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
            note: density was not checked
 
-The verdict of each is ``SIGNOFF PARTIAL``, since every other check is
-left out. rel9's GDS files are equal to these by ``strmcmp`` (section 1),
-so the result holds for them; the rules were not run on rel9's files
-themselves.
+Each took 31 minutes. The verdict of each is ``SIGNOFF PARTIAL``, since
+every other check is left out. The same runs on rel8's GDS files, at 6
+cores while rel9 was building, passed as well (``drc`` 3 of 3 in 2682 s
+and 2702 s).
 
 8 Not run or not checked
 ========================
 
-- The kit's extra DRC rules ran on rel8's GDS files, not on rel9's, which
-  ``strmcmp`` finds equal to them (section 7).
 - The change script has no repair of a hold or slew miss with a spare
   buffer (it stops on one), and its antenna repair by a layer change was
   never exercised. Neither was needed.

@@ -4,7 +4,7 @@ Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast ca
 
 ![venc layout](runs/venc_layout.png)
 
-Release 1.4 adds spare cells to the base layers and makes the first functional change, the fill word, in the metal and via layers alone (run rel9 at `b756006`, `runs/release-1.4.rst`). One `make signoff RECORD=1` from a clean clone of `b756006` with empty build and home folders built the base layout (RTL of release 1.3 and 91 clusters of spare cells) from synthesis to GDS, signed it off, wrote and loaded its views and ran its own checks, then checked the base digest, built the fill word change on the base's routed database and signed off, wrote views of and checked the changed block; it ended with exit code 0 after 3 h 10 min 31 s at 8 threads. Both configurations gave **SIGNOFF PASS**: the base (`signoff/venc.toml`) with 30 checks and the changed block (`signoff/venc_fill_word.toml`) with 31 checks, `frozen` included (no cell added, removed, moved or resized; 26 nets rerouted; masks Metal1 to Metal4 and Via1 to Via3 changed, Via4 to TopMetal2 and every base layer unchanged). Every own check passed on both layouts. `signoff run --release` on the same build then gave SIGNOFF PASS for both, with 31 and 32 checks, `record` included (17 of 17 figures equal to the committed `runs/signoff.csv`, which the make's `--record` rewrote unchanged). An earlier build made in steps over several commits, run rel8, gave the same GDS files (KLayout's `strmcmp`). The changed block is the one handed off. Release 1.3 (`513aa42`, run rel-d, `runs/release-1.3.rst`) remains recorded; it has no spare cells.
+Release 1.4 adds spare cells to the base layers and makes the first functional change, the fill word, in the metal and via layers alone (run rel9 at `b756006`, `runs/release-1.4.rst`). One `make signoff RECORD=1` from a clean clone of `b756006` with empty build and home folders built the base layout (RTL of release 1.3 and 91 clusters of spare cells) from synthesis to GDS, signed it off, wrote and loaded its views and ran its own checks, then checked the base digest, built the fill word change on the base's routed database and signed off, wrote views of and checked the changed block; it ended with exit code 0 after 3 h 10 min 31 s at 8 threads. Both configurations gave **SIGNOFF PASS**: the base (`signoff/venc.toml`) with 30 checks and the changed block (`signoff/venc_fill_word.toml`) with 31 checks, `frozen` included (no cell added, removed, moved or resized; 26 nets rerouted; masks Metal1 to Metal4 and Via1 to Via3 changed, Via4 to TopMetal2 and every base layer unchanged). Every own check passed on both layouts. `signoff run --release` on the same build then gave SIGNOFF PASS for both, with 31 and 32 checks, `record` included (17 of 17 figures equal to the committed `runs/signoff.csv`, which the make's `--record` rewrote unchanged). The `drc` check with the kit's extra rules, run alone afterwards, passed on both GDS files (`runs/release-1.4.rst`, section 7). An earlier build made in steps over several commits, run rel8, gave the same GDS files (KLayout's `strmcmp`). The changed block is the one handed off. Release 1.3 (`513aa42`, run rel-d, `runs/release-1.3.rst`) remains recorded; it has no spare cells.
 
 The table below gives the specification's targets against the changed block of release 1.4, with the base layout's figure beside it where it differs.
 
@@ -58,7 +58,7 @@ Open:
 
 ## Build and test
 
-`make ci` is the test command of every landing: the model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the bench of the fill word copy, the formal proofs of the mutant survivors, the flow to the placed and stitched database, the early sign-off run, the floorplan check, the scan shift simulation and the four-state reset check. `make gds` runs the flow to the GDS, `make views` writes the hand-off views (GDS, LEF with antenna figures, early and late Liberty per mode and corner, SPEF per corner, netlist, SDC per mode) and `make views-check` loads them as the integrator would. `make signoff` runs the flow to the GDS, the whole sign-off, the views and their load check and the own checks of the base, and then `make fill-word-signoff`: the base digest check, the patched copy and its synthesis, the change on the base's routed database and its GDS, and the same sign-off, views and own checks of the changed block. `make check-base-digest` compares a routed database with `eco/fill_word/base_digest.txt`, and `make fill-word-bench` runs the bench of the changed copy. `RECORD=1` records the sign-off figures in `runs/signoff.csv`. `make drc-extra` runs the sign-off `drc` check alone with the kit's extra DRC rules, which the configuration leaves out as a release of over 10,000 cells does (about 40 to 46 minutes; passed on releases 1.2, 1.3 and 1.4), and `make fill-word-drc-extra` runs them on the changed block's GDS. Each stage reruns only when the content of its inputs changes.
+`make ci` is the test command of every landing: the model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the bench of the fill word copy, the formal proofs of the mutant survivors, the flow to the placed and stitched database, the early sign-off run, the floorplan check, the scan shift simulation and the four-state reset check. `make gds` runs the flow to the GDS, `make views` writes the hand-off views (GDS, LEF with antenna figures, early and late Liberty per mode and corner, SPEF per corner, netlist, SDC per mode) and `make views-check` loads them as the integrator would. `make signoff` runs the flow to the GDS, the whole sign-off, the views and their load check and the own checks of the base, and then `make fill-word-signoff`: the base digest check, the patched copy and its synthesis, the change on the base's routed database and its GDS, and the same sign-off, views and own checks of the changed block. `make check-base-digest` compares a routed database with `eco/fill_word/base_digest.txt`, and `make fill-word-bench` runs the bench of the changed copy. `RECORD=1` records the sign-off figures in `runs/signoff.csv`. `make drc-extra` runs the sign-off `drc` check alone with the kit's extra DRC rules, which the configuration leaves out as a release of over 10,000 cells does (31 to 46 minutes; passed on releases 1.2, 1.3 and 1.4, both layouts of 1.4 in run rel9), and `make fill-word-drc-extra` runs them on the changed block's GDS. Each stage reruns only when the content of its inputs changes.
 
 The tools needed are the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, SBY with Yices, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 PDK at `$PDK_ROOT`.
 
