@@ -40,7 +40,7 @@ Closed:
 - Spare cells: 91 clusters of 12 gates and a scan flop with their ties on a 150 um grid found by query, fixed once legal, each flop on the clock of its neighbours and in a scan chain; the floorplan check judges clusters, cells, ties, reach (200 um, derived in specification section 12.5), spread and the flops' clocks.
 - Metal-only change: the changed cone found by comparing the base and changed syntheses and proven by SAT, mapped onto nine spares of two clusters and routed with every other wire held; the base digest stops a change on a base that differs from the released one (`runs/fill-word-change.rst`).
 - Formal proofs (`make formal`, part of CI): mutant survivors 0, 20 and 91 change no output of their unit; survivor 13 changes the slice buffer's port-1 read data only in cycles that the quantizer does not take (`runs/mutants.rst`, section 5).
-- Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views of each layout and their load check; CI (`make ci`, 11 min 30 s from a clean clone with an empty home folder, at `50e94fd`; 12 min 2 s at `1ab6377`).
+- Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views of each layout and their load check; CI (`make ci`, 7 min 12 s from a clean clone with an empty home folder, at `eadaf60`; 11 min 30 s at `50e94fd`).
 - Sign-off: SIGNOFF PASS of both layouts of release 1.4 (`runs/release-1.4.rst`); the worst path of each mode, corner and check of both layouts is in `runs/release-1.4/worst_paths.txt`.
 - Own checks on both layouts: floorplan targets and spare cells, scan shift simulation of ten chains, four-state reset check, clock-tree, hold-cell, idle-power and grid electromigration reports (`doc/checks.rst`).
 
