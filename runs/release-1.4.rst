@@ -23,12 +23,11 @@ files that each wrote.
 Part of the make                                               Time
 =============================================================  ============
 flow of the base, synthesis to GDS                             88 min
-sign-off of the base (``signoff/venc.toml``, ``--record``)     16 min
+sign-off of the base (``signoff/venc.toml``)                   16 min
 views of the base, their load check, own checks of the base    28 min
 base digest check, patched copy and its synthesis, cone,       15 min
 change on the base's routed database, its GDS
-sign-off of the changed block (``signoff/venc_fill_word.toml``, 15 min
-``--record``)
+sign-off of the changed block (``venc_fill_word.toml``)        15 min
 views of the changed block, their load check, its own checks   27 min
 =============================================================  ============
 
