@@ -10,7 +10,10 @@ BUILD_DIR   ?= build/venc
 TRIAL_LANES ?=
 THREADS     := 8
 
-export BUILD_DIR TRIAL_LANES
+# flow settings of a speed grade, read after the release's
+GRADE_SETTINGS ?=
+
+export BUILD_DIR TRIAL_LANES GRADE_SETTINGS
 export TMPDIR := /tmp
 
 HASH        := $(BUILD_DIR)/hash
@@ -458,6 +461,7 @@ ci:
 include scripts/digest.mk
 include eco/fill_word/fill_word.mk
 include eco/fill_word/change.mk
+include flow/venc_148/venc_148.mk
 
 # The changed block is signed off as the base is: the sign-off command on
 # its own configuration, the views written and loaded, and every own

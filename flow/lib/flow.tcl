@@ -34,7 +34,7 @@ proc save_stage {name} {
 # Constraints
 # ======================================================================
 
-set func_sdc constraints/venc_func.sdc
+set func_sdc $mode_sdc(func)
 
 # Read an SDC and stop on any object query that matches nothing, which
 # OpenSTA reports only as a warning.

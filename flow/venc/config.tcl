@@ -14,6 +14,11 @@ if {[info exists ::env(BUILD_DIR)]} {
 set report_dir         $build_dir/reports
 set thread_count       8
 
+# Constraints of each mode
+set mode_sdc(func)     constraints/venc_func.sdc
+set mode_sdc(shift)    constraints/venc_shift.sdc
+set mode_sdc(capture)  constraints/venc_capture.sdc
+
 # ======================================================================
 # Kit
 # ======================================================================
@@ -147,3 +152,12 @@ set route_adjust {
 # 0.040 ns late (-0.032 to +0.112 ns), so that the trim below the tree
 # balances the branches as they will arrive once routed.
 set clock_wire_rc      {1.0e-3 1.45e-4}
+
+# ======================================================================
+# Speed grade
+# ======================================================================
+
+# A speed grade's own settings are read last and override the ones above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -34,7 +34,7 @@ foreach lib [concat $cell_lib_fast $sram_libs_fast] {
 # a reference pin cannot be replaced once the SDC has set it.
 read_db $build_dir/$stage_in.odb
 set ::clock_tree_built 1
-read_constraints constraints/venc_$mode.sdc
+read_constraints $mode_sdc($mode)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 

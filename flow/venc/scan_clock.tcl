@@ -11,7 +11,7 @@ set stage_out   $::env(STAGE_OUT)
 read_kit_views
 read_db $build_dir/$stage_in.odb
 set ::clock_tree_built 1
-read_constraints constraints/venc_shift.sdc
+read_constraints $mode_sdc(shift)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 set_dont_use $dont_use_cells

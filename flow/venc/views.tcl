@@ -87,13 +87,13 @@ foreach name $corners {
 # Constraints of the mode
 # ======================================================================
 
-set mode_sdc constraints/venc_$mode.sdc
+set mode_constraints $mode_sdc($mode)
 
 # The SDC session writes the mode's constraints as the timer holds them,
 # with every port budget on the register nearest the mean clock arrival
 # at all three corners, so that they read without the sign-off helper.
 if {$corner eq "all"} {
-  read_constraints $mode_sdc
+  read_constraints $mode_constraints
   write_sdc -no_timestamp $view_dir/venc_$mode.sdc
   puts "views: $view_dir/venc_$mode.sdc"
   exit
@@ -105,12 +105,12 @@ if {$corner eq "all"} {
 # derates and port delays go too, because the clock-to-output tables are
 # measured below in the same session and must be nominal and start at a
 # register. The timer leaves both out of its own arcs anyway.
-set channel [open $mode_sdc]
+set channel [open $mode_constraints]
 set lines [split [read $channel] \n]
 close $channel
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
 if {[llength $kept] == [llength $lines]} {
-  error "$mode_sdc sets no driving cell, so the model SDC cannot be derived"
+  error "$mode_constraints sets no driving cell, so the model SDC cannot be derived"
 }
 set kept [lsearch -all -inline -not -regexp $kept {^\s*(set_timing_derate|set_input_delay|set_output_delay)\M}]
 set model_sdc $work_dir/venc_${mode}_model.sdc
