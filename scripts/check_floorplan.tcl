@@ -46,7 +46,7 @@ set spare_gates {
 }
 set spare_flop           sg13g2_sdfrbpq_1
 set spare_tie_limit      8
-set spare_reach_limit    200.0
+set spare_reach_limit    $spare_reach
 set spare_neighbours     8
 
 # ======================================================================

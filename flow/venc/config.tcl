@@ -129,6 +129,11 @@ set place_density      0.60
 set place_pad_global   0
 set place_pad_detail   0
 
+# Spare clusters on a grid, and the largest distance from a row site to
+# the nearest cluster (specification, section 12.5)
+set spare_pitch        150.0
+set spare_reach        200.0
+
 # ======================================================================
 # Global route estimate
 # ======================================================================

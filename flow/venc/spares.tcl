@@ -6,7 +6,6 @@
 # Cluster contents
 # ======================================================================
 
-set spare_pitch        150.0
 set spare_prefix       spare
 set spare_logic {
   nand2_0 sg13g2_nand2_1
