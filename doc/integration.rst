@@ -576,6 +576,33 @@ specification gives in section 6.4. The slice number in the header has
 cycle, so a receiver on another clock must stretch or count them on
 ``core_clk`` first.
 
+11.4 The 148.5 MHz grade at 60 Hz
+---------------------------------
+
+The grade ``venc_148`` runs ``core_clk`` at the camera's 148.5 MHz pixel
+clock for 1080p59.94 and 1080p60. At that clock the input stream, not the
+core, sets the pace, and the block keeps up with a 60 Hz frame only when the
+camera head meets the two conditions below (specification, section 16.4).
+
+1. The frame-memory controller delivers a sample beat in every ``mem_clk``
+   cycle (7.5 ns) in which ``in_ready`` is high, with no idle cycle and no
+   fill word between the first and the last sample of a frame.
+2. The configured credit is at most 28,000. A configuration packet that sets
+   it must come before the first start of frame after power-up and after
+   every ``core_rst_n``, because that reset returns the configuration to its
+   reset values. At power-up the packet goes ahead of the first start of
+   frame of section 6.1.
+
+The reset configuration, with its credit of 105,200, is not safe at 60 Hz.
+With it a frame can overrun its 2,475,000 cycles by about 63,000 and hold
+``in_ready`` low for about 207,000 cycles, against the 147,360 that the frame
+leaves. The block accepts any credit up to 107,520 and does not check the
+limit.
+
+At the limit a frame can take at most 571 full re-encodes (7.0% of its
+macroblocks), against 865 (10.6%) at 50 Hz, and a macroblock that misses
+once the credit is spent is sent in fallback.
+
 12 What was not checked
 =======================
 

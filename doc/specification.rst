@@ -1474,3 +1474,186 @@ The bench prints the figure ``mb_cycles`` from the sustained workload: the
 last one leaving it, divided by the number of passes, with input at full rate
 and ``out_ready`` held high. The workload's budget needs no fallback, so
 every pass is a full one.
+
+16 The 148.5 MHz grade
+======================
+
+The grade ``venc_148`` runs ``core_clk`` at the camera's 148.5 MHz pixel clock
+(6.734 ns) for 1080p59.94 and 1080p60, without the 4/5 divider. Its function is
+that of release 1.4 with the fill word of section 3.6. The pass of 263
+cycles, the fallback pass of 15 cycles, the loop of 7 cycles, the credit and
+every decision of the rate controller are those of sections 7.1 to 7.4, so the
+reference model and the test cases serve both grades.
+
+16.1 Rates
+----------
+
+The table below gives the rates of the grade at 60 frames a second.
+
+======================================  ==========================================
+Item                                    Figure
+======================================  ==========================================
+``core_clk``                            6.734 ns (148.5 MHz), setup uncertainty
+                                        0.25 ns, hold uncertainty 50 ps
+``core_clk`` cycles in a frame          2,475,000
+8,160 full passes of 263 cycles         2,146,080 (86.7%)
+input beats in a frame                  2,088,960 (125.3 M/s, 94.0% of ``mem_clk``)
+input rate in ``core_clk`` cycles       at most 0.898 beats a cycle
+largest slice budget on the link        1,024 bytes, 1.00 of 2.376 Gb/s
+======================================  ==========================================
+
+``mem_clk``, ``tx_clk`` and ``scan_clk`` keep their periods, uncertainties and
+port budgets (section 10). The status outputs keep their 3.4 ns budget against
+the grade's ``core_clk``. Every crossing is bounded by the shorter period of
+its two clocks, 6.734 ns.
+
+16.4 Conditions at 60 Hz
+------------------------
+
+At 148.5 MHz the input, not the core, sets the pace of the block. A bank of
+1,024 beats arrives in 1,024 x 7.5 ns, or 1,140.5 ``core_clk`` cycles, while
+four full passes take 1,052, so the quantizer waits before each slice. The
+input FIFO and the second bank decouple the input from the back end by only
+about one slice. A slice whose passes overrun that wait keeps both banks
+full, the DCT stops, the input FIFO fills and ``in_ready`` falls. The input
+already runs at its full rate, so the cycles that it is held off are lost to
+the frame, and a quantizer that is ahead cannot bank its waits for later.
+The bound of section 14.2 counts pass cycles only and does not decide the
+frame at this clock ratio. The frame's own figures are the following, with
+the bank fill rounded up to whole cycles.
+
+.. code-block:: text
+
+   input at full rate     2,040 slices x 1,141       = 2,327,640 cycles
+   frame                  148.5 MHz / 60 Hz          = 2,475,000 cycles
+   slack                  2,475,000 - 2,327,640      =   147,360 cycles
+   late slice             4 x (263 + 263 + 15)       =     2,164 cycles
+
+The credit grows by 15 for every macroblock committed without a fallback
+pass (section 7.3). The longest frame therefore earns credit with first
+passes that fit and spends it at its end, in full re-encodes that miss and
+are followed by fallback passes, four to a slice. Each such slice takes
+2,164 cycles against a bank fill of 1,141. The grade works at 60 Hz only
+under two conditions:
+
+1. The frame-memory controller delivers a sample beat in every ``mem_clk``
+   cycle (7.5 ns) in which ``in_ready`` is high, with no idle cycle and no
+   fill word between the first and the last sample of a frame.
+2. The configured credit is at most 28,000, and a configuration packet that
+   sets it comes before the first start of frame after power-up and after
+   every ``core_rst_n``.
+
+The reset configuration is not safe at 60 Hz. With its credit of 105,200 a
+frame can take 2,538,030 cycles, 63,030 more than its period, and hold the
+input off for 207,448 cycles. The block does not check either condition.
+The credit's reset value and legal range stay those of section 3.3, so the
+reference model, the test cases and the rate controller serve both grades.
+At 59.94 Hz ``core_clk`` is 148.35 MHz and the frame has the same 2,475,000
+cycles, while a bank arrives in 1,139.3 of them, so the same conditions
+suffice there.
+
+The worst-frame script of the reference model times a 1080p frame slice by
+slice at 60 Hz with the decisions of section 7.3 (``python3
+model/worst_frame.py --grade 148``). The DCT takes a beat a cycle from the
+input FIFO while its bank is free, which is once the other bank is full and
+the quantizer has released the slice that the free bank held. The source
+refills the input FIFO at the input rate until it holds 256 words, and then
+``in_ready`` falls. A slice starts without a wait if its bank is full and the
+output FIFO has room for 256 words at loop cycle 5 of the last pass of the
+slice before (sections 5 and 8.3). Otherwise the quantizer restarts once
+both hold. A frame fits when its last slice closes within 2,475,000 cycles
+of its first beat and its hold-off is at most 147,360 cycles, so that the
+next frame finds the block empty. The table below gives the latencies of the script, counted
+stage by stage in the RTL of release 1.4 with the two-cycle read slot of the
+grade.
+
+==========  ======  ================================================================
+Latency     Cycles  Path
+==========  ======  ================================================================
+fill        53      from the last beat of a slice at the port to its bank read as
+                    full (input FIFO and parser 7, DCT 46)
+restart     7       from the bank read as full to the first pair in the quantizer
+resume      5       from a pop of a full input FIFO to the next beat taken (four
+                    ``mem_clk`` cycles)
+close       6       from a slice close to the read side starting that slice
+==========  ======  ================================================================
+
+The script makes the simplifications below.
+
+* Time is continuous, and the input arrives at 1,024 beats in 1,141 cycles,
+  which is 1,020 cycles a frame slower than at exactly 7.5 ns.
+* The DCT's own storage of about two blocks is left out, so the input stops
+  as soon as no bank is free. This can only lengthen the frame.
+* ``out_ready`` stays high. The output FIFO frees a word every ``tx_clk``
+  cycle, and no slice of any pattern waits for it.
+* The step is not followed between macroblocks, so a re-encode step always
+  exists. Under section 7.4 every re-encode that misses raises the step by
+  the stride and none is made at ``q_max``, so content cannot take more
+  re-encodes than the script gives it.
+* Lengths are synthetic, as in section 14.2, and each frame starts with the
+  block empty.
+
+The script prices the patterns of section 14.2, which spend the credit from
+the start of the frame, and late patterns, which are plain up to the last
+slices of the frame. A late pattern is priced at the count of late slices
+that the credit pays for in full and at two counts on each side, and the
+longest frame is kept. The table below gives the main patterns at a budget
+of 256 words, at the reset credit and at 28,000, in ``core_clk`` cycles. The
+run record "Worst frame at 60 Hz" gives every pattern.
+
+=====================================================  =========  ========  =========  ========
+Pattern                                                Frame at   Hold-off  Frame at   Hold-off
+                                                       105,200              28,000
+=====================================================  =========  ========  =========  ========
+plain in every macroblock                              2,328,752  0         2,328,752  0
+marginal in every tenth macroblock                     2,387,185  58,270    2,348,102  19,234
+texture in every macroblock                            2,430,891  102,079   2,355,686  26,874
+texture in the last 204 slices                         2,537,533  206,425   2,462,838  134,026
+texture in the last slices (205, 135)                  2,538,030  207,448   2,466,946  135,838
+marginal in the last slices (217, 143)                 2,537,068  206,824   2,466,302  135,562
+texture in every fourth of the last slices (818, 540)  2,483,443  154,003   2,430,901  101,461
+=====================================================  =========  ========  =========  ========
+
+Every late pattern fails at 105,200 and fits at 28,000. The others fit at
+both credits, the longest of them in 2,430,891 cycles. The pattern of 204
+late slices earns credit over 1,836 plain slices, up to 215,360, and spends
+it on 816 macroblocks.
+
+The limit comes from a search over the credit. The largest credit at which
+every pattern fits is 36,615. The limit keeps a margin of 5% of the slack,
+7,368 cycles. The largest credit that fits with that margin is 28,568, and
+the limit is that figure rounded down to 28,000. At 28,000 the longest frame
+(texture in the last 135 slices) takes 2,466,946 cycles, 8,054 under the
+frame, with a hold-off of 135,838 cycles. The effects that the script leaves
+out and that can be sized are small, as the table below shows. The rest of
+the margin stands for the script not having been compared with a simulation
+at the grade's clock ratio, since the testbench does not time passes there.
+The margin also equals a ``mem_clk`` about 0.3% slower than 7.5 ns, or about
+6,600 idle ``mem_clk`` cycles in a frame, which condition 1 does not allow.
+The model self-test runs the script's check (``--check-credit``) at both
+credits, and expects 28,000 to fit and 105,200 to fail.
+
+====================================================  ================================
+Effect                                                Longest frame at 28,000
+====================================================  ================================
+start of frame and one packet a frame (37 beats)      about 41 cycles longer
+the four latencies above doubled                      60 cycles longer
+DCT storage of two blocks                             shorter, left out
+input at 1,141 cycles a bank                          1,020 cycles longer, counted
+====================================================  ================================
+
+The limit costs room for re-encodes. At a credit ``K`` a frame can take at
+most ``(K + 15 x 8,160) / 263`` full re-encodes, and the table below compares
+the grade at 60 Hz with 1080p50 at the reset credit.
+
+============================================  =================  =================
+Item                                          1080p50, 105,200   1080p60, 28,000
+============================================  =================  =================
+full re-encodes a frame at most               865 (10.6%)        571 (7.0%)
+one macroblock in ten marginal (816)          816 re-encoded     556 re-encoded,
+                                                                 260 in fallback
+============================================  =================  =================
+
+At 60 Hz a frame with one marginal macroblock in ten therefore sends 260 of
+them in fallback, although it would have had the time to re-encode them,
+because the quantizer cannot bank the waits before its slices.

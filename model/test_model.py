@@ -259,6 +259,30 @@ for lanes in (2, 3):
             failures.append(f"{name} with {lanes} lanes: {problem}")
     print(f"{lanes} lanes: every case decodes to its committed levels")
 
+# Imported here rather than at the top, so that the fill word's model patch still applies without an offset.
+import subprocess
+
+# worst 1080p frames: the 50 Hz figures stay, the credit at 60 Hz fits and the reset credit does not
+WORST_FRAME = pathlib.Path(__file__).resolve().parent / "worst_frame.py"
+WORST_AT_50HZ = 2373680
+CREDIT_AT_60HZ = 28000
+RESET_CREDIT = 105200
+
+
+def worst_frame(*arguments):
+    return subprocess.run([sys.executable, str(WORST_FRAME), *arguments], capture_output=True, text=True)
+
+
+run = worst_frame()
+expect(run.returncode == 0 and f"worst pattern {WORST_AT_50HZ} cycles" in run.stdout,
+       "worst frame at 50 Hz: script failed or its worst pattern moved")
+for credit, code in ((CREDIT_AT_60HZ, 0), (RESET_CREDIT, 1)):
+    run = worst_frame("--grade", "148", "--check-credit", str(credit))
+    expect(run.returncode == code, f"60 Hz check at credit {credit}: exit {run.returncode}, expected {code}")
+    print(f"60 Hz check at credit {credit}: exit {run.returncode}")
+expect("texture in the last 204 slices does not fit" in run.stdout,
+       "60 Hz check at the reset credit: the frame that spends its credit late fits")
+
 for failure in failures:
     print("FAIL", failure)
 print("model self-test", "FAILED" if failures else "passed")
