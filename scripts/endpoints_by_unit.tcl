@@ -9,6 +9,10 @@ source flow/lib/report.tcl
 set stage  $::env(STAGE)
 set report $::env(REPORT)
 
+# Once the tree is built, its clocks are propagated.
+if {[regexp {^[0-9]+} $stage number] && $number >= 7} {
+  set ::clock_tree_built 1
+}
 load_stage $stage
 estimate_parasitics -placement
 
