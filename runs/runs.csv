@@ -33,3 +33,5 @@ rel8,2026-12-21,895d031a,1,sign-off,,35615,1139423,0.463,0,,,,,0.080,0,0,release
 rel8-fill-word,2026-12-21,895d031a+fill_word,1,sign-off,,35696,1139423,0.463,0,,,,,0.080,0,0,release-1.4
 rel9,2026-12-21,895d031a,1,sign-off,,35615,1139423,0.463,0,,,,,0.080,0,0,release-1.4
 rel9-fill-word,2026-12-21,895d031a+fill_word,1,sign-off,,35696,1139423,0.463,0,,,,,0.080,0,0,release-1.4
+trial148-placed,2026-12-22,895d031a+fill_word,1,placement,42938,,1354078,-0.586,-68.169,2.975,0,1.232,0,,,,grade-148-trial
+trial148-cts,2026-12-22,895d031a+fill_word,1,clock tree,,,,-0.813,-78.799,2.386,0,1.031,0,,,,grade-148-trial
