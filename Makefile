@@ -355,7 +355,7 @@ OPENROAD_RUN  := openroad -no_init -no_splash -exit
 clock-report:
 	@mkdir -p $(CHECK_DIR)
 	status=0; \
-	DATABASE=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=constraints/venc_func.sdc MODE=func CLOCKS="core_clk mem_clk tx_clk" \
+	DATABASE=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=$(FUNC_SDC) MODE=func CLOCKS="core_clk mem_clk tx_clk" \
 	  REPORT=$(CHECK_DIR)/clock_tree_func.txt $(OPENROAD_RUN) scripts/clock_tree_report.tcl || status=1; \
 	DATABASE=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=constraints/venc_shift.sdc MODE=shift CLOCKS=scan_clk \
 	  REPORT=$(CHECK_DIR)/clock_tree_shift.txt $(OPENROAD_RUN) scripts/clock_tree_report.tcl || status=1; \
@@ -364,7 +364,7 @@ clock-report:
 # A routed ECO list that does not exist yet is reported as absent.
 hold-report:
 	@mkdir -p $(CHECK_DIR)
-	DATABASE=$(FINAL_DB) SDC=constraints/venc_func.sdc HOLD_PREFIX=$(HOLD_PREFIX) HOLD_PASSES="$(HOLD_PASSES)" \
+	DATABASE=$(FINAL_DB) SDC=$(FUNC_SDC) HOLD_PREFIX=$(HOLD_PREFIX) HOLD_PASSES="$(HOLD_PASSES)" \
 	  HOLD_ECO_PASSES="$(HOLD_ECO)" REPORT=$(CHECK_DIR)/hold_cells.txt CELL_REPORT=$(CHECK_DIR)/hold_cells_by_cell.txt \
 	  $(OPENROAD_RUN) scripts/hold_cell_report.tcl
 
@@ -381,16 +381,24 @@ $(POWER_DIR)/netlist.sha256: FORCE
 	@sha256sum $(FINAL_NETLIST) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A speed grade names its own design description, whose first clock sets
+# the core_clk period of both runs. ACTIVITY_ONLY=1 keeps the activity of
+# a full-load run that fails the bench's pass timing alone.
+POWER_DESIGN  ?= design.json
+ACTIVITY_ONLY ?=
+POWER_ENV     := DESIGN=$(POWER_DESIGN) ACTIVITY_ONLY=$(ACTIVITY_ONLY)
+
 $(IDLE_ACTIVITY): $(POWER_DIR)/netlist.sha256 scripts/power_dump.sh tests/power/venc_idle_tb.sv
-	scripts/power_dump.sh $(FINAL_NETLIST) idle $@
+	$(POWER_ENV) scripts/power_dump.sh $(FINAL_NETLIST) idle $@
 
 $(FULL_ACTIVITY): $(POWER_DIR)/netlist.sha256 scripts/power_dump.sh tests/power/venc_dump.sv tb/venc_tb.sv \
                   $(wildcard tests/cases/workload.*)
-	scripts/power_dump.sh $(FINAL_NETLIST) workload $@
+	$(POWER_ENV) scripts/power_dump.sh $(FINAL_NETLIST) workload $@
 
 power-report: power-activity
-	python3 scripts/power_report.py --database $(FINAL_DB) --netlist $(FINAL_NETLIST) --sdc constraints/venc_func.sdc \
-	  --spef $(SLOW_SPEF) --idle $(IDLE_ACTIVITY) --full $(FULL_ACTIVITY) --report $(CHECK_DIR)/power.txt
+	python3 scripts/power_report.py --database $(FINAL_DB) --netlist $(FINAL_NETLIST) --sdc $(FUNC_SDC) \
+	  --spef $(SLOW_SPEF) --idle $(IDLE_ACTIVITY) --full $(FULL_ACTIVITY) --report $(CHECK_DIR)/power.txt \
+	  $(if $(ACTIVITY_ONLY),--full-activity-only)
 
 em-check:
 	@mkdir -p $(CHECK_DIR)
@@ -413,11 +421,17 @@ own-checks:
 # Rebuilds every stage whose inputs changed, down to the GDS, runs the
 # whole sign-off, writes and loads the hand-off views and then runs the
 # project's own checks, first on the base and then on the fill word
-# change. The target fails if any of them fails.
+# change, and beside them on the 148.5 MHz grade. The target fails if any
+# of them fails.
 # RECORD=1 writes the run's figures to runs/signoff.csv, which later runs
 # are held to.
 RECORD ?=
-signoff: gds
+.PHONY: release-signoff
+# The fill word copy, which both halves read, is made first.
+signoff: fill-word-copy
+	$(MAKE) -j2 release-signoff grade-signoff
+
+release-signoff: gds
 	status=0; \
 	signoff run signoff/venc.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) views views-check || status=1; \
@@ -442,7 +456,8 @@ drc-extra: gds
 
 # Runs on every landing. Placement goes on to the legal and stitched
 # stage, because global placement still lets cells into the macro halos
-# and the functional SDC times the stitched scan ports.
+# and the functional SDC times the stitched scan ports. The 148.5 MHz
+# grade gets its bench, its placement and the same checks.
 ci:
 	python3 model/test_model.py
 	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
@@ -453,6 +468,11 @@ ci:
 	$(MAKE) check-floorplan PLACED=6_placed
 	$(MAKE) check-scan
 	$(MAKE) xprop
+	$(MAKE) grade-bench
+	$(MAKE) grade-reads
+	$(MAKE) grade-stitch
+	signoff run signoff/venc_148.toml --early build/venc_148/6_scan.odb --out build/ci/early_148
+	$(MAKE) grade-check-floorplan
 
 # ======================================================================
 # Changes on the released base

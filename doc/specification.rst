@@ -1507,6 +1507,191 @@ port budgets (section 10). The status outputs keep their 3.4 ns budget against
 the grade's ``core_clk``. Every crossing is bounded by the shorter period of
 its two clocks, 6.734 ns.
 
+16.2 Slice-buffer reads in two cycles
+-------------------------------------
+
+The single-port 512x32 macro's clock-to-output at the slow corner is 6.38 to
+6.55 ns in the kit's Liberty. A read captured in the next cycle would have
+about 6.734 - 0.25 - 0.1 - 1.05 x 6.45 = -0.39 ns of slack before any wire,
+and an early macro clock cannot recover that within the skew limit of
+0.6 ns. The grade therefore reads the slice buffer in slots of two cycles,
+and a bank still delivers one word a cycle.
+
+Word ``32b + p`` of macroblock ``j`` of a slice (block ``b``, pair ``p``)
+lies in macro ``(p xor b) & 1`` of its bank, at address
+``128j + 16b + floor(p / 2)``. This layout replaces the one of section 5.
+The two words of every aligned pair (``p`` even) lie in different macros at
+the same address, and so do the DC words of blocks ``2k`` and ``2k + 1``, so
+a fallback pass also reads two words a slot. The slice buffer takes the
+macro and the address of a write from its write count ``c`` as
+``c[5] xor c[0]`` and ``c[9:1]``, so the DCT's writes still close in one
+cycle.
+
+A slot that starts in cycle ``s`` reads both macros of one bank, each at its
+own address, at the clock edge that ends the cycle. The table below gives
+the timing of a slot.
+
+=========  ==============================================================
+Cycle      Step
+=========  ==============================================================
+``s``      both macros of the bank read
+``s + 1``  macro outputs settle
+``s + 2``  each macro's capture register loads at the end of the cycle
+``s + 3``  first word selected and taken by the quantizer's input register
+``s + 4``  second word selected and taken
+=========  ==============================================================
+
+The two words enter the quantizer in cycles ``s + 4`` and ``s + 5``. Each
+capture register sits beside its macro's pins with no logic in front of it.
+It loads only at the end of the second cycle after its macro's read, enabled
+by that read delayed two cycles, which synthesis turns into a clock gate. No
+macro is read or written in the cycle after its read, so its output holds
+from the read to the capture, and the slots of a pass follow every second
+cycle. Bank and macro selection follow the capture registers as in section
+5, and word ``w`` is taken from macro ``w[0] xor w[5]``.
+
+The next pass is chosen at loop cycle 6, but its first word must enter the
+quantizer at cycle 8, so its first slot would have to start at cycle 4. The
+quantizer therefore holds two sets of the words that a pass takes first:
+words 0 to 3 and the DC words of blocks 1 to 3 (words 32, 64 and 96). Each
+set has 7 words of 28 bits, since only bits 29:16 and 13:0 are quantized.
+The kept set holds these words of the macroblock in the pass, loaded as each
+enters the quantizer. The read-ahead set holds those of the next macroblock
+of the same slice, read in the slots at loop cycles -3, -1, 1 and 3 as the
+table below gives. They pass the quantizer's input select in cycles 0 to 6,
+when no word of a pass does, and are stored.
+
+======  ============  ============
+Slot    Macro 0       Macro 1
+======  ============  ============
+-3      word 0        word 1
+-1      word 2        word 3
+1       word 64       word 32
+3                     word 96
+======  ============  ============
+
+After a commit within the slice, the next pass takes words 0 to 3 (full) or
+words 0, 32, 64 and 96 (fallback) from the read-ahead set, and after a
+re-encode from the kept set, so that they enter the quantizer in cycles 8
+to 11. The pass's own slots start at cycle 8 with words 4 and 5, or with the
+DC words of blocks 4 and 5.
+
+The first macroblock of the next slice lies in the other bank. Its pass kind
+depends on the configuration alone, because its room (section 7.3) is that
+of an empty slice, so only its first four words are read: words 0 and 1 (or
+0 and 32) in the slot at loop cycle 4, and words 2 and 3 (or 64 and 96) in
+the slot at cycle 6. They go from the capture registers straight to the
+quantizer, and the pass reads the rest from cycle 8 on, after the swap. The
+other bank is read only when, at loop cycle 3, it is full and the output
+FIFO has room for the slice (section 8.3). Otherwise the quantizer waits for
+the swap as in section 5, and the pass after the wait reads every word
+itself, with its first slot in the cycle after the take, so its first word
+enters the quantizer one cycle later than in release 1.4. Release 1.4 makes
+the same test at loop cycle 4, so a slice whose other bank becomes full in
+exactly that cycle waits in the grade and not in release 1.4.
+
+The table below gives the signals between the slice buffer and the rate
+controller where they differ from section 11.4. The bank flags and
+``rd_slice_done`` are unchanged.
+
+==================  ====  ===========================================================
+Signal              Dir   Meaning
+==================  ====  ===========================================================
+``rd_en[1:0]``      in    read macro 0, macro 1 of the read bank in a slot, never in
+                          two consecutive cycles
+``rd_addr0[8:0]``   in    address in macro 0 (``128j + 16b + floor(p / 2)``)
+``rd_addr1[8:0]``   in    address in macro 1
+``rd_next_bank``    in    with ``rd_en``: read the other bank instead (only when
+                          ``other_bank_full``)
+``rd_data0[31:0]``  out   macro 0 data of the bank last read, in the third and fourth
+                          cycles after ``rd_en[0]``
+``rd_data1[31:0]``  out   macro 1 data, in the third and fourth cycles after
+                          ``rd_en[1]``
+==================  ====  ===========================================================
+
+The rate controller drives the quantizer's input select with the signals in
+the table below, all from registers.
+
+====================  =========================================================
+Signal                Meaning
+====================  =========================================================
+``word_valid``        the input register takes a word at the end of the cycle
+``word_macro``        the word comes from ``rd_data1`` (1) or ``rd_data0`` (0)
+``word_index[7:0]``   word ``32b + p`` of the macroblock
+``word_held``         with ``word_valid``: the word comes from a held set
+``held_next``         the held set is the read-ahead set (1) or the kept set (0)
+``word_ahead``        the word selected by ``word_macro`` is stored in the
+                      read-ahead set at ``word_index`` and not quantized
+====================  =========================================================
+
+The paths from the ``A_CLK`` pins of the four macros to their capture
+registers carry a multicycle path of 2 for setup and 1 for hold. The setup
+check then falls two cycles after the read, which leaves about
+2 x 6.734 - 0.25 - 0.1 - 1.05 x 6.55 = 6.2 ns for the wire, and the hold
+check stays at the edge of the read. The exception rests on rules that the
+formal proof ``formal/venc_148_slots.sby`` proves by k-induction for the
+slice buffer as the rate controller drives it, with every other input and
+every later reset free:
+
+* No macro is read in two consecutive cycles, nor read or written in the
+  cycle after its read.
+* A capture register changes only at the end of the second cycle after its
+  macro's read, and the macro's output has then held for a cycle.
+* A read request lasts one cycle, and the rate controller's clock gate is
+  open in it, so the gate never stretches a read.
+* No macro is read and written in one cycle, and the other bank is read
+  only when it is full.
+
+The proof runs both units on one ungated clock. It fails, as it must, on a
+copy of the rate controller whose second read-ahead slot starts one cycle
+after the first. The unit test ``tests/venc_148/run.sh`` drives the slice
+buffer, the rate controller and the quantizer with random decisions and
+budgets and checks every word that enters the quantizer against the layout,
+including the next slice's fallback pass, which the testbench's cases never
+start without a wait.
+
+16.3 Loop
+---------
+
+The loop keeps its 7 cycles, and the stages of section 7.1 keep their
+cycles. The table below gives the grade's loop from the last slot of a full
+pass to the first pair of the next pass, with loop cycle 0 as in section
+7.1. A fallback pass has the same cycles relative to its last word.
+
+======  ====================================  ===========================================
+Cycle   Stage                                 Reads and held words
+======  ====================================  ===========================================
+-5                                            last slot of the pass (words 254 and 255)
+-4                                            macro outputs settle
+-3                                            slot captured; read-ahead slot of words 0
+                                              and 1
+-2      word 254 selected, weight looked up
+-1      word 255 selected, weight looked up   read-ahead slot of words 2 and 3
+0       weight multiply                       read-ahead word 0 stored
+1, 2    reciprocal multiply                   read-ahead slot of words 64 and 32 at 1,
+                                              words 1 and 2 stored
+3       levels to the lanes and the coder     read-ahead slot of word 96, word 3 stored,
+                                              next slice's bank and room tested
+4       code length of the pair in each lane  next slice's slot of words 0 and 1 (or 0
+                                              and 32), word 64 stored
+5       macroblock length and peak backlog    word 32 stored
+        of each lane, fit test
+6       decision (commit, re-encode, next     next slice's slot of words 2 and 3 (or 64
+        step), configuration taken at a       and 96), word 96 stored
+        frame's first slice
+7       decision to the coder, bank swap at   first word of the next pass selected
+        a slice end, reciprocals of the next
+        steps loaded
+8       first pair of the next pass enters    first slot of the next pass
+        the quantizer
+======  ====================================  ===========================================
+
+The decision is registered at the edge that starts cycle 7, as in release
+1.4, and nothing in the fit test or the decision depends on a read. The
+reads before the decision only fill the capture registers and the read-ahead
+set, and the quantizer's input select chooses among the capture registers and
+the two held sets with registered selects.
+
 16.4 Conditions at 60 Hz
 ------------------------
 
@@ -1657,3 +1842,62 @@ one macroblock in ten marginal (816)          816 re-encoded     556 re-encoded,
 At 60 Hz a frame with one marginal macroblock in ten therefore sends 260 of
 them in fallback, although it would have had the time to re-encode them,
 because the quantizer cannot bank the waits before its slices.
+
+16.5 Bench runs of the grade
+----------------------------
+
+The grade's sign-off bench is the bench of release 1.4 with the fill word's
+bench change, on the grade's RTL. The bench's pass timing and the figure
+``mb_cycles`` assume that the input at full rate delivers a beat in every
+``core_clk`` cycle, which holds only while ``core_clk`` is slower than
+``mem_clk``. Every run in which the bench times passes therefore carries the
+``core_clk`` period of release 1.4 (``+period_ns=8.417``) as its own, and the
+others run at 6.734 ns. The table below lists the runs.
+
+==========================  ==============  ==============================================
+Run                         ``core_clk``    Reason
+==========================  ==============  ==============================================
+``workload``                8.417 ns        measures ``mb_cycles``, times slices at full rate
+``config``                  8.417 ns        times slices at full rate
+``backlog``                 8.417 ns        times slices at full rate
+``credit``                  8.417 ns        times slices at full rate
+``reset_mem``               8.417 ns        times slices at full rate around the reset
+``reset_tx``                8.417 ns        times slices at full rate around the reset
+``reset_core``              8.417 ns        times slices at full rate around the reset
+``fill``                    8.417 ns        needs a full input FIFO, times slices
+``fill_reset``              8.417 ns        times slices at full rate around the reset
+``reencode``                6.734 ns        passes at the grade's clock ratio
+``random``                  6.734 ns        input at 60%, slices timed from below only
+``capture``                 40 ns           every domain on ``scan_clk`` (bench's own period)
+==========================  ==============  ==============================================
+
+The first nine runs were seen to fail at 6.734 ns with the released RTL.
+In eight of them a slice of a full-rate run closes about 1,140 cycles after
+the one before, against the 1,052 of its passes, because the input sets the
+pace (section 16.4). In ``fill`` no fill word waits behind a full input FIFO,
+because a core faster than ``mem_clk`` never lets the FIFO fill. The reset
+scenarios of ``reset_mem``, ``reset_tx``, ``reset_core`` and ``fill_reset``
+are therefore not run at the grade's clock ratio, so no single-domain
+reset is simulated with ``core_clk`` faster than ``mem_clk``. The grade's
+full-load and idle activity for the power report come from runs at
+6.734 ns. The full-load run is the sustained workload, whose pass timing
+fails there, so the report takes only its activity.
+
+16.6 Spare cells of the grade
+-----------------------------
+
+The grade carries the spare clusters of section 12.5, with the same cells,
+ties, clocks and scan chains. Their reach is derived again at 6.734 ns with
+the budget of release 1.4, 6% of the ``core_clk`` period for the wire that a
+change adds to reach a cluster, which is 0.40 ns here. The delays of the
+table in section 12.5 do not depend on the period. The weakest spare, the
+``sg13g2_nand2_1``, adds 0.366 ns at a wire of 300 um and 0.491 ns at 400 um,
+so it reaches 0.40 ns at about 330 um, and no row site may be farther than
+165 um from the middle of a cluster. At that reach the ``sg13g2_inv_1``
+adds about 0.27 ns and the ``sg13g2_buf_2`` about 0.14 ns.
+
+The clusters are placed on a grid of 115 um instead of 150 um. A trial
+placement of release 1.4 at a pitch of 120 um had its farthest site 151.7 um
+from a cluster, but the nearest ``sg13g2_xor2_1`` to the north-west corner
+of the band lay 163.4 um away, which leaves too little margin, because the
+rows beside the shorter input FIFO hold no cluster.

@@ -11,14 +11,14 @@
     "build/fill_word/src/rtl/venc_in_fifo.sv",
     "build/fill_word/src/rtl/venc_parse.sv",
     "build/fill_word/src/rtl/venc_dct.sv",
-    "build/fill_word/src/rtl/venc_slice_buf.sv",
-    "build/fill_word/src/rtl/venc_quant.sv",
+    "venc_148/rtl/venc_slice_buf.sv",
+    "venc_148/rtl/venc_quant.sv",
     "build/fill_word/src/rtl/venc_lane.sv",
-    "build/fill_word/src/rtl/venc_rate.sv",
+    "venc_148/rtl/venc_rate.sv",
     "build/fill_word/src/rtl/venc_vlc.sv",
     "build/fill_word/src/rtl/venc_pack.sv",
     "build/fill_word/src/rtl/venc_out_fifo.sv",
-    "build/fill_word/src/rtl/venc.sv"
+    "venc_148/rtl/venc.sv"
   ],
   "inc": [],
   "clocks": [

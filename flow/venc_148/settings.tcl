@@ -13,3 +13,12 @@ set mode_sdc(func)     constraints/venc_148_func.sdc
 # ======================================================================
 
 set synth_period_ps    6734
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+# The reach keeps the release's budget of 6% of the core_clk period for
+# the wire to a cluster, 0.40 ns here (specification, section 16.6).
+set spare_pitch        115.0
+set spare_reach        165.0

@@ -14,14 +14,14 @@ GRADE_RTL         = $(shell python3 -c 'import json, sys; print(" ".join(json.lo
 GRADE_VARS        = BUILD_DIR=$(GRADE_DIR) GRADE_SETTINGS=$(GRADE_FILE) CONFIG="$(CONFIG) $(GRADE_FILE)" \
                     RTL="$(GRADE_RTL)" FUNC_SDC=$(GRADE_FUNC_SDC)
 
-.PHONY: grade-synth grade-place grade-gds grade-bench grade-coverage grade-mutants
+.PHONY: grade-synth grade-place grade-stitch grade-gds grade-check-floorplan grade-bench grade-coverage grade-mutants grade-reads
 
 # ======================================================================
 # Stages
 # ======================================================================
 
 # The grade's sources include the fill word copy's unchanged modules.
-grade-synth grade-place grade-gds: grade-%: fill-word-copy
+grade-synth grade-place grade-stitch grade-gds grade-check-floorplan: grade-%: fill-word-copy
 	$(MAKE) $* $(GRADE_VARS)
 
 # ======================================================================
@@ -36,3 +36,35 @@ grade-coverage: fill-word-copy
 
 grade-mutants: fill-word-copy
 	signoff run $(GRADE_CONFIG) $(addprefix -j ,$(SIGNOFF_CORES)) --only mutants --out build/signoff/venc_148_mutants
+
+# Every word that enters the quantizer against the slice-buffer layout, on
+# the slice buffer, rate controller and quantizer alone
+grade-reads: fill-word-copy
+	tests/venc_148/run.sh
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# The grade is signed off as the base is: the sign-off command on its own
+# configuration, its views written and loaded, and every own check on its
+# layout. Its full-load activity comes from the sustained workload at
+# 6.734 ns, which fails the bench's pass timing because the input sets the
+# pace there, so only its activity is used.
+GRADE_SIGNOFF_OUT := build/signoff/venc_148
+GRADE_CHECK_VARS   = $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) POWER_DESIGN=$(GRADE_DESIGN) ACTIVITY_ONLY=1
+
+.PHONY: grade-signoff grade-views grade-own-checks
+
+grade-signoff: grade-gds
+	status=0; \
+	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) grade-views || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
+	exit $$status
+
+grade-views:
+	$(MAKE) views views-check $(GRADE_VARS)
+
+grade-own-checks:
+	$(MAKE) own-checks $(GRADE_CHECK_VARS)
