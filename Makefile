@@ -388,17 +388,17 @@ POWER_DESIGN  ?= design.json
 ACTIVITY_ONLY ?=
 POWER_ENV     := DESIGN=$(POWER_DESIGN) ACTIVITY_ONLY=$(ACTIVITY_ONLY)
 
-$(IDLE_ACTIVITY): $(POWER_DIR)/netlist.sha256 scripts/power_dump.sh tests/power/venc_idle_tb.sv
+$(IDLE_ACTIVITY): $(POWER_DIR)/netlist.sha256 scripts/power_dump.sh tests/power/venc_idle_tb.sv $(POWER_DESIGN)
 	$(POWER_ENV) scripts/power_dump.sh $(FINAL_NETLIST) idle $@
 
-$(FULL_ACTIVITY): $(POWER_DIR)/netlist.sha256 scripts/power_dump.sh tests/power/venc_dump.sv tb/venc_tb.sv \
+$(FULL_ACTIVITY): $(POWER_DIR)/netlist.sha256 scripts/power_dump.sh tests/power/venc_dump.sv tb/venc_tb.sv $(POWER_DESIGN) \
                   $(wildcard tests/cases/workload.*)
 	$(POWER_ENV) scripts/power_dump.sh $(FINAL_NETLIST) workload $@
 
 power-report: power-activity
 	python3 scripts/power_report.py --database $(FINAL_DB) --netlist $(FINAL_NETLIST) --sdc $(FUNC_SDC) \
 	  --spef $(SLOW_SPEF) --idle $(IDLE_ACTIVITY) --full $(FULL_ACTIVITY) --report $(CHECK_DIR)/power.txt \
-	  $(if $(ACTIVITY_ONLY),--full-activity-only)
+	  $(if $(filter 1,$(ACTIVITY_ONLY)),--full-activity-only)
 
 em-check:
 	@mkdir -p $(CHECK_DIR)

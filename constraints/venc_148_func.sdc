@@ -114,7 +114,7 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Its clock-to-output (6.38 to 6.55 ns at the slow corner) then has two
 # cycles, and hold stays checked at the launch edge.
 set slice_macro_clocks [get_pins {u_slice_buf.g_macro*.u_sram.u_macro/A_CLK}]
-set slice_captures     [get_cells {u_slice_buf.capture\[*}]
+set slice_captures     [get_cells {u_slice_buf.capture[*}]
 set_multicycle_path 2 -setup -from $slice_macro_clocks -to $slice_captures
 set_multicycle_path 1 -hold  -from $slice_macro_clocks -to $slice_captures
 

@@ -117,6 +117,12 @@ Check                      Bad input                                            
 ``check_floorplan.tcl``    placed copies with one spare-cell fault each (section 10.1)   1
 ``base_digest.py``         release 1.3's routed database with one flop moved one site    1
                            (section 11.1)
+``power_dump.sh``          with ``ACTIVITY_ONLY=1``, a full-load log with a data         2
+                           mismatch among its pass-timing lines (section 12.4)
+``power_report.py``        with ``--full-activity-only``, a full-load log without the    2
+                           line that the run failed its pass timing only
+``views_check.tcl``        the grade's settings with the release's functional SDC        2
+                           (section 12.4)
 =========================  ============================================================  =========
 
 The views check's flat hold compare does not fail on a copy of the models
@@ -786,3 +792,199 @@ check with exit code 2. The routed database of the first build with spare cells 
 (151,785 instances, a list of 574 kB) passed against its own digest and
 failed with ``spare_45_nand2_0`` moved one site. Against the digest of
 release 1.3 it failed with 40 of 54 masters and 23,022 instances differing.
+
+12 The 148.5 MHz grade
+======================
+
+The grade ``venc_148`` (block specification, section 16) is judged by the
+same scripts on its own layout in ``build/venc_148`` and on its own
+sign-off output in ``build/signoff/venc_148``. Three scripts take the
+grade's figures from settings that make passes. Without those settings
+they behave as for release 1.4. The table below gives the settings.
+
+===================  ========================  ==================  ==================================
+Script               Setting                   Release 1.4         Grade
+===================  ========================  ==================  ==================================
+``power_dump.sh``    ``DESIGN``                ``design.json``     ``venc_148/design.json``
+``power_dump.sh``    ``ACTIVITY_ONLY``         unset, empty or 0   1
+``power_report.py``  ``--full-activity-only``  not given           given
+``views_check.tcl``  ``GRADE_SETTINGS``        unset (8,417 ps)    ``flow/venc_148/settings.tcl``
+                                                                   (6,734 ps)
+===================  ========================  ==================  ==================================
+
+12.1 Activity runs
+------------------
+
+Both activity runs take the macros and the ``core_clk`` period from the
+design description, whose first clock must be ``core_clk``. The idle
+testbench takes the period as ``+period_ns`` and runs at 8.417 ns without
+it. At 6.734 ns the input and not the core sets the pace, because
+``mem_clk`` delivers at most 0.898 beats per ``core_clk`` cycle. A bank
+then fills in about 1,141 cycles against the 1,052 of four full passes, so
+every exact slice check of the workload (section 8.1) fails. The testbench
+stops after its tenth error and prints no ``FIGURE mb_cycles``.
+
+With ``ACTIVITY_ONLY=1``, ``power_dump.sh`` keeps the activity of a
+full-load run that failed in this way alone. It accepts the run when all of
+the following hold:
+
+- every ``BENCH FAIL`` line with a time is a pass-timing line of a slice or
+  a frame (``closed`` or ``done`` a number of ``core_clk`` cycles after the
+  one before)
+- the testbench's closing error count equals the number of those lines,
+  because it prints only its first 10 errors
+- no other line reports a fault (a data mismatch, a watchdog, an assertion,
+  ``%Error``, ``%Fatal`` or any other failure or error)
+- the testbench states the period of the design description
+
+It then appends the line below to the run log. Any other failure stops the
+script with ``POWER DUMP ERROR`` and exit code 2. Without ``ACTIVITY_ONLY``
+the rules of section 9.2 apply unchanged.
+
+.. code-block:: text
+
+   ACTIVITY ONLY: the workload run failed its pass timing only, 10 pass-timing failures at a core_clk period of 6.734 ns
+
+With ``--full-activity-only`` the power report accepts a full-load log
+without ``BENCH PASS`` and ``FIGURE mb_cycles`` only when it carries this
+line. It counts the pass-timing lines of the log again, refuses any other
+fault, and requires both runs and the functional SDC to give the same
+``core_clk`` period. The report then shows ``BENCH FAIL`` as the full-load
+verdict, says that only the activity of that run is used, and gives the
+period, the number of pass-timing failures and the simulated window, in
+the run table and again beside the idle share. Every other figure and the
+limit of 15% are those of section 9.2.
+
+The full-load window is shorter than at the release period. The run stops
+at 93.0 us, after the start-up and 10 of the 32 slices of the workload,
+against 309.2 us for the whole workload at 8.417 ns. The start-up then
+weighs more in the average, which lowers the full-load power, so the idle
+share errs high.
+
+The idle testbench keeps its ``core_clk`` period variable out of the trace.
+OpenROAD's VCD reader stops with ``stoll`` on a real value whose identifier
+code starts with ``#``, and a first build that traced the variable gave it
+the code ``#R)`` on both periods. The SRAM models trace real variables of
+their own (``time_a`` and ``time_b``), which can meet the same fault on
+another netlist. The report then stops with ``POWER ERROR: idle: stoll``
+and never passes.
+
+12.2 Views check
+----------------
+
+The views check holds the status ports to the ``core_clk`` period of the
+flow settings, ``synth_period_ps``. It is 8,417 ps in
+``flow/venc/config.tcl`` and 6,734 ps in the grade's settings, which
+``config.tcl`` reads when ``GRADE_SETTINGS`` names them. Every other
+figure of the check is the same for both: the port budgets, the periods and
+uncertainties of ``mem_clk``, ``tx_clk`` and ``scan_clk``, the hold
+uncertainty, the port load, the pin edges and layers, and the two macro
+rows. The flat check of mode ``func`` cannot judge, and exits with 2, when
+the SDC of the views sets another ``core_clk`` period than the settings,
+so that the views of one build are never held to the period of another.
+
+12.3 Runs on the trial synthesis
+--------------------------------
+
+No routed layout of either build was available when the scripts were
+changed. The activity runs were therefore made on the grade's trial
+synthesis (``build/trial148/1_synth.v``, the fill word's RTL synthesized at
+6.734 ns), with the commands below and the results in the table after
+them. Each Verilator build took about 220 s on 2 cores.
+
+.. code-block:: sh
+
+   DESIGN=venc_148/design.json ACTIVITY_ONLY=1 \
+     scripts/power_dump.sh build/trial148/1_synth.v workload build/powertest/grade/workload.saif
+   DESIGN=venc_148/design.json scripts/power_dump.sh build/trial148/1_synth.v idle build/powertest/grade2/idle.vcd
+   scripts/power_dump.sh build/trial148/1_synth.v workload build/powertest/release/workload.saif
+   scripts/power_dump.sh build/trial148/1_synth.v idle build/powertest/release2/idle_rel.vcd
+
+======================  =========  ==================================================  ========
+Run                     Period     Result                                              Window
+======================  =========  ==================================================  ========
+grade, full load        6.734 ns   10 pass-timing failures and no other fault,         93.0 us
+                                   activity kept (exit 0)
+grade, idle             6.734 ns   ``IDLE PASS`` (exit 0)                              20 us
+release, full load      8.417 ns   ``BENCH PASS``, ``mb_cycles`` 263.00 (exit 0)       309.2 us
+release, idle           8.417 ns   ``IDLE PASS`` (exit 0)                              20 us
+======================  =========  ==================================================  ========
+
+The grade's slices closed 1,140 to 1,142 ``core_clk`` cycles apart, as the
+first failure shows.
+
+.. code-block:: text
+
+   BENCH FAIL 23901.9 ns: slice 1 of workload closed 1140.0 core_clk cycles after the one before, its passes take 1052
+
+The release's idle activity was compared with that of the idle testbench
+before the change, run by the script before the change on the same
+netlist. Both files hold the same 279,680 signals with the same 1,450,699
+value changes, and only their identifier codes differ. OpenROAD read both
+idle files of this section, and annotated 140,175 pins from the grade's
+full-load SAIF.
+
+The power report's own figures were not computed, because its tool runs
+need a routed database and its SPEF. Its log checks were run on the logs of
+the grade's runs, and its text was produced from stand-in tool results. On
+the release's logs that text matched the unchanged script line for line.
+
+12.4 Failure tests
+------------------
+
+The acceptance of ``power_dump.sh`` was seen to fail on copies of the
+grade's full-load run log, each with one change. A stand-in for
+``verilator`` on the ``PATH`` built a bench that printed the copy, and the
+script ran unchanged with ``DESIGN=venc_148/design.json ACTIVITY_ONLY=1``.
+The unchanged log was accepted. The table below gives the changes and what
+the script printed before ``POWER DUMP ERROR``. Every run exited with 2.
+
+=========================================================  ==========================================================
+Change                                                     Printed
+=========================================================  ==========================================================
+slice 5 line replaced by a data mismatch                   the workload run reports faults other than pass timing
+slice 10 line replaced by a watchdog                       the same
+``%Error`` line of a failed assertion added                the same
+closing count 11 against 10 printed lines                  the bench counted 11 errors against 10 pass-timing
+                                                           failures
+closing count and stop lines removed                       the bench counted no errors against 10 pass-timing
+                                                           failures
+unchanged, with the release's ``design.json``              the bench ran core_clk at 6.734 ns, not 8.417 ns
+unchanged, without ``ACTIVITY_ONLY``                       its first five failure lines, as before the change
+=========================================================  ==========================================================
+
+The power report was given the grade's activity files with copies of the
+full-load log beside them. Each run below stopped before its tool runs
+with exit code 2.
+
+=========================================================  ==========================================================
+Log and option                                             Report
+=========================================================  ==========================================================
+unchanged, without ``--full-activity-only``                ``workload.log has no 'BENCH PASS' line``
+``ACTIVITY ONLY`` line removed                             ``workload.log has no 'BENCH PASS' and 'FIGURE
+                                                           mb_cycles', and no line that it failed its pass timing
+                                                           only``
+slice 5 line replaced by a data mismatch                   ``workload.log holds a fault other than pass timing``
+line states 9 failures                                     ``workload.log states 9 pass-timing failures, but holds
+                                                           10``
+line states 8.417 ns                                       ``workload.log states a core_clk period of 8.417 ns, the
+                                                           bench ran 6.734 ns``
+=========================================================  ==========================================================
+
+A functional SDC at 8.417 ns against the grade's runs gave ``POWER ERROR:
+idle: the run clocked core_clk at 6.734 ns, the SDC at 8.417 ns`` in a
+call of the period check alone. The flat views check was run on the trial
+netlist with a SPEF of one net. With the grade's SDC and the grade's
+settings it passed its 5 items, and with the release's SDC and the grade's
+settings it stopped as below (exit 2). The grade's SDC with the release's
+settings stopped in the same way.
+
+.. code-block:: text
+
+   ERROR flat/core_clk                build/powertest/views_rel/venc_func.sdc sets core_clk to 8.417 ns, the flow settings to 6.734 ns
+
+Not run: the power report on a routed database of either build, the views
+check on views of the grade, whose layout does not exist yet, and the
+Liberty and LEF items of the views check after the change. The release's
+port groups of the views check were compared with those before the change
+in Tcl and are equal.

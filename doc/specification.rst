@@ -1746,7 +1746,11 @@ refills the input FIFO at the input rate until it holds 256 words, and then
 ``in_ready`` falls. A slice starts without a wait if its bank is full and the
 output FIFO has room for 256 words at loop cycle 5 of the last pass of the
 slice before (sections 5 and 8.3). Otherwise the quantizer restarts once
-both hold. A frame fits when its last slice closes within 2,475,000 cycles
+both hold. The grade's rate controller makes that test at loop cycle 3
+(section 16.2), two cycles before the script does, so a bank that becomes
+full in those two cycles costs the grade a restart that the script does not
+count. Its restart takes 6 cycles in the grade's RTL, one fewer than the
+script's, and the margin below covers the difference. A frame fits when its last slice closes within 2,475,000 cycles
 of its first beat and its hold-off is at most 147,360 cycles, so that the
 next frame finds the block empty. The table below gives the latencies of the script, counted
 stage by stage in the RTL of release 1.4 with the two-cycle read slot of the

@@ -31,6 +31,14 @@ DOMAINS = ["core_clk", "mem_clk", "tx_clk", "several", "none"]
 # Verdict lines that each activity run must have printed
 RUN_VERDICTS = {"idle": ["IDLE PASS"], "full": ["BENCH PASS", "FIGURE mb_cycles"]}
 
+# A full-load run at a speed grade's period may fail the bench's pass
+# timing alone, which power_dump.sh states in the run log.
+ACTIVITY_ONLY = re.compile(r"ACTIVITY ONLY: the workload run failed its pass timing only, (\d+) pass-timing "
+                           r"failures at a core_clk period of ([0-9.]+) ns")
+PASS_TIME = re.compile(r"BENCH FAIL [0-9.]+ ns: (slice \d+ of \w+ closed [0-9.]+|frame \d+ of \w+ done \d+) "
+                       r"core_clk cycles after the one before, its passes take (at least )?\d+")
+RUN_PERIOD = re.compile(r"(?:bench: test workload, seed \d+, |idle: )core_clk period ([0-9.]+) ns.*")
+
 
 class CannotJudge(Exception):
     pass
@@ -188,7 +196,7 @@ def window_us(path):
     return (int(last[-1]) - first) * timescale(scale.group(1), path) * 1e6
 
 
-def run_log(path, name, netlist):
+def run_log(path, name, netlist, activity_only=False):
     """The log that power_dump.sh keeps beside each activity file: the
     netlist's checksum on the first line, then the run's own output."""
     log = Path(path).with_suffix(".log")
@@ -202,12 +210,41 @@ def run_log(path, name, netlist):
     if words[2] != checksum:
         raise CannotJudge(f"{name}: the activity was simulated on another netlist than {netlist}")
     facts = {"log": str(log)}
+    if activity_only:
+        periods = {match.group(1) for match in map(RUN_PERIOD.fullmatch, lines) if match}
+        if len(periods) != 1:
+            raise CannotJudge(f"{name}: {log} states no single core_clk period")
+        facts["period"] = float(periods.pop())
+    passed = all(any(line.startswith(verdict) for line in lines) for verdict in RUN_VERDICTS[name])
+    if activity_only and name == "full" and not passed:
+        facts["timing"] = pass_timing_only(lines, log, facts["period"])
+        return facts
     for verdict in RUN_VERDICTS[name]:
         found = [line for line in lines if line.startswith(verdict)]
         if not found:
             raise CannotJudge(f"{name}: {log} has no '{verdict}' line")
         facts[verdict] = found[-1]
     return facts
+
+
+def pass_timing_only(lines, log, period):
+    """Failures of a full-load run that power_dump.sh kept for its activity,
+    which must be the pass-timing lines of the bench and nothing else."""
+    notes = [ACTIVITY_ONLY.fullmatch(line) for line in lines if line.startswith("ACTIVITY ONLY")]
+    if len(notes) != 1 or notes[0] is None:
+        raise CannotJudge(f"full: {log} has no 'BENCH PASS' and 'FIGURE mb_cycles', "
+                          "and no line that it failed its pass timing only")
+    count = int(notes[0].group(1))
+    timed = [line for line in lines if PASS_TIME.fullmatch(line)]
+    faults = [line for line in lines if re.match(r"BENCH FAIL [0-9.]+ ns: ", line) and not PASS_TIME.fullmatch(line)]
+    faults += [line for line in lines if "%Error" in line or "%Fatal" in line]
+    if faults:
+        raise CannotJudge(f"full: {log} holds a fault other than pass timing, '{faults[0]}'")
+    if count == 0 or len(timed) != count or f"BENCH FAIL workload: {count} errors" not in lines:
+        raise CannotJudge(f"full: {log} states {count} pass-timing failures, but holds {len(timed)}")
+    if abs(float(notes[0].group(2)) - period) > 5e-4:
+        raise CannotJudge(f"full: {log} states a core_clk period of {notes[0].group(2)} ns, the bench ran {period:g} ns")
+    return count
 
 
 # ======================================================================
@@ -227,7 +264,7 @@ def ratio(idle, full):
 
 def judge(args, idle, full, facts):
     corner = LIBERTY[args.corner]
-    figure = facts["full"]["FIGURE mb_cycles"].split()[2]
+    timing = facts["full"].get("timing")
     lines = [f"Power report, {corner}",
              f"{'database':<10} {args.database}",
              f"{'netlist':<10} {args.netlist} (both activity runs)",
@@ -247,12 +284,22 @@ def judge(args, idle, full, facts):
     lines.append(f"{'run':<10} {'window us':>10}  {'verdict':<11} activity (scope)")
     for name, path, scope, key in (("idle", args.idle, args.idle_scope, "idle"),
                                    ("full load", args.full, args.full_scope, "full")):
-        verdict = RUN_VERDICTS[key][0]
+        verdict = "BENCH FAIL" if key == "full" and timing else RUN_VERDICTS[key][0]
         lines.append(f"{name:<10} {facts[key]['window']:>10.1f}  {verdict:<11} {path} ({scope})")
-    lines.append(f"The full-load run is the sustained workload, whose bench reported mb_cycles {figure}. "
-                 "Its activity")
-    lines.append("covers the whole run, start-up included, so its average is no higher than the "
-                 "sustained load.")
+    if timing:
+        period = facts["full"]["period"]
+        lines.append(f"The full-load run is the sustained workload at a core_clk period of {period:g} ns. It failed "
+                     "the bench's pass")
+        lines.append(f"timing at that period, with {timing} pass-timing failures and no other fault, because "
+                     "the input and")
+        lines.append("not the core sets the pace there. Only its activity is used, which covers "
+                     f"{facts['full']['window']:.1f} us, start-up included.")
+    else:
+        figure = facts["full"]["FIGURE mb_cycles"].split()[2]
+        lines.append(f"The full-load run is the sustained workload, whose bench reported mb_cycles {figure}. "
+                     "Its activity")
+        lines.append("covers the whole run, start-up included, so its average is no higher than the "
+                     "sustained load.")
     lines.append("")
 
     lines.append("Activity annotation, pins with a value from the activity file.")
@@ -350,11 +397,24 @@ def judge(args, idle, full, facts):
     share = 100.0 * idle_mw / full_mw
     lines.append(f"standard cells, {corner}: idle {idle_mw:.4f} mW, full load {full_mw:.4f} mW, "
                  f"idle {share:.2f}% of full load (limit {args.limit_pct:g}%)")
+    if timing:
+        lines.append(f"full load: activity only, the run failed the bench's pass timing at "
+                     f"{facts['full']['period']:g} ns ({timing} failures, {facts['full']['window']:.1f} us)")
     verdict = share <= args.limit_pct
     lines.append("")
     lines.append(f"POWER PASS: idle {share:.2f}% of {args.limit_pct:g}%" if verdict else
                  f"POWER FAIL: idle {share:.2f}% of full load, over {args.limit_pct:g}%")
     return verdict, lines
+
+
+def same_period(facts, idle):
+    """Both runs must have clocked core_clk at the period that the SDC times."""
+    if "core_clk" not in idle["clocks"]:
+        raise CannotJudge("the SDC defines no core_clk")
+    for name in ("idle", "full"):
+        if abs(facts[name]["period"] - idle["clocks"]["core_clk"]) > 5e-4:
+            raise CannotJudge(f"{name}: the run clocked core_clk at {facts[name]['period']:g} ns, "
+                              f"the SDC at {idle['clocks']['core_clk']:g} ns")
 
 
 def write(report, lines):
@@ -377,6 +437,8 @@ def main():
     parser.add_argument("--corner", default="slow", choices=sorted(LIBERTY))
     parser.add_argument("--limit-pct", type=float, default=LIMIT_PCT)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--full-activity-only", action="store_true",
+                        help="accept a full-load run that failed the bench's pass timing alone")
     args = parser.parse_args()
 
     try:
@@ -385,11 +447,13 @@ def main():
                 raise CannotJudge(f"{path} cannot be read")
         facts = {}
         for name, path in (("idle", args.idle), ("full", args.full)):
-            facts[name] = run_log(path, name, args.netlist)
+            facts[name] = run_log(path, name, args.netlist, args.full_activity_only)
             facts[name]["window"] = window_us(path)
             if facts[name]["window"] <= 0.0:
                 raise CannotJudge(f"{path} covers no time")
         idle = measure(args, "idle", args.idle, args.idle_scope)
+        if args.full_activity_only:
+            same_period(facts, idle)
         full = measure(args, "full", args.full, args.full_scope)
         verdict, lines = judge(args, idle, full, facts)
     except CannotJudge as error:

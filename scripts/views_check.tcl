@@ -86,27 +86,29 @@ foreach {name width direction side layer group} $ports {
 # Each group: ports, clock, period, setup uncertainty, kind and budget, as
 # the block specification (section 15) and the interface specification
 # (section 1) give them. The shift and capture views hold the tester's
-# ports to a fifth of the scan_clk period.
+# ports to a fifth of the scan_clk period. The core_clk period is the
+# synthesis period of the flow settings, which a speed grade overrides.
 set hold_uncertainty 0.05
 set load_pf 0.020
-set mode_groups {
+set core_period [expr {$synth_period_ps / 1000.0}]
+set mode_groups [subst -nocommands -nobackslashes {
   func {
-    in_stream   {in_data[*] in_valid}            mem_clk   7.5     0.22  input   3.4
-    in_ready    {in_ready}                       mem_clk   7.5     0.22  output  3.0
-    out_stream  {out_data[*] out_valid}          tx_clk    13.468  0.40  output  6.7
-    out_ready   {out_ready}                      tx_clk    13.468  0.40  input   5.4
-    status      {stat_frame_done stat_overflow}  core_clk  8.417   0.25  output  3.4
+    in_stream   {in_data[*] in_valid}            mem_clk   7.5           0.22  input   3.4
+    in_ready    {in_ready}                       mem_clk   7.5           0.22  output  3.0
+    out_stream  {out_data[*] out_valid}          tx_clk    13.468        0.40  output  6.7
+    out_ready   {out_ready}                      tx_clk    13.468        0.40  input   5.4
+    status      {stat_frame_done stat_overflow}  core_clk  $core_period  0.25  output  3.4
   }
   shift {
-    scan_in     {scan_in[*]}                     scan_clk  40.0    1.0   input   8.0
-    scan_out    {scan_out[*]}                    scan_clk  40.0    1.0   output  8.0
+    scan_in     {scan_in[*]}                     scan_clk  40.0          1.0   input   8.0
+    scan_out    {scan_out[*]}                    scan_clk  40.0          1.0   output  8.0
   }
   capture {
-    tester_in   {in_data[*] in_valid out_ready}  scan_clk  40.0    1.0   input   8.0
+    tester_in   {in_data[*] in_valid out_ready}  scan_clk  40.0          1.0   input   8.0
     tester_out  {in_ready out_data[*] out_valid stat_frame_done stat_overflow scan_out[*]}
-                                                 scan_clk  40.0    1.0   output  8.0
+                                                 scan_clk  40.0          1.0   output  8.0
   }
-}
+}]
 
 # Corners of each kit Liberty and SRAM view
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
@@ -443,6 +445,15 @@ if {$check eq "flat"} {
   close $channel
   if {[catch {read_sdc $flat_sdc} message]} {
     unreadable flat/sdc "$flat_sdc: $message"
+  }
+
+  # Views of one build judged with the settings of another would hold the
+  # status ports to the wrong period, so a differing core_clk stops here.
+  if {$mode eq "func"} {
+    set sdc_period [expr {[get_clocks -quiet core_clk] eq "" ? "none" : [get_property [get_clocks core_clk] period]}]
+    if {![string is double -strict $sdc_period] || abs($sdc_period - $core_period) > 0.0005} {
+      unreadable flat/core_clk "$sdc sets core_clk to $sdc_period ns, the flow settings to $core_period ns"
+    }
   }
 
   set rows {}

@@ -61,9 +61,27 @@ module venc_idle_tb;
   // Clocks
   // ======================================================================
 
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
-  always #(MEM_PERIOD / 2.0)  mem_clk  = ~mem_clk;
-  always #(TX_PERIOD / 2.0)   tx_clk   = ~tx_clk;
+  // A speed grade gives its own core_clk period as +period_ns. The period
+  // is kept out of the trace, because OpenROAD's VCD reader stops on a
+  // real value whose identifier code starts with '#'.
+  /*verilator tracing_off*/
+  real   core_period = CORE_PERIOD;
+  string period_text;
+  /*verilator tracing_on*/
+
+  initial begin
+    if ($value$plusargs("period_ns=%s", period_text))
+      core_period = period_text.atoreal();
+    if (core_period <= 0.0) begin
+      $display("IDLE FAIL: core_clk period '%s' is not a time in ns", period_text);
+      $fatal(1);
+    end
+    $display("idle: core_clk period %0.3f ns", core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  always #(MEM_PERIOD / 2.0) mem_clk = ~mem_clk;
+  always #(TX_PERIOD / 2.0)  tx_clk  = ~tx_clk;
 
   // ======================================================================
   // Sequence
