@@ -45,6 +45,7 @@ set_case_analysis 0 $test_ports
 detailed_placement
 
 optimize_mirroring
+reclock_spares
 fix_spares
 check_placement -verbose
 

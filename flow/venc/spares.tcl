@@ -283,6 +283,56 @@ proc insert_spares {} {
 }
 
 # ======================================================================
+# Clock of each spare flop once legal
+# ======================================================================
+
+# Legalization can move a spare flop, or the flops around it, so that most
+# of its eight nearest functional flops are on another clock than the one
+# that the cluster centre chose. Such a flop moves to that clock; one whose
+# clock is still among the most used keeps it.
+proc reclock_spares {} {
+  global spare_prefix
+  set block [ord::get_db_block]
+  set roots [spare_clock_roots $block]
+  set flops {}
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set box [$inst getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+      lappend spares [list $inst {*}$centre]
+      continue
+    }
+    set port [spare_clock_port [$clock getNet]]
+    if {$port eq ""} continue
+    lappend flops [list {*}$centre $port]
+  }
+  set moved 0
+  foreach item $spares {
+    lassign $item inst x y
+    set nearest [lrange [lsort -real -index 0 [lmap flop $flops {
+      list [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}] [lindex $flop 2]
+    }]] 0 7]
+    set votes [dict create]
+    foreach flop $nearest {
+      dict incr votes [lindex $flop 1]
+    }
+    set most [tcl::mathfunc::max {*}[dict values $votes]]
+    set majority [dict keys [dict filter $votes value $most]]
+    set clock [$inst findITerm CLK]
+    if {[spare_clock_port [$clock getNet]] in $majority} continue
+    $clock disconnect
+    $clock connect [dict get $roots [lindex $majority 0]]
+    puts "spares: [$inst getName] moved to [lindex $majority 0]"
+    incr moved
+  }
+  puts "spares: $moved flops moved to the clock of their nearest flops"
+}
+
+# ======================================================================
 # Fixing
 # ======================================================================
 

@@ -14,14 +14,14 @@ GRADE_RTL         = $(shell python3 -c 'import json, sys; print(" ".join(json.lo
 GRADE_VARS        = BUILD_DIR=$(GRADE_DIR) GRADE_SETTINGS=$(GRADE_FILE) CONFIG="$(CONFIG) $(GRADE_FILE)" \
                     RTL="$(GRADE_RTL)" FUNC_SDC=$(GRADE_FUNC_SDC)
 
-.PHONY: grade-synth grade-place grade-stitch grade-gds grade-check-floorplan grade-bench grade-coverage grade-mutants grade-reads
+.PHONY: grade-synth grade-place grade-stitch grade-cts grade-route grade-gds grade-check-floorplan grade-bench grade-coverage grade-mutants grade-reads
 
 # ======================================================================
 # Stages
 # ======================================================================
 
 # The grade's sources include the fill word copy's unchanged modules.
-grade-synth grade-place grade-stitch grade-gds grade-check-floorplan: grade-%: fill-word-copy
+grade-synth grade-place grade-stitch grade-cts grade-route grade-gds grade-check-floorplan: grade-%: fill-word-copy
 	$(MAKE) $* $(GRADE_VARS)
 
 # ======================================================================
