@@ -268,7 +268,7 @@ mutants:
 # Each proof runs into build/formal, and the target fails if any of them
 # fails or does not finish.
 .PHONY: formal
-formal:
+formal: fill-word-copy
 	formal/run.sh
 
 # ======================================================================
