@@ -60,11 +60,12 @@ prove survivor91_equiv env MODULE=venc_dct \
 prove survivor13 formal/survivor13/run.sh
 
 # ======================================================================
-# Read slots and survivor 13 of the 148.5 MHz grade
+# Read slots and survivors 13 and 20 of the 148.5 MHz grade
 # ======================================================================
 
 prove venc_148_slots formal/venc_148_slots.sh
 prove venc_148_survivor13 formal/venc_148_survivor13/run.sh
+prove venc_148_survivor20 formal/venc_148_survivor20/run.sh
 
 # ======================================================================
 # Summary
