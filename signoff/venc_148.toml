@@ -75,6 +75,17 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # ======================================================================
+# Power
+# ======================================================================
+
+# Power comes from a run that passes at the grade's own core_clk period.
+# The sustained workload fails its pass timing there, because the input
+# sets the pace (specification, section 16.5), so the re-encode run, whose
+# input also runs at full rate, stands in.
+[power]
+workload = "+test=reencode +seed=9 +cases=build/fill_word/src/tests/cases"
+
+# ======================================================================
 # Decks
 # ======================================================================
 

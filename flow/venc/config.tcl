@@ -158,6 +158,16 @@ set route_adjust {
 # balances the branches as they will arrive once routed.
 set clock_wire_rc      {1.0e-3 1.45e-4}
 
+# Clock gates of the macros stay where placement left them
+set macro_gate_at_pin  0
+
+# ======================================================================
+# Routed ECO
+# ======================================================================
+
+# Setup repair on the routed database, off when empty
+set eco_setup_margin   ""
+
 # ======================================================================
 # Speed grade
 # ======================================================================

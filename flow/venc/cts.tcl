@@ -62,6 +62,47 @@ foreach mux $clock_muxes {
 }
 
 # ======================================================================
+# Macro clock gates
+# ======================================================================
+
+# A macro's clock gate drives only the macro's clock pin, and the tree
+# builder leaves that net unbuffered. Placement can leave the gate near
+# its enable logic instead: in the first build of the 148.5 MHz grade one
+# sat 500 um from its macro, whose clock pin then read a slew of 1.2 ns.
+# Where the settings ask for it, each such gate is placed in front of its
+# pin, just outside the macro's halo, and kept there.
+if {$macro_gate_at_pin} {
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set macro_gates {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![string match *_CLK [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+      set gate [[$net getFirstOutput] getInst]
+      if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+      set pin [$iterm getBBox]
+      set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+      if {[$pin yMin] > $core_middle} {
+        set y [expr {[$box yMin] - $halo - [[$gate getMaster] getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $halo}]
+      }
+      $gate setLocation $x $y
+      lappend macro_gates $gate
+      puts "cts: [$gate getName] moved to [[$iterm getMTerm] getName] of [$macro getName]"
+    }
+  }
+  detailed_placement
+  foreach gate $macro_gates {
+    $gate setPlacementStatus FIRM
+  }
+}
+
+# ======================================================================
 # Register-level gate clones
 # ======================================================================
 

@@ -118,6 +118,13 @@ repair_design -slew_margin 15 -cap_margin 15
 unset_dont_use sg13g2_buf_1
 puts $report "\n[expr {[llength [$block getInsts]] - $design_before}] cells added by load and slew repair"
 
+# Where the settings ask for it, setup is repaired in the functional
+# session with a margin for the 12% of capacitance that sign-off's slow
+# extraction adds.
+if {$mode eq "func" && $eco_setup_margin ne ""} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+}
+
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 set inserted {}

@@ -22,3 +22,18 @@ set synth_period_ps    6734
 # the wire to a cluster, 0.40 ns here (specification, section 16.6).
 set spare_pitch        115.0
 set spare_reach        165.0
+
+# ======================================================================
+# Clock trees
+# ======================================================================
+
+# The first build left a slice macro's clock gate 500 um from its pin.
+set macro_gate_at_pin  1
+
+# ======================================================================
+# Routed ECO
+# ======================================================================
+
+# Sign-off's slow extraction read -0.070 ns on clock-gate enables that
+# the flow's nominal extraction passed in the first build.
+set eco_setup_margin   0.15
