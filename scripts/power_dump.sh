@@ -162,6 +162,19 @@ if [ ! -s "$output" ]; then
   exit 2
 fi
 
+# OpenROAD's VCD reader stops on a real value whose identifier code
+# starts with '#', as the SRAM models' timing variables can get. Reals
+# carry no activity, so their declarations and values leave the trace.
+if [[ "$output" == *.vcd ]]; then
+  awk '$1 == "$var" && $2 == "real" { next } /^r/ { next } { print }' "$output" > "$output.new" \
+    && mv "$output.new" "$output" \
+    || { echo "POWER DUMP ERROR: cannot remove the real variables from $output"; exit 2; }
+  if grep -q -e '^r' -e '\$var real' "$output"; then
+    echo "POWER DUMP ERROR: real variables remain in $output"
+    exit 2
+  fi
+fi
+
 # The report checks that the activity belongs to the netlist it times, and
 # states a full-load run that failed its pass timing.
 {
