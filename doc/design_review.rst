@@ -520,3 +520,109 @@ and apart from the rows S1 to S5 of section 2.
        and ``test=fill_reset`` among them) on the RTL and both netlists,
        the fault ``fill_word_pulses`` and the fault ``base_moved_cell``,
        and every own check on the changed database.
+
+7 Review of the 148.5 MHz grade
+===============================
+
+The grade of section 16 of the specification was reviewed before its RTL was
+written, by timing the frame at 60 Hz and working the slice-buffer reads and
+the outline through the plan. The table below lists the findings, numbered G1
+to G5 as in that review, and the row T1 for the two-cycle reads that the
+grade's RTL added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade kept the reset credit of 105,200. After ``core_rst_n``
+       alone in a 1080p60 stream, 1,836 slices fitted at their first pass
+       and earned credit, and the last 204 slices then re-encoded every
+       macroblock in full, missed, and took a fallback pass. The frame took
+       about 2,536,500 of its 2,475,000 cycles and held the input off for
+       about 206,000 cycles against 147,360.
+     - serious
+     - At 60 Hz the configured credit is at most 28,000, set by a
+       configuration packet before the first start of frame after power-up
+       and after every ``core_rst_n``. The reset configuration is stated as
+       not safe at 60 Hz. The reset value and legal range of the credit are
+       those of release 1.4 (specification, section 16.4; integration
+       notes, section 11.4).
+     - ``model/worst_frame.py --grade 148`` (worst-frame record): the
+       pattern of the last 204 slices fails at the reset credit (2,537,533
+       cycles, input held off 206,425 cycles) and fits at 28,000. The model
+       self-test runs ``--check-credit`` at both credits and expects the
+       reset credit to fail.
+   * - G2
+     - At a credit of 28,000 a frame can re-encode far fewer macroblocks
+       than at 50 Hz, so the one-in-ten frame of section 14.2 would send
+       macroblocks as fallback passes in a frame that had time for them.
+       The input sets the pace at this clock ratio, and a quantizer that is
+       ahead cannot bank its waits.
+     - serious
+     - No RTL change. The specification and the README give the grade's
+       re-encode room at the limit beside that of 1080p50.
+     - The worst-frame record: at most 571 re-encodes a frame at the limit
+       (7.0% of 8,160 macroblocks), against 865 (10.6%) at the reset
+       credit.
+   * - G3
+     - The worst-frame script counted pass cycles only, and its longest
+       pattern spent the credit at the start of the frame. That pattern fits
+       at the grade's ratio even at the largest legal credit, while the
+       pattern of G1 does not fit at the reset credit.
+     - serious
+     - The script times the input FIFO, the bank fill of 1,024 beats in
+       1,141 cycles and the restart at each slice start, and adds patterns
+       that earn credit and spend it late, up to four failed re-encodes and
+       fallback passes a slice. The limit is the largest credit whose worst
+       pattern leaves 5% of the frame's slack (7,368 cycles) to spare,
+       28,568, rounded down to 28,000 (specification, section 16.4).
+     - The worst-frame record with every pattern at both credits, and the
+       self-test's check that exits 1 at the reset credit.
+   * - G4
+     - The kept and read-ahead words alone add 448 scan flops, about 1% of
+       the outline of release 1.4, so the grade in that outline would start
+       above 53% and fail the floorplan check.
+     - serious
+     - The grade's outline is sized at 53% from its own synthesized cells
+       and the six macros, with the pin edges and order and the macro
+       arrangement of release 1.4 found by the same queries.
+     - ``make grade-check-floorplan`` in CI and in the grade's own checks.
+       In run g148-1 the outline is 2,098.08 x 1,398.60 um (release 1.4:
+       2,075.52 x 1,383.48 um), 53.0% at the floorplan and 56.0% placed
+       with the spares, and every item of the check passes.
+   * - G5
+     - At 6.734 ns a bank fills in about 1,141 cycles, and the bench expects
+       1,052 within 3 cycles a slice and exact frame times, so no run that
+       times passes can pass at the grade's ratio. A full-load activity taken
+       at the period of release 1.4 would show a core that never waits.
+     - minor
+     - Runs that time passes carry ``+period_ns=8.417``, the others run at
+       6.734 ns, and the reset scenarios that are not run at the grade's
+       ratio are listed. The power report takes the full-load and idle
+       activity from runs at 6.734 ns, and the full-load run's pass-timing
+       failure is reported with only its activity used (specification,
+       section 16.5).
+     - ``bench`` of the grade's sign-off (nine runs at 8.417 ns, ``reencode``
+       and ``random`` at 6.734 ns, ``capture`` at 40 ns), and the grade's
+       power report (checks document, section 12).
+   * - T1
+     - A slice-buffer read captured in the next cycle has about -0.39 ns of
+       slack at 6.734 ns before any wire, and the trial of the released RTL
+       at that period failed on 112 capture endpoints (-0.813 ns after the
+       tree, run trial148).
+     - (design)
+     - Reads in two-cycle slots with the layout of section 16.2 and a
+       multicycle path of 2 for setup and 1 for hold on the paths from the
+       four macros' clock pins to their capture registers only.
+     - ``formal/venc_148_slots.sby`` in ``make formal`` and CI: no macro is
+       read in two consecutive cycles, and a capture register loads only in
+       the second cycle after its macro's read, proven by k-induction. The
+       proof fails on a rate controller whose second read-ahead slot moves
+       one cycle earlier. ``tests/venc_148/run.sh`` checks every word that
+       enters the quantizer against the layout.

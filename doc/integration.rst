@@ -603,6 +603,15 @@ At the limit a frame can take at most 571 full re-encodes (7.0% of its
 macroblocks), against 865 (10.6%) at 50 Hz, and a macroblock that misses
 once the credit is spent is sent in fallback.
 
+The grade is a layout of its own. Its die is 2,098.08 x 1,398.60 um
+(aspect 1.500) with the core at the same origin, (11.52, 7.56) um, sized at
+53% from the grade's own synthesized cells (run g148-1). Its pins lie on the
+same edges, in the same groups and order, and on the same layers as those of
+section 3, and the macros stand in the same arrangement. The spans along the
+edges move with the outline, so the grade's LEF gives each pin's position.
+Release 1.4's outline of section 2 and the grade's outline are not
+interchangeable in the parent's floorplan.
+
 12 What was not checked
 =======================
 

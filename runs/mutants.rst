@@ -181,3 +181,51 @@ so the proofs of section 5 apply to them unchanged. ``mutants`` passed with
 15, 21, 26, 90 and 101. No mutant of the changed overflow term is in the
 draw. A compare bit of the fill type held at 0 by hand, outside the draw,
 fails ``test=fill`` (no pulse for a dropped word of another type).
+
+7 Draw on the 148.5 MHz grade
+=============================
+
+The grade's sign-off (configuration ``signoff/venc_148.toml``, run g148-1)
+draws its mutants from the grade's RTL: the four whole-file variants of
+``venc_148/rtl/`` and the fill word copy's other modules. ``mutants``
+passed with 27 of 30 mutants killed in all modules (90%, bar 85%) and 20 of
+20 in control logic (100%, bar 70%, 2 more proven equivalent by the check
+itself). Three survive. Each has a proof on the grade's RTL in
+``make formal``, and the draw keeps all three, as it takes no proof over a
+unit. The table below gives the outcome of each.
+
+========  ==================================================  ================================================
+Survivor  Mutant                                              Outcome
+========  ==================================================  ================================================
+0         ``u_dct.col_slice_last`` never reset                proven by the proofs of section 5, since
+                                                              ``venc_dct`` is unchanged in the grade
+13        ``A_REN`` of slice macro 3 held high, so a write    proven: no port of the grade's slice buffer
+          also drives the written word onto ``A_DOUT``        changes
+20        ``tail[2]`` held at 0 in ``tail == TAIL_DECIDE``    proven: no output or register of the grade's
+          of ``venc_rate``, so the compare also matches at    ``venc_rate`` changes
+          a tail of 14
+========  ==================================================  ================================================
+
+In the grade each macro's read data enters a capture register two cycles
+after the read, and no macro is written in the read cycle or the cycle
+between, so a word written through to ``A_DOUT`` of macro 3 is never
+captured. A miter of the grade's slice buffer and its mutant
+(``formal/venc_148_survivor13``), driven by the grade's rate controller with
+every other input and every later reset free, proves by k-induction at
+depth 8 that ``rd_data0``, ``rd_data1``, the bank flags and every register
+are equal in every cycle, also with the written-through word left unknown.
+Unlike survivor 13 of the released RTL, the mutant is therefore equivalent
+at the slice buffer's ports, not only in the cycles that the quantizer
+takes. The proof fails, as it must, with ``A_REN`` of macro 3 held low and
+on a slice buffer that writes into the bank being read, in both cases on
+``rd_data1`` at step 6.
+
+The grade's tail count runs from 1 to 11 and then returns to 0, so it never
+reaches 14. A miter of the grade's ``venc_rate`` and survivor 20
+(``formal/venc_148_survivor20``), on the same free inputs from one power-up
+state and a reset, proves every output and register equal by k-induction
+at depth 2, with the added invariant that ``tail`` never exceeds 11. The
+harness fails on a mutant with ``tail[0]`` held at 0 instead, whose compare
+also matches at a tail of 11: the trace from reset differs on ``dec_valid``
+and ``pass_load`` at step 22. Both proofs take about 10 s each, and run on
+one trial lane and one ungated clock without the scan chains.

@@ -35,3 +35,6 @@ rel9,2026-12-21,895d031a,1,sign-off,,35615,1139423,0.463,0,,,,,0.080,0,0,release
 rel9-fill-word,2026-12-21,895d031a+fill_word,1,sign-off,,35696,1139423,0.463,0,,,,,0.080,0,0,release-1.4
 trial148-placed,2026-12-22,895d031a+fill_word,1,placement,42938,,1354078,-0.586,-68.169,2.975,0,1.232,0,,,,grade-148-trial
 trial148-cts,2026-12-22,895d031a+fill_word,1,clock tree,,,,-0.813,-78.799,2.386,0,1.031,0,,,,grade-148-trial
+g148-1-placed,2026-12-22,b85e006c,1,placement,,,,-0.052,-0.052,2.911,0,1.187,0,,,,grade-148-first-pass
+g148-1-route,2026-12-22,b85e006c,1,global route,,,,-0.744,-65.431,1.550,0,0.573,0,,0,,grade-148-first-pass
+g148-1,2026-12-22,b85e006c,1,sign-off,,36526,1216334,-0.071,-0.449,,,,,0.081,0,0,grade-148-first-pass

@@ -1,6 +1,6 @@
 # Houlton-VENC
 
-Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast camera head, built as one flat hard block in IHP SG13G2. It encodes 1080p50 10-bit video at 118.8 MHz into fixed-size slices of four macroblocks for the cable link. The block is built with one trial lane and holds 35,615 logic cells, 1,638 spare cells and six SRAM macros.
+Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast camera head, built as one flat hard block in IHP SG13G2. It encodes 1080p50 10-bit video at 118.8 MHz into fixed-size slices of four macroblocks for the cable link. The block is built with one trial lane and holds 35,615 logic cells, 1,638 spare cells and six SRAM macros. A second speed grade, `venc_148`, runs `core_clk` at 148.5 MHz for 1080p59.94 and 1080p60: its RTL is frozen and its first full pass is made (run g148-1), but it is not signed off.
 
 ![venc layout](runs/venc_layout.png)
 
@@ -26,6 +26,31 @@ The table below gives the specification's targets against the changed block of r
 | Size | about 32,000 cells (estimate), 64,000 ceiling | 35,696 logic cells in the changed synthesis, 1,638 spare cells apart | 35,615 logic cells | 12% over the estimate (specification, section 1) |
 | Spare cells | specification, section 12.5: reach 200 um | 91 clusters, 19,483 um2 (1.71% of standard-cell area), reach 185.7 um, 9 spares used | 91 clusters, none used | met |
 
+## 148.5 MHz grade
+
+The grade `venc_148` runs `core_clk` at the camera's 148.5 MHz pixel clock (6.734 ns) for 1080p59.94 and 1080p60, with the function of release 1.4 and the fill word (specification, section 16). It reads the slice buffer in two-cycle slots, with a multicycle path of 2 on the four macros' reads that a k-induction proof backs, and keeps every decision of the rate controller, so the model and the test cases serve both grades. Its changed modules are whole-file variants in `venc_148/rtl/`. It has its own design description, functional constraints, flow settings and sign-off configuration (`signoff/venc_148.toml`, which includes the locked limits).
+
+At 60 Hz the block keeps up only when the frame-memory controller delivers a beat in every `mem_clk` cycle in which `in_ready` is high, and when the configured credit is at most 28,000, set by a configuration packet before the first start of frame after power-up and after every `core_rst_n` (specification, section 16.4; integration notes, section 11.4). The reset configuration (credit 105,200) is not safe at 60 Hz. At the limit a frame can re-encode at most 571 macroblocks, 7.0%, against 10% at 1080p50 (worst-frame record, `runs/worst-frame-60hz.rst`).
+
+**RTL freeze.** The grade's RTL is frozen at commit `b85e006` (`venc_148/rtl/`, unchanged since), with the fill word copy's other modules. Its synthesis holds 36,526 logic cells (43,723 cells with buffers and ties) and 10,460 registers, and its outline is 2,098.08 x 1,398.60 um, 2,934,400 um2, sized at 53% from its own cells (run g148-1). Later RTL changes of the grade need a reason from a report, a review finding or a failing test.
+
+![venc_148 layout, run g148-1](runs/venc_148_layout.png)
+
+**First full pass.** Run g148-1 (`runs/grade-148-first-pass.rst`) took the grade from synthesis to GDS with the release's flow and the grade's settings, and ran the whole sign-off in modes `func`, `shift` and `capture`: **SIGNOFF FAIL**, with 25 checks passed and slack, electrical, power, ir and record failed. Every open item is listed in `signoff/pending` with its figure. The grade is not signed off.
+
+| Target | Specification | Grade, run g148-1 | Verdict |
+|---|---|---|---|
+| Throughput | 263 cycles per macroblock pass | 263.00 (`bench_mb_cycles`, at the release's period as section 16.5 gives) | met |
+| Setup, slow corner, 5% OCV | no negative slack | -0.0705 ns (func, 8 clock-gate enables); +26.870 ns (shift, capture) | missed |
+| Hold, all modes and corners | no negative slack | +0.081 ns | met |
+| Pin slew | Liberty limits | `A_CLK` of slice macro 1 at 1.204 ns (limit 0.595 ns); `A_DIN[22]` of slice macro 2 at 0.5976 ns (limit 0.5952 ns) | missed |
+| Clock insertion delay, skew | 2.7 ns, 0.6 ns per domain | core_clk 2.672 / 0.376 ns, mem_clk 1.220 / 0.154 ns, tx_clk 1.253 / 0.237 ns | met |
+| Hold buffers | 8% of standard-cell area | 2.222% | met |
+| Outline | 3:2, 53% utilization | 2,098.08 x 1,398.60 um (1.500), 53.0% at the floorplan | met |
+| DRC, LVS | clean | `drc` and `lvs` pass | met |
+| Static IR drop, power | 3% per rail | 0.105%; 44.76 mW on the re-encode run (`power` and `ir` alone on the same layout, after the configuration named that run) | met |
+| Re-encode room at 60 Hz | (1080p50: 10%) | 7.0% at a credit of 28,000 | stated |
+
 ## Status
 
 The RTL is frozen at commit `44a82ad` (one trial lane, register names kept by synthesis). The only later RTL change is an assertion in the single-port SRAM wrapper, which leaves the synthesized netlist unchanged. The fill word is not an edit of `rtl/`: it is kept as patches in `eco/fill_word/`, which make applies to a copy. Later RTL changes need a reason from a report, a review finding or a failing test.
@@ -43,10 +68,16 @@ Closed:
 - Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views of each layout and their load check; CI (`make ci`, 7 min 12 s from a clean clone with an empty home folder, at `eadaf60`; 11 min 30 s at `50e94fd`).
 - Sign-off: SIGNOFF PASS of both layouts of release 1.4 (`runs/release-1.4.rst`); the worst path of each mode, corner and check of both layouts is in `runs/release-1.4/worst_paths.txt`.
 - Own checks on both layouts: floorplan targets and spare cells, scan shift simulation of ten chains, four-state reset check, clock-tree, hold-cell, idle-power and grid electromigration reports (`doc/checks.rst`).
+- 148.5 MHz grade, up to its RTL freeze: the trial of the released RTL at 6.734 ns (run trial148, `runs/grade-148-trial.rst`), the two-cycle slice-buffer reads with their multicycle path and its k-induction proof (`formal/venc_148_slots.sby`, which fails on a mutant that moves a read slot), a unit test of every word that enters the quantizer (`make grade-reads`), the 60 Hz conditions and the credit limit of 28,000 derived by the worst-frame script (`runs/worst-frame-60hz.rst`), the grade's bench (nine runs at the release's period, `reencode` and `random` at 6.734 ns, `capture`), coverage (99.49% of lines, 98.82% of branches) and mutants (27 of 30, 20 of 20) on the grade's RTL, with proofs on the grade's RTL for all three survivors (`runs/mutants.rst`, section 7), and the design review rows G1 to G5 and T1 (`doc/design_review.rst`, section 7).
+- First full pass of the grade (run g148-1): synthesis to GDS on its own outline, the whole sign-off in all three modes, its views written and loaded, and its own checks (`runs/grade-148-first-pass.rst`).
 
 Open:
 
-- No sign-off item or own check is open (`signoff/pending` lists none).
+- Release 1.4: no sign-off item or own check is open.
+- The 148.5 MHz grade is not signed off. Its first pass (run g148-1) failed setup by 0.0705 ns on eight clock-gate enables and the slew limit of two slice-macro pins, and has no recorded figures; `signoff/pending` lists each with its figure. The flow now places each macro's clock gate at its pin and repairs setup with a margin in the routed ECO for the grade, which g148-1 did not have.
+- The grade's `power` check takes the re-encode run at 6.734 ns, because the sustained workload fails its pass timing at the grade's clock ratio; its 44.76 mW is therefore not the power of the sustained workload.
+- At the grade's clock ratio the reset scenarios `reset_mem`, `reset_tx`, `reset_core` and `fill_reset` are run only at the release's period, so no single-domain reset is simulated with `core_clk` faster than `mem_clk` (specification, section 16.5).
+- The grade's re-encode room at 60 Hz is 7.0% of a frame's macroblocks at the credit limit, against 10% at 1080p50.
 - The change needed Metal4 and Via3: its route with Metal3 as the top layer left one Metal2 spacing fault on a base net that had to give way.
 - The change script stops on a hold or slew miss but has no repair for one with a spare buffer, and its antenna repair by a layer change has never been exercised, as neither was needed.
 - The reach of 200 um rests on a chosen budget of 0.5 ns for the wire to a cluster, and the nearest spare of one type is 199.1 um from the farthest site, 0.9 um inside it.
@@ -58,7 +89,7 @@ Open:
 
 ## Build and test
 
-`make ci` is the test command of every landing: the model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the bench of the fill word copy, the formal proofs of the mutant survivors, the flow to the placed and stitched database, the early sign-off run, the floorplan check, the scan shift simulation and the four-state reset check. `make gds` runs the flow to the GDS, `make views` writes the hand-off views (GDS, LEF with antenna figures, early and late Liberty per mode and corner, SPEF per corner, netlist, SDC per mode) and `make views-check` loads them as the integrator would. `make signoff` runs the flow to the GDS, the whole sign-off, the views and their load check and the own checks of the base, and then `make fill-word-signoff`: the base digest check, the patched copy and its synthesis, the change on the base's routed database and its GDS, and the same sign-off, views and own checks of the changed block. `make check-base-digest` compares a routed database with `eco/fill_word/base_digest.txt`, and `make fill-word-bench` runs the bench of the changed copy. `RECORD=1` records the sign-off figures in `runs/signoff.csv`. `make drc-extra` runs the sign-off `drc` check alone with the kit's extra DRC rules, which the configuration leaves out as a release of over 10,000 cells does (31 to 46 minutes; passed on releases 1.2, 1.3 and 1.4, both layouts of 1.4 in run rel9), and `make fill-word-drc-extra` runs them on the changed block's GDS. Each stage reruns only when the content of its inputs changes.
+`make ci` is the test command of every landing: the model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the bench of the fill word copy, the formal proofs (the mutant survivors of both grades and the grade's read slots), the flow to the placed and stitched database, the early sign-off run, the floorplan check, the scan shift simulation and the four-state reset check, and for the grade its bench, read test, placed and stitched database, early sign-off run and floorplan check. `make gds` runs the flow to the GDS, `make views` writes the hand-off views (GDS, LEF with antenna figures, early and late Liberty per mode and corner, SPEF per corner, netlist, SDC per mode) and `make views-check` loads them as the integrator would. `make signoff` runs the flow to the GDS, the whole sign-off, the views and their load check and the own checks of the base, and then `make fill-word-signoff`: the base digest check, the patched copy and its synthesis, the change on the base's routed database and its GDS, and the same sign-off, views and own checks of the changed block. `make check-base-digest` compares a routed database with `eco/fill_word/base_digest.txt`, and `make fill-word-bench` runs the bench of the changed copy. `RECORD=1` records the sign-off figures in `runs/signoff.csv`. `make signoff` also runs `make grade-signoff` beside the release's half: the grade's flow to its GDS (`make grade-gds`, the release's stage rules on `build/venc_148` with the grade's sources, settings and functional constraints), the whole sign-off of `signoff/venc_148.toml`, the grade's views and their load check, and its own checks. `make grade-bench`, `make grade-coverage`, `make grade-mutants` and `make grade-reads` run the grade's bench, coverage, mutants and read test alone, and `make grade-check-floorplan` its floorplan check. `make drc-extra` runs the sign-off `drc` check alone with the kit's extra DRC rules, which the configuration leaves out as a release of over 10,000 cells does (31 to 46 minutes; passed on releases 1.2, 1.3 and 1.4, both layouts of 1.4 in run rel9), and `make fill-word-drc-extra` runs them on the changed block's GDS. Each stage reruns only when the content of its inputs changes.
 
 The tools needed are the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, SBY with Yices, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 PDK at `$PDK_ROOT`.
 
@@ -69,15 +100,16 @@ The tools needed are the installed `signoff` command (the project's sign-off), Y
 | `rtl/` | SystemVerilog RTL, one module per file, and the SRAM, clock and synchronizer wrappers |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model, its decoder and self-test, the case generator and the worst-frame script |
-| `formal/` | formal proofs of the mutant survivors and the script that writes each mutant |
+| `formal/` | formal proofs of the mutant survivors, of the grade's read slots and of the grade's survivors, and the script that writes each mutant |
 | `tests/cases/` | test inputs and expected outputs written by the model |
 | `tests/scan/`, `tests/xprop/`, `tests/power/` | scan shift simulation, four-state reset check, idle activity bench |
 | `tests/floorplan/`, `tests/digest/` | damaged copies for the floorplan and base digest checks |
 | `constraints/` | SDC by mode |
-| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO scripts |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO scripts, and the grade's settings and make rules (`flow/venc_148/`) |
 | `scripts/` | the project's own checks and the bench runner |
+| `venc_148/` | the 148.5 MHz grade's design description and its changed RTL modules |
 | `eco/fill_word/` | the fill word: patches, their make fragment, the cone and change scripts and the base digest |
-| `signoff/` | sign-off configurations of the base and the changed block, locked limits and open items |
+| `signoff/` | sign-off configurations of the base, the changed block and the grade, locked limits and open items |
 | `doc/` | specification, interface, integration notes, scan, checks and design review |
 | `runs/` | table and records of the runs |
 | `design.json` | sources, bench runs and clocks for sign-off |
