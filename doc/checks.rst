@@ -861,13 +861,15 @@ against 309.2 us for the whole workload at 8.417 ns. The start-up then
 weighs more in the average, which lowers the full-load power, so the idle
 share errs high.
 
-The idle testbench keeps its ``core_clk`` period variable out of the trace.
 OpenROAD's VCD reader stops with ``stoll`` on a real value whose identifier
-code starts with ``#``, and a first build that traced the variable gave it
-the code ``#R)`` on both periods. The SRAM models trace real variables of
-their own (``time_a`` and ``time_b``), which can meet the same fault on
-another netlist. The report then stops with ``POWER ERROR: idle: stoll``
-and never passes.
+code starts with ``#``, and the report then stops with
+``POWER ERROR: idle: stoll`` and never passes. The idle testbench keeps its
+``core_clk`` period variable out of the trace, but the SRAM models trace
+real variables of their own (``time_a`` and ``time_b``). On the release's
+netlist in a clean run at ``2a308b5`` one of them got the code ``#])`` and
+the report stopped. Reals carry no activity, so the power dump removes every
+real variable's declaration and value from the VCD, and fails if any is
+left.
 
 12.2 Views check
 ----------------
