@@ -107,6 +107,12 @@ enable logic, about 500 um from the macro's clock pin. The tree builder does
 not buffer a gated net with a single sink, so an ``sg13g2_slgcp_1`` drove
 the whole wire.
 
+The paths from the macros' clock pins to their capture registers, under
+the multicycle path of 2, had +4.54 ns at the slow corner with sign-off's
+slow parasitics, timed afterwards in OpenROAD with the grade's functional
+SDC. The worst one leaves slice macro 1, whose clock slew stretched its
+clock-to-output to 7.13 ns.
+
 With ``[power] workload`` set to the re-encode run at 6.734 ns, which
 passes there, ``power`` and ``ir`` were run alone on the same layout and
 passed: 44.76 mW at the typical corner, 100% of pins annotated, and a

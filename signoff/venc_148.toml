@@ -138,3 +138,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after synthesis, and the chains are stitched after placement"
+
+# ======================================================================
+# Faults of the project's own checks
+# ======================================================================
+
+[[fault]]
+name    = "spare_cluster_removed"
+build   = "DATABASE_IN=build/venc_148/6_placed.odb DATABASE_OUT=build/venc_148/6_placed.odb FAULT=cluster openroad -no_init -exit tests/floorplan/damage_spares.tcl"
+command = "make check-floorplan BUILD_DIR=build/venc_148 GRADE_SETTINGS=flow/venc_148/settings.tcl"
+says    = "FAIL  spares/clusters"
+needs   = ["build/venc_148/3_floorplan.odb", "build/venc_148/6_placed.odb"]
+
+[[fault]]
+name    = "spare_flop_clock"
+build   = "DATABASE_IN=build/venc_148/6_placed.odb DATABASE_OUT=build/venc_148/6_placed.odb FAULT=clock openroad -no_init -exit tests/floorplan/damage_spares.tcl"
+command = "make check-floorplan BUILD_DIR=build/venc_148 GRADE_SETTINGS=flow/venc_148/settings.tcl"
+says    = "FAIL  spares/clock"
+needs   = ["build/venc_148/3_floorplan.odb", "build/venc_148/6_placed.odb"]
