@@ -101,7 +101,10 @@ passed on the grade's RTL (27 of 30 and 20 of 20; 99.49% of lines and
 The flow's own extraction after the detailed route read +0.176 ns on
 ``core_clk`` and no failing endpoint. Sign-off's slow corner scales the
 extracted capacitance by 1.12, which the flow's nominal extraction does not,
-and the enable net above drives eight gate copies over weak buffers. Slice
+and the enable net above drives eight gate copies over weak buffers. Timed
+afterwards in OpenROAD on the final database, the path to
+``_66007__clone_4/GATE`` has +0.31 ns with the flow's final parasitics and
+-0.07 ns with sign-off's slow parasitics, a gap of 0.38 ns on one path. Slice
 macro 1's clock gate was left by placement at (1,175, 1,168) um, near its
 enable logic, about 500 um from the macro's clock pin. The tree builder does
 not buffer a gated net with a single sink, so an ``sg13g2_slgcp_1`` drove
@@ -154,3 +157,66 @@ The idle and full-load activity were dumped with the power dump of
 release at that commit stopped in the same report on its idle trace, which
 held a real variable that OpenROAD's VCD reader refuses. The power dump now
 removes real variables from the trace (``f220784``).
+
+4 Run g148-2
+============
+
+Two causes of g148-1's misses were mended in the flow as grade settings
+that the release leaves off (``d65b528``). Each macro's clock gate is now
+placed in front of the macro's clock pin, just outside its halo, before the
+tree is built. The functional routed ECO repairs setup with a margin of
+0.15 ns. Run g148-2 rebuilt the grade from synthesis at ``d65b528`` in a
+folder of its own (8 threads, 1 h 19 min to GDS), which then replaced that
+of g148-1, and ``make grade-signoff`` ran on it at ``953136a``. Synthesis,
+floorplan and placement equal those of g148-1. The table below compares the
+two runs.
+
+=========================================  ====================  ====================
+Figure                                     g148-1                g148-2
+=========================================  ====================  ====================
+setup after the tree                       +0.050 ns             +0.054 ns
+setup at global route, before repair       -0.744 ns (240)       -0.671 ns (262)
+setup at global route, after repair        -0.276 ns (23)        -0.213 ns (22)
+global route overflow                      0                     0
+setup after extraction (flow)              +0.176 ns             +0.182 ns
+routed ECO hold cells (func/shift/capt.)   137 / 22 / 0          102 / 16 / 0
+sign-off setup, func, slow                 -0.0705 ns (8)        -0.286 ns (3)
+sign-off hold, worst                       +0.081 ns             +0.072 ns
+sign-off pin slew                          2 pins over           none over
+sign-off checks passed                     25                    28
+=========================================  ====================  ====================
+
+The whole ``signoff run`` of g148-2 passed 28 checks, ``electrical``
+among them, and left ``slack`` and ``record`` open. Its verdict read
+SIGNOFF FAIL only because the pending list still held g148-1's slew row,
+under which nothing failed. With the list brought to g148-2, ``electrical``,
+``slack`` and ``record`` were run again alone on the same build and gave
+PASS, OPEN and OPEN. ``power`` passed with 44.79 mW and ``ir`` with 0.107%
+on VDD and 0.100% on VSS.
+
+The routed ECO's setup repair found no path under its margin, because the
+flow's nominal parasitics read the failing paths well above it. The setup
+miss moved to the input FIFO's read pointer: ``u_core_reset.flush_q[0]``
+reaches ``read_gray[7]``, ``read_gray[8]`` and ``read_ptr[7]`` over four
+fanout buffers (about 1.5 ns) and a carry chain, with its clock on the
+delayed register branch of the tree (2.29 ns).
+
+.. code-block:: text
+
+   u_core_reset.flush_q[0]$_DFF_P_/CLK                2.2855
+   u_core_reset.flush_q[0]$_DFF_P_/Q  (8 loads)       2.8989
+   fanout23375/X (sg13g2_buf_2)                       3.8922
+   fanout23372/X (sg13g2_buf_4)                       4.3860
+   fanout25279/X (sg13g2_buf_2)                       4.9198
+   fanout23370/X (sg13g2_buf_4)                       5.3582
+   ...
+   u_in_fifo.read_gray[7]$_DFF_PN0_/D                 8.8241
+   slack (VIOLATED)                                  -0.2863
+
+The same register fed every endpoint that g148-1 missed, and in g148-1
+its path to ``read_gray[7]`` was already the second worst after the tree
+(+0.051 ns). Closing the grade therefore starts with this register's
+fanout and with parasitics in the flow that match sign-off's slow
+extraction (capacitance times 1.12); neither is part of this pass. The worst
+paths of g148-2 are in ``runs/grade-148-first-pass/g148-2_worst_paths.txt``,
+and the layout picture ``runs/venc_148_layout.png`` is that of g148-2.
