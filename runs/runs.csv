@@ -38,3 +38,5 @@ trial148-cts,2026-12-22,895d031a+fill_word,1,clock tree,,,,-0.813,-78.799,2.386,
 g148-1-placed,2026-12-22,b85e006c,1,placement,,,,-0.052,-0.052,2.911,0,1.187,0,,,,grade-148-first-pass
 g148-1-route,2026-12-22,b85e006c,1,global route,,,,-0.744,-65.431,1.550,0,0.573,0,,0,,grade-148-first-pass
 g148-1,2026-12-22,b85e006c,1,sign-off,,36526,1216334,-0.071,-0.449,,,,,0.081,0,0,grade-148-first-pass
+g148-2-route,2026-12-22,b85e006c,1,global route,,,,-0.671,-68.310,1.565,0,0.578,0,,0,,grade-148-first-pass
+g148-2,2026-12-22,b85e006c,1,sign-off,,36526,1213864,-0.286,-0.645,,,,,0.072,0,0,grade-148-first-pass
