@@ -186,13 +186,33 @@ sign-off pin slew                          2 pins over           none over
 sign-off checks passed                     25                    28
 =========================================  ====================  ====================
 
-The whole ``signoff run`` of g148-2 passed 28 checks, ``electrical``
-among them, and left ``slack`` and ``record`` open. Its verdict read
-SIGNOFF FAIL only because the pending list still held g148-1's slew row,
-under which nothing failed. With the list brought to g148-2, ``electrical``,
-``slack`` and ``record`` were run again alone on the same build and gave
-PASS, OPEN and OPEN. ``power`` passed with 44.79 mW and ``ir`` with 0.107%
-on VDD and 0.100% on VSS.
+The whole ``signoff run`` of g148-2 in ``make grade-signoff`` passed 28
+checks, ``electrical`` among them, and left ``slack`` and ``record`` open.
+Its verdict read SIGNOFF FAIL only because the pending list still held
+g148-1's slew row, under which nothing failed, and the make target ended
+with exit code 2 after 35 min 51 s for that reason alone. With the list
+brought to g148-2, a second whole run on the same build gave SIGNOFF OPEN:
+29 checks passed, and ``slack`` and ``record`` open. ``power`` passed with
+44.79 mW and ``ir`` with 0.107% on VDD and 0.100% on VSS.
+
+The views of g148-2 were written and every load check passed. The own
+checks gave the results in the table below, and their reports are in
+``runs/grade-148-first-pass/`` under the prefix ``g148-2_``.
+
+======================  =============================================================
+Check                   Result
+======================  =============================================================
+floorplan               every item passed
+scan shift              10 chains shift 5,208 cycles
+four-state reset        passed
+clock trees             ``core_clk`` skew 0.390 ns, insertion 2.669 ns; ``mem_clk``
+                        0.153 / 1.222 ns; ``tx_clk`` 0.241 / 1.257 ns; ``scan_clk``
+                        0.390 / 2.689 ns
+hold cells              2.000% of standard-cell area (limit 8%)
+power report            idle 12.82% of full load (limit 15%), 5.92 mW against
+                        46.16 mW, the full-load run failing its pass timing alone
+grid electromigration   worst ratio 0.163
+======================  =============================================================
 
 The routed ECO's setup repair found no path under its margin, because the
 flow's nominal parasitics read the failing paths well above it. The setup

@@ -1,10 +1,10 @@
 # Houlton-VENC
 
-Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast camera head, built as one flat hard block in IHP SG13G2. It encodes 1080p50 10-bit video at 118.8 MHz into fixed-size slices of four macroblocks for the cable link. The block is built with one trial lane and holds 35,615 logic cells, 1,638 spare cells and six SRAM macros. A second speed grade, `venc_148`, runs `core_clk` at 148.5 MHz for 1080p59.94 and 1080p60: its RTL is frozen and its first full pass is made (run g148-1), but it is not signed off.
+Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast camera head, built as one flat hard block in IHP SG13G2. It encodes 1080p50 10-bit video at 118.8 MHz into fixed-size slices of four macroblocks for the cable link. The block is built with one trial lane and holds 35,615 logic cells, 1,638 spare cells and six SRAM macros. A second speed grade, `venc_148`, runs `core_clk` at 148.5 MHz for 1080p59.94 and 1080p60: its RTL is frozen and its first full pass is made (runs g148-1 and g148-2), but it is not signed off.
 
 ![venc layout](runs/venc_layout.png)
 
-Release 1.4 adds spare cells to the base layers and makes the first functional change, the fill word, in the metal and via layers alone (run rel9 at `b756006`, `runs/release-1.4.rst`). One `make signoff RECORD=1` from a clean clone of `b756006` with empty build and home folders built the base layout (RTL of release 1.3 and 91 clusters of spare cells) from synthesis to GDS, signed it off, wrote and loaded its views and ran its own checks, then checked the base digest, built the fill word change on the base's routed database and signed off, wrote views of and checked the changed block; it ended with exit code 0 after 3 h 10 min 31 s at 8 threads. Both configurations gave **SIGNOFF PASS**: the base (`signoff/venc.toml`) with 30 checks and the changed block (`signoff/venc_fill_word.toml`) with 31 checks, `frozen` included (no cell added, removed, moved or resized; 26 nets rerouted; masks Metal1 to Metal4 and Via1 to Via3 changed, Via4 to TopMetal2 and every base layer unchanged). Every own check passed on both layouts. `signoff run --release` on the same build then gave SIGNOFF PASS for both, with 31 and 32 checks, `record` included (17 of 17 figures equal to the committed `runs/signoff.csv`, which the make's `--record` rewrote unchanged). The `drc` check with the kit's extra rules, run alone afterwards, passed on both GDS files (`runs/release-1.4.rst`, section 7). An earlier build made in steps over several commits, run rel8, gave the same GDS files (KLayout's `strmcmp`). The changed block is the one handed off. Release 1.3 (`513aa42`, run rel-d, `runs/release-1.3.rst`) remains recorded; it has no spare cells.
+Release 1.4 adds spare cells to the base layers and makes the first functional change, the fill word, in the metal and via layers alone (run rel9 at `b756006`, `runs/release-1.4.rst`). One `make signoff RECORD=1` from a clean clone of `b756006` with empty build and home folders built the base layout (RTL of release 1.3 and 91 clusters of spare cells) from synthesis to GDS, signed it off, wrote and loaded its views and ran its own checks, then checked the base digest, built the fill word change on the base's routed database and signed off, wrote views of and checked the changed block; it ended with exit code 0 after 3 h 10 min 31 s at 8 threads. Both configurations gave **SIGNOFF PASS**: the base (`signoff/venc.toml`) with 30 checks and the changed block (`signoff/venc_fill_word.toml`) with 31 checks, `frozen` included (no cell added, removed, moved or resized; 26 nets rerouted; masks Metal1 to Metal4 and Via1 to Via3 changed, Via4 to TopMetal2 and every base layer unchanged). Every own check passed on both layouts. `signoff run --release` on the same build then gave SIGNOFF PASS for both, with 31 and 32 checks, `record` included (17 of 17 figures equal to the committed `runs/signoff.csv`, which the make's `--record` rewrote unchanged). The `drc` check with the kit's extra rules, run alone afterwards, passed on both GDS files (`runs/release-1.4.rst`, section 7). An earlier build made in steps over several commits, run rel8, gave the same GDS files (KLayout's `strmcmp`). The changed block is the one handed off. Release 1.3 (`513aa42`, run rel-d, `runs/release-1.3.rst`) remains recorded; it has no spare cells. A second `make release-signoff RECORD=1` from a clean clone of `2a308b5` with empty build and home folders (run rel11, 2 h 15 min at 8 threads, beside other runs) gave SIGNOFF PASS for the base (29 checks; `lock` not applicable outside the project's folder) and for the changed block (30 checks), `BASE DIGEST PASS` (151,863 instances as recorded), figures equal to the committed `runs/signoff.csv`, and every own check passed except the base's power report, which stopped on a real variable in its idle trace. After the power dump was mended (`f220784`), the power report on that same build passed with an idle share of 12.03%. Runs rel11 and rel9 were not compared as GDS files. The flow's later commits add grade settings that the release leaves off. The release rebuilt from synthesis to its clock trees at `953136a` gave the same placement digest after the tree as rel11 (`scripts/base_digest.py` on `7_cts.odb`), but the later stages were not rebuilt as a whole release at that commit.
 
 The table below gives the specification's targets against the changed block of release 1.4, with the base layout's figure beside it where it differs.
 
@@ -34,21 +34,23 @@ At 60 Hz the block keeps up only when the frame-memory controller delivers a bea
 
 **RTL freeze.** The grade's RTL is frozen at commit `b85e006` (`venc_148/rtl/`, unchanged since), with the fill word copy's other modules. Its synthesis holds 36,526 logic cells (43,723 cells with buffers and ties) and 10,460 registers, and its outline is 2,098.08 x 1,398.60 um, 2,934,400 um2, sized at 53% from its own cells (run g148-1). Later RTL changes of the grade need a reason from a report, a review finding or a failing test.
 
-![venc_148 layout, run g148-1](runs/venc_148_layout.png)
+![venc_148 layout, run g148-2](runs/venc_148_layout.png)
 
-**First full pass.** Run g148-1 (`runs/grade-148-first-pass.rst`) took the grade from synthesis to GDS with the release's flow and the grade's settings, and ran the whole sign-off in modes `func`, `shift` and `capture`: **SIGNOFF FAIL**, with 25 checks passed and slack, electrical, power, ir and record failed. Every open item is listed in `signoff/pending` with its figure. The grade is not signed off.
+**First full pass.** Run g148-1 took the grade from synthesis to GDS with the release's flow and the grade's settings, and ran the whole sign-off in modes `func`, `shift` and `capture` (SIGNOFF FAIL, 25 checks passed). Two of its causes were then mended as grade settings: each macro's clock gate stands at its clock pin, and the functional routed ECO repairs setup with a margin. Run g148-2 rebuilt the grade with them at `d65b528`. Its whole sign-off, run again with the pending list brought to it, gave **SIGNOFF OPEN**: 29 checks passed, and `slack` and `record` are open (`runs/grade-148-first-pass.rst`). Its views loaded and every own check passed. `signoff/pending` lists both with their figures. The grade is not signed off. The table below gives the grade's figures from run g148-2.
 
-| Target | Specification | Grade, run g148-1 | Verdict |
+| Target | Specification | Grade, run g148-2 | Verdict |
 |---|---|---|---|
 | Throughput | 263 cycles per macroblock pass | 263.00 (`bench_mb_cycles`, at the release's period as section 16.5 gives) | met |
-| Setup, slow corner, 5% OCV | no negative slack | -0.0705 ns (func, 8 clock-gate enables); +26.870 ns (shift, capture) | missed |
-| Hold, all modes and corners | no negative slack | +0.081 ns | met |
-| Pin slew | Liberty limits | `A_CLK` of slice macro 1 at 1.204 ns (limit 0.595 ns); `A_DIN[22]` of slice macro 2 at 0.5976 ns (limit 0.5952 ns) | missed |
-| Clock insertion delay, skew | 2.7 ns, 0.6 ns per domain | core_clk 2.672 / 0.376 ns, mem_clk 1.220 / 0.154 ns, tx_clk 1.253 / 0.237 ns | met |
-| Hold buffers | 8% of standard-cell area | 2.222% | met |
+| Setup, slow corner, 5% OCV | no negative slack | -0.286 ns (func, 3 endpoints of the input FIFO's read pointer); +26.870 ns (shift, capture) | missed |
+| Hold, all modes and corners | no negative slack | +0.072 ns | met |
+| Pin slew, load, fanout | Liberty limits | `electrical` passes | met |
+| Clock insertion delay, skew | 2.7 ns, 0.6 ns per domain | core_clk 2.669 / 0.390 ns, mem_clk 1.222 / 0.153 ns, tx_clk 1.257 / 0.241 ns, scan_clk 2.689 / 0.390 ns | met |
+| Hold buffers | 8% of standard-cell area | 2.000% | met |
+| Idle power | 15% of full load | 12.82% (both runs at 6.734 ns; the full-load run fails its pass timing alone, so only its activity is used) | met |
+| Grid electromigration | technology LEF limits | worst ratio 0.163 | met |
 | Outline | 3:2, 53% utilization | 2,098.08 x 1,398.60 um (1.500), 53.0% at the floorplan | met |
 | DRC, LVS | clean | `drc` and `lvs` pass | met |
-| Static IR drop, power | 3% per rail | 0.105%; 44.76 mW on the re-encode run (`power` and `ir` alone on the same layout, after the configuration named that run) | met |
+| Static IR drop, power | 3% per rail | 0.107%; 44.79 mW on the re-encode run, which passes at 6.734 ns | met |
 | Re-encode room at 60 Hz | (1080p50: 10%) | 7.0% at a credit of 28,000 | stated |
 
 ## Status
@@ -65,17 +67,17 @@ Closed:
 - Spare cells: 91 clusters of 12 gates and a scan flop with their ties on a 150 um grid found by query, fixed once legal, each flop on the clock of its neighbours and in a scan chain; the floorplan check judges clusters, cells, ties, reach (200 um, derived in specification section 12.5), spread and the flops' clocks.
 - Metal-only change: the changed cone found by comparing the base and changed syntheses and proven by SAT, mapped onto nine spares of two clusters and routed with every other wire held; the base digest stops a change on a base that differs from the released one (`runs/fill-word-change.rst`).
 - Formal proofs (`make formal`, part of CI): mutant survivors 0, 20 and 91 change no output of their unit; survivor 13 changes the slice buffer's port-1 read data only in cycles that the quantizer does not take (`runs/mutants.rst`, section 5).
-- Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views of each layout and their load check; CI (`make ci`, 7 min 12 s from a clean clone with an empty home folder, at `eadaf60`; 11 min 30 s at `50e94fd`).
+- Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views of each layout and their load check; CI (`make ci`, 17 min 11 s from a clean clone with an empty home folder at `953136a`, with the grade's bench, read test, placement, early sign-off run and floorplan check; 7 min 12 s at `eadaf60` before the grade).
 - Sign-off: SIGNOFF PASS of both layouts of release 1.4 (`runs/release-1.4.rst`); the worst path of each mode, corner and check of both layouts is in `runs/release-1.4/worst_paths.txt`.
 - Own checks on both layouts: floorplan targets and spare cells, scan shift simulation of ten chains, four-state reset check, clock-tree, hold-cell, idle-power and grid electromigration reports (`doc/checks.rst`).
 - 148.5 MHz grade, up to its RTL freeze: the trial of the released RTL at 6.734 ns (run trial148, `runs/grade-148-trial.rst`), the two-cycle slice-buffer reads with their multicycle path and its k-induction proof (`formal/venc_148_slots.sby`, which fails on a mutant that moves a read slot), a unit test of every word that enters the quantizer (`make grade-reads`), the 60 Hz conditions and the credit limit of 28,000 derived by the worst-frame script (`runs/worst-frame-60hz.rst`), the grade's bench (nine runs at the release's period, `reencode` and `random` at 6.734 ns, `capture`), coverage (99.49% of lines, 98.82% of branches) and mutants (27 of 30, 20 of 20) on the grade's RTL, with proofs on the grade's RTL for all three survivors (`runs/mutants.rst`, section 7), and the design review rows G1 to G5 and T1 (`doc/design_review.rst`, section 7).
-- First full pass of the grade (run g148-1): synthesis to GDS on its own outline, the whole sign-off in all three modes, its views written and loaded, and its own checks (`runs/grade-148-first-pass.rst`).
+- First full pass of the grade (runs g148-1 and g148-2): synthesis to GDS on its own outline, the whole sign-off in all three modes, its views written and loaded, and its own checks (`runs/grade-148-first-pass.rst`).
 
 Open:
 
 - Release 1.4: no sign-off item or own check is open.
-- The 148.5 MHz grade is not signed off. Its first pass (run g148-1) failed setup by 0.0705 ns on eight clock-gate enables and the slew limit of two slice-macro pins, and has no recorded figures; `signoff/pending` lists each with its figure. The flow now places each macro's clock gate at its pin and repairs setup with a margin in the routed ECO for the grade, which g148-1 did not have.
-- The grade's `power` check takes the re-encode run at 6.734 ns, because the sustained workload fails its pass timing at the grade's clock ratio; its 44.76 mW is therefore not the power of the sustained workload.
+- The 148.5 MHz grade is not signed off. Run g148-2 misses setup by 0.286 ns on three endpoints of the input FIFO's read pointer, fed by `u_core_reset.flush_q[0]` over a long buffered fanout, and the grade has no recorded figures; `signoff/pending` lists both. The flow's extraction reads the failing paths well above sign-off's slow extraction (0.38 ns apart on one path of g148-1), so its routed setup repair did not see them.
+- The grade's `power` check takes the re-encode run at 6.734 ns, because the sustained workload fails its pass timing at the grade's clock ratio; its 44.79 mW (run g148-2) is therefore not the power of the sustained workload.
 - At the grade's clock ratio the reset scenarios `reset_mem`, `reset_tx`, `reset_core` and `fill_reset` are run only at the release's period, so no single-domain reset is simulated with `core_clk` faster than `mem_clk` (specification, section 16.5).
 - The grade's re-encode room at 60 Hz is 7.0% of a frame's macroblocks at the credit limit, against 10% at 1080p50.
 - The change needed Metal4 and Via3: its route with Metal3 as the top layer left one Metal2 spacing fault on a base net that had to give way.
