@@ -41,7 +41,7 @@ At 60 Hz the block keeps up only when the frame-memory controller delivers a bea
 | Target | Specification | Grade, run g148-2 | Verdict |
 |---|---|---|---|
 | Throughput | 263 cycles per macroblock pass | 263.00 (`bench_mb_cycles`, at the release's period as section 16.5 gives) | met |
-| Setup, slow corner, 5% OCV | no negative slack | -0.286 ns (func, 3 endpoints of the input FIFO's read pointer); +26.870 ns (shift, capture) | missed |
+| Setup, slow corner, 5% OCV | no negative slack | -0.286 ns (func, 3 endpoints of the input FIFO's read pointer); +26.716 ns (shift, capture) | missed |
 | Hold, all modes and corners | no negative slack | +0.072 ns | met |
 | Pin slew, load, fanout | Liberty limits | `electrical` passes | met |
 | Clock insertion delay, skew | 2.7 ns, 0.6 ns per domain | core_clk 2.669 / 0.390 ns, mem_clk 1.222 / 0.153 ns, tx_clk 1.257 / 0.241 ns, scan_clk 2.689 / 0.390 ns | met |
