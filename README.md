@@ -67,7 +67,7 @@ Closed:
 - Spare cells: 91 clusters of 12 gates and a scan flop with their ties on a 150 um grid found by query, fixed once legal, each flop on the clock of its neighbours and in a scan chain; the floorplan check judges clusters, cells, ties, reach (200 um, derived in specification section 12.5), spread and the flops' clocks.
 - Metal-only change: the changed cone found by comparing the base and changed syntheses and proven by SAT, mapped onto nine spares of two clusters and routed with every other wire held; the base digest stops a change on a base that differs from the released one (`runs/fill-word-change.rst`).
 - Formal proofs (`make formal`, part of CI): mutant survivors 0, 20 and 91 change no output of their unit; survivor 13 changes the slice buffer's port-1 read data only in cycles that the quantizer does not take (`runs/mutants.rst`, section 5).
-- Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views of each layout and their load check; CI (`make ci`, 17 min 11 s from a clean clone with an empty home folder at `953136a`, with the grade's bench, read test, placement, early sign-off run and floorplan check; 7 min 12 s at `eadaf60` before the grade).
+- Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views of each layout and their load check; CI (`make ci`, 13 min 38 s from a clean clone with an empty home folder at `3613563` and 17 min 11 s at `953136a`, with the grade's bench, read test, placement, early sign-off run and floorplan check; 7 min 12 s at `eadaf60` before the grade).
 - Sign-off: SIGNOFF PASS of both layouts of release 1.4 (`runs/release-1.4.rst`); the worst path of each mode, corner and check of both layouts is in `runs/release-1.4/worst_paths.txt`.
 - Own checks on both layouts: floorplan targets and spare cells, scan shift simulation of ten chains, four-state reset check, clock-tree, hold-cell, idle-power and grid electromigration reports (`doc/checks.rst`).
 - 148.5 MHz grade, up to its RTL freeze: the trial of the released RTL at 6.734 ns (run trial148, `runs/grade-148-trial.rst`), the two-cycle slice-buffer reads with their multicycle path and its k-induction proof (`formal/venc_148_slots.sby`, which fails on a mutant that moves a read slot), a unit test of every word that enters the quantizer (`make grade-reads`), the 60 Hz conditions and the credit limit of 28,000 derived by the worst-frame script (`runs/worst-frame-60hz.rst`), the grade's bench (nine runs at the release's period, `reencode` and `random` at 6.734 ns, `capture`), coverage (99.49% of lines, 98.82% of branches) and mutants (27 of 30, 20 of 20) on the grade's RTL, with proofs on the grade's RTL for all three survivors (`runs/mutants.rst`, section 7), and the design review rows G1 to G5 and T1 (`doc/design_review.rst`, section 7).
