@@ -80,7 +80,9 @@
       "+test=reset_mem",
       "+test=reset_tx",
       "+test=reset_core",
-      "+test=capture"
+      "+test=capture",
+      "+test=fill",
+      "+test=fill_reset"
     ]
   },
   "spec": "doc/specification.rst",

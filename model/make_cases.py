@@ -10,12 +10,16 @@ import time
 
 from dataclasses import replace
 
-from venc_model import (FALLBACK_PASS, FULL_PASS, K, MAX_CREDIT, TYPE_FRAME, ZIGZAG, Config, Encoder, clamp, encode,
-                        next_step, packet_words, parse_packet, stat_values, transform_block, write_hex)
+from venc_model import (FALLBACK_PASS, FULL_PASS, K, MAX_CREDIT, PACKET_WORDS, TYPE_CONFIG, TYPE_FILL, TYPE_FRAME,
+                        ZIGZAG, Config, Encoder, clamp, encode, next_step, packet_words, parse_packet, stat_values,
+                        transform_block, write_hex)
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 LANES = 1
 SOF_WORD = (1 << 31) | (TYPE_FRAME << 24)
+FILL_TAG = 1 << 31 | TYPE_FILL << 24
+PACKET_TAG = 1 << 31 | TYPE_CONFIG << 24
+FILL_NEIGHBOURS = tuple(TYPE_FILL ^ 1 << bit for bit in range(2, 7))
 
 
 # ----------------------------------------------------------------------
@@ -549,8 +553,129 @@ def reset_post():
     return search("reset_post", build, check), "output independent of the backlog left before it"
 
 
+# ----------------------------------------------------------------------
+# Fill words
+# ----------------------------------------------------------------------
+
+def fill_word(rng):
+    return FILL_TAG | rng.randrange(1 << 24)
+
+
+def unknown_word(kind, rng):
+    return 1 << 31 | kind << 24 | rng.randrange(1 << 24)
+
+
+def with_fills(rng, words, every, longest):
+    # runs of 1 to longest fill words, before one word in every on average but never the first
+    stream = []
+    for index, word in enumerate(words):
+        if index and rng.randrange(every) == 0:
+            stream += [fill_word(rng) for _ in range(rng.randint(1, longest))]
+        stream.append(word)
+    return stream
+
+
+def without_fills(words):
+    # the stream with every fill word outside a packet removed
+    kept = []
+    payload = 0
+    for word in words:
+        if payload:
+            payload -= 1
+        elif word >> 24 == FILL_TAG >> 24:
+            continue
+        elif word >> 24 == PACKET_TAG >> 24:
+            payload = PACKET_WORDS - 1
+        kept.append(word)
+    return kept
+
+
+def fill_packet(cfg):
+    # Every payload word carries the fill word's top byte: budget 256 sets bit 24, bits 31:25 of words 1 to 3
+    # are ignored and every fourth matrix weight is 0x83.
+    words = packet_words(cfg)
+    words[1:4] = [word | FILL_TAG for word in words[1:4]]
+    assert all(word >> 24 == FILL_TAG >> 24 for word in words[1:])
+    return words
+
+
+def fills_dropped(encoder, words):
+    other = encode(without_fills(words), LANES)
+    return other.output == encoder.output and stat_values(other) == stat_values(encoder)
+
+
+def fill_words():
+    def build(rng):
+        weights = [tuple(0x83 if z % 4 == 3 else weight for z, weight in enumerate(matrix(rng, low, high)))
+                   for low, high in ((56, 72), (48, 64))]
+        cfg = Config(width_mb=8, height_mb=1, budget_words=256, q_min=0, q_max=31, q_start=6, stride=2,
+                     luma=weights[0], chroma=weights[1])
+        later = Config(width_mb=8, height_mb=1, budget_words=160, q_min=0, q_max=31, q_start=9, stride=3,
+                       luma=matrix(rng, 60, 68), chroma=matrix(rng, 52, 60))
+        pictures = [beats(natural_frame(8, 1, rng)) for _ in range(3)]
+
+        words = [fill_word(rng), unknown_word(0x00, rng), fill_word(rng)]
+        words += fill_packet(cfg) + [fill_word(rng)]
+        words += [SOF_WORD] + pictures[0]
+        words += [fill_word(rng) for _ in range(5)] + [unknown_word(0x7F, rng)] + [fill_word(rng) for _ in range(3)]
+        words += [SOF_WORD, fill_word(rng)] + with_fills(rng, pictures[1][:1000], 60, 3)
+        words += [unknown_word(0x04, rng)] + with_fills(rng, pictures[1][1000:], 60, 3)
+        words += [fill_word(rng)] + packet_words(later) + [fill_word(rng), fill_word(rng)]
+        words += [SOF_WORD] + [fill_word(rng) for _ in range(4)]
+
+        # Types one bit away from the fill type still pulse, a miswired bit of the type compare would not.
+        for index, kind in enumerate(FILL_NEIGHBOURS):
+            words += with_fills(rng, pictures[2][400 * index:400 * index + 400], 200, 1) + [unknown_word(kind, rng)]
+        words += with_fills(rng, pictures[2][400 * len(FILL_NEIGHBOURS):], 200, 1) + [fill_word(rng)]
+        return words
+
+    def check(encoder, words):
+        budgets = [record["budget"] for record in encoder.slices]
+        return (encoder.stats["overflow"] == 3 + len(FILL_NEIGHBOURS) and encoder.stats["frame_done"] == 3
+                and budgets == [256] * 4 + [160] * 2 and fills_dropped(encoder, words))
+
+    return search("fill_words", build, check), "fill words outside packets, fill-tagged packet payload, unknown types"
+
+
+def fill_full():
+    def build(rng):
+        cfg = Config(width_mb=16, height_mb=1, budget_words=256, q_min=0, q_max=31, q_start=6, stride=2,
+                     luma=matrix(rng, 56, 72), chroma=matrix(rng, 48, 64))
+        pictures = [beats(natural_frame(16, 1, rng)) for _ in range(2)]
+        words = packet_words(cfg)
+        words += [SOF_WORD] + pictures[0][:1536] + [fill_word(rng) for _ in range(3000)] + pictures[0][1536:]
+        words += [SOF_WORD] + [fill_word(rng) for _ in range(1000)] + pictures[1]
+        return words
+
+    def check(encoder, words):
+        return encoder.stats["overflow"] == 0 and encoder.stats["frame_done"] == 2 and fills_dropped(encoder, words)
+
+    return search("fill_full", build, check), "runs of 3,000 and 1,000 fill words that fill the input FIFO"
+
+
+def fill_post():
+    def build(rng):
+        cfg = Config(width_mb=8, height_mb=1, budget_words=128, q_min=0, q_max=31, q_start=10, stride=2,
+                     luma=matrix(rng, 56, 72), chroma=matrix(rng, 48, 64))
+        second = Config(width_mb=8, height_mb=1, budget_words=96, q_min=0, q_max=31, q_start=12, stride=2,
+                        luma=matrix(rng, 64, 80), chroma=matrix(rng, 56, 72))
+        pictures = [beats(natural_frame(8, 1, rng)) for _ in range(2)]
+
+        words = [fill_word(rng), fill_word(rng)] + packet_words(cfg)
+        words += [SOF_WORD, fill_word(rng)] + packet_words(second) + with_fills(rng, pictures[0], 300, 2)
+        words += [fill_word(rng)] + [SOF_WORD] + with_fills(rng, pictures[1], 300, 2)
+        return words
+
+    def check(encoder, words):
+        same = all(encode(words, LANES, committed).output == encoder.output for committed in (8, 16, 24, 25))
+        return (same and words[0] >> 24 == FILL_TAG >> 24 and encoder.stats["frame_done"] == 2
+                and encoder.stats["overflow"] == 0 and fills_dropped(encoder, words))
+
+    return search("fill_post", build, check), "fill words first after each reset, then as in reset_post"
+
+
 CASE_BUILDERS = (workload, config_midframe, min_budget, dense_backlog, long_codes, reencode_backlog, credit,
-                 bad_packet, reencode_fit, reencode_miss, credit_out, reset_post)
+                 bad_packet, reencode_fit, reencode_miss, credit_out, reset_post, fill_words, fill_full, fill_post)
 
 
 # ----------------------------------------------------------------------
@@ -627,12 +752,17 @@ def describe(name, encoder):
         waiting = mb["committed_words"]
 
 
-def main():
+def main(names):
+    unknown = set(names) - {builder.__name__ for builder in CASE_BUILDERS}
+    if unknown:
+        sys.exit(f"make_cases: no case named {', '.join(sorted(unknown))}")
     started = time.time()
     CASES.mkdir(parents=True, exist_ok=True)
     total = 0
     for builder in CASE_BUILDERS:
         name = builder.__name__
+        if names and name not in names:
+            continue
         (seed, words, encoder), purpose = builder()
         write_hex(CASES / f"{name}.in.hex", words)
         write_hex(CASES / f"{name}.out.hex", encoder.output)
@@ -646,4 +776,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1:])

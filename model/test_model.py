@@ -12,7 +12,7 @@ from venc_decode import StreamError, decode_stream
 from venc_model import (K, RECIPROCAL, STAT_NAMES, TYPE_FRAME, ZIGZAG, Config, code_full, encode, packet_words,
                         parse_packet, quantize, read_hex, read_macroblock, se_code, stage, stat_values,
                         transform_block, write_macroblock)
-from make_cases import LANES, flat_macroblock, pass_list, textured_macroblock
+from make_cases import LANES, flat_macroblock, natural_frame, pass_list, textured_macroblock
 from make_cases import beats as beat_words
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -134,7 +134,7 @@ expect(se_code(2047)[1] == 23 and se_code(-4094)[1] == 25, "longest Exp-Golomb c
 
 # cases against their files
 names = sorted(path.name[:-len(".in.hex")] for path in CASES.glob("*.in.hex"))
-expect(len(names) == 12, f"{len(names)} cases found in {CASES}")
+expect(len(names) == 15, f"{len(names)} cases found in {CASES}")
 encoders = {}
 for name in names:
     words = read_hex(CASES / f"{name}.in.hex")
@@ -250,6 +250,26 @@ encoder, records, step = scenario("step at q_max", q=20, credit=1000, fit=False,
 expect(records[0]["reencode"] == "fallback" and not records[0]["credit_short"],
        "step at q_max: re-encoded at the same step")
 print("miss at q_max falls back without a re-encode")
+
+# fill words, typed in from the specification: type 0x03 outside a packet is dropped silently, any other
+# unknown type pulses once, and a fill word inside a packet is payload
+FILL = 0x83 << 24
+rng = random.Random(5)
+picture = beat_words(natural_frame(4, 1, rng))
+plain = encode(packet_words(Config(width_mb=4, height_mb=1)) + [1 << 31 | TYPE_FRAME << 24] + picture)
+filled = encode(packet_words(Config(width_mb=4, height_mb=1)) + [FILL, 1 << 31 | TYPE_FRAME << 24, FILL | 0xABCDEF]
+                + picture[:300] + [FILL] * 3 + picture[300:] + [FILL])
+expect(filled.output == plain.output and stat_values(filled) == stat_values(plain), "fill words change the output")
+expect(filled.stats["overflow"] == 0, "a fill word gives an overflow pulse")
+for kind in (0x00, 0x04, 0x7F, 0x07, 0x0B, 0x13, 0x23, 0x43):
+    expect(encode([1 << 31 | kind << 24 | 0x123456]).stats["overflow"] == 1, f"type 0x{kind:02x} gives no pulse")
+tagged = packet_words(Config(width_mb=4, height_mb=1, budget_words=256))
+tagged[1:] = [word | FILL for word in tagged[1:]]
+cfg = parse_packet(tagged[1:36])
+taken = encode(tagged + [1 << 31 | TYPE_FRAME << 24] + picture)
+expect(cfg is not None and cfg.width_mb == 4 and taken.stats["frame_done"] == 1 and taken.stats["overflow"] == 0,
+       "a packet whose payload words carry the fill type is not taken")
+print("fill words dropped without a pulse, other unknown types pulse once, fill-tagged payload taken")
 
 # other lane counts decode to what they committed
 for lanes in (2, 3):

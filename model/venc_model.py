@@ -33,6 +33,7 @@ COMPONENT = (0, 0, 0, 0, 1, 1, 2, 2)
 
 TYPE_FRAME = 0x01
 TYPE_CONFIG = 0x02
+TYPE_FILL = 0x03
 PACKET_WORDS = 36
 
 MIN_BUDGET = 12
@@ -364,7 +365,7 @@ class Encoder:
                 self.start_frame()
             elif kind == TYPE_CONFIG:
                 self.packet = []
-            else:
+            elif kind != TYPE_FILL:
                 self.stats["overflow"] += 1
             return
 

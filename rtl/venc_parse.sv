@@ -280,7 +280,8 @@ module venc_parse
     end
   end
 
-  // A flush reports once, whether it cuts a frame, a packet or both.
+  // A flush reports once, whether it cuts a frame, a packet or both. A
+  // fill word is dropped like any unknown type, but without a report.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_drop     <= 1'b0;
@@ -289,7 +290,7 @@ module venc_parse
       frame_drop     <= early_drop || flush_drop || late_drop;
       parse_overflow <= (flush && (in_frame || packet_active || packet_done))
                      || early_drop
-                     || pop_unknown
+                     || (pop_unknown && head_data[30:24] != TYPE_FILL)
                      || (packet_done && !legal && !flush);
     end
   end

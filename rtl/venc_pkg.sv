@@ -44,6 +44,7 @@ package venc_pkg;
   // control words
   localparam logic [6:0] TYPE_FRAME  = 7'h01;
   localparam logic [6:0] TYPE_CONFIG = 7'h02;
+  localparam logic [6:0] TYPE_FILL   = 7'h03;
   localparam int PACKET_WORDS = 36;
 
 endpackage
