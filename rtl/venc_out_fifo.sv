@@ -147,7 +147,12 @@ module venc_out_fifo (
   logic [9:0]            read_ptr_next;
   logic                  flight_valid;
   logic                  flight_zero;
+  logic                  flight_header;
   logic [1:0]            skid_count;
+  logic                  skid_head_header;
+  logic                  skid_tail_header;
+  logic                  unstarted;
+  logic                  discard;
 
   for (genvar i = 0; i < COUNT_BITS; i++) begin : g_closed_sync
     venc_sync u_sync (
@@ -167,11 +172,19 @@ module venc_out_fifo (
   // A word is issued only while the skid buffer can take it and the word
   // in flight, because out_ready is not allowed on this path.
   assign room          = (skid_count + 2'(flight_valid)) <= 2'd1;
-  assign sending       = (phase != IDLE) & room & !tx_stop;
+  assign sending       = (phase != IDLE) & room & !tx_stop & !discard;
   assign issue_header  = (phase == IDLE) & room & !tx_stop & !tx_flush & slice_waiting;
   assign issue_code    = sending & !tx_flush & !zero_fill & (current_code != 9'd0);
   assign read_enable   = issue_header | issue_code;
   assign read_ptr_next = read_ptr + 10'(read_enable);
+
+  // A slice starts when its header is offered at the port. A header still
+  // in flight or in the skid buffer when the core resets is dropped with
+  // the words behind it, so that slice is flushed like any other.
+  assign unstarted     = (flight_valid & flight_header)
+                       | ((skid_count != 2'd0) & skid_head_header)
+                       | ((skid_count == 2'd2) & skid_tail_header);
+  assign discard       = tx_flush & unstarted;
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
@@ -182,11 +195,13 @@ module venc_out_fifo (
       zero_fill    <= 1'b0;
       code_left    <= '0;
       words_left   <= '0;
-      flight_valid <= 1'b0;
-      flight_zero  <= 1'b0;
+      flight_valid  <= 1'b0;
+      flight_zero   <= 1'b0;
+      flight_header <= 1'b0;
     end else begin
-      flight_valid <= issue_header | sending;
-      flight_zero  <= !issue_header & !issue_code;
+      flight_valid  <= issue_header | sending;
+      flight_zero   <= !issue_header & !issue_code;
+      flight_header <= issue_header;
 
       // A slice already started when the core resets is completed with
       // zero words, so the link keeps its slice alignment.
@@ -201,7 +216,9 @@ module venc_out_fifo (
       end
 
       // Slice phase and word counts
-      if (issue_header) begin
+      if (discard) begin
+        phase <= IDLE;
+      end else if (issue_header) begin
         phase <= HEADER;
       end else if (sending) begin
         code_left  <= current_code - 9'(issue_code);
@@ -215,7 +232,7 @@ module venc_out_fifo (
 
       if (sending && current_words == 9'd1) begin
         zero_fill <= 1'b0;
-      end else if (tx_flush && phase != IDLE) begin
+      end else if (tx_flush && phase != IDLE && !unstarted) begin
         zero_fill <= 1'b1;
       end
     end
@@ -229,31 +246,66 @@ module venc_out_fifo (
   logic [31:0] skid_head;
   logic [31:0] skid_tail;
   logic        load;
+  logic [1:0]  skid_level;
   logic        skid_empty;
+  logic        arriving;
   logic        out_valid_q;
   logic [31:0] out_data_q;
 
   // out_ready reaches the registers below only through load, which acts
   // as their enable. With the skid empty, a word in flight bypasses it.
+  // On a discard, the skid keeps only the words ahead of the header.
   assign incoming   = flight_zero ? 32'd0 : read_data;
-  assign skid_empty = skid_count == 2'd0;
+  assign arriving   = flight_valid & !discard;
   assign load       = out_ready | !out_valid_q;
+
+  always_comb begin
+    skid_level = skid_count;
+    if (discard && skid_head_header) begin
+      skid_level = 2'd0;
+    end else if (discard && skid_count == 2'd2 && skid_tail_header) begin
+      skid_level = 2'd1;
+    end
+  end
+
+  assign skid_empty = skid_level == 2'd0;
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
-      skid_count  <= '0;
-      out_valid_q <= 1'b0;
+      skid_count       <= '0;
+      skid_head_header <= 1'b0;
+      skid_tail_header <= 1'b0;
+      out_valid_q      <= 1'b0;
     end else begin
       if (load) begin
-        skid_count <= skid_empty ? 2'd0 : skid_count - 2'(!flight_valid);
+        skid_count <= skid_empty ? 2'd0 : skid_level - 2'(!arriving);
       end else begin
-        skid_count <= skid_count + 2'(flight_valid);
+        skid_count <= skid_level + 2'(arriving);
+      end
+
+      // Header flags of the skid words
+      if (load) begin
+        if (skid_level == 2'd2) begin
+          skid_head_header <= skid_tail_header;
+        end else if (arriving && !skid_empty) begin
+          skid_head_header <= flight_header;
+        end
+
+        if (skid_level == 2'd2 && arriving) begin
+          skid_tail_header <= flight_header;
+        end
+      end else if (arriving) begin
+        if (skid_empty) begin
+          skid_head_header <= flight_header;
+        end else begin
+          skid_tail_header <= flight_header;
+        end
       end
 
       if (tx_stop) begin
         out_valid_q <= 1'b0;
       end else if (load) begin
-        out_valid_q <= !skid_empty | flight_valid;
+        out_valid_q <= !skid_empty | arriving;
       end
     end
   end
@@ -263,20 +315,20 @@ module venc_out_fifo (
     if (load) begin
       if (!skid_empty) begin
         out_data_q <= skid_head;
-      end else if (flight_valid) begin
+      end else if (arriving) begin
         out_data_q <= incoming;
       end
 
-      if (skid_count == 2'd2) begin
+      if (skid_level == 2'd2) begin
         skid_head <= skid_tail;
-      end else if (flight_valid && !skid_empty) begin
+      end else if (arriving && !skid_empty) begin
         skid_head <= incoming;
       end
 
-      if (skid_count == 2'd2 && flight_valid) begin
+      if (skid_level == 2'd2 && arriving) begin
         skid_tail <= incoming;
       end
-    end else if (flight_valid) begin
+    end else if (arriving) begin
       if (skid_empty) begin
         skid_head <= incoming;
       end else begin
