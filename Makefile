@@ -268,7 +268,7 @@ mutants:
 # Each proof runs into build/formal, and the target fails if any of them
 # fails or does not finish.
 .PHONY: formal
-formal: fill-word-copy
+formal:
 	formal/run.sh
 
 # ======================================================================
@@ -420,15 +420,13 @@ own-checks:
 
 # Rebuilds every stage whose inputs changed, down to the GDS, runs the
 # whole sign-off, writes and loads the hand-off views and then runs the
-# project's own checks, first on the base and then on the fill word
-# change, and beside them on the 148.5 MHz grade. The target fails if any
-# of them fails.
+# project's own checks, on the release and beside it on the 148.5 MHz
+# grade. The target fails if any of them fails.
 # RECORD=1 writes the run's figures to runs/signoff.csv, which later runs
 # are held to.
 RECORD ?=
 .PHONY: release-signoff
-# The fill word copy, which both halves read, is made first.
-signoff: fill-word-copy
+signoff:
 	$(MAKE) -j2 release-signoff grade-signoff
 
 release-signoff: gds
@@ -436,7 +434,6 @@ release-signoff: gds
 	signoff run signoff/venc.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) views views-check || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) fill-word-signoff || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which the sign-off configuration leaves out
@@ -461,7 +458,6 @@ drc-extra: gds
 ci:
 	python3 model/test_model.py
 	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff
-	$(MAKE) fill-word-bench
 	$(MAKE) formal
 	$(MAKE) $(BUILD_DIR)/6_scan.odb
 	signoff run signoff/venc.toml --early $(BUILD_DIR)/6_scan.odb --out build/ci/early
@@ -475,67 +471,7 @@ ci:
 	$(MAKE) grade-check-floorplan
 
 # ======================================================================
-# Changes on the released base
+# 148.5 MHz grade
 # ======================================================================
 
-include scripts/digest.mk
-include eco/fill_word/fill_word.mk
-include eco/fill_word/change.mk
 include flow/venc_148/venc_148.mk
-
-# The changed block is signed off as the base is: the sign-off command on
-# its own configuration, the views written and loaded, and every own
-# check on the changed database. Floorplan, hold-cell and scan checks read
-# the base's floorplan, hold lists and chain list, which the change leaves
-# as they are, and the four-state reset check runs on the changed RTL's
-# synthesis, which the sign-off equivalence check ties to the layout.
-FILL_SIGNOFF_OUT := build/signoff/venc_fill_word
-FILL_CHECK_DIR   := $(FILL_DIR)/checks
-FILL_CHECK_VARS  := FINAL_DB=$(FILL_DIR)/final.odb FINAL_NETLIST=$(FILL_DIR)/final.v \
-                    SIGNOFF_OUT=$(FILL_SIGNOFF_OUT) CHECK_DIR=$(FILL_CHECK_DIR)
-
-.PHONY: fill-word-gds fill-word-signoff fill-word-own-checks fill-word-drc-extra
-
-fill-word-gds: $(FILL_DIR)/final.gds
-
-$(FILL_DIR)/klayout.lyt: $(PLATFORM)/sg13g2.lyt
-	@mkdir -p $(FILL_DIR)
-	$(call klayout_tech,$(FILL_DIR))
-
-$(FILL_DIR)/final.gds: $(FILL_DIR)/final.def $(FILL_DIR)/klayout.lyt
-	$(call stream_gds,$(FILL_DIR),fill_word_gds)
-
-fill-word-own-checks:
-	@mkdir -p $(FILL_CHECK_DIR)
-	ln -sfn $(CURDIR)/$(BUILD_DIR)/3_floorplan.odb $(FILL_DIR)/3_floorplan.odb
-	status=0; \
-	BUILD_DIR=$(FILL_DIR) STAGE=final SPARES_USED=$$(cat $(FILL_DIR)/spares_used.txt) \
-	  $(OPENROAD) scripts/check_floorplan.tcl || { echo "own check check-floorplan failed"; status=1; }; \
-	DATABASE=$(FILL_DIR)/final.odb CHAIN_FILE=$(BUILD_DIR)/6_scan_chains.txt WORK_DIR=$(FILL_DIR)/scan_sim \
-	  tests/scan/run_scan_sim.sh || { echo "own check check-scan failed"; status=1; }; \
-	XPROP_WORK=$(FILL_DIR)/xprop tests/xprop/run_xprop.sh $(CURDIR)/$(FILL_DIR)/1_synth.v \
-	  || { echo "own check xprop failed"; status=1; }; \
-	for check in clock-report hold-report power-report em-check; do \
-	  $(MAKE) $$check $(FILL_CHECK_VARS) || { echo "own check $$check failed"; status=1; }; \
-	done; \
-	exit $$status
-
-# The base must be the one released, because new metal masks must fit it,
-# so the change is built only once the base's digest matches the record.
-fill-word-signoff: fill-word-synth
-	$(MAKE) check-base-digest DATABASE=$(BUILD_DIR)/final.odb
-	$(MAKE) fill-word-gds
-	status=0; \
-	signoff run signoff/venc_fill_word.toml --out $(FILL_SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) views-write views-check BUILD_DIR=$(FILL_DIR) || status=1; \
-	$(MAKE) fill-word-own-checks || status=1; \
-	exit $$status
-
-# The kit's extra DRC rules on the changed block's GDS, as drc-extra runs
-# them on the base's.
-FILL_EXTRA_DRC_CONFIG := build/venc_fill_word_extra_drc.toml
-fill-word-drc-extra: fill-word-gds
-	@mkdir -p $(dir $(FILL_EXTRA_DRC_CONFIG))
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/venc_fill_word.toml > $(FILL_EXTRA_DRC_CONFIG)
-	grep -q '^extra_rules = true$$' $(FILL_EXTRA_DRC_CONFIG) || { echo "fill-word-drc-extra: no extra_rules line to switch on"; exit 1; }
-	signoff run $(FILL_EXTRA_DRC_CONFIG) --only drc --out build/signoff/venc_fill_word-extra-drc

@@ -35,9 +35,9 @@ setundef -undriven -anyseq
 prep -top venc_148_slots
 
 [files]
-build/fill_word/src/rtl/venc_pkg.sv
-build/fill_word/src/rtl/venc_sram_1p.sv
-build/fill_word/src/rtl/venc_clock_gate.sv
+rtl/venc_pkg.sv
+rtl/venc_sram_1p.sv
+rtl/venc_clock_gate.sv
 formal/survivor13/sram_1p_model.sv
 formal/survivor13/clock_gate_model.sv
 venc_148/rtl/venc_slice_buf.sv

@@ -129,6 +129,17 @@ stage  = "layout"
 reason = "scan flops replace the plain ones after synthesis, and the chains are stitched after placement"
 
 # ======================================================================
+# Faults of the bench
+# ======================================================================
+
+# The parser with a report on every unknown type, so that every fill word
+# pulses on stat_overflow. The bench's pulse bound must fail the fill runs.
+[[fault]]
+name  = "fill_word_pulses"
+build = "sed -i 's/(pop_unknown && head_data\\[30:24\\] != TYPE_FILL)/pop_unknown/' rtl/venc_parse.sv"
+fails = "bench:run/test=fill"
+
+# ======================================================================
 # Faults of the project's own checks
 # ======================================================================
 

@@ -83,7 +83,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # sets the pace (specification, section 16.5), so the re-encode run, whose
 # input also runs at full rate, stands in.
 [power]
-workload = "+test=reencode +seed=9 +cases=build/fill_word/src/tests/cases"
+workload = "+test=reencode +seed=9 +cases=tests/cases"
 
 # ======================================================================
 # Decks

@@ -1,23 +1,23 @@
 {
   "top": "venc",
   "files": [
-    "build/fill_word/src/rtl/venc_pkg.sv",
-    "build/fill_word/src/rtl/venc_sync.sv",
-    "build/fill_word/src/rtl/venc_reset_ctrl.sv",
-    "build/fill_word/src/rtl/venc_clock_gate.sv",
-    "build/fill_word/src/rtl/venc_clock_mux.sv",
-    "build/fill_word/src/rtl/venc_sram_1p.sv",
-    "build/fill_word/src/rtl/venc_sram_2p.sv",
-    "build/fill_word/src/rtl/venc_in_fifo.sv",
-    "build/fill_word/src/rtl/venc_parse.sv",
-    "build/fill_word/src/rtl/venc_dct.sv",
+    "rtl/venc_pkg.sv",
+    "rtl/venc_sync.sv",
+    "rtl/venc_reset_ctrl.sv",
+    "rtl/venc_clock_gate.sv",
+    "rtl/venc_clock_mux.sv",
+    "rtl/venc_sram_1p.sv",
+    "rtl/venc_sram_2p.sv",
+    "rtl/venc_in_fifo.sv",
+    "rtl/venc_parse.sv",
+    "rtl/venc_dct.sv",
     "venc_148/rtl/venc_slice_buf.sv",
     "venc_148/rtl/venc_quant.sv",
-    "build/fill_word/src/rtl/venc_lane.sv",
+    "rtl/venc_lane.sv",
     "venc_148/rtl/venc_rate.sv",
-    "build/fill_word/src/rtl/venc_vlc.sv",
-    "build/fill_word/src/rtl/venc_pack.sv",
-    "build/fill_word/src/rtl/venc_out_fifo.sv",
+    "rtl/venc_vlc.sv",
+    "rtl/venc_pack.sv",
+    "rtl/venc_out_fifo.sv",
     "venc_148/rtl/venc.sv"
   ],
   "inc": [],
@@ -63,30 +63,30 @@
   "bench": {
     "top": "venc_tb",
     "files": [
-      "build/fill_word/src/tb/venc_tb.sv"
+      "tb/venc_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/fill_word/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 2,
     "plusargs": [
-      "+test=workload +cases=build/fill_word/src/tests/cases +period_ns=8.417",
-      "+test=config +cases=build/fill_word/src/tests/cases +period_ns=8.417",
-      "+test=backlog +seed=3 +cases=build/fill_word/src/tests/cases +period_ns=8.417",
-      "+test=reencode +seed=9 +cases=build/fill_word/src/tests/cases",
-      "+test=credit +cases=build/fill_word/src/tests/cases +period_ns=8.417",
-      "+test=random +seed=7 +cases=build/fill_word/src/tests/cases",
-      "+test=reset_mem +cases=build/fill_word/src/tests/cases +period_ns=8.417",
-      "+test=reset_tx +cases=build/fill_word/src/tests/cases +period_ns=8.417",
-      "+test=reset_core +cases=build/fill_word/src/tests/cases +period_ns=8.417",
-      "+test=capture +cases=build/fill_word/src/tests/cases",
-      "+test=fill +cases=build/fill_word/src/tests/cases +period_ns=8.417",
-      "+test=fill_reset +cases=build/fill_word/src/tests/cases +period_ns=8.417"
+      "+test=workload +cases=tests/cases +period_ns=8.417",
+      "+test=config +cases=tests/cases +period_ns=8.417",
+      "+test=backlog +seed=3 +cases=tests/cases +period_ns=8.417",
+      "+test=reencode +seed=9 +cases=tests/cases",
+      "+test=credit +cases=tests/cases +period_ns=8.417",
+      "+test=random +seed=7 +cases=tests/cases",
+      "+test=reset_mem +cases=tests/cases +period_ns=8.417",
+      "+test=reset_tx +cases=tests/cases +period_ns=8.417",
+      "+test=reset_core +cases=tests/cases +period_ns=8.417",
+      "+test=capture +cases=tests/cases",
+      "+test=fill +cases=tests/cases +period_ns=8.417",
+      "+test=fill_reset +cases=tests/cases +period_ns=8.417"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/fill_word/src/model/venc_model.py",
+  "model": "model/venc_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",

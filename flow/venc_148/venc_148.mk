@@ -20,26 +20,25 @@ GRADE_VARS        = BUILD_DIR=$(GRADE_DIR) GRADE_SETTINGS=$(GRADE_FILE) CONFIG="
 # Stages
 # ======================================================================
 
-# The grade's sources include the fill word copy's unchanged modules.
-grade-synth grade-place grade-stitch grade-cts grade-route grade-gds grade-check-floorplan: grade-%: fill-word-copy
+grade-synth grade-place grade-stitch grade-cts grade-route grade-gds grade-check-floorplan: grade-%:
 	$(MAKE) $* $(GRADE_VARS)
 
 # ======================================================================
 # Bench, coverage and mutants
 # ======================================================================
 
-grade-bench: fill-word-copy
+grade-bench:
 	signoff run $(GRADE_CONFIG) $(addprefix -j ,$(SIGNOFF_CORES)) --only lock,design,bench --out build/signoff/venc_148_bench
 
-grade-coverage: fill-word-copy
+grade-coverage:
 	signoff run $(GRADE_CONFIG) $(addprefix -j ,$(SIGNOFF_CORES)) --only coverage --out build/signoff/venc_148_coverage
 
-grade-mutants: fill-word-copy
+grade-mutants:
 	signoff run $(GRADE_CONFIG) $(addprefix -j ,$(SIGNOFF_CORES)) --only mutants --out build/signoff/venc_148_mutants
 
 # Every word that enters the quantizer against the slice-buffer layout, on
 # the slice buffer, rate controller and quantizer alone
-grade-reads: fill-word-copy
+grade-reads:
 	tests/venc_148/run.sh
 
 # ======================================================================

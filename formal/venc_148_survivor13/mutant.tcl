@@ -21,8 +21,8 @@ foreach {variant source} [list \
   read_verilog -sv -lib formal/survivor13/sram_1p_model.sv
   read_verilog -sv -lib formal/survivor13/clock_gate_model.sv
   read_slang --ignore-assertions --top venc_slice_buf \
-    build/fill_word/src/rtl/venc_clock_gate.sv \
-    build/fill_word/src/rtl/venc_sram_1p.sv \
+    rtl/venc_clock_gate.sv \
+    rtl/venc_sram_1p.sv \
     $source
   hierarchy -check -top venc_slice_buf
   yosys proc

@@ -37,7 +37,7 @@ chformal -remove t:$check a:src=venc_148_survivor13_miter.sv:* %d
 prep -top venc_148_survivor13_miter
 
 [files]
-build/fill_word/src/rtl/venc_pkg.sv
+rtl/venc_pkg.sv
 venc_148/rtl/venc_rate.sv
 formal/survivor13/sram_1p_model.sv
 formal/survivor13/clock_gate_model.sv

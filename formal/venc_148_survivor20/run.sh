@@ -19,7 +19,6 @@ fail() {
 for tool in yosys sby yices-smt2 timeout; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
-[ -f build/fill_word/src/rtl/venc_pkg.sv ] || fail "no fill word copy, run make fill-word-copy"
 rm -rf "$out"
 mkdir -p "$out" || fail "cannot create $out"
 start=$(date +%s)

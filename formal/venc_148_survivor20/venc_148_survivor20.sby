@@ -27,7 +27,7 @@ chformal -remove t:$check a:src=venc_148_survivor20_miter.sv:* %d
 prep -top venc_148_survivor20_miter
 
 [files]
-build/fill_word/src/rtl/venc_pkg.sv
+rtl/venc_pkg.sv
 venc_148/rtl/venc_rate.sv
 formal/venc_148_survivor20/venc_148_survivor20_miter.sv
 prove: build/formal/venc_148_survivor20/venc_rate_survivor20.sv

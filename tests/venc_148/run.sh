@@ -22,8 +22,8 @@ module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
 endmodule
 CELLS
 
-rtl=(build/fill_word/src/rtl/venc_pkg.sv build/fill_word/src/rtl/venc_clock_gate.sv
-     build/fill_word/src/rtl/venc_sram_1p.sv venc_148/rtl/venc_slice_buf.sv
+rtl=(rtl/venc_pkg.sv rtl/venc_clock_gate.sv
+     rtl/venc_sram_1p.sv venc_148/rtl/venc_slice_buf.sv
      venc_148/rtl/venc_rate.sv venc_148/rtl/venc_quant.sv)
 models=("$build/kit_cells.sv" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
         "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v")
