@@ -101,9 +101,10 @@ Clock         Frequency   Period     Source                              Edge
 
 The three functional clocks are asynchronous to each other, and the block
 makes no assumption about their phase. The block is timed at the nominal
-frequencies, and a clock that runs slower costs only throughput. The block
-gates its own units when they are idle, so the functional clocks can run
-continuously. They must all run while any reset is asserted or being
+frequencies. A clock that runs slower costs throughput, and it lengthens the
+reset hold and spacing, which scale with the slowest functional clock
+(section 6). The block gates its own units when they are idle, so the
+functional clocks can run continuously. They must all run while any reset is asserted or being
 released, because the reset of one domain is completed by a handshake with
 the other two.
 
@@ -223,9 +224,10 @@ relation to any clock, and may release at any time. The block synchronizes
 each reset into its own clock as a request, stops its ports, and has the
 neighbouring domains flush their sides of the shared FIFOs and acknowledge
 before the domain's internal reset asserts. No port accepts a transfer while
-the logic behind it, on either side of a FIFO, is in reset or flushing. The
-longest exchange, that of ``tx_rst_n``, takes at most 8 ``tx_clk`` and
-6 ``core_clk`` edges (158 ns).
+the logic behind it, on either side of a FIFO, is in reset or flushing. An
+exchange takes at most 8 edges of the domain's own clock and 6 of a
+neighbour's. At the rated clocks the longest, that of ``tx_rst_n``, takes
+158 ns.
 
 6.1 Power-on sequence
 ---------------------
@@ -234,10 +236,11 @@ The resets are applied in the following sequence at power-on:
 
 1. Start all three functional clocks.
 2. Assert all three resets, in any order.
-3. Hold them for at least 16 ``tx_clk`` cycles (215 ns), which exceeds the
-   longest exchange, so that every domain is in reset before any is
-   released. The synchronizer and handshake flops have no reset of their
-   own and settle only while the raw resets are held.
+3. Hold them for at least 16 cycles of the slowest functional clock (215 ns
+   at the rated clocks), which exceeds the longest exchange, so that every
+   domain is in reset before any is released. The synchronizer and
+   handshake flops have no reset of their own and settle only while the raw
+   resets are held.
 4. Release them in any order, and send the first start of frame, which is
    taken once ``in_ready`` is high.
 
@@ -258,22 +261,23 @@ delay.
 Reset alone        Seen at the ports
 =================  ===========================================================================
 ``mem_rst_n``      ``in_ready`` low within 5 ``mem_clk`` edges, the frame in progress dropped
-                   with one ``stat_overflow`` pulse, slices already complete still sent,
-                   ``in_ready`` high again within 111 ns of the release
+                   with one ``stat_overflow`` pulse and its slices sent as for any dropped
+                   frame, ``in_ready`` high again within 111 ns of the release
 ``tx_rst_n``       ``out_valid`` low within 5 ``tx_clk`` edges, the slice being sent cut
-                   short, output resumed with the first slice of a later frame, whose
-                   header has bit 31 set
+                   short, output resumed with the first slice of a frame, whose header
+                   has bit 31 set
 ``core_rst_n``     ``in_ready`` low within 64 ns, the slice being sent completed with zero
                    words, no new slice within 88 ns, the status outputs low, both FIFOs
                    flushed and the configuration back to its reset values
 =================  ===========================================================================
 
 A reset shorter than the exchange still resets the whole domain, as long as
-it lasts two cycles of the domain's clock. A raw reset must stay released
-for at least 120 ns before it is asserted again, so that the previous
-acknowledge has dropped. Resets may overlap in any order, and each overlap
-completes. After ``tx_rst_n`` the link receiver must find the next slice
-header with bit 31 set, because the slice that was cut is not completed.
+it lasts two cycles of the domain's clock. Before a raw reset is asserted
+again, it must keep the spacing from its previous release and assertion that
+the interface specification gives in section 6.5. Resets may overlap in any
+order, and each overlap completes. After ``tx_rst_n`` the link receiver must
+find the next slice header with bit 31 set, because the slice that was cut is
+not completed.
 
 7 Scan
 ======

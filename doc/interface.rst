@@ -132,8 +132,9 @@ control word of unknown type                   dropped, a frame in progress goes
 fill word, changed layout                      dropped, a frame in progress goes on     no
 =============================================  =======================================  =================
 
-When a frame is dropped, slices of it that are already complete in the slice
-buffer are coded and sent, and the frame gives no ``stat_frame_done`` pulse.
+When a frame is dropped, it gives no ``stat_frame_done`` pulse. Every slice
+of the dropped frame whose beats all arrived is sent, except that whether the
+last of them is sent is free.
 
 3 Configuration packet
 ======================
@@ -389,10 +390,10 @@ The first table is for ``mem_rst_n``.
 A frame is in progress from the parsing of its start of frame to the parsing
 of its last sample, and a packet from its header to the write of the pending
 configuration. A flush that cuts a frame, a packet or both gives one pulse.
-A packet that is cut leaves the pending configuration as it was. Slices of the
-dropped frame that are complete in the slice buffer are sent. A beat offered
-in the first cycle after the release waits for ``in_ready`` and is then taken
-once. Samples before the next start of frame are dropped (section 2.3).
+A packet that is cut leaves the pending configuration as it was. The slices
+of the dropped frame are sent as section 2.3 gives. A beat offered in the
+first cycle after the release waits for ``in_ready`` and is then taken once.
+Samples before the next start of frame are dropped (section 2.3).
 
 The second table is for ``tx_rst_n``.
 
@@ -407,8 +408,7 @@ The second table is for ``tx_rst_n``.
    * - ``out_valid``
      - unchanged, low within 5 ``tx_clk`` edges, with or without a transfer
      - low
-     - low until the first slice of a frame that the core starts after it
-       has resumed
+     - low until the slice with which output resumes (below)
    * - ``out_data``
      - unchanged
      - not defined
@@ -423,9 +423,11 @@ The second table is for ``tx_rst_n``.
      - normal from that frame on
 
 A slice that is being sent when ``out_valid`` falls is cut short and not
-completed. The first word after the reset is a header with bit 31 set. If
-``out_ready`` is high in the first cycle after the release, no word moves until
-that header is offered.
+completed. Output resumes with the first slice of a frame whose first slice
+the back end starts after the core has resumed, so every frame whose start of
+frame is taken after the release is sent whole. The first word after the
+reset is a header with bit 31 set. If ``out_ready`` is high in the first cycle
+after the release, no word moves until that header is offered.
 
 The third table is for ``core_rst_n``.
 
@@ -464,8 +466,13 @@ its neighbours' requests while it is itself in reset, so any overlap
 completes. All three clocks must run while any reset is used. All three raw
 resets must be asserted together at power-up, because the synchronizer and
 handshake flops have no reset of their own and settle only while the raw
-resets are held. A raw reset must stay released for at least 120 ns before it
-is asserted again, so that the previous acknowledge has dropped.
+resets are held.
+
+A raw reset must not be asserted again until it has been released for at
+least 120 ns and at least 280 ns have passed since its previous assertion, so
+that the previous acknowledge has dropped. These spacings hold at the rated
+clocks of section 1. When any functional clock runs slower, they become 9 and
+21 cycles of the slowest functional clock.
 
 6.6 Independent events
 ----------------------

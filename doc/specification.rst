@@ -188,12 +188,14 @@ same way, and is reported only in the base layout (section 3.6). A reset of
 ``mem_clk`` alone also drops the frame in progress.
 
 When a frame is dropped, the DCT discards its partial macroblock and the slice
-it was filling. Slices already complete in the slice buffer are coded and sent
-as usual, with the dropped frame's configuration, step and credit, and its
-slice 0 carries the first-slice flag. The dropped frame gives no
-``stat_frame_done`` pulse, and the back
-end starts the next frame's state (slice count, step, credit, configuration)
-at that frame's first slice.
+it was filling. The slices that it has already written whole into the slice
+buffer are coded and sent as usual, with the dropped frame's configuration,
+step and credit, and its slice 0 carries the first-slice flag. Whether the DCT
+has written the last slice whose beats all arrived depends on the lag of the
+pipeline and the back end, so the interface specification (section 2.3)
+leaves it free whether that slice is sent. The dropped frame gives no
+``stat_frame_done`` pulse, and the back end starts the next frame's state
+(slice count, step, credit, configuration) at that frame's first slice.
 
 3.6 Fill word
 -------------
@@ -618,19 +620,19 @@ domain's internal reset asserts once every neighbour has acknowledged, and
 releases when the raw reset's release has passed the domain's synchronizer.
 A neighbour ends its flush once it sees the request drop, and the domain's own
 port resumes after the neighbours' acknowledges have dropped. The interface
-description gives the bounds of each step in clock edges. No logic changes state in one
-domain on the edge of another domain's clock or reset, and no port accepts a
-transfer while the logic behind it, on either side of a FIFO, is in reset or
-flushing. All three clocks must run while any reset is used, all three raw resets must
-be asserted together at power-up, and a raw reset must stay released for at
-least 120 ns before it is asserted again.
+specification (section 6.5) gives the bounds of each step in clock edges and
+the spacing that a raw reset must keep before it is asserted again. No logic
+changes state in one domain on the edge of another domain's clock or reset,
+and no port accepts a transfer while the logic behind it, on either side of a
+FIFO, is in reset or flushing. All three clocks must run while any reset is
+used, and all three raw resets must be asserted together at power-up.
 
 ========================  ===========================================================
 Reset alone               Effect
 ========================  ===========================================================
 ``mem_rst_n``             input FIFO flushed, frame in progress dropped (section 3.5)
-``tx_rst_n``              output FIFO flushed; the core discards its output until
-                          the first slice of the next frame
+``tx_rst_n``              output FIFO flushed, output resumed with the first slice
+                          of a frame (interface specification, section 6.5)
 ``core_rst_n``            both FIFOs flushed, configuration to reset values; a slice
                           being sent on ``out_data`` is completed with zero words
 ========================  ===========================================================
@@ -761,8 +763,8 @@ frame's last slice. It gives the rate controller ``of_next_base``, the address
 of the next slice's header. The output FIFO gives back ``of_rd_ptr[9:0]`` (the
 read side's pointer, synchronized) and ``of_flush``, high while the read side
 is in reset or flushing. During ``of_flush`` the packer returns its pointer to
-the read pointer and discards its output until the first slice of the next
-frame.
+the read pointer and discards its output until the first slice of a frame
+whose slice start reaches it after ``of_flush`` has fallen.
 
 12 Floorplan
 ============
