@@ -178,7 +178,7 @@ final: $(BUILD_DIR)/final.odb
 
 # Fill, then hold repair on the routed and extracted database, one mode
 # a session, each with its own incremental route.
-$(HASH)/final: $(CONFIG) $(LIBRARY) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/venc/final.tcl flow/venc/eco.tcl $(BUILD_DIR)/8_route.odb FORCE
+$(HASH)/final: $(CONFIG) $(LIBRARY) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/venc/final.tcl flow/venc/eco.tcl flow/venc/scale_spef.py $(BUILD_DIR)/8_route.odb FORCE
 	$(call content_hash,$(shell openroad -version))
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(HASH)/final

@@ -168,6 +168,9 @@ set macro_gate_at_pin  0
 # Setup repair on the routed database, off when empty
 set eco_setup_margin   ""
 
+# Capacitance factor of each corner's extraction, none when empty
+set eco_cap_scale      {}
+
 # ======================================================================
 # Speed grade
 # ======================================================================

@@ -44,8 +44,18 @@ set_dont_use $dont_use_cells
 
 # The stage before wrote its extraction. Extracting here would leave
 # wires that the detailed router then refuses as non-orthogonal.
-read_spef -corner slow $build_dir/$stage_in.spef
-read_spef -corner fast $build_dir/$stage_in.spef
+# Where the settings give a factor for a corner, its capacitance is
+# scaled as sign-off scales its own extraction, so that the repairs see
+# the slack that sign-off will read.
+foreach corner {slow fast} {
+  set spef $build_dir/$stage_in.spef
+  if {[dict exists $eco_cap_scale $corner]} {
+    set scaled $build_dir/${stage_in}_${mode}_$corner.spef
+    exec python3 flow/venc/scale_spef.py $spef $scaled [dict get $eco_cap_scale $corner] >@ stdout
+    set spef $scaled
+  }
+  read_spef -corner $corner $spef
+}
 
 file mkdir $report_dir
 set report [open $report_dir/10_eco_$mode.txt w]

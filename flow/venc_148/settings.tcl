@@ -37,3 +37,10 @@ set macro_gate_at_pin  1
 # Sign-off's slow extraction read -0.070 ns on clock-gate enables that
 # the flow's nominal extraction passed in the first build.
 set eco_setup_margin   0.15
+
+# Sign-off scales its extracted capacitance by 1.12 at the slow corner
+# and 0.88 at the fast one. In the second build the flow's nominal
+# extraction read +0.182 ns on input FIFO read-pointer paths that
+# sign-off failed by 0.286 ns, so the routed repairs read the same
+# factors.
+set eco_cap_scale      {slow 1.12 fast 0.88}
