@@ -25,6 +25,8 @@ module venc_tb;
   localparam real RELEASE_NS   = 600.0;
   localparam real STALL_NS     = 100000.0;
   localparam real DRAIN_NS     = 12000.0;
+  localparam real RESUME_NS    = 368.0;
+  localparam real CORE_HOLD_NS = 1600.0;
 
   localparam int  RESET_CYCLES = 64;
   localparam int  SLICE_BEATS  = 1024;
@@ -127,6 +129,7 @@ module venc_tb;
   bit    reencode_reset = 1'b0;
   bit    fill_gaps      = 1'b0;
   bit    fill_backlog   = 1'b0;
+  int    words_waiting  = 0;
 
   // ======================================================================
   // Case files
@@ -214,6 +217,8 @@ module venc_tb;
   real         ready_release_ns    = 0.0;
   bit          ready_release_set   = 1'b0;
   bit          output_stalled      = 1'b0;
+  int          stop_words_left     = 0;
+  bit          flush_check         = 1'b0;
   bit          inside_slice        = 1'b0;
   int          words_left          = 0;
   int          word_in_slice       = 0;
@@ -764,6 +769,7 @@ module venc_tb;
         expect_index     = 1;
         await_first      = 1'b0;
         watch_first      = 1'b0;
+        flush_check      = 1'b0;
         output_disturbed = 1'b0;
         stream_slice     = 0;
         timing_open      = 1'b1;
@@ -827,6 +833,14 @@ module venc_tb;
       hold_pending = out_valid && !out_ready && tx_rst_n;
       hold_data    = out_data;
 
+      // After a core_clk reset only the slice already started may be
+      // offered, until the first slice of the next frame.
+      if (flush_check && out_valid && !inside_slice && (!core_rst_n || !out_data[31])) begin
+        fail($sformatf("slice %0d: header 0x%08h offered after the core_clk reset, where closed slices that had not started must be flushed",
+                       slices_seen, out_data));
+        flush_check = 1'b0;
+      end
+
       // transfer
       if (out_valid && !tx_rst_n && $realtime - tx_fall_ns > 5.0 * tx_period)
         fail("out_valid high while the tx_clk reset is asserted");
@@ -837,6 +851,12 @@ module venc_tb;
       end else if (inside_slice && out_ready && !output_disturbed) begin
         fail($sformatf("slice %0d word %0d: out_valid low inside a slice while out_ready is high", slices_seen - 1,
                        word_in_slice));
+      end
+
+      // sink stop with words of the slice left
+      if (stop_words_left > 0 && inside_slice && words_left == stop_words_left) begin
+        output_stalled  = 1'b1;
+        stop_words_left = 0;
       end
 
       if (out_valid && !ready_release_set && ready_mode == READY_HELD) begin
@@ -1157,9 +1177,32 @@ module venc_tb;
       fail($sformatf("%0d of the %0d slices before the re-encode were timed", timed_exact, needed));
   endtask
 
+  // The frame closes whole in the output FIFO behind a stopped sink. The
+  // sink then takes its first slice and stops again with words_waiting
+  // words left in the output register and skid buffer. With one or two
+  // left, the read side has already read the next slice's header.
+  task automatic stall_slice();
+    while (done_count < 1)
+      @(posedge bench_tx_clk);
+    repeat (16) @(posedge bench_tx_clk);
+    stop_words_left = words_waiting;
+    output_stalled  = 1'b0;
+
+    while (!output_stalled)
+      @(posedge bench_tx_clk);
+    repeat (8) @(posedge bench_tx_clk);
+    $display("bench: out_ready held low from %0.1f ns, %0d words of slice %0d left", $realtime, words_left,
+             slices_seen - 1);
+    if (slices_seen != 1 || !inside_slice || words_left != words_waiting)
+      fail($sformatf("the sink stopped in slice %0d with %0d words left, not in slice 0 with %0d", slices_seen - 1,
+                     words_left, words_waiting));
+  endtask
+
   task automatic domain_reset();
     if (reencode_reset) begin
       aim_reencode();
+    end else if (words_waiting > 0) begin
+      stall_slice();
     end else begin
       forever begin
         @(posedge bench_tx_clk);
@@ -1204,11 +1247,22 @@ module venc_tb;
       core_rst_n       = 1'b0;
       core_fall_ns     = $realtime;
       output_disturbed = 1'b1;
+      flush_check      = words_waiting > 0;
       if (inside_slice)
         zero_fill_allowed = 1'b1;
-      repeat (8) @(posedge bench_tx_clk);
-      output_stalled = 1'b0;
-      repeat (RESET_CYCLES) @(posedge bench_core_clk);
+
+      // The stalled sink resumes 368 ns into the reset, well after the
+      // tx_clk side has seen it. The reset lasts 1.6 us, so a slice sent in
+      // error would start inside it and end after the release.
+      if (words_waiting > 0) begin
+        #(RESUME_NS);
+        output_stalled = 1'b0;
+        #(CORE_HOLD_NS - RESUME_NS);
+      end else begin
+        repeat (8) @(posedge bench_tx_clk);
+        output_stalled = 1'b0;
+        repeat (RESET_CYCLES) @(posedge bench_core_clk);
+      end
       @(negedge bench_mem_clk);
       core_rst_n          = 1'b1;
       input_release_edge  = mem_edges;
@@ -1358,16 +1412,17 @@ module venc_tb;
   // every case starts from core_rst_n.
   task automatic plan_run(input string name);
     case (name)
-      "config":     plan = '{"config_midframe", "min_budget", "bad_packet"};
-      "backlog":    plan = '{"dense_backlog", "reencode_backlog", "long_codes"};
-      "reencode":   plan = '{"reencode_fit", "reencode_miss"};
-      "credit":     plan = '{"credit", "credit_out"};
-      "reset_mem":  plan = '{"reset_mem", "reset_mem_reencode"};
-      "reset_tx":   plan = '{"reset_tx", "reset_tx_reencode"};
-      "reset_core": plan = '{"reset_core", "reset_core_reencode"};
-      "fill":       plan = '{"fill_words", "fill_full"};
-      "fill_reset": plan = '{"reset_mem_fill", "reset_tx_fill", "reset_core_fill"};
-      default:      plan = '{name};
+      "config":      plan = '{"config_midframe", "min_budget", "bad_packet"};
+      "backlog":     plan = '{"dense_backlog", "reencode_backlog", "long_codes"};
+      "reencode":    plan = '{"reencode_fit", "reencode_miss"};
+      "credit":      plan = '{"credit", "credit_out"};
+      "reset_mem":   plan = '{"reset_mem", "reset_mem_reencode"};
+      "reset_tx":    plan = '{"reset_tx", "reset_tx_reencode"};
+      "reset_core":  plan = '{"reset_core", "reset_core_reencode", "reset_stall_1", "reset_stall_2", "reset_stall_3"};
+      "reset_stall": plan = '{"reset_stall_1", "reset_stall_2", "reset_stall_3"};
+      "fill":        plan = '{"fill_words", "fill_full"};
+      "fill_reset":  plan = '{"reset_mem_fill", "reset_tx_fill", "reset_core_fill"};
+      default:       plan = '{name};
     endcase
   endtask
 
@@ -1386,6 +1441,7 @@ module venc_tb;
     slice_pauses   = 1'b0;
     fill_gaps      = 1'b0;
     fill_backlog   = 1'b0;
+    words_waiting  = 0;
 
     case (name)
       "workload":         measure = 1'b1;
@@ -1430,6 +1486,11 @@ module venc_tb;
         post_case    = "fill_post";
         reset_domain = name.substr(6, name.len() - 6);
       end
+      "reset_stall_1", "reset_stall_2", "reset_stall_3": begin
+        main_case     = "reencode_backlog";
+        reset_domain  = "core";
+        words_waiting = name.substr(12, 12).atoi();
+      end
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_run();
@@ -1472,7 +1533,9 @@ module venc_tb;
 
     // sink
     ready_release_set  = 1'b0;
-    output_stalled     = 1'b0;
+    output_stalled     = words_waiting > 0;
+    stop_words_left    = 0;
+    flush_check        = 1'b0;
     inside_slice       = 1'b0;
     words_left         = 0;
     word_in_slice      = 0;
