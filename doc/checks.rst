@@ -115,8 +115,6 @@ Check                      Bad input                                            
                            also removed
 ``formal/survivor13``      the slice buffer with ``A_REN`` stuck at 0 in its proof       1
 ``check_floorplan.tcl``    placed copies with one spare-cell fault each (section 10.1)   1
-``base_digest.py``         release 1.3's routed database with one flop moved one site    1
-                           (section 11.1)
 ``power_dump.sh``          with ``ACTIVITY_ONLY=1``, a full-load log with a data         2
                            mismatch among its pass-timing lines (section 12.4)
 ``power_report.py``        with ``--full-activity-only``, a full-load log without the    2
@@ -217,11 +215,19 @@ Run                             Scenarios                   Stimulus and purpose
                                 ``reset_core_reencode``     of ``reencode_miss``
 ``test=capture``                ``capture``                 ``reencode_backlog`` in scan capture, every domain on
                                                             ``scan_clk``, full input rate, ``out_ready`` high
+``test=fill``                   ``fill_words``,             fill words outside packets and in a packet's payload, unknown
+                                ``fill_full``               types beside them, then runs of 3,000 and 1,000 fill words
+                                                            that fill the input FIFO and must pass one a cycle
+``test=fill_reset``             ``reset_mem_fill``,         the resets of ``reset_mem``, ``reset_tx`` and ``reset_core``,
+                                ``reset_tx_fill``,          each followed by ``fill_post``, whose beat in the first cycle
+                                ``reset_core_fill``         after the release is a fill word
 ==============================  ==========================  ===============================================================
 
 A scenario can be played alone with ``+test=NAME``, except ``credit`` and
 the three workload resets, whose names open the runs of the same name.
-After each domain reset the scenario goes on with ``reset_post``. The port
+After each domain reset the scenario goes on with ``reset_post``, or with
+``fill_post`` in ``test=fill_reset``. Every ``stat_overflow`` pulse must
+follow a word, packet or frame that the stream syntax drops. The port
 checks are those of section 6.5 of the block interface: no beat accepted
 and no word sent while a reset stands behind the port, slices kept whole on
 ``out_data``, the beat offered in the first cycle after the release taken
@@ -292,6 +298,8 @@ Scenario              Exact slices  Bounded slices  Exact frames  Bounded frames
 ``credit_out``        4             0               0             0
 ``random``            0             31              0             3
 ``capture``           1             0               0             0
+``fill_words``        0             5               0             2
+``fill_full``         0             7               0             1
 ====================  ============  ==============  ============  ==============
 
 The largest difference in an exact slice check is 1.5 cycles, and every
@@ -670,8 +678,8 @@ A vote that ends in a tie accepts either clock. The line of every spare
 flop that is not on ``core_clk``, or that fails, names its clock and the
 clocks of its 8 neighbours.
 
-The check takes about 20 s. On the placed database of the release 1.4 base
-(run rel8, commit ``e831a16``) it reports 91 complete clusters, 19,483 um2
+The check takes about 20 s. On the placed database of release 1.4 (run
+rel8, commit ``e831a16``) it reports 91 complete clusters, 19,483 um2
 of spares (1.99%), a placed utilization of 55.1% with the spares against
 53.0% at the floorplan, a reach of 185.7 um (155.9 um within the band),
 199.1 um to the nearest ``sg13g2_xor2_1`` and 88, 1 and 2 spare flops on
@@ -681,7 +689,8 @@ which the insertion lays out a cluster. The spares are fixed once legal,
 so the routed database of that build gives the same reach and spread. In
 the first build with spares (run rel7), which did not fix them, the later
 legalizations moved them up to 44.0 um and the routed database failed
-``spares/spread`` at 201.1 um. CI and ``make own-checks`` run it on the placed database, and the sign-off of the fill word change runs it on the changed routed database with ``SPARES_USED`` set to the number of spares that the change uses.
+``spares/spread`` at 201.1 um. CI and ``make own-checks`` run it on the
+placed database.
 
 10.1 Failure tests
 ------------------
@@ -735,9 +744,12 @@ seven of the spare-cell items.
 A change in metal only must fit the base that was released, so its build
 stops when the rebuilt base differs from the released one.
 ``scripts/base_digest.py`` writes a digest of the placement and fill of a
-routed database, and compares a database with a committed digest. The
-fragment ``scripts/digest.mk`` gives the two targets below, with the
-variables ``DATABASE`` (default ``build/venc/final.odb``) and ``DIGEST``
+routed database, and compares a database with a committed digest. It served
+the fill word change of release 1.4 and is outside the build, sign-off and
+CI. It runs at commit ``9b278bb``, whose Makefile includes the fragment
+``scripts/digest.mk`` and whose ``make fill-word-signoff`` checks the base
+before the change is built. The fragment gives the two targets below, with
+the variables ``DATABASE`` (default ``build/venc/final.odb``) and ``DIGEST``
 (default ``eco/fill_word/base_digest.txt``).
 
 =====================  ==================================================================
@@ -800,10 +812,10 @@ The grade ``venc_148`` (block specification, section 16) is judged by the
 same scripts on its own layout in ``build/venc_148`` and on its own
 sign-off output in ``build/signoff/venc_148``. Three scripts take the
 grade's figures from settings that make passes. Without those settings
-they behave as for release 1.4. The table below gives the settings.
+they behave as for the release. The table below gives the settings.
 
 ===================  ========================  ==================  ==================================
-Script               Setting                   Release 1.4         Grade
+Script               Setting                   Release             Grade
 ===================  ========================  ==================  ==================================
 ``power_dump.sh``    ``DESIGN``                ``design.json``     ``venc_148/design.json``
 ``power_dump.sh``    ``ACTIVITY_ONLY``         unset, empty or 0   1
@@ -890,9 +902,10 @@ so that the views of one build are never held to the period of another.
 
 No routed layout of either build was available when the scripts were
 changed. The activity runs were therefore made on the grade's trial
-synthesis (``build/trial148/1_synth.v``, the fill word's RTL synthesized at
-6.734 ns), with the commands below and the results in the table after
-them. Each Verilator build took about 220 s on 2 cores.
+synthesis (``build/trial148/1_synth.v``, the RTL of release 1.4 with the
+fill word's patch, synthesized at 6.734 ns), with the commands below and
+the results in the table after them. Each Verilator build took about 220 s
+on 2 cores.
 
 .. code-block:: sh
 

@@ -14,7 +14,7 @@ Each finding was worked as a concrete case, and the specification now carries
 the fix. No target was eased. The table below lists the findings with the
 test or run that covers each. Bench scenarios are named by their ``test``
 argument, which plays the scenario alone. The sign-off bench plays every
-scenario within one of its ten runs, as the checks document lists.
+scenario within one of its runs, as the checks document lists.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +451,7 @@ and apart from the rows S1 to S5 of section 2.
      - Each spare flop takes the ungated clock of the domain that most of
        its 8 nearest functional flops use (specification, section 12.5).
      - ``spares/clock`` of the floorplan check in CI. On the placement of
-       the release 1.4 base (run rel8), 88 spare flops are on ``core_clk``, 1 on
+       release 1.4 (run rel8), 88 spare flops are on ``core_clk``, 1 on
        ``mem_clk`` and 2 on ``tx_clk``. It fails on a copy with one flop
        moved to ``tx_clk`` (checks document, section 10.1).
    * - S2
@@ -462,9 +462,10 @@ and apart from the rows S1 to S5 of section 2.
      - serious
      - The change is built only on a base whose placement and fill match a
        digest recorded from the released base.
-     - ``make check-base-digest``, which runs in the change's sign-off. It
-       fails on release 1.3's routed database with one flop moved one site
-       (checks document, section 11.1).
+     - ``make check-base-digest``, which ran in the change's sign-off of
+       release 1.4 (runs rel8 and rel9) and runs at commit ``9b278bb``,
+       outside the build. It fails on release 1.3's routed database with
+       one flop moved one site (checks document, section 11.1).
    * - S3
      - The plan put every cell within 110 um of a cluster at a pitch of
        150 um, but a cell at the centre of a grid square is 150 um
@@ -476,9 +477,9 @@ and apart from the rows S1 to S5 of section 2.
        12.5).
      - ``spares/reach`` and ``spares/spread`` of the floorplan check in CI:
        185.7 um to a cluster and 199.1 um to the nearest spare of each type
-       on the placed and the routed database of the release 1.4 base (run
-       rel8). Both fail with the south-west cluster removed. In the first
-       build with spares ``spares/spread`` failed at 201.1 um on the routed
+       on the placed and the routed database of release 1.4 (run rel8).
+       Both fail with the south-west cluster removed. In the first build
+       with spares ``spares/spread`` failed at 201.1 um on the routed
        database, because the later legalizations moved spares up to 44.0
        um, and the spares are now fixed once legal.
    * - S4
@@ -491,8 +492,9 @@ and apart from the rows S1 to S5 of section 2.
        placed utilization with spares is given beside it (specification,
        section 12.5).
      - ``spares/clusters`` and ``spares/cells`` of the floorplan check in
-       CI, which also prints the spare area (19,483 um2, 1.99%) and the
-       placed utilization (55.1% with spares against 53.0%).
+       CI, which also prints the spare area and the placed utilization
+       (19,483 um2 or 1.99%, and 55.1% with spares against 53.0%, in
+       release 1.4, run rel8).
    * - S5
      - The seven type bits also feed the configuration registers. Removing
        and rerouting those nets to tap them would redraw their upper layers
@@ -500,8 +502,9 @@ and apart from the rows S1 to S5 of section 2.
      - minor
      - A net that only gains a load keeps its wires where the tools allow,
        and the new branches use the lowest layers that route.
-     - ``frozen`` of the change's sign-off, whose layer list names the six
-       unchanged layers (Via4 to TopMetal2), passed in run rel8. The
+     - ``frozen`` of the change's sign-off of release 1.4, whose layer list
+       names the six unchanged layers (Via4 to TopMetal2), passed in run
+       rel8. It runs at commit ``9b278bb``, outside the build. The
        change's run record names the masks that change (Metal1 to Metal4,
        Via1 to Via3): every support net kept all of its shapes and gained a
        branch, and Metal4 was needed because a Metal3-only route left one
@@ -514,12 +517,15 @@ and apart from the rows S1 to S5 of section 2.
      - A nine-cell patch on spares of clusters 73 and 74, derived from the
        changed synthesis and proven by SAT, routed with every other wire
        held (change record, ``runs/fill-word-change.rst``).
-     - The change's sign-off in run rel8: ``equiv`` against the changed
+     - The change's sign-off of release 1.4 in run rel8, which runs at
+       commit ``9b278bb`` outside the build: ``equiv`` against the changed
        synthesis, ``frozen`` with no cell added, removed, moved or
        resized, the twelve bench runs of the changed copy (``test=fill``
        and ``test=fill_reset`` among them) on the RTL and both netlists,
        the fault ``fill_word_pulses`` and the fault ``base_moved_cell``,
-       and every own check on the changed database.
+       and every own check on the changed database. The block's own
+       sign-off covers the fill word with ``test=fill``,
+       ``test=fill_reset`` and the fault ``fill_word_pulses``.
 
 7 Review of the 148.5 MHz grade
 ===============================

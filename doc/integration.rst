@@ -26,9 +26,9 @@ margins of the views come from the release runs named beside them (release
 marked rel8 come from an earlier build of release 1.4 whose GDS files,
 views and reports run rel9 reproduced), whose databases are built from the
 same synthesized netlist with the clock trees of specification section
-13.2. Release 1.4 adds spare cells, and its changed layout, which is the
-one handed off, adds the fill word in the metal and via layers (section
-9.1).
+13.2. Release 1.5 is a new layout in every layer (section 9.1), and no run
+of it has given figures yet, so every layout figure below comes from the
+earlier run named beside it.
 
 2 Outline
 =========
@@ -126,12 +126,11 @@ Clock         Views, slow ns   Views, typ ns    Views, fast ns   Insertion, repo
 ``scan_clk``  2.103 to 2.439                    0.914 to 1.070   2.654                   0.351
 ============  ===============  ===============  ===============  ======================  ======================
 
-The figures come from the views and the clock tree report of the changed
-layout of release 1.4 (run rel8), and the base layout's are the same.
-Every domain meets the specification's 2.7 ns and 0.6 ns. ``scan_clk``
-reaches the registers of all three domains in modes ``shift`` and
-``capture``, with the same figures in both, and has views at the slow and
-fast corners only (section 9).
+The figures come from the views and the clock tree report of release 1.4
+(run rel8). Every domain meets the specification's 2.7 ns and 0.6 ns.
+``scan_clk`` reaches the registers of all three domains in modes ``shift``
+and ``capture``, with the same figures in both, and has views at the slow
+and fast corners only (section 9).
 
 5 Port budgets
 ==============
@@ -301,8 +300,7 @@ test controller drives the following:
 The ten chains each lie within one functional domain. Bit ``i`` of
 ``scan_in`` and ``scan_out`` belongs to chain ``i``. The table below gives
 the chains of release 1.4 (run rel8), whose chain list holds 10,145 flops,
-91 of them spare flops (specification, section 12.5). Both layouts have the
-same chains.
+91 of them spare flops (specification, section 12.5).
 
 ======  ============  ======  ======================================
 Chain   Domain        Flops   Contents
@@ -328,8 +326,8 @@ The macros' contents are not loaded by a pattern, so their read data is
 unknown to pattern generation. It is captured by the input FIFO's
 ``head_data_q`` and ``spare_data``, by the output FIFO's ``out_data_q``,
 ``skid_head`` and ``skid_tail`` and, through its decode, its read-side
-pointer and count registers, and by the slice buffer's ``capture``
-register. The scan document gives the protocol in full.
+pointer, count and header-flag registers, and by the slice buffer's
+``capture`` register. The scan document gives the protocol in full.
 
 The shift timing views give ``scan_in`` setup and hold and ``scan_out``
 clock-to-output against ``scan_clk``, and the capture views give every
@@ -480,38 +478,23 @@ pin, so it reads with the block's netlist alone. The SRAM fast timing views
 are characterized at -55 C and are used at the fast corner of -40 C, so hold
 figures at the fast corner rest on them.
 
-9.1 Layouts of release 1.4 and their masks
-------------------------------------------
+9.1 Layout and masks
+--------------------
 
-Release 1.4 has two layouts with the same ports, outline and pins. The base
-layout holds the RTL of release 1.3 and 91 clusters of spare cells. The
-changed layout is the base layout with the fill word (interface, section
-2.2) made in the metal and via layers alone: nine spare gates of two
-clusters beside the parser are joined to the parser's overflow register and
-the input FIFO's head register, and 26 nets are routed or rerouted on
-Metal1 to Metal4 (run rel8). The table below gives the masks of each
-layout.
+Release 1.5 has one layout, built by make from the block's own sources and
+judged by one sign-off configuration. Its RTL holds the fill word and meets
+the output FIFO's flush rule on a core reset (interface specification,
+sections 2.2 and 6.5). The layout keeps the spare-cell clusters of
+specification section 12.5 for a later change in the metal and via layers.
+It is placed and routed afresh, so every mask differs from those of release
+1.4. The parent must take the GDS, LEF, timing models, netlist, SPEF and SDC
+of release 1.5 together, and must not combine any of them with a view of
+release 1.4.
 
-=========================================  =================  ==================
-Masks                                      Base layout        Changed layout
-=========================================  =================  ==================
-base layers (wells, diffusion, poly,       base               same as base
-contacts) and the cell placement
-Metal1, Via1, Metal2, Via2, Metal3,        base               changed
-Via3, Metal4
-Via4, Metal5, TopVia1, TopMetal1,          base               same as base
-TopVia2, TopMetal2
-=========================================  =================  ==================
-
-Each layout has its own set of the views of the table above, written by
-``make views`` from its own database (``build/venc/views`` for the base
-and ``build/fill_word/views`` for the changed layout). The changed layout
-is the one handed off, so the parent reads the changed layout's GDS, LEF,
-timing models, netlist, SPEF and SDC together. The base layout's views
-describe a block whose masks are those of the base column, and serve only
-to compare the two. The sign-off of the change checks with its [frozen]
-table that the placement, fill, pins, outline, clock tree and the six
-unchanged layers equal those of the base.
+In release 1.4 the fill word was a change in the metal and via layers on
+that release's spare cells. Its patches, scripts and sign-off configuration
+are kept in ``eco/fill_word/`` outside the build, and they run at commit
+``9b278bb`` (``make fill-word-signoff``).
 
 10 SRAM test pins
 =================
@@ -613,7 +596,7 @@ The grade is a layout of its own. Its die is 2,098.08 x 1,398.60 um
 same edges, in the same groups and order, and on the same layers as those of
 section 3, and the macros stand in the same arrangement. The spans along the
 edges move with the outline, so the grade's LEF gives each pin's position.
-Release 1.4's outline of section 2 and the grade's outline are not
+The release's outline of section 2 and the grade's outline are not
 interchangeable in the parent's floorplan.
 
 12 What was not checked

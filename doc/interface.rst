@@ -86,25 +86,21 @@ A control word has the fields in the table below.
 Bits   Field
 =====  ==================================================================
 31     1
-30:24  type: 0x01 start of frame, 0x02 packet header, 0x03 fill word in
-       the changed layout of release 1.4
+30:24  type
 23:0   ignored
 =====  ==================================================================
 
-Release 1.4 has two layouts with the same ports. The base layout keeps the
-function of release 1.3. The changed layout is made from it in the metal and
-via layers alone and adds the fill word. The table below gives each type of
-control word in the two layouts, with the pulses that it gives on
-``stat_overflow``.
+The table below gives each type of control word outside a packet, with the
+pulses that it gives on ``stat_overflow``.
 
-=====  =================================  =================================
-Type   Base layout                        Changed layout
-=====  =================================  =================================
-0x01   start of frame                     start of frame
-0x02   packet header                      packet header
-0x03   unknown, dropped with one pulse    fill word, dropped with no pulse
-other  unknown, dropped with one pulse    unknown, dropped with one pulse
-=====  =================================  =================================
+=====  =================================
+Type   Meaning
+=====  =================================
+0x01   start of frame
+0x02   packet header
+0x03   fill word, dropped with no pulse
+other  unknown, dropped with one pulse
+=====  =================================
 
 A fill word takes one beat and one entry of the input FIFO like any other
 word. The parser takes it in one ``core_clk`` cycle, so a run of fill words
@@ -129,7 +125,7 @@ sample before the first start of frame         dropped                          
 sample after a frame's last sample             dropped until the next start of frame    no
 start of frame before the current frame's end  current frame dropped, new frame starts  one pulse
 control word of unknown type                   dropped, a frame in progress goes on     one pulse
-fill word, changed layout                      dropped, a frame in progress goes on     no
+fill word                                      dropped, a frame in progress goes on     no
 =============================================  =======================================  =================
 
 When a frame is dropped, it gives no ``stat_frame_done`` pulse. Every slice
@@ -212,7 +208,7 @@ Port                 Pulse for each
 ===================  ===========================================================
 ``stat_frame_done``  frame whose last slice header is written to the output FIFO
 ``stat_overflow``    dropped packet, dropped control word and dropped frame, but
-                     no fill word of the changed layout (section 2.2)
+                     no fill word (section 2.2)
 ===================  ===========================================================
 
 A frame is done when its last slice is closed in the output FIFO, before that
@@ -454,12 +450,14 @@ The third table is for ``core_rst_n``.
      - low
      - low until new events
 
-A slice that is being sent when the ``tx_clk`` side sees the request keeps its
-length of ``budget_words`` words. From some word on, all of its remaining
-words are zero, and the words before that are its own. Closed slices that have
-not started are flushed. The configuration returns to its reset values, and
-the parser waits for a start of frame. A beat offered in the first cycle after
-the release waits for ``in_ready`` and is then taken once.
+A slice is being sent from the cycle in which its header is first offered
+(``out_valid`` high with the header on ``out_data``). A slice that is being
+sent when the ``tx_clk`` side sees the request keeps its length of
+``budget_words`` words. From some word on, all of its remaining words are
+zero, and the words before that are its own. Every closed slice whose header
+has not been offered by then is flushed. The configuration returns to its
+reset values, and the parser waits for a start of frame. A beat offered in the
+first cycle after the release waits for ``in_ready`` and is then taken once.
 
 Resets may overlap in any order and combination, and each domain acknowledges
 its neighbours' requests while it is itself in reset, so any overlap

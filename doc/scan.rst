@@ -73,14 +73,15 @@ moved to stand just ahead of its own second stage, and a cut that would fall
 after a first stage is moved one flop earlier. No chain ends on a first
 stage.
 
-On the current placed database the stitches add up to 404 mm, or 39 um a
-stitch on average, of which 60 mm are the 142 steps from one group to the
-next. Groups are spread across the core, because their flops sit beside the
-logic that they serve. The distances from each flop to the nearest flop of
-its own group add up to 218 mm, against 95 mm to the nearest flop of any
-group, so the grouping roughly doubles the scan wiring. The steps between
-groups join flops behind different gates, and hold repair in shift mode
-covers the skew across them.
+On the placed database on which the stitching was first run, whose
+``core_clk`` chains held 1,249 or 1,250 flops, the stitches added up to
+404 mm, or 39 um a stitch on average, of which 60 mm were the 142 steps from
+one group to the next. Groups are spread across the core, because their
+flops sit beside the logic that they serve. The distances from each flop to
+the nearest flop of its own group added up to 218 mm, against 95 mm to the
+nearest flop of any group, so the grouping roughly doubles the scan wiring.
+The steps between groups join flops behind different gates, and hold repair
+in shift mode covers the skew across them.
 
 3 Lockup latches
 ================
@@ -191,7 +192,8 @@ Macro                          Registers that capture its read data
 input FIFO                     ``u_in_fifo.head_data_q``, ``u_in_fifo.spare_data``
 output FIFO                    ``u_out_fifo.out_data_q``, ``skid_head``, ``skid_tail``, and through
                                its decode ``read_ptr``, ``read_gray``, ``words_left``, ``code_left``,
-                               ``phase``, ``zero_fill``, ``flight_zero``
+                               ``phase``, ``zero_fill``, ``flight_zero``, ``flight_header``,
+                               ``skid_head_header``, ``skid_tail_header``
 slice buffer (four macros)     ``u_slice_buf.capture``
 =============================  ======================================================================
 

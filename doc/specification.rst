@@ -82,8 +82,8 @@ Bits        Field
 A control word has bit 31 set and its type in bits 30:24. Type 0x01 is a start
 of frame and type 0x02 opens a configuration packet. The other bits of a start
 of frame are ignored. A control word of any other type is dropped and reported
-on ``stat_overflow``, except type 0x03 in the changed layout of release 1.4,
-which is the fill word of section 3.6.
+on ``stat_overflow``, except type 0x03, which is the fill word of section
+3.6.
 
 3.2 Sample order
 ----------------
@@ -184,8 +184,8 @@ start of frame that arrives before the last sample of the current frame drops
 that frame, even when none of its samples has arrived, and is reported on
 ``stat_overflow``. A control word of unknown type inside a frame is dropped and
 reported, and the frame goes on. A fill word inside a frame is dropped in the
-same way, and is reported only in the base layout (section 3.6). A reset of
-``mem_clk`` alone also drops the frame in progress.
+same way without a report (section 3.6). A reset of ``mem_clk`` alone also
+drops the frame in progress.
 
 When a frame is dropped, the DCT discards its partial macroblock and the slice
 it was filling. The slices that it has already written whole into the slice
@@ -200,25 +200,13 @@ leaves it free whether that slice is sent. The dropped frame gives no
 3.6 Fill word
 -------------
 
-Release 1.4 is built in two layouts with the same ports. The base layout holds
-the RTL of release 1.3 and adds spare cells. The changed layout is the base
-layout with a change in the metal and via layers alone, which makes type 0x03
-the fill word. The table below gives the outcome of a type 0x03 word outside a
-packet in each layout.
-
-====================================  =========================  =================
-Layout                                Type 0x03 word             ``stat_overflow``
-====================================  =========================  =================
-release 1.3, base layout of 1.4       unknown type, dropped      one pulse
-changed layout of 1.4                 fill word, dropped         none
-====================================  =========================  =================
-
 A fill word has bit 31 set and type 0x03 in bits 30:24, and bits 23:0 are
-ignored. The parser drops it wherever it takes one outside a packet: before
-the first start of frame, between frames, right after a start of frame and
-between the samples of a frame, which then goes on. Every other unknown type
-still gives one pulse, and the 35 words after a packet header are payload
-whatever their bits, so a payload word with the fill type is taken as payload.
+ignored. The parser drops it without a report wherever it takes one outside a
+packet: before the first start of frame, between frames, right after a start
+of frame and between the samples of a frame, which then goes on. Every other
+unknown type gives one pulse, and the 35 words after a packet header are
+payload whatever their bits, so a payload word with the fill type is taken as
+payload.
 
 A fill word takes one beat of the input stream and one entry of the input FIFO
 like any other word, and the parser takes it in one ``core_clk`` cycle. A run
@@ -227,12 +215,9 @@ between the samples of a frame takes a parser cycle that the samples behind it
 would otherwise have used. A start of frame that waits at the head of the FIFO
 holds the fill words behind it, as it holds samples.
 
-In the RTL the change is one term of the parser's overflow condition: the pop
-of an unknown type reaches ``stat_overflow`` only when the type is not 0x03.
-No flop is added, so the clock trees and scan chains of the base stay as they
-are. The change is kept as patches of the RTL, the reference model and the
-testbench in ``eco/fill_word/``, which make applies to a copy of the base's
-sources, so that the base still builds from its own sources.
+In the RTL the fill word is one term of the parser's overflow condition, which
+leaves out the pop of an unknown type when that type is ``TYPE_FILL``
+(``venc_pkg``).
 
 4 Transform
 ===========
@@ -574,23 +559,32 @@ and then sends zero words up to the budget, so padding costs no write cycles.
 ``out_ready`` enables a two-word skid buffer in front of the output register,
 so the stream moves a word every ``tx_clk`` cycle while ``out_ready`` is high.
 
+A word read from the macro passes a flight register on its way to the skid
+buffer. The read side reads the next slice's header as soon as the skid
+buffer has room, so while the link stalls, one to three words of the slice
+on the port can stand in the output register and the skid buffer ahead of a
+header that has been read but not offered. Every word in the flight register
+and the skid buffer therefore carries a flag that marks a header. When the
+core resets, a flagged header is dropped with the words behind it, and its
+slice is flushed like the other closed slices. Only the slice whose header
+has reached the output register is completed with zero words.
+
 9 Status
 ========
 
 ``stat_frame_done`` is high for one ``core_clk`` cycle when the closed-slice
 count of a frame's last slice increments. ``stat_overflow`` is high for one
-``core_clk`` cycle for each event in the table below, which gives both layouts
-of release 1.4 (section 3.6).
+``core_clk`` cycle for each event in the table below.
 
-==============================================================  ===============  ==============
-Event                                                           Base layout      Changed layout
-==============================================================  ===============  ==============
-packet dropped for a field outside its legal values             one pulse        one pulse
-control word of type 0x00 or 0x04 to 0x7F, outside a packet     one pulse        one pulse
-control word of type 0x03, outside a packet                     one pulse        none
-start of frame before the current frame's last sample           one pulse        one pulse
-frame or packet cut by a ``mem_clk`` reset                      one pulse        one pulse
-==============================================================  ===============  ==============
+==============================================================  ==========
+Event                                                           Pulses
+==============================================================  ==========
+packet dropped for a field outside its legal values             one
+control word of type 0x00 or 0x04 to 0x7F, outside a packet     one
+control word of type 0x03 (fill word), outside a packet         none
+start of frame before the current frame's last sample           one
+frame or packet cut by a ``mem_clk`` reset                      one
+==============================================================  ==========
 
 A ``mem_clk`` reset that cuts both a frame and a packet gives a single pulse.
 
@@ -1101,8 +1095,8 @@ the ``sg13g2_buf_2`` 0.17 ns, so on a path with less slack than the weak
 gates need, the cluster's ``sg13g2_buf_2`` drives the long wire.
 
 The floorplan check holds the placed block to these rules. The table below
-gives the figures of the placed database of the release 1.4 base (run rel8,
-commit ``e831a16``), and those of its routed database where they differ.
+gives the figures of the placed database of release 1.4 (run rel8, commit
+``e831a16``), and those of its routed database where they differ.
 Utilization counts the six macros and every standard cell.
 
 ==============================================  ==========================================
@@ -1482,7 +1476,7 @@ every pass is a full one.
 
 The grade ``venc_148`` runs ``core_clk`` at the camera's 148.5 MHz pixel clock
 (6.734 ns) for 1080p59.94 and 1080p60, without the 4/5 divider. Its function is
-that of release 1.4 with the fill word of section 3.6. The pass of 263
+that of the release at 118.8 MHz, fill word included. The pass of 263
 cycles, the fallback pass of 15 cycles, the loop of 7 cycles, the credit and
 every decision of the rate controller are those of sections 7.1 to 7.4, so the
 reference model and the test cases serve both grades.
@@ -1588,9 +1582,9 @@ other bank is read only when, at loop cycle 3, it is full and the output
 FIFO has room for the slice (section 8.3). Otherwise the quantizer waits for
 the swap as in section 5, and the pass after the wait reads every word
 itself, with its first slot in the cycle after the take, so its first word
-enters the quantizer one cycle later than in release 1.4. Release 1.4 makes
+enters the quantizer one cycle later than in the release. The release makes
 the same test at loop cycle 4, so a slice whose other bank becomes full in
-exactly that cycle waits in the grade and not in release 1.4.
+exactly that cycle waits in the grade and not in the release.
 
 The table below gives the signals between the slice buffer and the rate
 controller where they differ from section 11.4. The bank flags and
@@ -1688,8 +1682,8 @@ Cycle   Stage                                 Reads and held words
         the quantizer
 ======  ====================================  ===========================================
 
-The decision is registered at the edge that starts cycle 7, as in release
-1.4, and nothing in the fit test or the decision depends on a read. The
+The decision is registered at the edge that starts cycle 7, as in the
+release, and nothing in the fit test or the decision depends on a read. The
 reads before the decision only fill the capture registers and the read-ahead
 set, and the quantizer's input select chooses among the capture registers and
 the two held sets with registered selects.
@@ -1755,7 +1749,7 @@ count. Its restart takes 6 cycles in the grade's RTL, one fewer than the
 script's, and the margin below covers the difference. A frame fits when its last slice closes within 2,475,000 cycles
 of its first beat and its hold-off is at most 147,360 cycles, so that the
 next frame finds the block empty. The table below gives the latencies of the script, counted
-stage by stage in the RTL of release 1.4 with the two-cycle read slot of the
+stage by stage in the release's RTL with the two-cycle read slot of the
 grade.
 
 ==========  ======  ================================================================
@@ -1852,13 +1846,13 @@ because the quantizer cannot bank the waits before its slices.
 16.5 Bench runs of the grade
 ----------------------------
 
-The grade's sign-off bench is the bench of release 1.4 with the fill word's
-bench change, on the grade's RTL. The bench's pass timing and the figure
-``mb_cycles`` assume that the input at full rate delivers a beat in every
-``core_clk`` cycle, which holds only while ``core_clk`` is slower than
-``mem_clk``. Every run in which the bench times passes therefore carries the
-``core_clk`` period of release 1.4 (``+period_ns=8.417``) as its own, and the
-others run at 6.734 ns. The table below lists the runs.
+The grade's sign-off bench is the block's own bench on the grade's RTL. The
+bench's pass timing and the figure ``mb_cycles`` assume that the input at
+full rate delivers a beat in every ``core_clk`` cycle, which holds only while
+``core_clk`` is slower than ``mem_clk``. Every run in which the bench times
+passes therefore carries the release's ``core_clk`` period
+(``+period_ns=8.417``) as its own, and the others run at 6.734 ns. The table
+below lists the runs.
 
 ==========================  ==============  ==============================================
 Run                         ``core_clk``    Reason
@@ -1877,8 +1871,8 @@ Run                         ``core_clk``    Reason
 ``capture``                 40 ns           every domain on ``scan_clk`` (bench's own period)
 ==========================  ==============  ==============================================
 
-The first nine runs were seen to fail at 6.734 ns with the released RTL.
-In eight of them a slice of a full-rate run closes about 1,140 cycles after
+The first nine runs were seen to fail at 6.734 ns with the RTL of release
+1.4. In eight of them a slice of a full-rate run closes about 1,140 cycles after
 the one before, against the 1,052 of its passes, because the input sets the
 pace (section 16.4). In ``fill`` no fill word waits behind a full input FIFO,
 because a core faster than ``mem_clk`` never lets the FIFO fill. The reset
@@ -1894,7 +1888,7 @@ fails there, so the report takes only its activity.
 
 The grade carries the spare clusters of section 12.5, with the same cells,
 ties, clocks and scan chains. Their reach is derived again at 6.734 ns with
-the budget of release 1.4, 6% of the ``core_clk`` period for the wire that a
+the release's budget, 6% of the ``core_clk`` period for the wire that a
 change adds to reach a cluster, which is 0.40 ns here. The delays of the
 table in section 12.5 do not depend on the period. The weakest spare, the
 ``sg13g2_nand2_1``, adds 0.366 ns at a wire of 300 um and 0.491 ns at 400 um,
