@@ -561,7 +561,7 @@ so the stream moves a word every ``tx_clk`` cycle while ``out_ready`` is high.
 
 A word read from the macro passes a flight register on its way to the skid
 buffer. The read side reads the next slice's header as soon as the skid
-buffer has room, so while the link stalls, one to three words of the slice
+buffer has room, so while the link stalls, one or two words of the slice
 on the port can stand in the output register and the skid buffer ahead of a
 header that has been read but not offered. Every word in the flight register
 and the skid buffer therefore carries a flag that marks a header. When the
