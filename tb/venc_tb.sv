@@ -130,6 +130,8 @@ module venc_tb;
   bit    fill_gaps      = 1'b0;
   bit    fill_backlog   = 1'b0;
   int    words_waiting  = 0;
+  int    sweep_offset   = -1;
+  bit    sweep_stop     = 1'b0;
 
   // ======================================================================
   // Case files
@@ -236,6 +238,13 @@ module venc_tb;
   bit          hold_pending        = 1'b0;
   logic [31:0] hold_data           = '0;
   longint      words_received      = 0;
+  int          zero_slice          = -1;
+  int          zero_word           = 0;
+
+  // flush sweep
+  int          sweep_runs          = 0;
+  int          sweep_flights       = 0;
+  int          sweep_confirmed     = 0;
 
   // resets
   real         mem_fall_ns         = -1.0e9;
@@ -799,7 +808,9 @@ module venc_tb;
                          word_in_slice, word));
       end else if (word !== expected) begin
         if (zero_fill_allowed && word == 32'h0 && word_in_slice > 0) begin
-          zero_fill = 1'b1;
+          zero_fill  = 1'b1;
+          zero_slice = slices_seen - 1;
+          zero_word  = word_in_slice;
           $display("bench: slice %0d completed with zero words from word %0d of %0d", slices_seen - 1, word_in_slice,
                    slice_budget);
         end else
@@ -1198,9 +1209,40 @@ module venc_tb;
                      words_left, words_waiting));
   endtask
 
+  // The frame closes whole behind a stopped sink, as in stall_slice, and
+  // the sink then takes slice 0 at full rate. With sweep_stop it stops with
+  // the last word of slice 0 in the output register. At full rate slice 1's
+  // header is read at the edge before the one that takes that last word,
+  // and core_rst_n is placed so that the read side first acts on the flush
+  // sweep_offset edges after that read.
+  task automatic sweep_slice();
+    real read_ns;
+    real assert_ns;
+
+    while (done_count < 1)
+      @(posedge bench_tx_clk);
+    repeat (16) @(posedge bench_tx_clk);
+    stop_words_left = sweep_stop ? 1 : 0;
+    output_stalled  = 1'b0;
+
+    while (slices_seen == 0)
+      @(negedge bench_tx_clk);
+    read_ns = $realtime - tx_period / 2.0 + real'(slice_budget - 2) * tx_period;
+
+    // In simulation a synchronizer passes a change in two edges, so the
+    // request rises at the third core_clk edge after the assertion, and
+    // the read side acts on the flush at the fourth tx_clk edge after
+    // that. The assertion lies midway in the span that gives the same edge
+    // for every core_clk phase.
+    assert_ns = read_ns + real'(sweep_offset) * tx_period - 3.5 * tx_period - 2.5 * core_period;
+    #(assert_ns - $realtime);
+  endtask
+
   task automatic domain_reset();
     if (reencode_reset) begin
       aim_reencode();
+    end else if (sweep_offset >= 0) begin
+      sweep_slice();
     end else if (words_waiting > 0) begin
       stall_slice();
     end else begin
@@ -1247,14 +1289,14 @@ module venc_tb;
       core_rst_n       = 1'b0;
       core_fall_ns     = $realtime;
       output_disturbed = 1'b1;
-      flush_check      = words_waiting > 0;
+      flush_check      = words_waiting > 0 || sweep_stop;
       if (inside_slice)
         zero_fill_allowed = 1'b1;
 
       // The stalled sink resumes 368 ns into the reset, well after the
       // tx_clk side has seen it. The reset lasts 1.6 us, so a slice sent in
       // error would start inside it and end after the release.
-      if (words_waiting > 0) begin
+      if (words_waiting > 0 || sweep_offset >= 0) begin
         #(RESUME_NS);
         output_stalled = 1'b0;
         #(CORE_HOLD_NS - RESUME_NS);
@@ -1369,6 +1411,66 @@ module venc_tb;
     end
   endtask
 
+  // The case is named from where the flush finds slice 1's header on its
+  // read path: read, one cycle in flight, then the output register, or the
+  // skid buffer behind a stopped sink. The name decides no expected outcome.
+  // At full rate each word of slice 1 is read one edge after the word
+  // before, so a slice 1 that is sent shows the flush edge at the ports as
+  // its first zero word, which must equal sweep_offset.
+  task automatic report_sweep();
+    string sink;
+    string place;
+    string outcome;
+    bit    offered;
+
+    sink = "running";
+    if (sweep_stop)
+      sink = "stopped before slice 0's last word";
+
+    if (sweep_offset == 0)
+      place = "not yet read";
+    else if (sweep_offset == 1)
+      place = "in flight";
+    else if (sweep_stop)
+      place = "in the skid buffer";
+    else
+      place = "offered";
+
+    offered = slices_seen - slice_total[POST] == 2;
+    if (!offered)
+      outcome = "slice 1 not offered";
+    else if (zero_slice == 1)
+      outcome = $sformatf("slice 1 completed with zero words from word %0d", zero_word);
+    else
+      outcome = "slice 1 sent whole";
+    $display("bench: sweep offset %0d, sink %s: the flush began with slice 1's header %s, %s", sweep_offset, sink,
+             place, outcome);
+
+    sweep_runs++;
+    if (sweep_offset == 1)
+      sweep_flights++;
+
+    // flush edge at the ports
+    if (!sweep_stop) begin
+      if (offered && zero_slice == 1 && zero_word == sweep_offset)
+        sweep_confirmed++;
+      else if (offered || sweep_offset >= 2)
+        fail($sformatf("sweep offset %0d: %s, so the flush did not begin at the placed edge and the cases are not known",
+                       sweep_offset, outcome));
+    end
+  endtask
+
+  // A sweep that never reaches the header in flight checks nothing new. A
+  // single offset may be run alone to study it.
+  task automatic check_sweep();
+    $display("bench: %0d sweep offsets, %0d with the header in flight, %0d with the flush edge shown at the ports",
+             sweep_runs, sweep_flights, sweep_confirmed);
+    if (sweep_confirmed == 0)
+      fail("no sweep offset showed its flush edge at the ports");
+    if (sweep_flights == 0)
+      fail("no sweep offset began the flush with a slice header in flight");
+  endtask
+
   task automatic finish_run();
     if (finishing)
       return;
@@ -1418,8 +1520,12 @@ module venc_tb;
       "credit":      plan = '{"credit", "credit_out"};
       "reset_mem":   plan = '{"reset_mem", "reset_mem_reencode"};
       "reset_tx":    plan = '{"reset_tx", "reset_tx_reencode"};
-      "reset_core":  plan = '{"reset_core", "reset_core_reencode", "reset_stall_1", "reset_stall_2", "reset_stall_3"};
+      "reset_core":  plan = '{"reset_core", "reset_core_reencode", "reset_stall_1", "reset_stall_2", "reset_stall_3",
+                             "reset_sweep_stop_0", "reset_sweep_stop_1", "reset_sweep_stop_2", "reset_sweep_run_1",
+                             "reset_sweep_run_2"};
       "reset_stall": plan = '{"reset_stall_1", "reset_stall_2", "reset_stall_3"};
+      "reset_sweep": plan = '{"reset_sweep_stop_0", "reset_sweep_stop_1", "reset_sweep_stop_2", "reset_sweep_run_1",
+                             "reset_sweep_run_2"};
       "fill":        plan = '{"fill_words", "fill_full"};
       "fill_reset":  plan = '{"reset_mem_fill", "reset_tx_fill", "reset_core_fill"};
       default:       plan = '{name};
@@ -1442,6 +1548,8 @@ module venc_tb;
     fill_gaps      = 1'b0;
     fill_backlog   = 1'b0;
     words_waiting  = 0;
+    sweep_offset   = -1;
+    sweep_stop     = 1'b0;
 
     case (name)
       "workload":         measure = 1'b1;
@@ -1491,6 +1599,12 @@ module venc_tb;
         reset_domain  = "core";
         words_waiting = name.substr(12, 12).atoi();
       end
+      "reset_sweep_stop_0", "reset_sweep_stop_1", "reset_sweep_stop_2", "reset_sweep_run_1", "reset_sweep_run_2": begin
+        main_case    = "reencode_backlog";
+        reset_domain = "core";
+        sweep_stop   = name.substr(12, 15) == "stop";
+        sweep_offset = name.substr(name.len() - 1, name.len() - 1).atoi();
+      end
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_run();
@@ -1533,7 +1647,7 @@ module venc_tb;
 
     // sink
     ready_release_set  = 1'b0;
-    output_stalled     = words_waiting > 0;
+    output_stalled     = words_waiting > 0 || sweep_offset >= 0;
     stop_words_left    = 0;
     flush_check        = 1'b0;
     inside_slice       = 1'b0;
@@ -1547,6 +1661,8 @@ module venc_tb;
     watch_first        = 1'b0;
     zero_fill_allowed  = 1'b0;
     zero_fill          = 1'b0;
+    zero_slice         = -1;
+    zero_word          = 0;
     output_disturbed   = 1'b0;
     hold_pending       = 1'b0;
 
@@ -1627,8 +1743,12 @@ module venc_tb;
       $display("bench: last expected word at %0.1f ns", $realtime);
       #(DRAIN_NS);
       check_status();
+      if (sweep_offset >= 0)
+        report_sweep();
       end_scenario();
     end
+    if (sweep_runs > 1)
+      check_sweep();
     finish_run();
   end
 
