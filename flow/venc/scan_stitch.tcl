@@ -270,6 +270,35 @@ proc beside_pin {bterm master core} {
   return [list $x $y]
 }
 
+# Placement can buffer a flop's own output for its SCD alone. Once the
+# chain takes SCD, such a buffer drives nothing, and the router stops on
+# its pin (DRT-0222), so it is removed with its net.
+proc remove_dead_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq ""} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    puts "scan_stitch: [$inst getName] drove only SCD and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 foreach index [lsort -integer [dict keys $chains]] {
   set chain [dict get $chains $index]
 
@@ -282,7 +311,9 @@ foreach index [lsort -integer [dict keys $chains]] {
   $input setPlacementStatus PLACED
   foreach inst $chain {
     set scan_data [$inst findITerm SCD]
+    set held [$scan_data getNet]
     $scan_data disconnect
+    remove_dead_buffers $held
     $scan_data connect $previous
     set previous [[$inst findITerm Q] getNet]
   }
