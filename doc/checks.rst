@@ -212,7 +212,12 @@ Run                             Scenarios                   Stimulus and purpose
 ``test=reset_tx``               ``reset_tx``,               ``tx_rst_n`` with a slice in flight, then during a re-encode
                                 ``reset_tx_reencode``       of ``reencode_miss``
 ``test=reset_core``             ``reset_core``,             ``core_rst_n`` with a slice in flight, then during a re-encode
-                                ``reset_core_reencode``     of ``reencode_miss``
+                                ``reset_core_reencode``,    of ``reencode_miss``, then with both slices of a
+                                ``reset_stall_N``,          ``reencode_backlog`` frame closed behind a stopped link and N
+                                ``reset_sweep_stop_N``,     words of slice 0 left (1 to 3), and with ``core_rst_n`` placed
+                                ``reset_sweep_run_N``       N ``tx_clk`` edges after the read of slice 1's header (0 to 2
+                                                            with the link stopped before slice 0's last word, 1 and 2
+                                                            with it running)
 ``test=capture``                ``capture``                 ``reencode_backlog`` in scan capture, every domain on
                                                             ``scan_clk``, full input rate, ``out_ready`` high
 ``test=fill``                   ``fill_words``,             fill words outside packets and in a packet's payload, unknown
@@ -225,6 +230,8 @@ Run                             Scenarios                   Stimulus and purpose
 
 A scenario can be played alone with ``+test=NAME``, except ``credit`` and
 the three workload resets, whose names open the runs of the same name.
+``+test=reset_stall`` and ``+test=reset_sweep`` play the three stalls and
+the five placed resets alone.
 After each domain reset the scenario goes on with ``reset_post``, or with
 ``fill_post`` in ``test=fill_reset``. Every ``stat_overflow`` pulse must
 follow a word, packet or frame that the stream syntax drops. The port
@@ -233,6 +240,21 @@ and no word sent while a reset stands behind the port, slices kept whole on
 ``out_data``, the beat offered in the first cycle after the release taken
 once within its bound, and a first-slice flag on the first slice after the
 reset.
+
+After ``core_rst_n`` asserts, a slice whose header had not been offered
+must never be offered, and the first header after the release must carry
+the first-slice flag. The placed resets count on the core's request
+reaching the read side on the fourth ``tx_clk`` edge after the third
+``core_clk`` edge after the assertion. Where slice 1 is completed with zero
+words, its first zero word must fall on the placed edge, and the run fails
+if no placed reset shows its edge at the ports or none has the header in
+the flight register when the flush begins. On the output FIFO before the
+flight and skid words carried header flags, ``reset_stall_1``,
+``reset_stall_2``, ``reset_sweep_stop_1`` and ``reset_sweep_stop_2``
+failed with the header of slice 1 offered after the reset, and
+``reset_stall_3``, ``reset_sweep_stop_0`` and both running-link resets
+passed, because there the header is not yet read or the link hides the
+difference.
 
 ``test=capture`` runs the block in scan capture. The testbench holds
 ``core_clk``, ``mem_clk`` and ``tx_clk`` low, ``scan_mode`` high and
