@@ -1,0 +1,98 @@
+===============================
+148.5 MHz grade, setup closure
+===============================
+
+.. ----------------------------------------------------------------------
+.. grade-148-closure.rst   record of the grade's closing runs
+.. ----------------------------------------------------------------------
+
+1 Cause
+=======
+
+Run g148-2 missed setup at sign-off by 0.286 ns on three endpoints of the
+input FIFO's read pointer (``runs/grade-148-first-pass.rst``, section 4),
+while the flow's own extraction read +0.182 ns on the whole block. The
+flow extracts with the kit's nominal rules, and sign-off scales that
+capacitance by 1.12 at the slow corner and by 0.88 at the fast one (its
+``corners`` check says so). The routed ECO's setup repair, with a margin of
+0.15 ns, therefore saw no path under its margin.
+
+2 Fix
+=====
+
+The routed ECO now reads, for each corner that the settings name, a copy
+of the routed SPEF whose capacitances are scaled by the corner's factor
+(``flow/venc/scale_spef.py``, setting ``eco_cap_scale``, ``6b0d59d``). The
+grade sets 1.12 at the slow corner and 0.88 at the fast one. The release
+leaves the setting empty and keeps its nominal extraction. The script stops
+on any net or capacitor line that it cannot parse, and was seen to stop on
+a capacitor line with extra fields.
+
+The grade's first build with the fix stopped in detailed routing::
+
+    [ERROR DRT-0222] Pin place19984/X is not visited by any guide
+
+Placement had buffered ``u_quant.reciprocal[1]`` for its own ``SCD`` pin,
+which the scan flop holds on its output until the chains are stitched. Once
+the chain took ``SCD``, ``place19984`` drove nothing, and the router had no
+guide for its pin. The stitch now removes such a buffer with its net
+(``223d80c``). On the release's placed database the stitch writes a
+database byte for byte equal to the one before, so the release is not
+rebuilt by it.
+
+3 Run g148-3
+============
+
+Run g148-3 rebuilt the grade with both changes in the development build
+folder at 8 threads, beside the release's builds, and ``signoff run
+signoff/venc_148.toml`` ran on it at ``ee0932e``. Its RTL carries the
+output FIFO's mend and the fill word (``runs/release-1.5.rst``). The table
+below compares it with g148-2.
+
+=========================================  ====================  ====================
+Figure                                     g148-2                g148-3
+=========================================  ====================  ====================
+synthesized cells                          43,723                44,834
+setup after the tree                       +0.054 ns             -0.095 ns
+setup at global route, before repair       -0.671 ns (262)       -0.765 ns (172)
+setup at global route, after repair        -0.213 ns (22)        -0.372 ns (33)
+global route overflow                      0                     0
+setup after extraction (flow, nominal)     +0.182 ns             +0.151 ns
+routed ECO setup repair, slow at x1.12     no path under margin  13 endpoints, 3 cells
+                                                                 resized, 12 pin swaps
+routed ECO hold cells (func/shift/capt.)   102 / 16 / 0          123 / 24 / 1
+sign-off setup, func, slow                 -0.286 ns (3)         +0.053 ns
+sign-off hold, worst                       +0.072 ns             +0.100 ns
+sign-off power, re-encode run              44.79 mW              44.56 mW
+sign-off checks passed                     28                    29
+=========================================  ====================  ====================
+
+The routed ECO's setup repair read, at the slow corner with the scaled
+capacitance, 13 endpoints under its margin and a worst slack of -0.021 ns,
+and left them at +0.157 ns::
+
+       0* |  0 |  0 | 0 | 0 |  0 | +0.0% |  -0.021 | -0.0 | -0.0 | 13 | _68258_/GATE
+    final |  0 |  3 | 0 | 0 | 12 | +0.0% |   0.157 |  0.0 |  0.0 |  0 | _68257_/GATE
+
+Sign-off then read +0.053 ns on the quantizer's reciprocal product
+(``u_quant.reciprocal[2]`` to ``u_quant.s2_high[52]``), and the read
+pointer paths of g148-2 no longer appear among the worst. The verdict was
+SIGNOFF FAIL only because the pending list still held g148-2's setup row,
+under which nothing failed (``slack`` reads: nothing fails under the
+pending row, remove the row), and ``record`` was open because the grade had
+no recorded figures. Every other check passed, ``drc``, ``lvs``, ``ir``
+(0.099% on VDD, 0.119% on VSS) and ``electrical`` among them. The worst
+paths of g148-3 are in ``runs/grade-148-closure/g148-3_worst_paths.txt``.
+
+The remaining slack of 0.053 ns is the margin left between the flow's
+repair at 1.12 times the nominal capacitance and sign-off's extraction, whose
+via resistances differ from the flow's. The hold margin of the routed ECO
+(0.10 ns) is unchanged and leaves +0.100 ns at sign-off.
+
+4 Run g148-4
+============
+
+Run g148-4 is ``make grade-signoff RECORD=1`` from a clean clone of
+``e38abdf`` with empty build and home folders, at 8 threads, beside the
+release's clean run. Its results are given in section 5 once it has
+finished.
