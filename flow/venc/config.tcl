@@ -161,6 +161,9 @@ set clock_wire_rc      {1.0e-3 1.45e-4}
 # Clock gates of the macros stay where placement left them
 set macro_gate_at_pin  0
 
+# Padded branches of core_clk are trimmed to the latest unpadded sink
+set clock_trim_margin  0.0
+
 # ======================================================================
 # Routed ECO
 # ======================================================================

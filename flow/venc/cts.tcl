@@ -372,7 +372,7 @@ foreach first [lsort -command {apply {{a b} {
   set buffers [dict get $chains $first buffers]
   set clock [dict get $chains $first clock]
   if {$clock ne "core_clk"} continue
-  set target [dict get $latest $clock]
+  set target [expr {[dict get $latest $clock] - $clock_trim_margin}]
   set late -Inf
   set earliest Inf
   set sinks [concat {*}[dict values [dict get $branches $first]]]

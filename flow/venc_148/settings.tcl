@@ -30,6 +30,14 @@ set spare_reach        165.0
 # The first build left a slice macro's clock gate 500 um from its pin.
 set macro_gate_at_pin  1
 
+# Run g148-3 left the pack branch, whose padding the trim had cut back
+# only in part, at an insertion of 2.709 ns against 2.7 (2.728 ns on
+# scan_clk). Trimmed to 0.10 ns under the latest unpadded sink, that
+# branch reads 2.630 ns instead of 2.673 ns on the tree's estimate, with
+# the earliest sink at 2.210 ns. At 0.20 ns the latest stays and the
+# earliest falls to 2.114 ns.
+set clock_trim_margin  0.10
+
 # ======================================================================
 # Routed ECO
 # ======================================================================
