@@ -40,3 +40,7 @@ g148-1-route,2026-12-22,b85e006c,1,global route,,,,-0.744,-65.431,1.550,0,0.573,
 g148-1,2026-12-22,b85e006c,1,sign-off,,36526,1216334,-0.071,-0.449,,,,,0.081,0,0,grade-148-first-pass
 g148-2-route,2026-12-22,b85e006c,1,global route,,,,-0.671,-68.310,1.565,0,0.578,0,,0,,grade-148-first-pass
 g148-2,2026-12-22,b85e006c,1,sign-off,,36526,1213864,-0.286,-0.645,,,,,0.072,0,0,grade-148-first-pass
+g148-3-placed,2026-12-23,e1fd3035,1,placement,,,,-0.490,-2.493,2.877,0,1.071,0,,,,grade-148-closure
+g148-3-route,2026-12-23,e1fd3035,1,global route,,,,-0.765,-50.533,1.676,0,0.374,0,,0,,grade-148-closure
+g148-3,2026-12-23,e1fd3035,1,sign-off,,37238,1223700,0.053,0,,,,,0.100,0,0,grade-148-closure
+rel12,2026-12-23,e1fd3035,1,sign-off,,35764,1146590,0.189,0,,,,,0.076,0,0,release-1.5
