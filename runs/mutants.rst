@@ -229,3 +229,20 @@ harness fails on a mutant with ``tail[0]`` held at 0 instead, whose compare
 also matches at a tail of 11: the trace from reset differs on ``dec_valid``
 and ``pass_load`` at step 22. Both proofs take about 10 s each, and run on
 one trial lane and one ungated clock without the scan chains.
+
+8 Draw on release 1.5
+=====================
+
+Release 1.5 carries the fill word and the output FIFO's mend in the
+block's own RTL, so the sign-off command draws from that RTL
+(``signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants``
+at ``8eccbc5``, with the bench's stall and placed-reset scenarios).
+``mutants`` passed with 27 of 30 mutants caught over all modules and 20 of
+20 in control logic, where the command proved two more equivalent (91 and
+105, both in ``venc_dct``). The survivors are 0, 13 and 20, the same
+mutants as in sections 5 and 6, so the proofs of section 5 apply to them
+unchanged. Four mutants fall in the output FIFO and all are caught: 3
+(``close_counted`` stuck at 1) and 16 (a read address bit stuck at 1) by
+``test=capture``, 28 (a bit of the skid count's next value) by
+``test=backlog``, and 109 (the zero-fill condition stuck at 1) by
+``test=capture``. No mutant of the header flags is in the draw.
