@@ -89,10 +89,40 @@ repair at 1.12 times the nominal capacitance and sign-off's extraction, whose
 via resistances differ from the flow's. The hold margin of the routed ECO
 (0.10 ns) is unchanged and leaves +0.100 ns at sign-off.
 
+The views of g148-3 were not written. Its own checks gave the results in
+the table below, and its clock-tree reports are in
+``runs/grade-148-closure/`` under the prefix ``g148-3_``.
+
+======================  =============================================================
+Check                   Result
+======================  =============================================================
+floorplan               every item passed; 53.1% at the floorplan
+scan shift              10 chains shift 5,212 cycles
+four-state reset        passed
+clock trees             **failed**: ``core_clk`` insertion 2.709 ns, skew 0.421 ns;
+                        ``scan_clk`` 2.728 / 0.440 ns (limit 2.7 ns); ``mem_clk``
+                        1.224 / 0.165 ns and ``tx_clk`` 1.252 / 0.315 ns pass
+hold cells              1,571 cells, 2.096% of standard-cell area (limit 8%)
+power report            idle 12.92% of full load (limit 15%), the full-load run
+                        failing its pass timing alone
+grid electromigration   worst ratio 0.162
+======================  =============================================================
+
+The latest ``core_clk`` sinks are 1,120 registers of the packer behind its
+unit gate and a register-level gate. Their path from the multiplexer
+holds three ``clock_restore`` buffers that the tree stage put back where it
+had cut a whole chain of delay buffers, and with the tree's estimate the
+packer's branch already read 2.673 ns after the tree stage against a trim
+target of 2.495 ns. The trim now has a margin setting, and the grade sets
+it to 0.10 ns (``fd6c3be``). On g148-3's stitched database the tree stage
+then read 2.630 ns for the latest sink (a ``u_quant`` branch) and 2.210 ns
+for the earliest, against 2.673 and 2.306 ns before. A margin of 0.20 ns
+left the latest sink at 2.630 ns and took the earliest to 2.114 ns, so
+0.10 ns was kept.
+
 4 Run g148-4
 ============
 
 Run g148-4 is ``make grade-signoff RECORD=1`` from a clean clone of
-``e38abdf`` with empty build and home folders, at 8 threads, beside the
-release's clean run. Its results are given in section 5 once it has
-finished.
+``fd6c3be`` with empty build and home folders, at 8 threads. Its tree
+stage removed 67 delay buffers and restored 5, as on the trial above.
