@@ -4,7 +4,7 @@ Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast ca
 
 ![venc layout, run rel12](runs/venc_layout.png)
 
-Release 1.5 is one layout of the whole block, with the fill word in the block's own RTL and the output FIFO's flush mended: on a `core_rst_n`, a closed slice whose header has not been offered at the port is now flushed, where release 1.4 could send it cut to zero words (`runs/release-1.5.rst`, section 1). The layout is placed and routed afresh, so every mask differs from release 1.4, whose handed-off layout made the fill word in metal alone on spare cells. One `make release-signoff RECORD=1` from a clean clone of `ee0932e` with empty build and home folders (run rel12, 1 h 26 min 29 s at 8 threads) built the block from synthesis to GDS, gave **SIGNOFF PASS** with 29 checks (`lock` not applicable in the clone), wrote and loaded its views and passed every own check. Its figures are recorded in `runs/signoff.csv`. Later commits change the release's flow only by a clock-tree trim margin that the release leaves at 0: the tree stage at `fd6c3be` on rel12's stitched database writes a database byte for byte equal to rel12's, but the release was not rebuilt as a whole at those commits.
+Release 1.5 is one layout of the whole block, with the fill word in the block's own RTL and the output FIFO's flush mended: on a `core_rst_n`, a closed slice whose header has not been offered at the port is now flushed, where release 1.4 could send it cut to zero words (`runs/release-1.5.rst`, section 1). The layout is placed and routed afresh, so every mask differs from release 1.4, whose handed-off layout made the fill word in metal alone on spare cells. One `make release-signoff RECORD=1` from a clean clone of `ee0932e` with empty build and home folders (run rel12, 1 h 26 min 29 s at 8 threads) built the block from synthesis to GDS, gave **SIGNOFF PASS** with 29 checks (`lock` not applicable in the clone), wrote and loaded its views and passed every own check. Its figures are recorded in `runs/signoff.csv`, and `signoff run --release` on the same build, with the locked limits placed beside the clone, then gave SIGNOFF PASS with 31 checks, `lock` and `record` included. Later commits change the release's flow only by a clock-tree trim margin that the release leaves at 0: the tree stage at `fd6c3be` on rel12's stitched database writes a database byte for byte equal to rel12's, but the release was not rebuilt as a whole at those commits.
 
 The table below gives the specification's targets against release 1.5 (run rel12).
 
