@@ -109,7 +109,8 @@ passed; ``lock`` was not applicable in the clone, which has no locked
 copy beside it, and ``record`` wrote the figures. With a copy of the locked
 limits placed beside the clone, ``signoff run signoff/venc.toml --release``
 on the same build then gave SIGNOFF PASS with 31 checks, ``lock`` and
-``record`` (15 figures against the written ``runs/signoff.csv``) included. The table below gives the
+``record`` (17 of 17 figures against the written ``runs/signoff.csv``)
+included. The table below gives the
 main figures against the changed layout of release 1.4 (run rel9), the one
 handed off.
 
