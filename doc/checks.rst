@@ -700,13 +700,13 @@ A vote that ends in a tie accepts either clock. The line of every spare
 flop that is not on ``core_clk``, or that fails, names its clock and the
 clocks of its 8 neighbours.
 
-The check takes about 20 s. On the placed database of release 1.4 (run
-rel8, commit ``e831a16``) it reports 91 complete clusters, 19,483 um2
-of spares (1.99%), a placed utilization of 55.1% with the spares against
-53.0% at the floorplan, a reach of 185.7 um (155.9 um within the band),
-199.1 um to the nearest ``sg13g2_xor2_1`` and 88, 1 and 2 spare flops on
+The check takes about 20 s. On the placed database of release 1.5 (run
+rel12, commit ``ee0932e``) it reports 91 complete clusters, 19,483 um2
+of spares (1.98%), a placed utilization of 55.1% with the spares against
+53.0% at the floorplan, a reach of 186.9 um (155.9 um within the band),
+199.1 um to the nearest ``sg13g2_xor2_1`` and 87, 1 and 3 spare flops on
 ``core_clk``, ``mem_clk`` and ``tx_clk``. Legalization moved spares up to
-25.6 um from their grid points, against about 15 um for the two rows in
+27.9 um from their grid points, against about 15 um for the two rows in
 which the insertion lays out a cluster. The spares are fixed once legal,
 so the routed database of that build gives the same reach and spread. In
 the first build with spares (run rel7), which did not fix them, the later
@@ -717,9 +717,9 @@ placed database.
 10.1 Failure tests
 ------------------
 
-Each spare-cell item was seen to fail on a copy of that placed database with
-one fault, written by ``tests/floorplan/damage_spares.tcl`` and checked as
-below.
+Each spare-cell item was seen to fail on a copy of the placed database of
+commit ``40ef667`` with one fault, written by
+``tests/floorplan/damage_spares.tcl`` and checked as below.
 
 .. code-block:: sh
 

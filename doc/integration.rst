@@ -18,17 +18,13 @@ specification, and its function in the block specification.
 
 The block is built with one trial lane. Every measured figure below names
 the run it comes from. Most come from the integration run of the one-lane
-block, on its final database after the hold ECO. Figures that only a
-sign-off run gives, the clock trees, the supply figures and the port
-margins of the views come from the release runs named beside them (release
-1.2, run rel-c, commit ``b9b6d03``, release 1.3, run rel-d, commit
-``513aa42``, and release 1.4, run rel9, commit ``b756006``; the figures
-marked rel8 come from an earlier build of release 1.4 whose GDS files,
-views and reports run rel9 reproduced), whose databases are built from the
-same synthesized netlist with the clock trees of specification section
-13.2. Release 1.5 is a new layout in every layer (section 9.1), and no run
-of it has given figures yet, so every layout figure below comes from the
-earlier run named beside it.
+block, on its final database after the hold ECO. The clock trees and the
+scan chains come from the release run of release 1.5 (run rel12, commit
+``ee0932e``), whose layout is new in every layer (section 9.1). The supply
+figures and the port margins of the views are those of release 1.3 (run
+rel-d, commit ``513aa42``), an earlier layout built from the same
+synthesized netlist as the integration run with the clock trees of
+specification section 13.2.
 
 2 Outline
 =========
@@ -120,14 +116,14 @@ corner with the 5% late derate against the specification's 2.7 ns and
 ============  ===============  ===============  ===============  ======================  ======================
 Clock         Views, slow ns   Views, typ ns    Views, fast ns   Insertion, report       Skew, report
 ============  ===============  ===============  ===============  ======================  ======================
-``core_clk``  2.103 to 2.439   1.355 to 1.574   0.913 to 1.069   2.638                   0.351
-``mem_clk``   0.947 to 1.096   0.606 to 0.707   0.414 to 0.480   1.206                   0.162
-``tx_clk``    0.979 to 1.143   0.625 to 0.738   0.425 to 0.500   1.258                   0.175
-``scan_clk``  2.103 to 2.439                    0.914 to 1.070   2.654                   0.351
+``core_clk``  2.059 to 2.462   1.303 to 1.578   0.889 to 1.062   2.660                   0.442
+``mem_clk``   0.954 to 1.104   0.609 to 0.713   0.416 to 0.484   1.219                   0.165
+``tx_clk``    0.921 to 1.123   0.595 to 0.725   0.409 to 0.492   1.242                   0.215
+``scan_clk``  2.059 to 2.462                    0.891 to 1.063   2.675                   0.442
 ============  ===============  ===============  ===============  ======================  ======================
 
-The figures come from the views and the clock tree report of release 1.4
-(run rel8). Every domain meets the specification's 2.7 ns and 0.6 ns.
+The figures come from the views and the clock tree report of release 1.5
+(run rel12). Every domain meets the specification's 2.7 ns and 0.6 ns.
 ``scan_clk`` reaches the registers of all three domains in modes ``shift``
 and ``capture``, with the same figures in both, and has views at the slow
 and fast corners only (section 9).
@@ -299,16 +295,16 @@ test controller drives the following:
 
 The ten chains each lie within one functional domain. Bit ``i`` of
 ``scan_in`` and ``scan_out`` belongs to chain ``i``. The table below gives
-the chains of release 1.4 (run rel8), whose chain list holds 10,145 flops,
+the chains of release 1.5 (run rel12), whose chain list holds 10,148 flops,
 91 of them spare flops (specification, section 12.5).
 
-======  ============  ======  ======================================
-Chain   Domain        Flops   Contents
-======  ============  ======  ======================================
-0       ``mem_clk``   92      input FIFO write side
-1 to 8  ``core_clk``  1,235   parser to packer, FIFO core sides
-9       ``tx_clk``    173     output FIFO read side, output register
-======  ============  ======  ======================================
+======  ============  ============================  ======================================
+Chain   Domain        Flops                         Contents
+======  ============  ============================  ======================================
+0       ``mem_clk``   92                            input FIFO write side
+1 to 8  ``core_clk``  1,235 each, 1,234 in chain 5  parser to packer, FIFO core sides
+9       ``tx_clk``    177                           output FIFO read side, output register
+======  ============  ============================  ======================================
 
 A full load of the longest chain takes 1,235 ``scan_clk`` cycles, or
 49.40 us at 25 MHz. The chains have no lockup latches, and the SRAM macros

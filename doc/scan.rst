@@ -15,7 +15,7 @@ ten chains on the placed database, before the clock tree is built. Each chain
 holds the flops of one functional clock domain, as the block specification
 requires in section 13.3, and the eight chains of ``core_clk`` differ in
 length by one flop at most. The table below gives the chains of the placed
-database of release 1.4 (run rel8), which holds 10,145 scan flops, 91 of
+database of release 1.5 (run rel12), which holds 10,148 scan flops, 91 of
 them the spare flops of the spare-cell clusters (block specification,
 section 12.5), each in a chain of the domain of its own clock. The lengths follow the
 netlist, so the stitching stage writes them for every build into its chain
@@ -29,11 +29,11 @@ Chain  Domain        Flops   Input               Output
 2      ``core_clk``  1,235   ``scan_in[2]``      ``scan_out[2]``
 3      ``core_clk``  1,235   ``scan_in[3]``      ``scan_out[3]``
 4      ``core_clk``  1,235   ``scan_in[4]``      ``scan_out[4]``
-5      ``core_clk``  1,235   ``scan_in[5]``      ``scan_out[5]``
+5      ``core_clk``  1,234   ``scan_in[5]``      ``scan_out[5]``
 6      ``core_clk``  1,235   ``scan_in[6]``      ``scan_out[6]``
 7      ``core_clk``  1,235   ``scan_in[7]``      ``scan_out[7]``
 8      ``core_clk``  1,235   ``scan_in[8]``      ``scan_out[8]``
-9      ``tx_clk``    173     ``scan_in[9]``      ``scan_out[9]``
+9      ``tx_clk``    177     ``scan_in[9]``      ``scan_out[9]``
 =====  ============  ======  ==================  ===================
 
 Each flop shifts from its ``Q`` output into the scan input of the next one.
@@ -116,7 +116,7 @@ and the single one comes out exactly ``L`` cycles after it went in.
 The script exits with 0 when every chain passes and with 1 when any chain
 fails. It exits with 2 when it cannot judge, such as when the database, the
 chain list or a tool is missing, or the testbench does not build. The table
-below gives the pass on the stitched database of release 1.4 (run rel8) and
+below gives the pass on the stitched database of release 1.5 (run rel12) and
 the two failure tests, which were run on an earlier placed database whose
 ``core_clk`` chains held 1,250 flops.
 

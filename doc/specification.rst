@@ -20,13 +20,13 @@ Every full macroblock pass takes 256 cycles of two coefficients and a loop of
 7 cycles, so 263 cycles. A frame needs 2,146,080 of the 2,376,000 ``core_clk``
 cycles in 20 ms, which leaves 229,920 cycles for re-encoding.
 
-The block is flat. With one trial lane it holds 35,615 logic cells and six
-SRAM macros, counted as the sign-off size check counts them (buffers and tie
-cells left out). That is 11% over the 32,000 cells that the requirements
-estimate, because the DCT's double-buffered flop transpose and the two
-configuration copies with their quantizer matrices hold 10,054 flops, more
-than the estimate allows for (run record "One-lane rate control and the
-register names"). The RTL is frozen at commit ``44a82ad``, which holds the
+The block is flat. With one trial lane it holds 35,764 logic cells and six
+SRAM macros in release 1.5 (run rel12), counted as the sign-off size check
+counts them (buffers and tie cells left out). That is 12% over the 32,000
+cells that the requirements estimate, because the DCT's double-buffered
+flop transpose and the two configuration copies with their quantizer
+matrices hold 10,054 flops, more than the estimate allows for (run record
+"One-lane rate control and the register names"). The RTL is frozen at commit ``44a82ad``, which holds the
 one-lane rate control, and later RTL changes need a reason from a report, a
 review finding or a failing test.
 
@@ -1095,8 +1095,8 @@ the ``sg13g2_buf_2`` 0.17 ns, so on a path with less slack than the weak
 gates need, the cluster's ``sg13g2_buf_2`` drives the long wire.
 
 The floorplan check holds the placed block to these rules. The table below
-gives the figures of the placed database of release 1.4 (run rel8, commit
-``e831a16``), and those of its routed database where they differ.
+gives the figures of the placed database of release 1.5 (run rel12, commit
+``ee0932e``), and those of its routed database where they differ.
 Utilization counts the six macros and every standard cell.
 
 ==============================================  ==========================================
@@ -1108,20 +1108,20 @@ spare cells by type                             182 each of ``sg13g2_nand2_1``,
                                                 ``sg13g2_nor2_1`` and ``sg13g2_inv_1``,
                                                 364 ``sg13g2_tielo``, 91 of every other
 spare area                                      19,483 um2
-share of the standard-cell area                 1.99% of 980,377 um2 placed,
-                                                1.71% of 1,139,423 um2 routed
+share of the standard-cell area                 1.98% of 981,850 um2 placed,
+                                                1.70% of 1,146,590 um2 routed
 utilization at the floorplan, no spares         53.0%
 utilization as placed, without the spares       54.4%
 utilization as placed, with the spares          55.1%
-utilization as routed, with the spares          60.7%
-largest distance from a site to a cluster       185.7 um, under the input FIFO
+utilization as routed, with the spares          61.0%
+largest distance from a site to a cluster       186.9 um, under the input FIFO
 largest distance within the band                155.9 um
-largest offset of a spare from its grid point   25.6 um
+largest offset of a spare from its grid point   27.9 um
 largest distance to a spare of each type        199.1 um (``sg13g2_xor2_1``)
-spare flops by clock                            88 ``core_clk``, 1 ``mem_clk``, 2 ``tx_clk``
+spare flops by clock                            87 ``core_clk``, 1 ``mem_clk``, 3 ``tx_clk``
 ==============================================  ==========================================
 
-Legalization spreads each cluster about its grid point, by up to 25.6 um,
+Legalization spreads each cluster about its grid point, by up to 27.9 um,
 so the distance to the nearest spare of one type is larger than the
 distance to the middle of a cluster. The check holds that distance to the
 same 200 um, which leaves 0.9 um in this placement. The spares are fixed
@@ -1462,7 +1462,7 @@ signal layers                     Metal1 to Metal5                             s
 grid layers and electromigration  Metal5, TopMetal1, TopMetal2, LEF DC limits  project script on the sign-off currents
 static IR drop                    3% per rail                                  sign-off ``ir``
 throughput                        263 cycles per pass                          sign-off goal on ``bench_mb_cycles``
-size                              35,615 logic cells, one lane (section 1)     sign-off ``size`` and project count
+size                              35,764 logic cells, one lane (section 1)     sign-off ``size`` and project count
 ================================  ===========================================  ==============================================
 
 The bench prints the figure ``mb_cycles`` from the sustained workload: the
