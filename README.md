@@ -76,7 +76,7 @@ Open:
 - The grade's re-encode room at 60 Hz is 7.0% of a frame's macroblocks at the credit limit, against 10% at 1080p50.
 - The bench's placed resets name the case that each reaches from the reset handshake's timing, which the ports confirm only where the next slice is sent. With the link running, the output FIFO before its mend cannot be told apart at the ports, so only the stopped-link scenarios detect that fault (`runs/release-1.5.rst`, section 1).
 - The kit's extra DRC rules (`make drc-extra`) were not run on release 1.5.
-- Several figures in the documents still come from release 1.4's runs and say so (spare-cell statistics in specification section 12.5, the clock and chain tables of the integration notes and the scan document); rel12's own figures are in `runs/release-1.5.rst`.
+- The documents' spare-cell, clock-tree and scan-chain figures are rel12's, but the integration notes' supply, IR-drop, grid and port-margin figures still come from release 1.3 (run rel-d) and say so; rel12's own figures for those are in `runs/release-1.5.rst` and its excerpts.
 - The reach of 200 um rests on a chosen budget of 0.5 ns for the wire to a cluster, and the nearest spare of one type is 199.1 um from the farthest site, 0.9 um inside it.
 - The 91 spare flops sit on the ungated clocks, and the idle power rose from 9.28% of full load in release 1.3 to 12.01% (limit 15%).
 - Three mutants survive the draw on release 1.5's RTL (0, 13 and 20). Two are proven not to change their unit's outputs and one (13) only at the cycles where its output is used; the draw keeps all three (`runs/mutants.rst`, sections 5 and 8). No mutant of the fill word's term or of the output FIFO's header flags is in the draw; the fault `fill_word_pulses` fails `test=fill`, and the header flags are covered by the scenarios that fail on the RTL without them.
