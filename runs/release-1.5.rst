@@ -162,7 +162,8 @@ grid electromigration   worst ratio 0.171
 5 Not run or not compared
 =========================
 
-The kit's extra DRC rules (``make drc-extra``) were not run on release 1.5.
-No GDS of rel12 was compared with a second build. The flow's later commits
+``make drc-extra`` then ran the ``drc`` check alone with the kit's extra
+rules on rel12's GDS in the same clone, and it passed after 2,037 s (SIGNOFF
+PARTIAL, as that run leaves every other check out). No GDS of rel12 was compared with a second build. The flow's later commits
 add a clock-tree trim margin that the release leaves at 0 and a grade
 setting, and the release was not rebuilt as a whole at those commits.

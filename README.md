@@ -64,7 +64,7 @@ Closed:
 - Spare cells: 91 clusters of 12 gates and a scan flop with their ties on a 150 um grid found by query, fixed once legal, each flop on the clock of its neighbours and in a scan chain; the floorplan check judges clusters, cells, ties, reach (200 um, derived in specification section 12.5), spread and the flops' clocks.
 - Formal proofs (`make formal`, part of CI): mutant survivors 0, 20 and 91 of the earlier draws change no output of their unit; survivor 13 changes the slice buffer's port-1 read data only in cycles that the quantizer does not take (`runs/mutants.rst`, section 5).
 - Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views and their load check; CI (`make ci`, 13 min 2 s from a clean clone with an empty home folder at `193b4f4`).
-- Release 1.5: SIGNOFF PASS of run rel12, its views and every own check (`runs/release-1.5.rst`); the worst path of each mode, corner and check is in `runs/release-1.5/worst_paths.txt`.
+- Release 1.5: SIGNOFF PASS of run rel12, its views and every own check, and the `drc` check with the kit's extra rules on its GDS (`make drc-extra`, 34 min) (`runs/release-1.5.rst`); the worst path of each mode, corner and check is in `runs/release-1.5/worst_paths.txt`.
 - 148.5 MHz grade, up to its RTL freeze: the trial of the released RTL at 6.734 ns (run trial148, `runs/grade-148-trial.rst`), the two-cycle slice-buffer reads with their multicycle path and its k-induction proof (`formal/venc_148_slots.sby`, which fails on a mutant that moves a read slot), a unit test of every word that enters the quantizer (`make grade-reads`), the 60 Hz conditions and the credit limit of 28,000 derived by the worst-frame script (`runs/worst-frame-60hz.rst`), the grade's bench, coverage and mutants on the grade's RTL, with proofs on the grade's RTL for all three survivors (`runs/mutants.rst`, section 7), and the design review rows G1 to G5 and T1 (`doc/design_review.rst`, section 7).
 - The grade's setup: the routed ECO reads the capacitance that sign-off reads at each corner, and run g148-3 met setup at sign-off with +0.053 ns (`runs/grade-148-closure.rst`).
 
@@ -75,7 +75,6 @@ Open:
 - At the grade's clock ratio the reset scenarios `reset_mem`, `reset_tx`, `reset_core` and `fill_reset` are run only at the release's period, so no single-domain reset is simulated with `core_clk` faster than `mem_clk` (specification, section 16.5).
 - The grade's re-encode room at 60 Hz is 7.0% of a frame's macroblocks at the credit limit, against 10% at 1080p50.
 - The bench's placed resets name the case that each reaches from the reset handshake's timing, which the ports confirm only where the next slice is sent. With the link running, the output FIFO before its mend cannot be told apart at the ports, so only the stopped-link scenarios detect that fault (`runs/release-1.5.rst`, section 1).
-- The kit's extra DRC rules (`make drc-extra`) were not run on release 1.5.
 - The documents' spare-cell, clock-tree and scan-chain figures are rel12's, but the integration notes' supply, IR-drop, grid and port-margin figures still come from release 1.3 (run rel-d) and say so; rel12's own figures for those are in `runs/release-1.5.rst` and its excerpts.
 - The reach of 200 um rests on a chosen budget of 0.5 ns for the wire to a cluster, and the nearest spare of one type is 199.1 um from the farthest site, 0.9 um inside it.
 - The 91 spare flops sit on the ungated clocks, and the idle power rose from 9.28% of full load in release 1.3 to 12.01% (limit 15%).
