@@ -125,4 +125,74 @@ left the latest sink at 2.630 ns and took the earliest to 2.114 ns, so
 
 Run g148-4 is ``make grade-signoff RECORD=1`` from a clean clone of
 ``fd6c3be`` with empty build and home folders, at 8 threads. Its tree
-stage removed 67 delay buffers and restored 5, as on the trial above.
+stage removed 67 delay buffers and restored 5, as on the trial above. The
+flow took 1 h 34 min from synthesis to GDS, beside the release's extra DRC
+run. The table below compares it with g148-3.
+
+=========================================  ====================  ====================
+Figure                                     g148-3                g148-4
+=========================================  ====================  ====================
+setup at global route, before repair       -0.765 ns (172)       -0.771 ns (170)
+setup at global route, after repair        -0.372 ns (33)        -0.387 ns (36)
+global route overflow                      0                     0
+routed ECO setup repair, slow at x1.12     -0.021 to +0.157 ns   +0.045 to +0.091 ns
+routed ECO hold cells (func/shift/capt.)   123 / 24 / 1          54 / 11 / 1
+sign-off setup, func, slow                 +0.053 ns             +0.043 ns
+sign-off hold, worst                       +0.100 ns             +0.076 ns
+sign-off power, re-encode run              44.56 mW              44.30 mW
+``core_clk`` insertion / skew              2.709 / 0.421 ns      2.691 / 0.502 ns
+``scan_clk`` insertion / skew (shift)      2.728 / 0.440 ns      2.710 / 0.502 ns
+=========================================  ====================  ====================
+
+``signoff run signoff/venc_148.toml --record`` gave **SIGNOFF PASS** with
+29 checks (``lock`` not applicable in the clone, ``record`` writing the
+figures). The worst func setup path is again the quantizer's reciprocal
+product, and the worst paths are in
+``runs/grade-148-closure/g148-4_worst_paths.txt``.
+
+The trim took 0.018 ns off the latest sink once routed, against 0.043 ns
+on the tree's estimate, and the latest sinks are again the packer's
+registers behind its unit gate and a register-level gate
+(``u_pack.entry_data[7][13]``). Their path from the multiplexer still
+holds two ``clock_restore`` buffers on the trunk (0.128 and 0.148 ns) and
+a ``buf_8`` leaf that drives 0.159 pF into the register-level gate
+(0.219 ns). In shift mode ``scan_clk`` enters the same multiplexer 0.019 ns
+later than ``core_clk``, so ``scan_clk`` misses the target by 0.010 ns
+while ``core_clk`` meets it.
+
+The make ended with exit code 2 after 2 h 8 min 40 s, for the clock-tree
+report alone. Every views load check passed, and the own checks gave the
+results in the table below. Their reports are in
+``runs/grade-148-closure/`` under the prefix ``g148-4_``.
+
+======================  =============================================================
+Check                   Result
+======================  =============================================================
+floorplan               every item passed
+scan shift              10 chains shift 5,212 cycles
+four-state reset        passed
+clock trees             **failed** in shift mode: ``scan_clk`` insertion 2.710 ns
+                        (limit 2.7 ns), skew 0.502 ns; func passes with
+                        ``core_clk`` 2.691 / 0.502 ns, ``mem_clk`` 1.214 / 0.161 ns,
+                        ``tx_clk`` 1.255 / 0.314 ns
+hold cells              1,546 cells, 2.065% of standard-cell area (limit 8%)
+power report            idle 12.90% of full load (limit 15%), the full-load run
+                        failing its pass timing alone
+grid electromigration   worst ratio 0.168
+======================  =============================================================
+
+With a copy of the locked limits placed beside the clone, ``signoff run
+signoff/venc_148.toml --release`` on the same build gave SIGNOFF PASS with
+31 checks, ``lock`` and ``record`` included, against the figures that
+``--record`` had written in the clone. Those figures are not committed,
+because the grade is not signed off.
+
+5 Open
+======
+
+The grade misses the clock insertion target by 0.010 ns on ``scan_clk`` in
+shift mode, after two attempts. What remains in the packer's path is the
+place for a third one: the two ``clock_restore`` buffers that the trim puts
+on the trunk where it cuts a whole chain, and the ``buf_8`` leaves that
+drive the packer's register-level gates. Neither was changed in this
+record.

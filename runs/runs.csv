@@ -44,3 +44,5 @@ g148-3-placed,2026-12-23,e1fd3035,1,placement,,,,-0.490,-2.493,2.877,0,1.071,0,,
 g148-3-route,2026-12-23,e1fd3035,1,global route,,,,-0.765,-50.533,1.676,0,0.374,0,,0,,grade-148-closure
 g148-3,2026-12-23,e1fd3035,1,sign-off,,37238,1223700,0.053,0,,,,,0.100,0,0,grade-148-closure
 rel12,2026-12-23,e1fd3035,1,sign-off,,35764,1146590,0.189,0,,,,,0.076,0,0,release-1.5
+g148-4-route,2026-12-23,e1fd3035,1,global route,,,,-0.771,-49.474,1.086,0,0.370,0,,0,,grade-148-closure
+g148-4,2026-12-23,e1fd3035,1,sign-off,,37238,1222610,0.043,0,,,,,0.076,0,0,grade-148-closure

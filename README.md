@@ -32,23 +32,26 @@ The grade `venc_148` runs `core_clk` at the camera's 148.5 MHz pixel clock (6.73
 
 At 60 Hz the block keeps up only when the frame-memory controller delivers a beat in every `mem_clk` cycle in which `in_ready` is high, and when the configured credit is at most 28,000, set by a configuration packet before the first start of frame after power-up and after every `core_rst_n` (specification, section 16.4; integration notes, section 11.4). The reset configuration (credit 105,200) is not safe at 60 Hz. At the limit a frame can re-encode at most 571 macroblocks, 7.0%, against 10% at 1080p50 (worst-frame record, `runs/worst-frame-60hz.rst`).
 
-**RTL freeze.** The grade's own modules are frozen at commit `b85e006` (`venc_148/rtl/`, unchanged since). With the release's other modules of release 1.5, its synthesis holds 37,238 logic cells (44,834 cells with buffers and ties) and 10,463 registers (run g148-3), and its outline is 2,098.08 x 1,398.60 um, 2,934,400 um2, sized at 53% from its own cells (run g148-1). Later RTL changes of the grade need a reason from a report, a review finding or a failing test.
+**RTL freeze.** The grade's own modules are frozen at commit `b85e006` (`venc_148/rtl/`, unchanged since). With the release's other modules of release 1.5, its synthesis holds 37,238 logic cells (44,834 cells with buffers and ties) and 10,463 registers (runs g148-3 and g148-4), and its outline is 2,098.08 x 1,398.60 um, 2,934,400 um2, sized at 53% from its own cells (run g148-1). Later RTL changes of the grade need a reason from a report, a review finding or a failing test.
 
-![venc_148 layout, run g148-3](runs/venc_148_layout.png)
+![venc_148 layout, run g148-4](runs/venc_148_layout.png)
 
-**Closure.** The first full pass (runs g148-1 and g148-2, `runs/grade-148-first-pass.rst`) left setup 0.286 ns short at sign-off, on paths that the flow's nominal extraction read as passing. The routed ECO of the grade now reads each corner's capacitance as sign-off scales it (1.12 slow, 0.88 fast). Run g148-3, with the release 1.5 RTL, met setup at sign-off with +0.053 ns and hold with +0.100 ns, and passed every sign-off check but the stale pending row and the then unrecorded figures (`runs/grade-148-closure.rst`). Its own checks found the clock insertion delay over the target (core_clk 2.709 ns, scan_clk 2.728 ns, against 2.7 ns), on a branch whose padding the tree stage had cut back only in part, so the grade now trims padded branches to 0.10 ns under the latest unpadded sink. Run g148-4, `make grade-signoff RECORD=1` from a clean clone of `fd6c3be`, builds the grade with that trim; it had not finished when this was written, and the grade is not signed off. The table below gives the grade's figures from run g148-3.
+**Closure.** The first full pass (runs g148-1 and g148-2, `runs/grade-148-first-pass.rst`) left setup 0.286 ns short at sign-off, on paths that the flow's nominal extraction read as passing. The grade's routed ECO now reads each corner's capacitance as sign-off scales it (1.12 slow, 0.88 fast), and run g148-3 met setup at sign-off (+0.053 ns) but missed the clock insertion target in its own checks (core_clk 2.709 ns, scan_clk 2.728 ns, against 2.7 ns). The grade's tree stage now trims padded branches to 0.10 ns under the latest unpadded sink. Run g148-4, one `make grade-signoff RECORD=1` from a clean clone of `fd6c3be` with empty build and home folders, gave **SIGNOFF PASS** with 29 checks (`lock` not applicable in the clone), and `signoff run --release` on the same build, with the locked limits placed beside the clone, gave SIGNOFF PASS with 31 checks. Its views loaded and every own check passed but one: the clock-tree report reads 2.710 ns of `scan_clk` insertion in shift mode against 2.7 ns, while `core_clk` meets it at 2.691 ns (`runs/grade-148-closure.rst`). The grade is therefore not signed off, and `signoff/pending` lists the miss. The table below gives the grade's figures from run g148-4.
 
-| Target | Specification | Grade, run g148-3 | Verdict |
+| Target | Specification | Grade, run g148-4 | Verdict |
 |---|---|---|---|
 | Throughput | 263 cycles per macroblock pass | 263.00 (`bench_mb_cycles`, at the release's period as section 16.5 gives) | met |
-| Setup, slow corner, 5% OCV | no negative slack | +0.053 ns (func); +26.691 ns (shift, capture) | met |
-| Hold, all modes and corners | no negative slack | +0.100 ns | met |
+| Setup, slow corner, 5% OCV | no negative slack | +0.043 ns (func) | met |
+| Hold, all modes and corners | no negative slack | +0.076 ns | met |
 | Pin slew, load, fanout | Liberty limits | `electrical` passes | met |
-| Clock insertion delay | 2.7 ns per domain | core_clk 2.709 ns, scan_clk 2.728 ns, mem_clk 1.224 ns, tx_clk 1.252 ns | missed |
-| Clock skew | 0.6 ns per domain | core_clk 0.421 ns, mem_clk 0.165 ns, tx_clk 0.315 ns, scan_clk 0.440 ns | met |
+| Clock insertion delay | 2.7 ns per domain | core_clk 2.691 ns, mem_clk 1.214 ns, tx_clk 1.255 ns; scan_clk 2.710 ns in shift | missed by 0.010 ns on scan_clk |
+| Clock skew | 0.6 ns per domain | core_clk 0.502 ns, mem_clk 0.161 ns, tx_clk 0.314 ns, scan_clk 0.502 ns | met |
+| Hold buffers | 8% of standard-cell area | 2.065% | met |
+| Idle power | 15% of full load | 12.90% (both runs at 6.734 ns; the full-load run fails its pass timing alone, so only its activity is used) | met |
+| Grid electromigration | technology LEF limits | worst ratio 0.168 | met |
 | Outline | 3:2, 53% utilization | 2,098.08 x 1,398.60 um (1.500), 53.1% at the floorplan | met |
 | DRC, LVS | clean | `drc` and `lvs` pass | met |
-| Static IR drop, power | 3% per rail | 0.099% VDD, 0.119% VSS; 44.56 mW on the re-encode run, which passes at 6.734 ns | met |
+| Static IR drop, power | 3% per rail | 0.100% VDD, 0.119% VSS; 44.30 mW on the re-encode run, which passes at 6.734 ns | met |
 | Re-encode room at 60 Hz | (1080p50: 10%) | 7.0% at a credit of 28,000 | stated |
 
 ## Status
@@ -66,11 +69,11 @@ Closed:
 - Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views and their load check; CI (`make ci`, 13 min 2 s from a clean clone with an empty home folder at `193b4f4`).
 - Release 1.5: SIGNOFF PASS of run rel12, its views and every own check, and the `drc` check with the kit's extra rules on its GDS (`make drc-extra`, 34 min) (`runs/release-1.5.rst`); the worst path of each mode, corner and check is in `runs/release-1.5/worst_paths.txt`.
 - 148.5 MHz grade, up to its RTL freeze: the trial of the released RTL at 6.734 ns (run trial148, `runs/grade-148-trial.rst`), the two-cycle slice-buffer reads with their multicycle path and its k-induction proof (`formal/venc_148_slots.sby`, which fails on a mutant that moves a read slot), a unit test of every word that enters the quantizer (`make grade-reads`), the 60 Hz conditions and the credit limit of 28,000 derived by the worst-frame script (`runs/worst-frame-60hz.rst`), the grade's bench, coverage and mutants on the grade's RTL, with proofs on the grade's RTL for all three survivors (`runs/mutants.rst`, section 7), and the design review rows G1 to G5 and T1 (`doc/design_review.rst`, section 7).
-- The grade's setup: the routed ECO reads the capacitance that sign-off reads at each corner, and run g148-3 met setup at sign-off with +0.053 ns (`runs/grade-148-closure.rst`).
+- The grade's sign-off command: the routed ECO reads the capacitance that sign-off reads at each corner, and run g148-4 from a clean clone gave SIGNOFF PASS (setup +0.043 ns, hold +0.076 ns), with its views loaded and every own check passed but the clock-tree report (`runs/grade-148-closure.rst`).
 
 Open:
 
-- The 148.5 MHz grade is not signed off. Run g148-3 missed the clock insertion target (core_clk 2.709 ns, scan_clk 2.728 ns, against 2.7 ns); run g148-4 with the grade's trim margin had not finished, and the grade has no recorded figures.
+- The 148.5 MHz grade is not signed off. Its sign-off command passes (run g148-4), but its clock-tree report reads 2.710 ns of `scan_clk` insertion in shift mode against the 2.7 ns target, on the packer's branch behind two restored trunk buffers and a `buf_8` leaf; two attempts have been made (runs g148-3 and g148-4). Its figures are not recorded in `runs/signoff.csv` until it is signed off.
 - The grade's `power` check takes the re-encode run at 6.734 ns, because the sustained workload fails its pass timing at the grade's clock ratio; its power is therefore not that of the sustained workload.
 - At the grade's clock ratio the reset scenarios `reset_mem`, `reset_tx`, `reset_core` and `fill_reset` are run only at the release's period, so no single-domain reset is simulated with `core_clk` faster than `mem_clk` (specification, section 16.5).
 - The grade's re-encode room at 60 Hz is 7.0% of a frame's macroblocks at the credit limit, against 10% at 1080p50.
