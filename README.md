@@ -1,6 +1,6 @@
 # Houlton-VENC
 
-Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast camera head, built as one flat hard block in IHP SG13G2. It encodes 1080p50 10-bit video at 118.8 MHz into fixed-size slices of four macroblocks for the cable link. The block is built with one trial lane and holds 35,764 logic cells, 1,638 spare cells and six SRAM macros. A second speed grade, `venc_148`, runs `core_clk` at 148.5 MHz for 1080p59.94 and 1080p60.
+Houlton-VENC (`venc`) is a constant-bitrate 4:2:2 DCT encoder for a broadcast camera head, built as one flat hard block in IHP SG13G2. It encodes 1080p50 10-bit video at 118.8 MHz into fixed-size slices of four macroblocks for the cable link. The block is built with one trial lane and holds 35,764 logic cells, 1,638 spare cells and six SRAM macros. A second speed grade, `venc_148`, runs `core_clk` at 148.5 MHz for 1080p59.94 and 1080p60; its sign-off command passes, but it is not signed off (one clock-tree figure open).
 
 ![venc layout, run rel12](runs/venc_layout.png)
 
