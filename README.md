@@ -66,7 +66,7 @@ Closed:
 - Testbench: twelve runs play every scenario against the model from the ports only, on the RTL and on both netlists, one of them (`test=capture`) with the block on `scan_clk` alone in scan capture, two with fill words (`test=fill`, `test=fill_reset`), and `test=reset_core` with a stalled link and resets placed across the read of the next slice's header; coverage (99.35% of lines, 98.60% of branches) and mutants (27 of 30 and 20 of 20) pass.
 - Spare cells: 91 clusters of 12 gates and a scan flop with their ties on a 150 um grid found by query, fixed once legal, each flop on the clock of its neighbours and in a scan chain; the floorplan check judges clusters, cells, ties, reach (200 um, derived in specification section 12.5), spread and the flops' clocks.
 - Formal proofs (`make formal`, part of CI): mutant survivors 0, 20 and 91 of the earlier draws change no output of their unit; survivor 13 changes the slice buffer's port-1 read data only in cycles that the quantizer does not take (`runs/mutants.rst`, section 5).
-- Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views and their load check; CI (`make ci`, 13 min 2 s from a clean clone with an empty home folder at `193b4f4`).
+- Constraints for `func`, `shift` and `capture`; the flow from RTL to GDS with spare cells, the split register-level clock gates, the scan clock beside `core_clk`, scan port buffers and the routed hold ECO in all three modes; hand-off views and their load check; CI (`make ci`, 14 min 32 s from a clean clone with an empty home folder at `15a9029`, and 13 min 2 s at `193b4f4`; later commits change the README only).
 - Release 1.5: SIGNOFF PASS of run rel12, its views and every own check, and the `drc` check with the kit's extra rules on its GDS (`make drc-extra`, 34 min) (`runs/release-1.5.rst`); the worst path of each mode, corner and check is in `runs/release-1.5/worst_paths.txt`.
 - 148.5 MHz grade, up to its RTL freeze: the trial of the released RTL at 6.734 ns (run trial148, `runs/grade-148-trial.rst`), the two-cycle slice-buffer reads with their multicycle path and its k-induction proof (`formal/venc_148_slots.sby`, which fails on a mutant that moves a read slot), a unit test of every word that enters the quantizer (`make grade-reads`), the 60 Hz conditions and the credit limit of 28,000 derived by the worst-frame script (`runs/worst-frame-60hz.rst`), the grade's bench, coverage and mutants on the grade's RTL, with proofs on the grade's RTL for all three survivors (`runs/mutants.rst`, section 7), and the design review rows G1 to G5 and T1 (`doc/design_review.rst`, section 7).
 - The grade's sign-off command: the routed ECO reads the capacitance that sign-off reads at each corner, and run g148-4 from a clean clone gave SIGNOFF PASS (setup +0.043 ns, hold +0.076 ns), with its views loaded and every own check passed but the clock-tree report (`runs/grade-148-closure.rst`).
